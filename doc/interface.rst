@@ -1,0 +1,554 @@
+Interface
+=========
+
+The unit is seen from outside through its event ports, the shot and energy
+command ports, two AXI4-Stream ports and its clock, reset and test pins. This
+manual gives what is seen at those ports and in the registers, cycle by cycle
+where it matters, so that the unit can be verified from it. The internal
+partition boundary is given at the end for the top-level integrator.
+
+Clocks are named as in the specification: ``clk_core`` (888.889 ps),
+``clk_h`` (``clk_core`` divided by 2), ``clk_q`` (divided by 4) and
+``clk_fab`` (1250 ps, asynchronous to the others). A clk_core cycle number
+``t`` counts rising edges of ``clk_core`` at the ports.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 1.125 GHz; the 100 MHz test clock in shift mode
+   * - ``clk_fab``
+     - in
+     - 1
+     -
+     - stream clock, 800 MHz; the test clock in shift mode
+   * - ``rst_core_n``
+     - in
+     - 1
+     - asynchronous
+     - resets the clk_core, clk_h and clk_q logic, active low
+   * - ``rst_fab_n``
+     - in
+     - 1
+     - asynchronous
+     - resets the clk_fab logic, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan shift and capture; 0 in functional operation
+   * - ``scan_en``
+     - in
+     - 1
+     - test clock
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 9
+     - test clock
+     - scan chains; chain 8 holds the clk_fab flops
+   * - ``evN_valid``
+     - in
+     - 1
+     - clk_core
+     - an event on channel N (N = 0 to 3) in this cycle
+   * - ``evN_ts``
+     - in
+     - 12
+     - clk_core
+     - event time after the shot, 250 ps per LSB
+   * - ``evN_pix``
+     - in
+     - 3
+     - clk_core
+     - pixel that fired
+   * - ``shot_start``
+     - in
+     - 1
+     - clk_core
+     - one-cycle pulse, the laser has fired
+   * - ``shot_level``
+     - in
+     - 12
+     - clk_core
+     - level fired for channel N in bits ``3N+2:3N``, valid with ``shot_start``
+   * - ``ecmd_valid``
+     - out
+     - 1
+     - clk_q
+     - one clk_q cycle pulse, a new energy command
+   * - ``ecmd_level``
+     - out
+     - 12
+     - clk_q
+     - next level of channel N in bits ``3N+2:3N``, held until the next command
+   * - ``ecmd_phase``
+     - out
+     - 1
+     - clk_core
+     - high in the clk_core cycle that ends on a rising edge of clk_q
+   * - ``s_axis_*``
+     - in
+     - 64 + 3
+     - clk_fab
+     - inbound stream: ``tvalid``, ``tready``, ``tdata[63:0]``, ``tlast``
+   * - ``m_axis_*``
+     - out
+     - 64 + 3
+     - clk_fab
+     - outbound stream: ``tvalid``, ``tready``, ``tdata[63:0]``, ``tlast``
+
+Both streams follow AXI4-Stream: a word moves in a cycle where ``tvalid`` and
+``tready`` are both high, ``m_axis_tvalid`` never falls before its handshake,
+and ``m_axis_tdata`` and ``m_axis_tlast`` hold while ``m_axis_tvalid`` waits.
+
+Events and shots
+----------------
+
+A shot is a cycle ``t`` with ``shot_start`` high at the ports. It is
+accepted when no acquisition window is open, no readout is running, the
+clearing sweep is over and neither reset is active. An accepted shot opens a
+window: events offered on cycles ``t+1`` to ``t+cfg_window`` are in it. The
+level fired for channel N is ``shot_level[3N+2:3N]``. A level of
+``NUM_LEVELS`` or more is invalid for that channel.
+
+Each event in a window is binned at bin ``ts[11:3]`` (512 bins of 2 ns) of
+the histogram of the level fired for its channel. It is counted as an event
+of its pixel when the pixel is enabled in ``PIXEL_MASKn`` and the level is
+valid. Otherwise it is dropped and counted in the channel's dropped events.
+Events outside every window are dropped and counted. Events during the
+clearing sweep are dropped and counted. Events while ``rst_core_n`` is low,
+and until the partitions leave reset, are dropped without being counted.
+
+A sub-frame is 8 shots. Every shot that opens a window counts toward the 8,
+including a shot whose level is invalid for some channel, so that all four
+channels close their sub-frames on the same shot. A shot with an invalid
+level for a channel is counted as a dropped shot of that channel and is not
+counted as fired at any level. A shot that is refused because a window is
+open, a readout is running or the sweep is running opens no window, does
+not count toward the 8, and is counted as a dropped shot of every channel.
+
+A frame is ``FRAME_LEN`` sub-frames. The histograms and the fired-shot count
+N of each level accumulate over the frame. Counts saturate at 65535.
+
+Back-to-back events on one bin
+   Events on the same bin of the same level in consecutive cycles each add
+   one. The bin update forwards the count written in the previous cycle, so
+   no event is lost. There is no order between events of different
+   channels, since each channel has its own histograms.
+
+Readout
+-------
+
+When the eighth window of a sub-frame closes, every channel reads out its
+512 bins through the pile-up correction of each level and the merge. The
+four channels read out in step. A readout takes 512 clk_h cycles and ends
+about 925 ns after the window closes, inside the 976 ns before the next
+shot. A shot during a readout is refused, as above. The readout of the last
+sub-frame of a frame clears every histogram word behind its read, so the
+next frame starts from zero. After a core reset the histograms are cleared
+by a sweep of 128 clk_core cycles before events count.
+
+The values N (shots fired at each level in the frame) and P (pixels enabled
+in the channel's active mask) are latched when the readout starts.
+
+Correction and merge
+--------------------
+
+For level l at bin i with count h, the trials still open are
+D = N x P - S, where S is the sum of the counts of the ``DEAD_BINS`` bins
+below bin i (bins below 0 count as 0). Each level at each bin is in one of
+four states, decided in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Condition
+     - Rate
+     - Weight
+   * - unused
+     - N x P = 0
+     - 0
+     - 0
+   * - saturated
+     - a count among bins i - DEAD_BINS to i is 65535, or (not blind and) D <= h
+     - ceiling
+     - 0
+   * - blind
+     - 8 x D < N x P
+     - 0
+     - 0
+   * - normal
+     - otherwise
+     - -ln(1 - h / D)
+     - D - h
+
+The check order is unused, then a saturated count in the window, then blind,
+then D <= h (saturated), then normal. A level whose open trials fell below
+one eighth of its shots times pixels has seen too few trials at this bin to
+say anything, so it is blind and contributes nothing. This keeps a single
+count behind a strong return from ranking as a return.
+
+Rates are unsigned with 12 fraction bits (Q4.12). The ceiling is 0xFFFF.
+The merged rate of a bin is the mean of the normal levels' rates weighted by
+D - h. Where no level is normal and at least one is saturated, the merged
+rate is the ceiling and the merged saturation flag is set. Where every level
+is unused or blind, the merged rate is 0 and the flag is clear. The table
+sizes, fraction widths and rounding of the reciprocal and logarithm lookups
+are given in the specification, and the reference model computes the same
+bits.
+
+Returns and power selection
+---------------------------
+
+While the merged stream passes, the top finds in each channel the local
+maxima of the merged rate, r[i-1] < r[i] >= r[i+1], with the neighbours of
+bin 0 and bin 511 outside the histogram taken as 0. A ceiling counts as the
+largest rate. The four largest maxima are kept in order, each with its bin,
+rate, merged saturation flag and the saturation state of every level at that
+bin. A later maximum replaces a kept one only if its rate is strictly
+larger, so of equal maxima the lower bin is kept. The channel's mean rate is
+the sum of its 512 merged rates shifted right by 9.
+
+After the last bin each channel's next level is chosen from its current
+level L (the level of its last energy command, 0 after reset):
+
+1. with no return at all, step up: min(L + 1, NUM_LEVELS - 1);
+2. where the strongest return is saturated at level L, step down:
+   max(L - 1, 0);
+3. where the strongest return's rate minus the mean rate (0 if negative) is
+   below ``LOW_RATE``, step up;
+4. otherwise hold L.
+
+The four levels then leave on ``ecmd_level`` with a one-clk_q-cycle pulse on
+``ecmd_valid``. From the close of a sub-frame's last window to
+``ecmd_valid`` takes at most 540 clk_h cycles.
+
+Registers
+---------
+
+Registers are 32 bits wide at 16-bit addresses and are reached only by
+packets on the inbound stream. Fields not listed read as 0 and ignore
+writes. A write to an address that is not listed, or to a read-only
+register, has no effect. Values outside a field's range are clamped when
+written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Field
+     - Reset
+     - Meaning
+   * - 0x0000
+     - ID
+     - RO
+     - [31:0]
+     - 0x48490001
+     - identification
+   * - 0x0001
+     - WINDOW
+     - RW
+     - [11:0]
+     - 1152
+     - acquisition window in clk_core cycles
+   * - 0x0002
+     - DEAD_BINS
+     - RW
+     - [3:0]
+     - 4
+     - dead time in bins, 1 to 8
+   * - 0x0003
+     - FRAME_LEN
+     - RW
+     - [12:0]
+     - 1
+     - sub-frames per frame, 1 to 4096
+   * - 0x0004
+     - LOW_RATE
+     - RW
+     - [15:0]
+     - 0x0100
+     - step-up threshold, Q4.12
+   * - 0x0005
+     - DUMP
+     - RW
+     - [0] enable, [2:1] channel
+     - 0
+     - add this channel's 512 merged bins to each result packet
+   * - 0x0008 to 0x000B
+     - PIXEL_MASK0 to 3
+     - RW
+     - [7:0]
+     - 0xFF
+     - enabled pixels of channel 0 to 3
+   * - 0x0010
+     - STATUS
+     - RO
+     - [0] phase error
+     - 0
+     - a partition divider was seen out of phase since reset
+   * - 0x0011
+     - DROPPED_PACKETS
+     - RO
+     - [15:0]
+     - 0
+     - result packets dropped, saturating
+   * - 0x0012
+     - BAD_PACKETS
+     - RO
+     - [15:0]
+     - 0
+     - inbound packets discarded, saturating
+   * - 0x0013
+     - SUBFRAMES
+     - RO
+     - [15:0]
+     - 0
+     - sub-frames read out since reset, wrapping
+   * - 0x0014
+     - LEVELS
+     - RO
+     - [11:0]
+     - 0
+     - current level of channel N in bits 3N+2:3N
+
+Configuration timing
+   A write packet is applied whole, at once, after its last word. The
+   channels take the new set together at the first accepted shot of the next
+   frame, so that the acquisition and readout of a frame use one
+   configuration. A write packet that ends during a frame therefore takes
+   effect at the next frame. The registers of the power selection
+   (``LOW_RATE``) and of the packets (``DUMP``) take effect at the next
+   readout.
+
+Inbound packets
+---------------
+
+Every packet starts with a header word and ends with ``tlast`` on its last
+word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Meaning
+   * - header
+     - [63:60]
+     - type: 1 write, 2 read
+   * - header
+     - [59:52]
+     - L, the number of words after the header, 1 to 16
+   * - header
+     - [15:0]
+     - tag, returned in the response
+   * - write word
+     - [47:32], [31:0]
+     - address, data
+   * - read word
+     - [47:32]
+     - address
+
+A packet is malformed when its type is neither 1 nor 2, L is 0 or over 16,
+or ``tlast`` does not arrive exactly on word L after the header. A
+malformed packet is discarded up to its ``tlast``, nothing of it is
+applied, and ``BAD_PACKETS`` counts it. A read packet is answered by one
+response packet, whose values are all taken at one moment after its last
+word.
+
+Outbound packets
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Meaning
+   * - response header
+     - [63:60], [59:52], [15:0]
+     - 3, L, tag of the read packet
+   * - response word
+     - [63], [47:32], [31:0]
+     - aborted (last word only), address, data
+   * - result header
+     - [63:60], [59:52]
+     - 4, number of words after the header (20, or 148 with a dump)
+   * - result header
+     - [51], [50], [49:48], [31:16]
+     - last sub-frame of a frame, dump present, dump channel, sub-frame
+       sequence number
+   * - dump words (128)
+     - [16k+15:16k]
+     - merged rate of bin 4j + k in dump word j
+   * - channel words (5 per channel, channel 0 first)
+     -
+     - as below
+
+The five words of each channel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Meaning
+   * - 0
+     - [31:0], [63:32]
+     - return 0 (strongest), return 1
+   * - 1
+     - [31:0], [63:32]
+     - return 2, return 3
+   * - 2
+     - [16k+15:16k]
+     - events counted for pixel k, k = 0 to 3, in this sub-frame
+   * - 3
+     - [16k+15:16k]
+     - events counted for pixel 4 + k
+   * - 4
+     - [15:0]
+     - events dropped in this sub-frame
+   * - 4
+     - [16+4l+3:16+4l]
+     - shots fired at level l in this sub-frame
+   * - 4
+     - [38:36], [41:39]
+     - current level, next level
+   * - 4
+     - [46:42]
+     - levels saturated at any bin of this readout, bit l for level l
+   * - 4
+     - [50:47]
+     - dropped shots in this sub-frame
+   * - 4
+     - [63]
+     - aborted (last word of the packet only)
+
+A return is 32 bits: [15:0] rate, [24:16] bin, [29:25] saturation of each
+level at that bin, [30] merged saturation flag, [31] valid. An empty return
+is all zeros.
+
+Result packets are written into one of two result buffers while the other
+drains. A packet that finds both buffers full is dropped and counted in
+``DROPPED_PACKETS``, and its sequence number is skipped.
+
+Sharing the outbound stream
+   Response and result packets are never interleaved. At each packet
+   boundary a waiting response packet goes first, then the oldest waiting
+   result packet.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_fab_n`` are asynchronous at the ports and released
+inside on their own clocks. While either is low, ``s_axis_tready`` is low.
+
+Core reset alone
+   Every clk_core, clk_h and clk_q register returns to its reset value,
+   including the registers and the current levels. ``ecmd_valid`` is low.
+   Events and shots are ignored. Waiting result packets are lost. An open
+   outbound packet is completed by the stream side: ``m_axis_tvalid`` still
+   waits for each handshake, the rest of the words are zero up to the
+   length in the header, and bit 63 of the last word is set. An inbound
+   packet cut by the reset is discarded up to its ``tlast`` and counted
+   once the reset is over. After the reset the histograms are swept clear.
+
+Stream reset alone
+   The clk_fab logic returns to reset. An outbound packet in progress is
+   abandoned, its buffer is freed and the packet is counted as dropped; the
+   next packet starts with its header. The sender must also start again
+   with a header. Acquisition, readout and power selection go on.
+
+Partition boundary
+------------------
+
+Each of the four channels is the hardened partition ``channel_histogram``
+(instances ``u_channel0`` to ``u_channel3``). All its ports are launched or
+captured by ``clk_core`` registers inside it. Ports marked clk_h phase move
+at the clk_h rate: they change only on the clk_core edge where clk_h rises,
+and are held for two clk_core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Timing
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock
+   * - ``rst_div``
+     - in
+     - 1
+     - clk_core
+     - synchronous reset of the clk_h divider, active high
+   * - ``rst_core``
+     - in
+     - 1
+     - clk_core
+     - synchronous reset of the rest, active high, released at least 32
+       cycles after ``rst_div``
+   * - ``div_phase``
+     - out
+     - 1
+     - clk_core
+     - state of the divider, compared with the top's
+   * - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     -
+     -
+     - test clock
+     - as at the top
+   * - ``ev_valid``, ``ev_ts[11:0]``, ``ev_pix[2:0]``
+     - in
+     -
+     - clk_core
+     - the channel's event port, wired from the top's pins
+   * - ``shot_start``, ``shot_level[2:0]``
+     - in
+     -
+     - clk_core
+     - one cycle after the top's pins
+   * - ``cfg_commit``
+     - in
+     - 1
+     - clk_h phase
+     - load ``cfg_*`` into the pending set
+   * - ``cfg_window``, ``cfg_pixel_mask``, ``cfg_dead_bins``, ``cfg_frame_len``
+     - in
+     - 12, 8, 4, 13
+     - clk_h phase
+     - configuration, stable while ``cfg_commit`` is high
+   * - ``hs_valid``, ``hs_bin[8:0]``, ``hs_rate[15:0]``, ``hs_sat``,
+       ``hs_level_sat[NUM_LEVELS-1:0]``, ``hs_last``
+     - out
+     -
+     - clk_h phase
+     - one merged bin per clk_h cycle, bins 0 to 511 in order without gaps,
+       ``hs_last`` with bin 511
+   * - ``st_pixel_events[127:0]``, ``st_dropped_events[15:0]``,
+       ``st_dropped_shots[3:0]``, ``st_shots[4*NUM_LEVELS-1:0]``,
+       ``st_frame_last``
+     - out
+     -
+     - clk_h phase
+     - the sub-frame's counts, from the first bin of its readout until the
+       next readout starts

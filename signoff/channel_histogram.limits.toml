@@ -1,0 +1,31 @@
+kind = "block"
+kit = "asap7"
+cells = 44000                  # twice the 22,000-instance estimate
+
+[limits]
+ir_drop_pct = 1.0              # the partition's share of 3% per rail; the top has 2
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power]
+macro_mw.fakeregfile_128x64 = 4.0   # each level memory
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.8889
+uncertainty_ns = [0.008, 0.0267]
+
+[[timing.clock]]
+name = "clk_h"
+modes = ["func"]
+period_ns = 1.7778
+uncertainty_ns = [0.008, 0.0534]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
