@@ -4,6 +4,19 @@
     "rtl/hist_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
+    "rtl/histogram_memory.sv",
+    "rtl/channel_clock.sv",
+    "rtl/channel_config.sv",
+    "rtl/event_input.sv",
+    "rtl/bin_update.sv",
+    "rtl/readout_control.sv",
+    "rtl/channel_status.sv",
+    "rtl/stream_output.sv",
+    "rtl/normaliser.sv",
+    "rtl/reciprocal_table.sv",
+    "rtl/log_table.sv",
+    "rtl/pileup_correction.sv",
+    "rtl/level_merge.sv",
     "rtl/channel_histogram.sv"
   ],
   "inc": [],
@@ -14,12 +27,26 @@
   "more_resets": [{"port": "rst_div", "active": "high", "sync": true}],
   "bench": {
     "top": "histogram_unit_tb",
-    "files": ["tb/histogram_unit_tb.sv"],
-    "inc": [],
+    "files": ["rtl/synchronizer.sv", "rtl/reset_synchronizer.sv", "rtl/async_fifo.sv", "rtl/result_memory.sv", "rtl/stream_in.sv", "rtl/config_registers.sv", "rtl/result_formatter.sv", "rtl/stream_out.sv", "rtl/clock_reset.sv", "rtl/shot_interface.sv", "rtl/partition_boundary.sv", "rtl/peak_tracker.sv", "rtl/power_select.sv", "rtl/histogram_unit.sv", "tb/histogram_reference.sv", "tb/histogram_unit_tb.sv"],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "instance": "dut.u_channel0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_alone",
+      "+test=reset_both +seed=1",
+      "+test=reset_both +seed=2",
+      "+test=reset_sweep",
+      "+test=correction",
+      "+test=returns",
+      "+test=shots",
+      "+test=config_atomic +seed=3",
+      "+test=streams",
+      "+test=test_mode",
+      "+test=saturation"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/histogram_model.py",

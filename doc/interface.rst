@@ -7,9 +7,9 @@ manual gives what is seen at those ports and in the registers, cycle by cycle
 where it matters, so that the unit can be verified from it. The internal
 partition boundary is given at the end for the top-level integrator.
 
-Clocks are named as in the specification: ``clk_core`` (888.889 ps),
-``clk_h`` (``clk_core`` divided by 2), ``clk_q`` (divided by 4) and
-``clk_fab`` (1250 ps, asynchronous to the others). A clk_core cycle number
+Clocks are named as in Specification, Clocks and modes: ``clk_core``
+(888.889 ps), ``clk_h`` (``clk_core`` divided by 2), ``clk_q`` (divided by
+4) and ``clk_fab`` (1250 ps, asynchronous to the others). A clk_core cycle number
 ``t`` counts rising edges of ``clk_core`` at the ports.
 
 Top-level ports
@@ -99,12 +99,12 @@ Top-level ports
      - clk_core
      - high in the clk_core cycle that ends on a rising edge of clk_q
    * - ``s_axis_*``
-     - in
+     - in (``tready`` out)
      - 64 + 3
      - clk_fab
      - inbound stream: ``tvalid``, ``tready``, ``tdata[63:0]``, ``tlast``
    * - ``m_axis_*``
-     - out
+     - out (``tready`` in)
      - 64 + 3
      - clk_fab
      - outbound stream: ``tvalid``, ``tready``, ``tdata[63:0]``, ``tlast``
@@ -118,18 +118,21 @@ Events and shots
 
 A shot is a cycle ``t`` with ``shot_start`` high at the ports. It is
 accepted when no acquisition window is open, no readout is running, the
-clearing sweep is over and neither reset is active. An accepted shot opens a
-window: events offered on cycles ``t+1`` to ``t+cfg_window`` are in it. The
-level fired for channel N is ``shot_level[3N+2:3N]``. A level of
+clearing sweep is over and the core logic is out of reset. An accepted shot
+opens a window: events offered on cycles ``t+1`` to ``t+WINDOW`` are in it.
+The level fired for channel N is ``shot_level[3N+2:3N]``. A level of
 ``NUM_LEVELS`` or more is invalid for that channel.
 
-Each event in a window is binned at bin ``ts[11:3]`` (512 bins of 2 ns) of
-the histogram of the level fired for its channel. It is counted as an event
-of its pixel when the pixel is enabled in ``PIXEL_MASKn`` and the level is
-valid. Otherwise it is dropped and counted in the channel's dropped events.
+An event in a window whose pixel is enabled in the channel's active mask and
+whose shot's level is valid for its channel adds one to bin ``ts[11:3]`` (512 bins
+of 2 ns) of the histogram of that level, and is counted as an event of its
+pixel. Any other event in a window is dropped and counted in the channel's
+dropped events.
 Events outside every window are dropped and counted. Events during the
 clearing sweep are dropped and counted. Events while ``rst_core_n`` is low,
 and until the partitions leave reset, are dropped without being counted.
+From 200 clk_core cycles after ``rst_core_n`` rises, the reset sequence and
+the sweep are over, so events count and shots are accepted.
 
 A sub-frame is 8 shots. Every shot that opens a window counts toward the 8,
 including a shot whose level is invalid for some channel, so that all four
@@ -140,7 +143,15 @@ open, a readout is running or the sweep is running opens no window, does
 not count toward the 8, and is counted as a dropped shot of every channel.
 
 A frame is ``FRAME_LEN`` sub-frames. The histograms and the fired-shot count
-N of each level accumulate over the frame. Counts saturate at 65535.
+N of each level accumulate over the frame. Histogram counts saturate at
+65535.
+
+The counts of a sub-frame in its result packet (events per pixel, dropped
+events, dropped shots, shots fired per level) cover the cycles after the
+previous sub-frame's last window up to and including the last cycle of its
+own eighth window. Events and refused shots between the close of the eighth
+window and the next accepted shot count in the next sub-frame. Dropped
+events saturate at 65535 and dropped shots at 15.
 
 Back-to-back events on one bin
    Events on the same bin of the same level in consecutive cycles each add
@@ -153,15 +164,21 @@ Readout
 
 When the eighth window of a sub-frame closes, every channel reads out its
 512 bins through the pile-up correction of each level and the merge. The
-four channels read out in step. A readout takes 512 clk_h cycles and ends
-about 925 ns after the window closes, inside the 976 ns before the next
-shot. A shot during a readout is refused, as above. The readout of the last
+four channels read out in step. A readout takes 512 clk_h cycles. Shots are
+refused from the close of the eighth window until the last bin has left the
+partitions, which is 1,047 to 1,049 clk_core cycles (about 932 ns) after the
+close, depending on the phase of clk_h. A shot 1,098 cycles (976 ns) or
+more after the close is always accepted. The order is free for a shot in
+between, which is accepted or refused as a whole. The readout of the last
 sub-frame of a frame clears every histogram word behind its read, so the
 next frame starts from zero. After a core reset the histograms are cleared
 by a sweep of 128 clk_core cycles before events count.
 
-The values N (shots fired at each level in the frame) and P (pixels enabled
-in the channel's active mask) are latched when the readout starts.
+The values N (shots fired at each level in the frame), P (pixels enabled in
+the channel's active mask) and ``DEAD_BINS`` hold through the readout, since
+no shot is accepted and no configuration is loaded while it runs. The energy
+command and the result packet follow every readout, whether or not a level
+changes.
 
 Correction and merge
 --------------------
@@ -207,8 +224,8 @@ D - h. Where no level is normal and at least one is saturated, the merged
 rate is the ceiling and the merged saturation flag is set. Where every level
 is unused or blind, the merged rate is 0 and the flag is clear. The table
 sizes, fraction widths and rounding of the reciprocal and logarithm lookups
-are given in the specification, and the reference model computes the same
-bits.
+are given in Correction arithmetic, and the reference model computes the
+same bits.
 
 Returns and power selection
 ---------------------------
@@ -242,8 +259,13 @@ Registers
 Registers are 32 bits wide at 16-bit addresses and are reached only by
 packets on the inbound stream. Fields not listed read as 0 and ignore
 writes. A write to an address that is not listed, or to a read-only
-register, has no effect. Values outside a field's range are clamped when
-written.
+register, has no effect, and a read of an address that is not listed
+returns 0. A numeric field (``WINDOW``, ``DEAD_BINS``, ``FRAME_LEN``,
+``LOW_RATE``) takes the whole 32-bit data word as an unsigned number and
+clamps it to the field's range, so writing 0 to ``WINDOW`` gives 1. A bit
+field (``DUMP``, ``PIXEL_MASKn``) takes its own bits and ignores the rest.
+Reading a read-write register returns the value last written, not the set
+that the channels are using.
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +287,7 @@ written.
      - RW
      - [11:0]
      - 1152
-     - acquisition window in clk_core cycles
+     - acquisition window in clk_core cycles, 1 to 4095
    * - 0x0002
      - DEAD_BINS
      - RW
@@ -328,13 +350,17 @@ written.
      - current level of channel N in bits 3N+2:3N
 
 Configuration timing
-   A write packet is applied whole, at once, after its last word. The
-   channels take the new set together at the first accepted shot of the next
-   frame, so that the acquisition and readout of a frame use one
-   configuration. A write packet that ends during a frame therefore takes
-   effect at the next frame. The registers of the power selection
-   (``LOW_RATE``) and of the packets (``DUMP``) take effect at the next
-   readout.
+   A write packet is applied whole, at once, after its last word, and the
+   last of several writes to one address wins. Every well-formed write
+   packet then sends one commit to the channels, which copies all of their
+   registers together into a pending set. The channels take the pending set
+   as their active set at the first accepted shot of a frame, so that the
+   acquisition and readout of a frame use one configuration and never half
+   of a packet. A write packet that ends during a frame takes effect at the
+   next frame. For a packet that ends within about 100 ns before a frame's
+   first shot the order is free: the frame uses either the old or the new
+   set, each whole. ``LOW_RATE`` and ``DUMP`` are sampled when a readout
+   starts and apply to that readout's decision and packet.
 
 Inbound packets
 ---------------
@@ -365,11 +391,13 @@ word.
      - address
 
 A packet is malformed when its type is neither 1 nor 2, L is 0 or over 16,
-or ``tlast`` does not arrive exactly on word L after the header. A
-malformed packet is discarded up to its ``tlast``, nothing of it is
-applied, and ``BAD_PACKETS`` counts it. A read packet is answered by one
-response packet, whose values are all taken at one moment after its last
-word.
+or ``tlast`` does not arrive exactly on word L after the header. A header
+word that carries ``tlast`` is malformed too. A malformed packet is
+discarded up to its ``tlast``, nothing of it is applied, and
+``BAD_PACKETS`` counts it once, at its ``tlast``. A read packet is answered
+by one response packet, whose values are all taken at one moment after its
+last word. While a response is waiting or being sent, later inbound packets
+wait, and ``s_axis_tready`` falls once the inbound buffer is full.
 
 Outbound packets
 ----------------
@@ -391,8 +419,9 @@ Outbound packets
      - 4, number of words after the header (20, or 148 with a dump)
    * - result header
      - [51], [50], [49:48], [31:16]
-     - last sub-frame of a frame, dump present, dump channel, sub-frame
-       sequence number
+     - last sub-frame of a frame, dump present, dump channel (0 without a
+       dump), sub-frame sequence number (0 for the first readout after a
+       core reset, then one more for each readout, wrapping at 16 bits)
    * - dump words (128)
      - [16k+15:16k]
      - merged rate of bin 4j + k in dump word j
@@ -439,7 +468,7 @@ The five words of each channel:
      - [63]
      - aborted (last word of the packet only)
 
-A return is 32 bits: [15:0] rate, [24:16] bin, [29:25] saturation of each
+Unlisted bits of every outbound word are 0. A return is 32 bits: [15:0] rate, [24:16] bin, [29:25] saturation of each
 level at that bin, [30] merged saturation flag, [31] valid. An empty return
 is all zeros.
 
@@ -456,23 +485,46 @@ Resets
 ------
 
 ``rst_core_n`` and ``rst_fab_n`` are asynchronous at the ports and released
-inside on their own clocks. While either is low, ``s_axis_tready`` is low.
+inside on their own clocks. Each must be low for at least one period of its
+clock (888.9 ps for ``rst_core_n``, 1.25 ns for ``rst_fab_n``), since the
+sequences that follow a reset run by themselves after its release. While
+either is low, and for up to 31 ns after the later one rises,
+``s_axis_tready`` is low. ``test_mode`` high acts on the core side as a core
+reset.
 
 Core reset alone
    Every clk_core, clk_h and clk_q register returns to its reset value,
-   including the registers and the current levels. ``ecmd_valid`` is low.
-   Events and shots are ignored. Waiting result packets are lost. An open
-   outbound packet is completed by the stream side: ``m_axis_tvalid`` still
-   waits for each handshake, the rest of the words are zero up to the
-   length in the header, and bit 63 of the last word is set. An inbound
-   packet cut by the reset is discarded up to its ``tlast`` and counted
-   once the reset is over. After the reset the histograms are swept clear.
+   including the configuration registers, the status counters and the
+   current levels. ``ecmd_valid`` is low. Events and shots are ignored.
+   Result packets that have not started to leave, and a response that has
+   not started, are lost. An open outbound packet is completed by the
+   stream side: words already handed to the stream side are sent as they
+   are, ``m_axis_tvalid`` still waits for each handshake, the rest of the
+   words are zero up to the length in the header, and bit 63 of the last
+   word is set. An inbound packet cut by the reset is discarded up to its
+   ``tlast`` and counted in ``BAD_PACKETS`` once the reset is over. A packet
+   whose last word was taken but which was not yet applied is lost without
+   being counted. After the reset the dividers restart in phase and the
+   histograms are swept clear.
 
 Stream reset alone
-   The clk_fab logic returns to reset. An outbound packet in progress is
-   abandoned, its buffer is freed and the packet is counted as dropped; the
-   next packet starts with its header. The sender must also start again
-   with a header. Acquisition, readout and power selection go on.
+   The clk_fab logic returns to reset and ``m_axis_tvalid`` is low. A result
+   packet that has started to leave is abandoned, its buffer is freed and
+   the packet is counted in ``DROPPED_PACKETS``. A result packet that has not
+   started is sent after the reset, beginning with its header. A response
+   waiting or in progress is lost without being counted. An inbound packet
+   cut by the reset is lost without being counted, and the sender must
+   start again with a header. Acquisition, readout and power selection go
+   on.
+
+Release sequence
+   On the fall of ``rst_core_n`` the internal core reset is asserted within
+   4 clk_core cycles. After its rise, counting the first clk_core edge after
+   it as edge 1: the reset of the five dividers is held for 5 cycles from
+   edge 6, and all dividers start together at edge 12, where clk_h and
+   clk_q first rise; the partitions' and the top's clk_core logic leaves
+   reset after edge 51, and the clk_h and clk_q logic after edge 52; each
+   partition then sweeps its histograms for 128 cycles.
 
 Partition boundary
 ------------------
@@ -513,7 +565,7 @@ and are held for two clk_core cycles.
      - clk_core
      - state of the divider, compared with the top's
    * - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     -
+     - in, in, in, out
      -
      - test clock
      - as at the top

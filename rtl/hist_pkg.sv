@@ -57,4 +57,40 @@ package hist_pkg;
   localparam int CHANNEL_WORDS = 5;
   localparam int DUMP_WORDS = NUM_BINS / BINS_PER_WORD;
 
+  // correction arithmetic
+  localparam int CORRECTION_LATENCY = 7;
+  localparam int MERGE_LATENCY = 3;
+  localparam int TRIALS_BITS = 19;
+  localparam int WEIGHT_BITS = TRIALS_BITS;
+  localparam int EXPONENT_BITS = 5;
+  localparam int RECIP_INDEX_BITS = 5;
+  localparam int RECIP_INTERP_BITS = 9;
+  localparam int RECIP_FRACTION = 16;
+  localparam int RECIP_DELTA_BITS = 11;
+  localparam int LOG_INDEX_BITS = 5;
+  localparam int LOG_INTERP_BITS = 9;
+  localparam int LOG_FRACTION = 16;
+  localparam int LOG_DELTA_BITS = 11;
+  localparam int QUOTIENT_FRACTION = 14;
+  localparam logic [LOG_FRACTION-1:0] LN2_FIXED = 16'd45426;
+  localparam int MERGE_MANTISSA_BITS = 10;
+  localparam int MERGE_GUARD_BITS = 2;
+  localparam int MERGE_RECIP_BITS = 12;
+  typedef enum logic [1:0] {STATE_UNUSED, STATE_BLIND, STATE_SATURATED, STATE_NORMAL} level_state_t;
+
+  // top: return word of a result packet
+  localparam int RETURN_BITS = 32;
+  localparam int RETURN_RATE = 0;
+  localparam int RETURN_BIN = 16;
+  localparam int RETURN_LEVEL_SAT = 25;
+  localparam int RETURN_SAT = 30;
+  localparam int RETURN_VALID = 31;
+
+  // inbound requests between stream_in and config_registers
+  localparam int REQUEST_BITS = 48;
+  localparam logic [1:0] REQUEST_HEADER = 2'd0;
+  localparam logic [1:0] REQUEST_WORD = 2'd1;
+  localparam logic [1:0] REQUEST_LAST = 2'd2;
+  localparam logic [1:0] REQUEST_BAD = 2'd3;
+
 endpackage

@@ -1,0 +1,21 @@
+Histogram and adaptive-power unit
+=================================
+
+The documents of the unit, in reading order:
+
+Specification
+   What the unit does, its structure, clocks, resets, budgets, floorplan,
+   power and test.
+
+Interface
+   The ports, registers and packets, and the partition boundary.
+
+Correction arithmetic
+   The fixed-point detail of the pile-up correction and the merge.
+
+Integration notes
+   What the chip's top-level owner receives, and the clocks, resets, supply
+   and pins that the unit expects.
+
+Design review
+   The faults found in the plan, their fixes and the tests that cover them.

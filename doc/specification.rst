@@ -1,0 +1,783 @@
+Specification
+=============
+
+The histogram and adaptive-power unit (``histogram_unit``) turns the SPAD
+timestamps of four lidar receive channels into pile-up corrected histograms,
+finds the four strongest returns of each channel and chooses the laser energy
+level of each channel's next shot. Each channel is served by one hardened
+partition, ``channel_histogram`` (instances ``u_channel0`` to
+``u_channel3``), which bins events into one histogram per energy level and
+streams corrected and merged rates to the top. The top finds the returns,
+selects the power, formats the result packets and holds the configuration
+registers. The unit is built on ASAP7 for 1.125 GHz at the SS corner
+(0.63 V, 100 C), and the chip carries 32 copies of it for 128 channels.
+
+The number of energy levels is the package parameter ``NUM_LEVELS``. It is 4
+as planned and may be set from 3 to 5 after the first synthesis, whichever
+comes nearest 22,000 instances per partition. Every per-level structure
+(memory, bin update unit, correction unit) exists once per level, and the
+partitions are instantiated without parameter overrides. What is seen at the
+ports and in the registers is defined in Interface. This chapter describes
+how the unit produces it, and gives its structure, clocks, resets, budgets
+and floorplan.
+
+Operation
+---------
+
+Shots and windows
+   The top registers ``shot_start`` and ``shot_level`` on clk_core and passes
+   them to all four partitions one cycle later, so every partition sees every
+   shot in the same cycle. Each partition's ``event_input`` unit decides
+   acceptance by the rules of Interface, Events and shots. Because the four
+   partitions see the same shots, configuration and resets, they accept and
+   refuse the same shots. An accepted shot starts the window timer, which
+   counts ``WINDOW`` clk_core cycles. A shot whose level is invalid for one
+   channel still opens that channel's window and counts toward its
+   sub-frame, so the channels stay in step, but its events are dropped and
+   counted and it adds nothing to N.
+
+Binning
+   An event passes two registers before it reaches a memory: the port
+   register, and the decode register, which holds the bin (``ts[11:3]``), its
+   word address (bin bits 8 to 2), its lane (bin bits 1 and 0), the pixel and
+   the outcome of the window, mask and level checks. The decode register
+   addresses the memory of the shot's level. A memory word holds the 16-bit
+   counts of four adjacent bins. The level's ``bin_update`` unit reads the
+   word, selects the lane, adds one with saturation at 65535 and writes the
+   lane back under a one-lane write mask, all within one clk_core cycle.
+
+   A read on the edge of a write to the same word returns the old word.
+   When consecutive events hit the same bin, the unit therefore uses the
+   count it wrote in the previous cycle in place of the read data. The two
+   bins are compared one stage early, in the decode stage, to keep the
+   comparison out of the loop. Forwarding needs a valid write in the previous
+   cycle, and the readout clears the forwarding register, so a count written
+   before a frame's clear never reaches the next frame.
+
+Sub-frames and frames
+   ``event_input`` counts the shots that open a window. The eighth closes the
+   sub-frame, and the close of its window starts the readout. A frame is
+   ``FRAME_LEN`` sub-frames. The histograms, and the fired-shot count N of
+   each level, accumulate over the frame. N cannot saturate, since a frame
+   holds at most 4096 x 8 = 32,768 shots. The readout of a frame's last
+   sub-frame writes zero behind each word it reads, so the next frame starts
+   from zero. After a core reset every word is cleared by the sweep.
+
+Readout
+   ``readout_control`` starts the readout at the first rising edge of clk_h
+   after the last event of the eighth window has been written, which takes
+   at most four clk_core cycles after the window closes. It latches N of
+   every level and P, the number of enabled pixels, and holds them until the
+   readout ends.
+   The word address is issued on clk_h, every level's memory reads on the
+   following clk_core edge, and the word is captured on clk_h one core period
+   later. One word is read every four clk_h cycles, and the captured words
+   are streamed one bin per clk_h cycle, bins 0 to 511, into the correction
+   units. The event path and the readout share each memory's read port, so
+   shots are refused while a readout runs.
+
+   The stream takes 512 clk_h cycles (910.2 ns). Counted from the close of
+   the window, bin 511 leaves the read stage after at most 515 cycles
+   (915.6 ns) and leaves the correction units at most 8 cycles later
+   (929.8 ns), so the readout ends about 925 ns after the window closes.
+   Both figures lie inside the 976 ns before the next shot.
+
+Correction and merge
+   Each level has a ``pileup_correction`` unit. It keeps the counts of the
+   ``DEAD_BINS`` bins below the current bin and their sum S, forms
+   D = N x P - S, decides the level's state at the bin and computes its rate
+   r = -ln(1 - h / D) from a reciprocal table for 1/D and a logarithm table
+   for ln(1 - p), each with a normalised mantissa and linear interpolation.
+   The weight is D - h for a normal level and 0 otherwise. ``level_merge``
+   forms the weighted mean of the normal levels' rates with one more
+   reciprocal lookup, sets the merged saturation flag and passes on the
+   saturation of each level at the bin (``hs_level_sat``).
+
+   The states, their order of decision and the merged results are defined in
+   Interface, Correction and merge. The table sizes, fraction widths and
+   rounding are defined in Correction arithmetic, and the reference model
+   computes the same bits. The correction takes ``CORRECTION_LATENCY`` (at
+   most 8) and the merge ``MERGE_LATENCY`` (at most 3) clk_h cycles, both
+   fixed and set in the package. Both units run on a clk_h branch that is
+   gated on only during the readout.
+
+Returns
+   The top registers each partition's stream on clk_h. A ``peak_tracker`` per
+   channel keeps the two previous merged rates to test for a local maximum
+   and inserts each maximum into a four-entry sorted list in one clk_h cycle,
+   so the returns are complete two cycles after bin 511 arrives. Each entry
+   holds a return in the 32-bit format of Interface, Outbound packets,
+   including the level saturation bits of its bin. The tracker also sums the
+   512 merged rates (25 bits) for the channel's mean rate.
+
+Power selection
+   After the last bin ``power_select`` chooses each channel's next level from
+   its strongest return, that return's saturation bit at the current level,
+   the mean rate and ``LOW_RATE``, by the rules of Interface, Returns and
+   power selection. The four levels are registered on clk_q and leave on
+   ``ecmd_level`` with a one-cycle pulse on ``ecmd_valid``. The current levels
+   are kept at the top and read as ``LEVELS``.
+
+Result packets
+   Once power selection has finished for a sub-frame, ``result_formatter``
+   writes one result packet (Interface, Outbound packets) into one of the two
+   result buffers on clk_h, while ``stream_out`` drains the other through the
+   outbound clock-crossing FIFO to the stream on clk_fab. A buffer holds one
+   packet of at most 149 words, so one packet can wait for a stalled network
+   for a whole sub-frame. A packet that finds both buffers full is dropped and
+   counted. The response arbiter in ``stream_out`` places a waiting response
+   packet ahead of the next result packet, only at packet boundaries.
+
+Configuration
+   ``stream_in`` parses inbound packets on clk_fab, and their words cross to
+   ``config_registers`` on clk_q through the inbound FIFO. A write packet is
+   applied only when its last word arrives at the length in its header, and
+   then to every register at once, after which ``cfg_commit`` pulses for one
+   clk_q cycle. A cut or malformed packet is discarded up to its ``tlast``
+   and counted. Registers on clk_core, enabled in the clk_h phase, carry
+   ``cfg_commit`` and the values to the four partitions, which copy them
+   into a pending set. A partition loads its
+   active set from the pending set with the first accepted shot of a frame,
+   so the acquisition and readout of a frame use one configuration, and all
+   registers of a packet move together. ``LOW_RATE`` and ``DUMP`` stay at the
+   top and are sampled when a readout starts. A read packet is answered from
+   values taken in one cycle after its last word.
+
+Structure
+---------
+
+The instance counts below are the estimates that sized the floorplan. The
+first synthesis replaces them, and the run record gives the measured counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Count
+     - Instances (estimate)
+   * - partition
+     - ``event_input`` (port registers, pixel mask, bin decode, window timer,
+       shot and sub-frame counters, pending and active configuration)
+     - 1
+     - 800
+   * - partition
+     - ``bin_update`` with ``histogram_memory``
+     - per level
+     - 500 each
+   * - partition
+     - ``readout_control`` (read sequencing, clk_h capture, clearing)
+     - 1
+     - 900
+   * - partition
+     - ``pileup_correction``
+     - per level
+     - 3,300 each
+   * - partition
+     - ``level_merge`` and stream output
+     - 1
+     - 2,000
+   * - partition
+     - ``channel_status`` (pixel, shot and drop counters)
+     - 1
+     - 600
+   * - partition
+     - divider, clock gates, tree, hold and repair buffers
+     -
+     - 2,000
+   * - partition
+     - total at 4 levels
+     -
+     - 21,500, taken as 22,000
+   * - top
+     - ``stream_in`` and ``config_registers``
+     - 1
+     - 4,000
+   * - top
+     - ``peak_tracker``
+     - 4
+     - 800 each
+   * - top
+     - ``power_select``
+     - 1
+     - 800
+   * - top
+     - ``result_formatter`` with two ``result_memory``
+     - 1
+     - 2,000
+   * - top
+     - ``stream_out`` with response arbiter
+     - 1
+     - 1,500
+   * - top
+     - clock-crossing FIFOs and synchronizers
+     -
+     - 1,500
+   * - top
+     - ``clock_reset``, ``shot_interface``, partition boundary registers,
+       status collection
+     - 1
+     - 2,100
+   * - top
+     - tree and repair buffers
+     -
+     - 1,000
+   * - top
+     - total
+     -
+     - 16,100, taken as 16,000
+
+The partition's clock and repair share holds about 700 buffers for the
+memories' 50 ps input hold and about 700 for hold in the shift mode. The
+unit totals about 104,000 instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Size
+     - Count
+     - Clocks
+     - Use
+   * - level histogram, behind ``histogram_memory``
+     - ``fakeregfile_128x64``, 1R1W
+     - 8.36 x 33.6 um
+     - ``NUM_LEVELS`` per partition, 16 in all
+     - ``rclk`` and ``wclk`` on gated clk_core
+     - 512 counts of 16 bits per level
+   * - result buffer, behind ``result_memory``
+     - ``fakeram_256x64``, single port
+     - 16.72 x 42.0 um
+     - 2 at the top
+     - clk_h
+     - alternate result packets
+
+Both wrappers have behavioural models written from the macros' Liberty
+pins. The macros' Liberty is typical only, so their timing carries a 10%
+derate, and every figure below that depends on it is an estimate.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Made by
+     - Period
+     - Contents
+   * - clk_core
+     - port ``clk_core``, from the chip PLL
+     - 888.889 ps (1.125 GHz)
+     - event path, bin update, memories, dividers, partition boundary
+       registers
+   * - clk_h
+     - divider by 2 in each partition and one at the top
+     - 1777.778 ps
+     - readout capture, correction, merge, peak trackers, result buffers
+   * - clk_q
+     - divider by 4 at the top
+     - 3555.556 ps
+     - configuration registers, power selection, energy command
+   * - clk_fab
+     - port ``clk_fab``, from the chip network
+     - 1250 ps (800 MHz)
+     - inbound parser, outbound stream, the clk_fab sides of the FIFOs
+
+clk_core, clk_h and clk_q are synchronous and all in phase, and every path
+among them is timed in full, with no multicycle path. clk_fab is
+asynchronous to them and is crossed only through Gray-coded FIFOs and
+two-flop synchronizers behind their wrappers. The SDC names the clocks
+exactly as in the table, in both modes.
+
+Divider phases
+   Each divider is a flop ``div_q`` on clk_core, which ``rst_div`` resets to
+   0 and which toggles on every clk_core edge after. clk_h is ``div_q``
+   passed through ``clock_mux``. The enable ``h_phase`` is the inverse of
+   ``div_q``, high in the clk_core cycle that ends on a rising edge of clk_h.
+   A clk_core register that talks to clk_h logic, or that crosses the
+   partition boundary at the clk_h rate, updates only when ``h_phase`` is
+   high. Each partition drives ``div_q`` out on ``div_phase``. The top has an
+   identical divider, compares the four ``div_phase`` inputs with it in every
+   cycle and sets the sticky phase error in ``STATUS`` on a mismatch.
+
+   At the top a second flop, ``q_state``, toggles on clk_core when
+   ``h_phase`` is high and is reset with the divider. clk_q is ``q_state``
+   through its own ``clock_mux``, so clk_q rises only on rising edges of
+   clk_h. ``ecmd_phase`` is ``h_phase`` and not ``q_state``, high in the
+   clk_core cycle that ends on a rising edge of clk_q.
+
+Modes
+   In the functional mode (``func``) ``test_mode`` is 0. In the scan shift
+   mode (``shift``) the ports ``clk_core`` and ``clk_fab`` carry the 100 MHz
+   test clock, ``test_mode`` is 1, and the bypass input of every
+   ``clock_mux`` passes clk_core in place of ``div_q`` and ``q_state``, so
+   clk_h and clk_q are the test clock. ``test_mode`` also holds the reset
+   sequencer in reset, so all five dividers leave the shift mode together
+   and in phase.
+
+Resets
+------
+
+``rst_core_n`` resets the clk_core, clk_h and clk_q logic and ``rst_fab_n``
+the clk_fab logic. Both are asynchronous at the ports and pass through
+``reset_synchronizer``. Every flop outside it resets synchronously, since no
+ASAP7 scan flop has an asynchronous reset. The effect of each reset alone at
+the ports is defined in Interface, Resets. Inside, they act as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Resets
+   * - ``rst_core_n``
+     - clk_core
+     - through the sequencer: the five dividers (``rst_div``), the partitions
+       (``rst_core``), the top's ``rst_core``, ``rst_h`` and ``rst_q``, which
+       clear the configuration registers, current levels, peak trackers, formatter and
+       result buffer state, and the core sides of both FIFOs
+   * - ``rst_fab_n``
+     - clk_fab
+     - ``rst_fab``: the parser, ``stream_out`` and the clk_fab sides of both
+       FIFOs
+   * - ``rst_div``
+     - clk_core
+     - the divider of a partition or of the top, and ``q_state``
+   * - ``rst_core`` (partition pin)
+     - clk_core
+     - every partition flop except the divider
+
+A FIFO is cleared from the sequenced resets when either of its sides
+resets, and each side leaves its clear only after it has seen the other
+side's pointer at zero. ``s_axis_tready`` stays low until both sides are out
+of reset. On a core reset ``stream_out`` completes an open outbound packet
+itself, and on a fab reset the drain abandons its packet, frees the buffer
+and counts the packet as dropped. Every ``clock_gate`` keeps its clock
+running while its domain is in reset, so gated flops see their synchronous
+reset.
+
+Release sequence
+   When the synchronized ``rst_core_n`` is asserted, the sequencer in
+   ``clock_reset`` resets the dividers for a few clk_core cycles and holds
+   every other core reset. It then releases ``rst_div`` on one clk_core edge
+   through register chains of equal length to the four partitions and to the
+   top's divider, so all five dividers start in the same cycle. The dividers
+   run while the other resets are still held, so every synchronous reset on
+   clk_h and clk_q sees at least 8 clk_q edges. The sequencer releases
+   ``rst_core`` at least 32 clk_core cycles after ``rst_div``, and only after
+   ``rst_core_n`` has been released. The partitions then sweep their
+   memories for 128 clk_core cycles before events count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interval
+     - Minimum length
+     - Set by
+   * - ``rst_core_n`` low
+     - |rst_core_min|
+     - the reset synchronizer; the divider reset, the 8 clk_q edges and the FIFO clear follow by themselves
+   * - ``rst_fab_n`` low
+     - |rst_fab_min|
+     - the reset synchronizer; the FIFO clear waits for both sides by itself
+   * - ``rst_div`` high at assertion
+     - |rst_div_pulse|
+     - reset sequencer
+   * - ``rst_div`` release to ``rst_core`` release
+     - 32 clk_core cycles (40 as built)
+     - 8 clk_q edges on every clk_q reset
+
+Pipeline and budgets
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Clock
+     - Stages
+   * - event port to memory read address
+     - clk_core
+     - 2 (port register, decode register)
+   * - bin update loop: read, lane select, forward, increment, write
+     - clk_core
+     - 1
+   * - readout read: address, memory read, capture
+     - clk_h, clk_core, clk_h
+     - 1 core period each way
+   * - correction
+     - clk_h
+     - at most 8
+   * - merge
+     - clk_h
+     - at most 3
+   * - partition output to top input
+     - clk_core in the clk_h phase, then clk_h
+     - 2 (one register on each side)
+   * - local maximum and sorted insert
+     - clk_h
+     - 2
+   * - power selection and energy command register
+     - clk_h, clk_q
+     - at most 4 clk_h cycles
+
+Power-selection loop
+   The loop runs from the close of a sub-frame's last window to
+   ``ecmd_valid``, and Interface, Returns and power selection limits it to
+   540 clk_h cycles (960 ns), because the laser fires again. The bin stream
+   fills most of it.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Stage
+        - clk_h cycles
+      * - window close to first read address (last event written after 4
+          clk_core cycles, then the next clk_h edge)
+        - 3
+      * - first read, address to capture
+        - 1
+      * - bins 1 to 511
+        - 511
+      * - correction
+        - 8
+      * - merge
+        - 3
+      * - partition output register
+        - 1
+      * - top input register
+        - 1
+      * - local maximum and insert
+        - 2
+      * - power selection and clk_q output register
+        - 4
+      * - total
+        - 534
+      * - reserve
+        - 6
+
+   Beyond the 512 cycles of the stream with its first read, the latencies
+   take 22 of the 28 cycles. The testbench's sustained workload prints the
+   worst loop as ``FIGURE loop_clk_h``.
+
+Bin-update loop
+   The loop closes in one clk_core cycle beside the memory read.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Item
+        - ps
+      * - clk_core period
+        - 888.9
+      * - memory read, 218 ps with the 10% derate (estimate)
+        - -240.0
+      * - memory write setup
+        - -50.0
+      * - setup uncertainty, 3%
+        - -26.7
+      * - left for lane select, forward, increment and wires
+        - 572.2
+
+   With the 5% late derate on cells and nets, the logic and wires must come
+   to at most 545 ps at SS before derating. The skew between the
+   memory's ``rclk`` and ``wclk`` comes out of the same margin.
+
+Readout crossing
+   The read address is launched on clk_h and sampled by the memory on the
+   next clk_core edge. The read data is launched by the memory on clk_core
+   and captured on clk_h one core period later. Let dL be the arrival of
+   clk_h at the crossing flops minus the arrival of clk_core at the memory.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Check
+        - Slack, ps
+        - dL moves it by
+      * - data setup
+        - 888.9 - 240.0 - 26.7 - setup - wire = 622.2 - setup - wire
+        - +dL
+      * - data hold, against the memory's next read
+        - 196.2 - 8 - hold = 188.2 - hold (218 ps with a 10% early derate)
+        - -dL
+      * - address setup
+        - 888.9 - 26.7 - 50 - clock to output - wire
+        - -dL
+      * - address hold
+        - clock to output + wire - 50 - 8
+        - +dL
+
+   A late clk_h helps the data setup and the address hold and costs the data
+   hold and the address setup, and an early clk_h does the reverse. The
+   crossing skew limit keeps dL within 80 ps either way. At dL = -80 ps the
+   address path needs at least 138 ps from clk_h to the memory pin, which
+   the hold buffers of the partition's budget provide.
+
+Clock skew and insertion delay
+   Skew is at most 100 ps within a domain and at most 80 ps between any two
+   of clk_core, clk_h and clk_q at their crossing registers and at the
+   memories. Insertion delay is at most 595 ps on clk_core and 714 ps on
+   clk_h and clk_q, and these are ceilings, not targets. A divided branch
+   carries about 170 ps at SS (estimate) of divider, clock gate and bypass
+   mux that clk_core does not. Built to both ceilings, the two clocks would
+   differ by 119 ps at the crossings.
+
+   Each divider is therefore fed from the clk_core trunk ahead of the leaf
+   tree. If the divider's tap is T ps from the clk_core port and the divided
+   leaf tree adds Ld, the divided sinks arrive at T + 170 + Ld, and the
+   clk_core crossing sinks, at most 595 ps, must lie within 80 ps of it.
+   Hence T + Ld must stay within 595 + 80 - 170 = 505 ps, which is tighter
+   than the 544 ps that the divided ceiling allows. The clk_core branches to
+   crossing registers and memories are padded after the tree is built
+   where needed. The partition's boundary latency, from its ``clk_core`` pin
+   to its sinks, is stated in Integration notes, Clock latency, and the
+   top's tree to the four partition clock pins is balanced to it. The spread
+   of the 170 ps between SS and FF must also stay within the 80 ps, so the
+   crossings are checked at both corners.
+
+Port budgets at the top
+   A budget is the share of the period left outside the unit, counted from
+   the mean clock arrival at the port registers. The inside keeps the rest
+   less the setup uncertainty.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Ports
+        - Clock
+        - Outside
+        - Outside, ps
+        - Inside after uncertainty, ps
+      * - events
+        - clk_core
+        - input 50%
+        - 444.4
+        - 417.8
+      * - shot
+        - clk_core
+        - input 40%
+        - 355.6
+        - 506.7
+      * - ``ecmd_valid``, ``ecmd_level``
+        - clk_q
+        - output 45%
+        - 1600.0
+        - 1848.9
+      * - ``ecmd_phase``
+        - clk_core
+        - output 45%
+        - 400.0
+        - 462.2
+      * - inbound and outbound streams
+        - clk_fab
+        - input and output 40%
+        - 500.0
+        - 712.5
+      * - every port in the shift mode
+        - test clock, 10 ns
+        - input and output 40%
+        - 4000
+        - 5700
+
+Port budgets of the partition
+   Every partition port is registered inside the partition on clk_core, and
+   the top times each boundary path in one core period. The partition's SDC
+   sets the input and output delays of every functional port to 70% of the
+   clk_core period (622.2 ps). The partition then keeps 27% (240.0 ps) for
+   its pin-to-register and register-to-pin paths after the 3% uncertainty.
+   The top keeps 70% for its launching or capturing register, its wires and
+   the clock difference between the levels (at most 100 ps within clk_core,
+   80 ps to clk_h). For the events, whose top budget leaves 50% outside the
+   die, the top's wire from the die pin to the partition pin gets the
+   remaining 20% (177.8 ps) for about 4 um. In the shift mode the partition
+   uses 40% of the 10 ns test clock, as the top does.
+
+Floorplan
+---------
+
+The first outline follows the data flow from the event ports at the south
+edge to the streams at the north. It rests on the instance estimates, and
+the first synthesis corrects it. The run record gives the corrected outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Figure
+   * - cell instances (estimate)
+     - 22,000
+   * - mean cell area (estimate)
+     - 0.12 um2
+   * - cell area
+     - 2,640 um2
+   * - level memories, 4 of 8.36 x 33.6 um
+     - 1,123.6 um2
+   * - cells and macros
+     - 3,763.6 um2
+   * - core area at 56% utilization
+     - 6,720.7 um2
+   * - outline
+     - 48 x 140 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Die
+     - Figure
+   * - width: 4 um margin, four partitions of 48 um, three 8 um channels,
+       4 um margin
+     - 224 um
+   * - height: 4 um under the partitions, 140 um partitions, 4 um channel,
+       52 um top strip
+     - 200 um
+   * - top strip: 42 um result buffers and 10 um for halo and routing
+     - 52 um
+   * - top strip use: 1,920 um2 of cells (16,000 x 0.12 um2) and 1,404.5 um2
+       of buffers over 224 x 52 um
+     - 28.5%
+
+The partitions stand in a row 4 um above the south edge, 8 um apart, with
+each partition's event ports on the die edge beneath it. The strip is set
+by the height of the result buffers, not by its cell area.
+
+Inside a partition the event input and shot decode sit at the south edge.
+The level memories stand in two facing pairs at mid-height, levels 0 and 1
+on the west edge, mirrored, and levels 2 and 3 on the east edge, with their
+pins toward the 31 um of logic between the pairs. Each bin update unit sits
+at its memory's pins, the correction units fill the column between and above
+the pairs, and the merge and output registers sit at the north edge under
+the top's peak tracker for that channel. The clock pin is at the middle of
+the north edge, next to the divider.
+
+In the top strip the shot interface and power selection sit at the west end
+beside their ports, a peak tracker sits above each partition, the clock and
+reset unit and the configuration registers sit at the middle below the clock
+ports, and the result buffers, formatter and stream logic sit at the north
+edge. The clk_core trunk runs from the port at the middle of the north edge
+to the four partition clock pins as a balanced tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Partition pins
+     - Top pins
+   * - south
+     - events (16)
+     - events, 16 under each partition
+   * - west
+     -
+     - shot (13), energy command (14)
+   * - north
+     - every other pin (261 at 4 levels)
+     - streams (134), clocks and resets (4), test (20)
+
+The partition's 261 north pins take one pin per 0.18 um of its 48 um edge,
+about every fourth track of M5.
+
+Layers and supply
+   The partitions route on M1 to M5. Their supply pins are their M5 straps,
+   which cross the memories' M4 rails. The top routes on M1 to M7, and its
+   M6 and M7 straps cover the die and join the partitions' M5 pins. The chip
+   feeds the top at the crossings of its own M8 straps, which the top's
+   sign-off models as source points. Their pitch is given in Integration
+   notes, Supply, and the strap widths are sized from the sign-off power
+   figure.
+
+Power
+-----
+
+A level memory's Liberty charges 1.345 pJ on every clock edge, rising and
+falling, of each of its two clock pins. Running freely at 1.125 GHz that is
+3.03 mW per pin and 6.05 mW per memory, or 24.2 mW per partition. Each
+memory's ``rclk`` and ``wclk`` are therefore gated off outside its own
+level's windows, the readout and the sweep. At the default window and a shot
+period of 2 us (the 1024 ns window and the 976 ns after it), one memory runs
+through each of the 8 windows of a 16 us sub-frame and all four run through
+its 910 ns readout. That comes to about 4.5 mW per partition (estimate).
+The sign-off adds 4 mW per level memory and 2 mW per result buffer on top of
+the Liberty power.
+
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Drop per rail at 0.63 V
+     - Stated macro power
+     - Current from it
+   * - partition
+     - 1%
+     - 6.3 mV
+     - 4 x 4 mW = 16 mW
+     - 25.4 mA
+   * - top
+     - 2%
+     - 12.6 mV
+     - 2 x 2 mW and four partitions, 68 mW
+     - 107.9 mA
+   * - unit
+     - 3%
+     - 18.9 mV
+     - 68 mW
+     -
+
+The logic's own power comes from the sign-off power run on the testbench's
+sustained workload and adds to these currents.
+
+SLVT cells are at most 32% of the instances at each level, which is about
+7,040 per partition and 5,120 at the top at the estimated counts.
+
+Test and clock gating
+---------------------
+
+Every flop is on a scan chain except the first stage of each synchronizer.
+A partition has 8 chains. The top has 9. Chains 0 to 7 run through the top's
+clk_core, clk_h and clk_q flops and through the same-numbered chain of each
+partition in series, and chain 8 holds the clk_fab flops. Scan flops and
+chains are inserted after synthesis, and the RTL ties ``scan_out`` low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops (estimate)
+   * - partition, each of 8
+     - 510 (about 4,100 flops, most in the correction pipelines)
+   * - top, chains 0 to 7
+     - 350 of the top's own and 4 x 510 in the partitions, 2,390
+   * - top, chain 8
+     - 1,000
+   * - longest chain at 100 MHz
+     - 23.9 us per load
+
+The flop counts are estimates from the pipeline widths. The scan insertion
+replaces them, and its run record gives the chain lengths.
+
+Clock gates are ASAP7 ICG cells behind ``clock_gate``, with the test enable
+on ``scan_en``. A gate's enable includes its domain's reset. The correction
+units, the merge and the bin update units of idle levels are gated off
+outside their work, so most of a partition's clock power is spent during the
+readout.
+
+Sign-off
+--------
+
+Both levels are signed off by the ``signoff`` command in the modes ``func``
+and ``shift``, with the partition tested where it stands in the top's
+testbench. The sustained workload prints ``FIGURE loop_clk_h`` and
+``FIGURE event_rate_pct`` (events counted as a share of events offered at one
+per channel per clk_core cycle). The project's own scripts cover flat timing
+across the levels in both modes, skew per domain and at the crossing
+registers, insertion delay, utilization, the Vt mix, a scan shift simulation
+through every chain and a four-state reset simulation.
+
+.. |rst_core_min| replace:: one clk_core period (888.9 ps)
+.. |rst_fab_min| replace:: one clk_fab period (1.25 ns)
+.. |rst_div_pulse| replace:: 5 clk_core cycles
