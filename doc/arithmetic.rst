@@ -133,23 +133,28 @@ normal, the merged rate is 0xFFFF with the saturation flag set when any level
 is saturated, and 0 with the flag clear otherwise. ``out_level_sat`` has bit
 l set when level l is saturated, whatever the other levels are.
 
-When at least one level is normal, the weights are scaled together. Let E
-be the position of the leading one of the OR of the weights. Each weight
-becomes w' = (w x 2^11) >> E, truncated to 12 bits
-(``MERGE_WEIGHT_BITS``), so the largest has its leading one at bit 11. Then
+When at least one level is normal, each product w x r is formed from the
+leading 10 bits (``MERGE_MANTISSA_BITS``) of the weight and of the rate, and
+the sum is divided by the exact weight sum.
 
-1. numerator = sum of w' x r over the levels (weights of levels that are
-   not normal are 0), denominator = sum of w', which lies in [2^11, 2^14);
-2. the denominator is normalised to 1.f x 2^eS (eS from 11 to 13), the
-   reciprocal table gives inv from the 14-bit key as for the rate, and the
-   top 14 bits of inv are kept (``MERGE_RECIP_BITS``);
-3. the numerator is truncated by 9 bits, n = numerator >> 9, keeping 2
-   guard bits (``MERGE_GUARD_BITS``) below the final scale;
-4. with s = 16 + eS - 11, the merged rate is (n x inv + 2^(s-1)) >> s.
+1. For a non-zero weight, w = mw x 2^(eW - 9) with mw the leading 10 bits
+   (truncated, zero-padded below a short weight). The rate gives mr and eR
+   in the same way. A zero weight or rate gives a zero mantissa.
+2. The weight sum W (21 bits) is normalised to 1.f x 2^eS, and the
+   reciprocal table gives inv from its 14-bit key as for the rate. The top 12
+   bits of inv are kept (``MERGE_RECIP_BITS``).
+3. Each product mw x mr (20 bits) is shifted right by eS + 16 - eW - eR,
+   which aligns it to 2^-2 LSB of the result (``MERGE_GUARD_BITS``). No shift
+   is to the left, because no weight exceeds W. The aligned products are
+   summed to the numerator n (19 bits).
+4. The merged rate is (n x inv + 2^13) >> 14.
 
-Numerator and denominator use the same scaled weights, so the result is a
-true weighted mean of the rates and equal rates merge to themselves within
-the reciprocal's error.
+Each truncated mantissa lowers a product by at most 2^-9 of its value, and
+the alignment loses less than 2^-2 LSB per level. The merged rate is
+therefore never above the exact weighted mean by more than the
+reciprocal's error and the final rounding, and never below it by more than
+about 0.4% plus 1 LSB, whatever the spread of the weights. Because every
+normal rate is at most 0xD2B7, so is the merged rate.
 
 Pipeline
 --------
@@ -188,13 +193,13 @@ state that outlives a bin except the count history, which bin 0 clears.
      - rate and weight by state, output register
    * - level_merge
      - 1
-     - weight scaling, weight sum
+     - mantissa products, weight sum and its normalisation
    * -
      - 2
-     - weighted sum of rates, reciprocal of the weight sum
+     - alignment and sum of the products, reciprocal of the weight sum
    * -
      - 3
-     - mean and rounding, output register
+     - quotient and rounding, output register
 
 ``CORRECTION_LATENCY`` is 7 and ``MERGE_LATENCY`` is 3.
 
@@ -203,7 +208,9 @@ Accuracy
 
 ``python3 model/correction.py`` runs the accuracy sweep below with seed 1
 and compares the fixed-point result with the float formula. An error is
-counted as outside when it exceeds both 2 LSB and 1% of the exact rate.
+counted as outside when it exceeds both 2 LSB and 1% of the exact rate. The
+relative error is taken over cases whose exact rate exceeds 200 LSB, where
+1% is more than 2 LSB.
 
 .. list-table::
    :header-rows: 1
@@ -212,49 +219,50 @@ counted as outside when it exceeds both 2 LSB and 1% of the exact rate.
      - Cases
      - Largest error
      - RMS error
+     - Largest relative error
      - Outside
    * - rate, every D up to 2048 with every h < D
      - 2,098,176
      - +1.49 LSB
      - 0.38 LSB
+     - 0.52%
      - 0
    * - rate, D log-uniform from 1 to 524280, h uniform below D
      - 1,000,000
      - +1.46 LSB
      - 0.42 LSB
+     - 0.53%
      - 0
    * - merge against the float weighted mean of the fixed rates
      - 99,612
-     - -16.3 LSB
-     - 0.88 LSB
+     - -75 LSB
+     - 6.5 LSB
+     - 0.72%
      - 0
    * - merge against the float weighted mean of the float rates
      - 99,612
-     - -16.4 LSB
-     - 0.91 LSB
+     - -75 LSB
+     - 6.4 LSB
+     - 0.88%
      - 0
 
 The merge sweep draws four levels per case, each blind with probability
 1/4 or else with D log-uniform up to 524280 and a rate spread over a factor
 of 20 around a common value between 1e-4 and 8.
 
-Every case of the merge sweep is within 1% of its rate, the largest error
-included. The sizes were chosen by rerunning random sweeps of this kind
-with the constants changed. With 32 entries in each table the worst rate
-error is 1.4 to 1.5 LSB, set by the tables' interpolation. A 16-entry
-reciprocal table gives 2.7 LSB and misses the 2 LSB aim, and 64 entries in
-both give 0.7 LSB for twice the table logic, which the aim does not need.
-Steps of 9 bits with a 14-bit quotient fraction reach the table limit,
-while 8-bit steps give 1.7 LSB with a 13-bit fraction and 2.1 LSB with a
-12-bit one. For the merge, 12 scaled weight bits keep every sweep case
-within the aim, while 11 bits leave about 0.02% of the cases outside and
-10 bits about 0.2%.
+The sizes were chosen by rerunning random sweeps of this kind with the
+constants changed. With 32 entries in each table the worst rate error is
+1.4 to 1.5 LSB, set by the tables' interpolation. A 16-entry reciprocal
+table gives 2.7 LSB and misses the 2 LSB aim, and 64 entries in both give
+0.7 LSB for twice the table logic, which the aim does not need. Steps of
+9 bits with a 14-bit quotient fraction reach the table limit, while 8-bit
+steps give 1.7 LSB with a 13-bit fraction and 2.1 LSB with a 12-bit one.
 
-The scaled weights lose the low bits of a weight far below the largest.
-The error of the merged rate is at most the sum over the levels of
-d x abs(r - mean) / W, where d < 2^(E-11) is the truncation of each weight
-and W the sum of the weights. It reaches several percent only when a level
-with a weight more than about 2^8 below the largest has a rate much higher
-than the mean. For example weights 500000 and 2000 with rates 0 and 40000
-LSB give 153 against 159.4. The model test keeps this case as an expected
-failure.
+In the merge, 10-bit mantissas bound the truncation of weight and rate
+together to 0.4%, and 9-bit ones to 0.8%, which leaves too little of the 1%
+aim for the rest. Two guard bits and a 12-bit reciprocal add at most 1 LSB
+and 0.05%. A merge that scales all weights by one shared exponent needs no
+rate mantissas, but it drops the low bits of a weight far below the
+largest, and weights of 500000 and 2000 with rates 0 and 40000 LSB then
+give 153 against 159.4 with 12 kept bits. The mantissa products give 159
+for this case, which the model test keeps.

@@ -248,8 +248,9 @@ def _summary(name, errors, references):
     worst = max(errors, key=abs)
     rms = math.sqrt(sum(e * e for e in errors) / len(errors))
     outside = sum(1 for e, r in zip(errors, references) if abs(e) > max(2.0, 0.01 * r))
+    relative = max((abs(e) / r for e, r in zip(errors, references) if r > 200.0), default=0.0)
     print(f"{name}: {len(errors)} cases, max error {worst:+.2f} LSB, rms {rms:.3f} LSB, "
-          f"outside max(2 LSB, 1%): {outside}")
+          f"max relative error above 200 LSB {100.0 * relative:.3f}%, outside max(2 LSB, 1%): {outside}")
 
 
 def sweep(seed=1, random_cases=1000000, exhaustive_trials=2048, merge_cases=100000):

@@ -42,7 +42,7 @@ def readouts(rng):
     """(shots, pixels, dead_bins, counts) of every level readout."""
     cases = []
 
-    # typical frames with one or two returns
+    # typical frames with one to three returns
     for shots, pixels, dead in [(64, 8, 4), (8, 8, 4), (4096, 6, 2), (512, 3, 8), (65535, 8, 1)]:
         returns = [(rng.uniform(20, 490), rng.uniform(0.05, 3.0), rng.uniform(1, 6))
                    for _ in range(rng.randint(1, 3))]

@@ -1,7 +1,7 @@
 package hist_pkg;
 
   // sizes
-  localparam int NUM_LEVELS = 4;
+  localparam int NUM_LEVELS = 3;
   localparam int LEVEL_BITS = 3;
   localparam int NUM_CHANNELS = 4;
   localparam int NUM_PIXELS = 8;

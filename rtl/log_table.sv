@@ -7,47 +7,43 @@ module log_table
   output logic [LOG_DELTA_BITS-1:0] delta
 );
 
-  logic [LOG_FRACTION+LOG_DELTA_BITS-1:0] entry;
-
   // ln x at x = 1 + index/32, and the rise to the next node
-  always_comb begin
-    case (index)
-      5'd0: entry = {16'd4, 11'd2016};
-      5'd1: entry = {16'd2020, 11'd1957};
-      5'd2: entry = {16'd3977, 11'd1899};
-      5'd3: entry = {16'd5876, 11'd1846};
-      5'd4: entry = {16'd7722, 11'd1796};
-      5'd5: entry = {16'd9518, 11'd1747};
-      5'd6: entry = {16'd11265, 11'd1702};
-      5'd7: entry = {16'd12967, 11'd1659};
-      5'd8: entry = {16'd14626, 11'd1619};
-      5'd9: entry = {16'd16245, 11'd1579};
-      5'd10: entry = {16'd17824, 11'd1542};
-      5'd11: entry = {16'd19366, 11'd1506};
-      5'd12: entry = {16'd20872, 11'd1473};
-      5'd13: entry = {16'd22345, 11'd1440};
-      5'd14: entry = {16'd23785, 11'd1410};
-      5'd15: entry = {16'd25195, 11'd1379};
-      5'd16: entry = {16'd26574, 11'd1352};
-      5'd17: entry = {16'd27926, 11'd1324};
-      5'd18: entry = {16'd29250, 11'd1297};
-      5'd19: entry = {16'd30547, 11'd1273};
-      5'd20: entry = {16'd31820, 11'd1248};
-      5'd21: entry = {16'd33068, 11'd1225};
-      5'd22: entry = {16'd34293, 11'd1202};
-      5'd23: entry = {16'd35495, 11'd1181};
-      5'd24: entry = {16'd36676, 11'd1160};
-      5'd25: entry = {16'd37836, 11'd1140};
-      5'd26: entry = {16'd38976, 11'd1120};
-      5'd27: entry = {16'd40096, 11'd1102};
-      5'd28: entry = {16'd41198, 11'd1083};
-      5'd29: entry = {16'd42281, 11'd1065};
-      5'd30: entry = {16'd43346, 11'd1049};
-      5'd31: entry = {16'd44395, 11'd1032};
-    endcase
-  end
+  localparam logic [LOG_FRACTION+LOG_DELTA_BITS-1:0] ENTRIES [32] = '{
+    {16'd4, 11'd2016},
+    {16'd2020, 11'd1957},
+    {16'd3977, 11'd1899},
+    {16'd5876, 11'd1846},
+    {16'd7722, 11'd1796},
+    {16'd9518, 11'd1747},
+    {16'd11265, 11'd1702},
+    {16'd12967, 11'd1659},
+    {16'd14626, 11'd1619},
+    {16'd16245, 11'd1579},
+    {16'd17824, 11'd1542},
+    {16'd19366, 11'd1506},
+    {16'd20872, 11'd1473},
+    {16'd22345, 11'd1440},
+    {16'd23785, 11'd1410},
+    {16'd25195, 11'd1379},
+    {16'd26574, 11'd1352},
+    {16'd27926, 11'd1324},
+    {16'd29250, 11'd1297},
+    {16'd30547, 11'd1273},
+    {16'd31820, 11'd1248},
+    {16'd33068, 11'd1225},
+    {16'd34293, 11'd1202},
+    {16'd35495, 11'd1181},
+    {16'd36676, 11'd1160},
+    {16'd37836, 11'd1140},
+    {16'd38976, 11'd1120},
+    {16'd40096, 11'd1102},
+    {16'd41198, 11'd1083},
+    {16'd42281, 11'd1065},
+    {16'd43346, 11'd1049},
+    {16'd44395, 11'd1032}
+  };
 
-  assign base = entry[LOG_FRACTION+LOG_DELTA_BITS-1:LOG_DELTA_BITS];
-  assign delta = entry[LOG_DELTA_BITS-1:0];
+  assign base = ENTRIES[index][LOG_FRACTION+LOG_DELTA_BITS-1:LOG_DELTA_BITS];
+  assign delta = ENTRIES[index][LOG_DELTA_BITS-1:0];
 
 endmodule

@@ -10,22 +10,24 @@ module normaliser
   output logic [FRACTION_BITS-1:0] fraction
 );
 
-  localparam int PADDED_BITS = (FRACTION_BITS + 1 > WIDTH) ? FRACTION_BITS + 1 : WIDTH;
+  localparam int PADDED_BITS = 1 << EXPONENT_BITS;
 
   logic [EXPONENT_BITS-1:0] leading_zeros;
+  logic [PADDED_BITS-1:0] shifted;
 
-  // position of the leading one
+  // shift out leading zeros in halving steps
   always_comb begin
-    exponent = '0;
-    for (int i = 0; i < WIDTH; i++) begin
-      if (value[i]) begin
-        exponent = EXPONENT_BITS'(i);
+    shifted = {value, (PADDED_BITS - WIDTH)'(0)};
+    leading_zeros = '0;
+    for (int k = EXPONENT_BITS - 1; k >= 0; k--) begin
+      if ((shifted >> (PADDED_BITS - (1 << k))) == '0) begin
+        shifted = shifted << (1 << k);
+        leading_zeros[k] = 1'b1;
       end
     end
   end
 
-  // fraction below the leading one, zero-padded
-  assign leading_zeros = EXPONENT_BITS'(PADDED_BITS - 1) - exponent;
-  assign fraction = FRACTION_BITS'((PADDED_BITS'(value) << leading_zeros) >> (PADDED_BITS - 1 - FRACTION_BITS));
+  assign exponent = EXPONENT_BITS'(WIDTH - 1) - leading_zeros;
+  assign fraction = shifted[PADDED_BITS-2 -: FRACTION_BITS];
 
 endmodule

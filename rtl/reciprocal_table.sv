@@ -7,47 +7,43 @@ module reciprocal_table
   output logic [RECIP_DELTA_BITS-1:0] delta
 );
 
-  logic [RECIP_FRACTION+RECIP_DELTA_BITS-1:0] entry;
-
   // 1/x at x = 1 + index/32, and the drop to the next node
-  always_comb begin
-    case (index)
-      5'd0: entry = {16'd65528, 11'd1985};
-      5'd1: entry = {16'd63543, 11'd1869};
-      5'd2: entry = {16'd61674, 11'd1761};
-      5'd3: entry = {16'd59913, 11'd1664};
-      5'd4: entry = {16'd58249, 11'd1574};
-      5'd5: entry = {16'd56675, 11'd1492};
-      5'd6: entry = {16'd55183, 11'd1414};
-      5'd7: entry = {16'd53769, 11'd1344};
-      5'd8: entry = {16'd52425, 11'd1279};
-      5'd9: entry = {16'd51146, 11'd1217};
-      5'd10: entry = {16'd49929, 11'd1161};
-      5'd11: entry = {16'd48768, 11'd1109};
-      5'd12: entry = {16'd47659, 11'd1058};
-      5'd13: entry = {16'd46601, 11'd1013};
-      5'd14: entry = {16'd45588, 11'd970};
-      5'd15: entry = {16'd44618, 11'd930};
-      5'd16: entry = {16'd43688, 11'd891};
-      5'd17: entry = {16'd42797, 11'd856};
-      5'd18: entry = {16'd41941, 11'd822};
-      5'd19: entry = {16'd41119, 11'd791};
-      5'd20: entry = {16'd40328, 11'd761};
-      5'd21: entry = {16'd39567, 11'd733};
-      5'd22: entry = {16'd38834, 11'd706};
-      5'd23: entry = {16'd38128, 11'd680};
-      5'd24: entry = {16'd37448, 11'd657};
-      5'd25: entry = {16'd36791, 11'd635};
-      5'd26: entry = {16'd36156, 11'd612};
-      5'd27: entry = {16'd35544, 11'd593};
-      5'd28: entry = {16'd34951, 11'd573};
-      5'd29: entry = {16'd34378, 11'd554};
-      5'd30: entry = {16'd33824, 11'd537};
-      5'd31: entry = {16'd33287, 11'd520};
-    endcase
-  end
+  localparam logic [RECIP_FRACTION+RECIP_DELTA_BITS-1:0] ENTRIES [32] = '{
+    {16'd65528, 11'd1985},
+    {16'd63543, 11'd1869},
+    {16'd61674, 11'd1761},
+    {16'd59913, 11'd1664},
+    {16'd58249, 11'd1574},
+    {16'd56675, 11'd1492},
+    {16'd55183, 11'd1414},
+    {16'd53769, 11'd1344},
+    {16'd52425, 11'd1279},
+    {16'd51146, 11'd1217},
+    {16'd49929, 11'd1161},
+    {16'd48768, 11'd1109},
+    {16'd47659, 11'd1058},
+    {16'd46601, 11'd1013},
+    {16'd45588, 11'd970},
+    {16'd44618, 11'd930},
+    {16'd43688, 11'd891},
+    {16'd42797, 11'd856},
+    {16'd41941, 11'd822},
+    {16'd41119, 11'd791},
+    {16'd40328, 11'd761},
+    {16'd39567, 11'd733},
+    {16'd38834, 11'd706},
+    {16'd38128, 11'd680},
+    {16'd37448, 11'd657},
+    {16'd36791, 11'd635},
+    {16'd36156, 11'd612},
+    {16'd35544, 11'd593},
+    {16'd34951, 11'd573},
+    {16'd34378, 11'd554},
+    {16'd33824, 11'd537},
+    {16'd33287, 11'd520}
+  };
 
-  assign base = entry[RECIP_FRACTION+RECIP_DELTA_BITS-1:RECIP_DELTA_BITS];
-  assign delta = entry[RECIP_DELTA_BITS-1:0];
+  assign base = ENTRIES[index][RECIP_FRACTION+RECIP_DELTA_BITS-1:RECIP_DELTA_BITS];
+  assign delta = ENTRIES[index][RECIP_DELTA_BITS-1:0];
 
 endmodule

@@ -135,6 +135,10 @@ def test_too_many_events_for_window():
         unit.shot([0, 0, 0, 0], [[0, 80, 0, 1153]])
 
 
+
+def levels_list(*counts):
+    return list(counts) + [0] * (hm.NUM_LEVELS - len(counts))
+
 # shots, sub-frames and frames
 
 def test_case1_invalid_level_on_shot_3():
@@ -145,8 +149,8 @@ def test_case1_invalid_level_on_shot_3():
         assert len(unit.readouts) == (1 if shot == 8 else 0)
     readout = unit.readouts[0]
     channel2 = readout.counts[2]
-    assert readout.shots[2] == [7, 0, 0, 0]
-    assert channel2.shots == [7, 0, 0, 0]
+    assert readout.shots[2] == levels_list(7)
+    assert channel2.shots == levels_list(7)
     assert channel2.dropped_shots == 1
     assert channel2.dropped_events == 5
     assert channel2.pixel_events[0] == 35
@@ -179,13 +183,13 @@ def test_frame_accumulates_and_clears():
     write(unit, (hm.REG_FRAME_LEN, 2))
     first = subframe(unit, events=[[0, 80, 0]])
     second = subframe(unit, (1, 1, 1, 1), [[0, 80, 0]])
-    assert (first.shots[0], second.shots[0]) == ([8, 0, 0, 0], [8, 8, 0, 0])
-    assert second.counts[0].shots == [0, 8, 0, 0]
+    assert (first.shots[0], second.shots[0]) == (levels_list(8), levels_list(8, 8))
+    assert second.counts[0].shots == levels_list(0, 8)
     assert (first.frame_last, second.frame_last) == (False, True)
     assert unit.channels[0].histograms[0][10] == 0
-    assert unit.channels[0].fired == [0, 0, 0, 0]
+    assert unit.channels[0].fired == levels_list()
     third = subframe(unit)
-    assert third.shots[0] == [8, 0, 0, 0]
+    assert third.shots[0] == levels_list(8)
     assert [readout.sequence for readout in unit.readouts] == [0, 1, 2]
 
 
@@ -436,13 +440,13 @@ def test_dr9_shot_during_readout_refused():
     # 500 ns after the window closes is 562.5 clk_core cycles
     assert not unit.shot([1, 1, 1, 1], [[0, 80, 0]], time=close + 563)
     assert unit.refused == [(close + 563, "readout")]
-    assert unit.readouts[0].shots[0] == [8, 0, 0, 0]
+    assert unit.readouts[0].shots[0] == levels_list(8)
     for shot in range(7):
         unit.shot([0, 0, 0, 0])
     assert len(unit.readouts) == 1
     unit.shot([0, 0, 0, 0])
     second = unit.readouts[1]
-    assert second.shots[0] == [8, 0, 0, 0]
+    assert second.shots[0] == levels_list(8)
     assert second.counts[0].dropped_shots == 1
     assert second.counts[0].dropped_events == 1
 
@@ -464,7 +468,7 @@ def test_result_packet_word_by_word():
         events = [[0, 800, 0, 4]]
         if shot == 0:
             events.append([3, 8, 0])
-        unit.shot([0, 1, 2, 7 if shot == 0 else 3], events)
+        unit.shot([0, 1, 2, 7 if shot == 0 else 2], events)
     rate = single_level_rate(64, 32)
     words = results(unit)[0]
     expected = [0x494C000000000000]
@@ -478,7 +482,7 @@ def test_result_packet_word_by_word():
     ]
     expected += [0, 0, 0, 0, 0x0000008000800000]
     expected += [0, 0, 0, 0, 0x0000008008000000]
-    expected += [0, 0, 0, 0, 0x0000808070000001]
+    expected += [0, 0, 0, 0, 0x0000808007000001]
     assert len(words) == 149
     for index, (got, want) in enumerate(zip(words, expected)):
         assert got == want, "word %d: %016x against %016x" % (index, got, want)
