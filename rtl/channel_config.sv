@@ -24,6 +24,7 @@ module channel_config
   logic [NUM_PIXELS-1:0] pending_pixel_mask;
   logic [DEAD_BITS-1:0] pending_dead_bins;
   logic [FRAME_LEN_BITS-1:0] pending_frame_len;
+  logic [3:0] pending_pixels;
   logic clk_pending;
   logic clk_active;
 
@@ -63,19 +64,23 @@ module channel_config
       pixel_mask <= '1;
       dead_bins <= DEAD_BITS'(DEAD_BINS_DEFAULT);
       frame_len <= FRAME_LEN_BITS'(FRAME_LEN_DEFAULT);
+      pixels <= 4'(NUM_PIXELS);
     end else begin
       window <= pending_window;
       pixel_mask <= pending_pixel_mask;
       dead_bins <= pending_dead_bins;
       frame_len <= pending_frame_len;
+      pixels <= pending_pixels;
     end
   end
 
   // enabled pixels
+  // counted from the pending set and held with the active one, so the count
+  // stays out of the core-to-clk_h path that forms N x P in the correction
   always_comb begin
-    pixels = '0;
+    pending_pixels = '0;
     for (int i = 0; i < NUM_PIXELS; i++) begin
-      pixels = pixels + 4'(pixel_mask[i]);
+      pending_pixels = pending_pixels + 4'(pending_pixel_mask[i]);
     end
   end
 
