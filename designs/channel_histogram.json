@@ -27,7 +27,7 @@
   "more_resets": [{"port": "rst_div", "active": "high", "sync": true}],
   "bench": {
     "top": "histogram_unit_tb",
-    "files": ["rtl/synchronizer.sv", "rtl/reset_synchronizer.sv", "rtl/async_fifo.sv", "rtl/result_memory.sv", "rtl/stream_in.sv", "rtl/config_registers.sv", "rtl/result_formatter.sv", "rtl/stream_out.sv", "rtl/clock_reset.sv", "rtl/shot_interface.sv", "rtl/partition_boundary.sv", "rtl/peak_tracker.sv", "rtl/power_select.sv", "rtl/histogram_unit.sv", "tb/histogram_reference.sv", "tb/histogram_unit_tb.sv"],
+    "files": ["models/fakeram_256x64.sv", "rtl/synchronizer.sv", "rtl/reset_synchronizer.sv", "rtl/async_fifo.sv", "rtl/result_memory.sv", "rtl/stream_in.sv", "rtl/config_registers.sv", "rtl/result_formatter.sv", "rtl/stream_out.sv", "rtl/clock_reset.sv", "rtl/shot_interface.sv", "rtl/partition_boundary.sv", "rtl/peak_tracker.sv", "rtl/power_select.sv", "rtl/histogram_unit.sv", "tb/histogram_reference.sv", "tb/histogram_unit_tb.sv"],
     "inc": ["tb"],
     "data": [],
     "seconds": 40,

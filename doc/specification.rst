@@ -140,7 +140,7 @@ Configuration
    active set from the pending set with the first accepted shot of a frame,
    so the acquisition and readout of a frame use one configuration, and all
    registers of a packet move together. ``LOW_RATE`` and ``DUMP`` stay at the
-   top and are sampled when a readout starts. A read packet is answered from
+   top and are sampled when the first bin of a readout reaches the top. A read packet is answered from
    values taken in one cycle after its last word.
 
 Structure

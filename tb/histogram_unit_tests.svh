@@ -1,0 +1,924 @@
+  // helpers shared by the tests
+
+  bit side_busy = 0;
+
+  task automatic wait_cycle(input longint target);
+    while (cycle + 1 < target) @(negedge clk_core);
+  endtask
+
+  task automatic set_dump(input int channel);
+    write_register(REG_DUMP, 1 | (channel << 1));
+    core_cycles(APPLY_CYCLES + 1);
+  endtask
+
+  task automatic random_plans(input int count);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      plan_style[ch] = 1;
+      plan_count[ch] = count;
+    end
+  endtask
+
+  task automatic no_plans();
+    for (int ch = 0; ch < CHANNELS; ch++) plan_style[ch] = 0;
+  endtask
+
+  task automatic set_targets(input int ch, input int centers[$], input int widths[$], input int percent);
+    target_center[ch] = centers;
+    target_width[ch] = widths;
+    target_percent[ch] = percent;
+  endtask
+
+  task automatic clear_targets(input int ch);
+    target_center[ch].delete();
+    target_width[ch].delete();
+    target_percent[ch] = 0;
+  endtask
+
+  function automatic readout_reference scenario_reference(input int ch);
+    if (last_reference[ch] == null) bench_fault($sformatf("no reference for channel %0d", ch));
+    return last_reference[ch];
+  endfunction
+
+  function automatic void expect_state(input int ch, input int level, input int bin, input state_t state, input string what);
+    readout_reference reference;
+    reference = scenario_reference(ch);
+    if (reference == null) return;
+    if (reference.state[level][bin] != state)
+      bench_fault($sformatf("%s: channel %0d level %0d bin %0d is %s, the scenario needs %s", what, ch, level, bin,
+                            reference.state[level][bin].name(), state.name()));
+  endfunction
+
+  task automatic expect_levels(input int expected[CHANNELS], input string what);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (expected[ch] >= 0 && model_levels[ch] != expected[ch])
+        fail($sformatf("%s: channel %0d level %0d after the energy command, expected %0d", what, ch, model_levels[ch], expected[ch]));
+  endtask
+
+  task automatic release_both_at_negedge();
+    @(negedge clk_core);
+    rst_core_n = 1;
+    rst_fab_n = 1;
+  endtask
+
+  // sustained workload: one event per channel per cycle
+
+  task automatic test_workload();
+    int shot_period;
+    longint next_shot;
+    tready_mode = 1;
+    tready_percent = 80;
+    power_up();
+    configure(1152, 2, 4, 1 | (0 << 1));
+    set_targets(0, {40}, {1}, 10);
+    set_targets(1, {150, 160}, {6, 1}, 20);
+    set_targets(2, {300}, {2}, 40);
+    clear_targets(3);
+    full_rate = 1;
+    shot_period = int'($ceil(2000.0 / core_period_ns));
+    next_shot = cycle + 100;
+    for (int sub = 0; sub < 3; sub++) begin
+      for (int s = 0; s < 8; s++) begin
+        wait_cycle(next_shot);
+        next_shot = cycle + 1 + shot_period;
+        accepted_shot(model_level_word());
+        if (s == 1 && sub < 2) write_register(REG_DUMP, 1 | (((sub + 1) % CHANNELS) << 1));
+      end
+      wait_window_closed();
+    end
+    core_cycles(READOUT_CYCLES + 200);
+    full_rate = 0;
+    drain();
+    tready_mode = 0;
+    check_all_registers("after the workload");
+    if (offered_total == 0) fail("workload offered no events");
+    else begin
+      $display("FIGURE loop_clk_h %0d", worst_loop_h);
+      $display("FIGURE event_rate_pct %0d", (counted_total * 100) / offered_total);
+      $display("events counted %0d of %0d offered in windows", counted_total, offered_total);
+    end
+    if (packets_checked != 3) fail($sformatf("workload checked %0d result packets, expected 3", packets_checked));
+  endtask
+
+  // each reset alone in mid-traffic
+
+  task automatic first_cycle_accesses_after_core_reset(input real length_ns);
+    int tag;
+    int values[$];
+    for (int ch = 0; ch < CHANNELS; ch++) idle_events[ch] = 1000000;
+    @(negedge clk_core);
+    rst_core_n = 0;
+    #(length_ns);
+    @(negedge clk_core);
+    rst_core_n = 1;
+    shot_start = 1;
+    shot_level = all_levels(0);
+    side_busy = 1;
+    fork
+      begin
+        @(negedge clk_fab);
+        send_read({REG_ID, REG_WINDOW, REG_SUBFRAMES, REG_BAD_PACKETS, REG_LEVELS}, tag);
+        side_busy = 0;
+      end
+    join_none
+    @(negedge clk_core);
+    shot_start = 0;
+    core_cycles(SWEEP_EDGES + 100);
+    for (int ch = 0; ch < CHANNELS; ch++) idle_events[ch] = 0;
+    while (side_busy) @(negedge clk_core);
+    wait_response(tag, values);
+    if (values.size() == 5) begin
+      if (values[0] != ID_VALUE) fail($sformatf("ID after core reset reads %h", values[0]));
+      if (values[1] != 1152) fail($sformatf("WINDOW after core reset reads %0d", values[1]));
+      if (values[2] != 0) fail($sformatf("SUBFRAMES after core reset reads %0d", values[2]));
+      if (values[3] != 0) fail($sformatf("BAD_PACKETS after core reset reads %0d", values[3]));
+      if (values[4] != 0) fail($sformatf("LEVELS after core reset reads %h", values[4]));
+    end
+    if (ecmd_level !== 12'h000) fail($sformatf("ecmd_level %h after core reset, expected 0", ecmd_level));
+  endtask
+
+  task automatic test_reset_alone();
+    tready_mode = 0;
+    power_up();
+    configure(128, 1, 4, 1);
+    set_targets(0, {20}, {1}, 30);
+    set_targets(1, {200}, {4}, 30);
+    set_targets(2, {400}, {0}, 50);
+    clear_targets(3);
+    random_plans(90);
+    simple_subframe(all_levels(0));
+    drain();
+
+    // core reset in the third window, events on every cycle through it
+    $display("core reset during a window");
+    for (int s = 0; s < 3; s++) begin
+      fill_plans(s);
+      accepted_shot(all_levels(s % LEVELS));
+    end
+    core_cycles(60);
+    first_cycle_accesses_after_core_reset(core_reset_min_ns);
+    configure(128, 1, 4, 1 | (1 << 1));
+    simple_subframe(all_levels(1));
+    drain();
+    check_all_registers("after the core reset during a window");
+
+    // core reset during a readout
+    $display("core reset during a readout");
+    simple_subframe(all_levels(0));
+    core_cycles(400);
+    core_reset_pulse(core_reset_min_ns);
+    core_cycles(READY_AFTER_RESET + 20);
+    configure(128, 1, 4, 1 | (2 << 1));
+    simple_subframe(all_levels(2));
+    drain();
+    check_all_registers("after the core reset during a readout");
+
+    // core reset during an outbound packet, drained slowly
+    $display("core reset during an outbound packet");
+    tready_mode = 1;
+    tready_percent = 20;
+    simple_subframe(all_levels(0));
+    for (int waited = 0; out_words.size() < 12 && waited < 20000; waited++) @(posedge clk_fab);
+    #0.2;
+    core_reset_pulse(core_reset_min_ns);
+    wait_stream_idle();
+    tready_mode = 0;
+    core_cycles(READY_AFTER_RESET);
+    configure(128, 1, 4, 1 | (3 << 1));
+    simple_subframe(all_levels(3 % LEVELS));
+    drain();
+    check_all_registers("after the core reset during an outbound packet");
+
+    // stream reset during an inbound packet, acquisition going on
+    $display("stream reset during an inbound packet");
+    begin
+      int start;
+      start = inbound_handshakes;
+      fork
+        write_registers({REG_LOW_RATE, REG_WINDOW, REG_DEAD_BINS}, {'h321, 64, 2}, 0);
+        begin
+          for (int waited = 0; inbound_handshakes < start + 2 && waited < 20000; waited++) @(posedge clk_fab);
+          #0.2;
+          fab_reset_pulse(fab_reset_min_ns);
+        end
+      join
+    end
+    check_all_registers("after the stream reset during an inbound packet");
+
+    // stream reset ends right before a shot and an event
+    wait_shot_ready();
+    @(posedge clk_core);
+    for (int ch = 0; ch < CHANNELS; ch++) idle_events[ch] = 1;
+    rst_fab_n = 0;
+    #(fab_reset_min_ns);
+    @(negedge clk_core);
+    rst_fab_n = 1;
+    fill_plans(0);
+    shot_start = 1;
+    shot_level = all_levels(1);
+    side_busy = 1;
+    fork
+      begin
+        int values[$];
+        @(negedge clk_fab);
+        read_registers({REG_ID}, values);
+        if (values.size() == 1 && values[0] != ID_VALUE) fail("ID read in the first cycle after stream reset");
+        side_busy = 0;
+      end
+    join_none
+    @(negedge clk_core);
+    shot_start = 0;
+    for (int s = 1; s < 8; s++) begin
+      fill_plans(s);
+      accepted_shot(all_levels(1));
+    end
+    wait_window_closed();
+    while (side_busy) @(negedge clk_core);
+    drain();
+
+    // stream reset during an outbound packet
+    $display("stream reset during an outbound packet");
+    tready_mode = 1;
+    tready_percent = 30;
+    simple_subframe(all_levels(0));
+    for (int waited = 0; out_words.size() < 7 && waited < 20000; waited++) @(posedge clk_fab);
+    #0.2;
+    fab_reset_pulse(fab_reset_min_ns);
+    simple_subframe(all_levels(0));
+    drain();
+    tready_mode = 0;
+    check_all_registers("after the stream reset during an outbound packet");
+  endtask
+
+  // both resets together, at the minimum length, from a random state
+
+  task automatic random_activity();
+    int shots;
+    int window;
+    window = rnd_range(16, 160);
+    write_registers({REG_WINDOW, REG_FRAME_LEN, REG_DEAD_BINS, REG_DUMP, REG_LOW_RATE},
+                    {window, rnd_range(1, 2), rnd_range(1, 8), int'(rnd() % 8), rnd_range(0, 'h800)});
+    write_registers({REG_PIXEL_MASK0, REG_PIXEL_MASK0 + 1, REG_PIXEL_MASK0 + 2, REG_PIXEL_MASK0 + 3},
+                    {int'(rnd() % 256), int'(rnd() % 256), int'(rnd() % 256), int'(rnd() % 256)});
+    core_cycles(APPLY_CYCLES + 1);
+    tready_mode = int'(rnd() % 2);
+    tready_percent = rnd_range(10, 90);
+    random_plans(rnd_range(0, window));
+    shots = rnd_range(0, 20);
+    for (int s = 0; s < shots; s++) begin
+      logic [11:0] levels;
+      levels = 12'(rnd());
+      for (int ch = 0; ch < CHANNELS; ch++)
+        if (int'(rnd() % 8) != 0 && int'(levels[3*ch +: 3]) >= LEVELS) levels[3*ch +: 3] = 3'(rnd() % LEVELS);
+      wait_shot_ready();
+      core_cycles(rnd_range(0, 30));
+      wait_shot_ready();
+      fill_plans(s);
+      accepted_shot(levels);
+    end
+    core_cycles(rnd_range(0, 1500));
+  endtask
+
+  bit write_busy = 0;
+
+  task automatic test_reset_both();
+    tready_mode = 0;
+    power_up();
+    for (int round = 0; round < 3; round++) begin
+      int values[$];
+      $display("round %0d: random state, then both resets for %0.2f ns", round,
+               (core_reset_min_ns > fab_reset_min_ns) ? core_reset_min_ns : fab_reset_min_ns);
+      random_activity();
+      if (int'(rnd() % 2) == 0) begin
+        fork
+          begin
+            write_busy = 1;
+            write_registers({REG_LOW_RATE, REG_LOW_RATE, REG_LOW_RATE, REG_LOW_RATE, REG_LOW_RATE, REG_LOW_RATE},
+                            {'h111, 'h222, 'h333, 'h444, 'h555, 'h666}, 1);
+            write_busy = 0;
+          end
+        join_none
+        fab_cycles(rnd_range(0, 8));
+      end
+      #(real'(rnd() % 1000) / 1000.0);
+      rst_core_n = 0;
+      rst_fab_n = 0;
+      #((core_reset_min_ns > fab_reset_min_ns) ? core_reset_min_ns : fab_reset_min_ns);
+      rst_core_n = 1;
+      rst_fab_n = 1;
+      for (int waited = 0; write_busy && waited < 30000; waited++) @(negedge clk_fab);
+      if (write_busy) fail("write packet still blocked after both resets");
+      s_axis_tvalid = 0;
+      s_axis_tlast = 0;
+      pending_reads.delete();
+      no_plans();
+      plan_clear();
+      tready_mode = 0;
+      core_cycles(READY_AFTER_RESET + 20);
+      wait_stream_idle();
+      bad_pool++;
+      dropped_pool++;
+      check_all_registers($sformatf("round %0d after both resets", round));
+      configure(64, 1, 4, 1 | ((round % CHANNELS) << 1));
+      random_plans(40);
+      simple_subframe(all_levels(round % LEVELS));
+      drain();
+    end
+
+    // each reset alone at its minimum length from a random state
+    for (int round = 0; round < 2; round++) begin
+      $display("round %0d: random state, then core reset alone", round);
+      random_activity();
+      core_reset_pulse(core_reset_min_ns);
+      no_plans();
+      plan_clear();
+      tready_mode = 0;
+      core_cycles(READY_AFTER_RESET + 20);
+      wait_stream_idle();
+      check_all_registers($sformatf("round %0d after core reset", round));
+      configure(64, 1, 4, 1);
+      random_plans(40);
+      simple_subframe(all_levels(0));
+      drain();
+      $display("round %0d: random state, then stream reset alone", round);
+      random_activity();
+      fab_reset_pulse(fab_reset_min_ns);
+      no_plans();
+      tready_mode = 0;
+      core_cycles(READY_AFTER_RESET + 20);
+      if (win_active || shots_in_sub > 0) begin
+        random_plans(10);
+        while (shots_in_sub != 0 || win_active) begin
+          fill_plans(0);
+          accepted_shot(all_levels(0));
+          wait_window_closed();
+        end
+      end
+      drain();
+      check_all_registers($sformatf("round %0d after stream reset", round));
+    end
+  endtask
+
+  // reset position swept over the words of packets
+
+  task automatic inbound_sweep(input bit core);
+    for (int position = 0; position <= 4; position++) begin
+      int start;
+      start = inbound_handshakes;
+      fork
+        begin
+          if (position == 0) fab_cycles(2);
+          write_registers({REG_WINDOW, REG_LOW_RATE, REG_DEAD_BINS}, {200 + position, 'h321 + position, 2}, 0);
+        end
+        begin
+          if (position > 0) begin
+            for (int waited = 0; inbound_handshakes < start + position && waited < 20000; waited++) @(posedge clk_fab);
+            #0.2;
+          end
+          if (core) core_reset_pulse(core_reset_min_ns);
+          else fab_reset_pulse(fab_reset_min_ns);
+        end
+      join
+      core_cycles(READY_AFTER_RESET + 20);
+      if (!core && position == 4) begin
+        int values[$];
+        read_registers({REG_WINDOW, REG_LOW_RATE}, values);
+        if (values.size() == 2 && values[0] == reg_previous[REG_WINDOW] && values[1] == reg_previous[REG_LOW_RATE]) begin
+          $display("NOTE write packet accepted whole just before a stream reset was not applied");
+          reg_value[REG_WINDOW] = reg_previous[REG_WINDOW];
+          reg_value[REG_LOW_RATE] = reg_previous[REG_LOW_RATE];
+          reg_value[REG_DEAD_BINS] = reg_previous[REG_DEAD_BINS];
+        end
+      end
+      check_all_registers($sformatf("%s reset after %0d words of a write packet", core ? "core" : "stream", position));
+    end
+  endtask
+
+  task automatic test_reset_sweep();
+    tready_mode = 0;
+    power_up();
+    $display("core reset over an inbound packet");
+    inbound_sweep(1);
+    $display("stream reset over an inbound packet");
+    inbound_sweep(0);
+
+    $display("stream reset over an outbound result packet");
+    configure(16, 1, 4, 0);
+    random_plans(8);
+    for (int position = 1; position <= 20; position++) begin
+      simple_subframe(all_levels(position % LEVELS));
+      for (int waited = 0; out_words.size() < position && waited < 20000; waited++) begin
+        @(posedge clk_fab);
+        #0.2;
+      end
+      fab_reset_pulse(fab_reset_min_ns);
+      for (int waited = 0; !records[record_key(epoch, next_index - 1)].ecmd_seen && waited < 5000; waited++) @(negedge clk_core);
+    end
+    core_cycles(200);
+    check_all_registers("after the stream reset sweep");
+
+    $display("core reset over an outbound response packet");
+    for (int position = 1; position <= 16; position++) begin
+      int tag;
+      int addresses[$];
+      for (int i = 0; i < 16; i++) addresses.push_back(i % 2 == 0 ? REG_ID : REG_WINDOW);
+      send_read(addresses, tag);
+      for (int waited = 0; out_words.size() < position && waited < 20000; waited++) begin
+        @(posedge clk_fab);
+        #0.2;
+      end
+      tready_mode = 2;
+      core_reset_pulse(core_reset_min_ns);
+      fab_cycles(FAB_GRACE + 12);
+      tready_mode = 0;
+      for (int waited = 0; pending_reads.size() > 0 && waited < 20000; waited++) @(negedge clk_fab);
+      if (pending_reads.size() > 0) begin
+        fail($sformatf("response cut after %0d words by core reset never completed", position));
+        pending_reads.delete();
+      end
+      if (!response_aborted.exists(tag) || !response_aborted[tag])
+        fail($sformatf("response cut after %0d words by core reset not marked aborted", position));
+      core_cycles(READY_AFTER_RESET);
+    end
+    check_all_registers("after the core reset sweep");
+  endtask
+
+  // correction: D = 0, D < h, N = 0, saturation, bright return over two levels, forwarding
+
+  task automatic correction_plans(input int s);
+    plan_clear();
+    // channel 0: one pixel enabled, all shots at level 0, N x P = 8
+    plan_push(0, 10, 0);
+    for (int b = 20; b < 24; b++) plan_push(0, b, 0);
+    if (s < 4) repeat (3) plan_push(0, 40, 0);
+    if (s < 3) plan_push(0, 60, 0);
+    if (s == 5) plan_push(0, 100, 0);
+    repeat (2) plan_push(0, 70, 1);
+    // channel 1: every pixel masked
+    repeat (20) plan[1].push_back(random_event(1));
+    // channel 2: bright return at bin 30 over levels 0 and 1
+    if (s % 2 == 1) begin
+      repeat (10) plan_push(2, 30, int'(rnd() % 8));
+    end else begin
+      repeat (3) plan_push(2, 30, int'(rnd() % 8));
+      repeat (2) plan_push(2, 32, int'(rnd() % 8));
+    end
+    repeat (20) plan_push(2, int'(rnd() % BINS), int'(rnd() % 8));
+    // channel 3: back-to-back hits, and bin 77 at both ends of the frame
+    if (s == 0) plan_push(3, 77, 3);
+    if (s == 1) repeat (30) plan_push(3, 100, int'(rnd() % 8));
+    if (s == 2) repeat (5) begin
+      plan_push(3, 200, 1);
+      plan_push(3, 200, 2);
+      plan_push(3, 201, 1);
+      plan_push(3, 200, 2);
+      plan_push(3, 200, 1);
+      plan_push(3, 201, 2);
+    end
+    if (s == 7) begin
+      while (plan[3].size() < act_window - 1) plan[3].push_back(-1);
+      plan_push(3, 77, 4);
+    end
+  endtask
+
+  task automatic test_correction();
+    tready_mode = 1;
+    tready_percent = 60;
+    power_up();
+    configure(128, 1, 4, 1);
+    set_masks('h01, 'h00, 'hff, 'hff);
+    for (int sub = 0; sub < 4; sub++) begin
+      if (sub > 0) set_dump(sub);
+      for (int s = 0; s < 8; s++) begin
+        logic [11:0] levels;
+        levels = all_levels(0);
+        levels[8:6] = 3'(s % 2);
+        wait_shot_ready();
+        correction_plans(s);
+        accepted_shot(levels);
+      end
+      wait_window_closed();
+      drain();
+      if (sub == 0) begin
+        expect_state(0, 0, 10, STATE_SATURATED, "D = h");
+        expect_state(0, 0, 20, STATE_SATURATED, "D = h");
+        expect_state(0, 0, 21, STATE_BLIND, "D = 0");
+        expect_state(0, 0, 40, STATE_SATURATED, "D < h");
+        expect_state(0, 0, 60, STATE_NORMAL, "normal with P = 1");
+        expect_state(0, 1, 60, STATE_UNUSED, "N = 0");
+        expect_state(1, 0, 60, STATE_UNUSED, "P = 0");
+        expect_state(2, 1, 30, STATE_SATURATED, "bright return at the brighter level");
+        expect_state(2, 0, 30, STATE_NORMAL, "bright return at the dimmer level");
+        expect_state(2, 1, 32, STATE_BLIND, "behind the bright return");
+      end
+    end
+    begin
+      int expected[CHANNELS] = '{-1, (LEVELS > 4) ? 4 : LEVELS - 1, -1, -1};
+      expect_levels(expected, "channel with no enabled pixel steps up each sub-frame");
+    end
+  endtask
+
+  // returns and power selection
+
+  task automatic returns_plans_first(input int s);
+    plan_clear();
+    // channel 0 stays empty
+    for (int b = 0; b < BINS; b++) begin
+      plan_push(1, b, int'(rnd() % 8));
+      plan_push(2, b, int'(rnd() % 8));
+    end
+    if (s == 0) plan_push(2, 300, 5);
+    begin
+      int wide[11] = '{2, 4, 6, 8, 10, 12, 10, 8, 6, 4, 2};
+      for (int i = 0; i < 11; i++) begin
+        int share;
+        share = wide[i] / 8 + ((s < wide[i] % 8) ? 1 : 0);
+        repeat (share) plan_push(3, 100 + i, int'(rnd() % 8));
+      end
+      if (s < 3) plan_push(3, 120, 6);
+      if (s < 5) begin
+        plan_push(3, 0, 1);
+        plan_push(3, 511, 2);
+      end
+    end
+  endtask
+
+  task automatic returns_plans_second(input int s);
+    plan_clear();
+    // channel 0: bin 50 saturated at level 2 only
+    if (s < 4) repeat (s < 2 ? 3 : 2) plan_push(0, 50, int'(rnd() % 8));
+    else repeat (10) plan_push(0, 50, int'(rnd() % 8));
+    // channel 1: bin 70 saturated at its current level
+    repeat (s < 6 ? 9 : 8) plan_push(1, 70, int'(rnd() % 8));
+    // channel 2: a stray count behind a strong target
+    repeat (s < 4 ? 8 : 7) plan_push(2, 200, int'(rnd() % 8));
+    if (s == 3) plan_push(2, 202, 4);
+    // channel 3: a strong return over ambient light
+    repeat (5) plan_push(3, 400, int'(rnd() % 8));
+    repeat (30) plan_push(3, int'(rnd() % BINS), int'(rnd() % 8));
+  endtask
+
+  task automatic test_returns();
+    tready_mode = 0;
+    power_up();
+    configure(520, 1, 4, 1 | (3 << 1), 'h100);
+    for (int s = 0; s < 8; s++) begin
+      wait_shot_ready();
+      returns_plans_first(s);
+      accepted_shot(all_levels(0));
+    end
+    wait_window_closed();
+    drain();
+    begin
+      readout_reference reference;
+      return_t found[4];
+      bit seen_zero;
+      bit seen_last;
+      bit seen_weak;
+      reference = scenario_reference(3);
+      if (reference != null) begin
+        find_returns(reference.code, reference.level_sat, found);
+        seen_zero = 0;
+        seen_last = 0;
+        seen_weak = 0;
+        for (int k = 0; k < 4; k++) begin
+          if (found[k].valid && found[k].bin == 0) seen_zero = 1;
+          if (found[k].valid && found[k].bin == 511) seen_last = 1;
+          if (found[k].valid && found[k].bin == 120) seen_weak = 1;
+        end
+        if (!seen_zero || !seen_last || !seen_weak) bench_fault("returns scenario lacks bin 0, bin 511 or the weak return");
+      end
+    end
+    begin
+      int expected[CHANNELS] = '{1, 1, 1, 0};
+      expect_levels(expected, "empty, ambient, ambient with a weak return, strong returns");
+    end
+
+    write_registers({REG_WINDOW, REG_DUMP}, {128, 1 | (0 << 1)});
+    core_cycles(APPLY_CYCLES + 1);
+    for (int s = 0; s < 8; s++) begin
+      logic [11:0] levels;
+      levels = all_levels(1);
+      levels[2:0] = (s < 4) ? 3'd1 : 3'd2;
+      levels[11:9] = 3'd0;
+      wait_shot_ready();
+      returns_plans_second(s);
+      accepted_shot(levels);
+    end
+    wait_window_closed();
+    drain();
+    expect_state(0, 2, 50, STATE_SATURATED, "strongest return saturated at level 2");
+    expect_state(0, 1, 50, STATE_NORMAL, "strongest return normal at the current level");
+    expect_state(1, 1, 70, STATE_SATURATED, "strongest return saturated at the current level");
+    expect_state(2, 1, 202, STATE_BLIND, "stray count behind a strong target");
+    begin
+      int expected[CHANNELS] = '{1, 0, 1, 0};
+      expect_levels(expected, "saturation bit of the current level, not the summary");
+    end
+  endtask
+
+  // shots: refused shot after the window, invalid level, window edges, configuration per frame
+
+  task automatic test_shots();
+    int refused_before;
+    tready_mode = 0;
+    power_up();
+    configure(128, 1, 4, 1);
+    random_plans(60);
+    simple_subframe(all_levels(0));
+
+    // a shot right after the eighth window is refused and counts in the next sub-frame
+    refused_before = refused_shots;
+    shot(all_levels(0));
+    if (refused_shots != refused_before + 1) bench_fault("shot right after the eighth window not classified as refused");
+
+    // DUMP written while the readout runs applies to the next readout
+    fab_cycles(4);
+    write_register(REG_DUMP, 1 | (3 << 1));
+    drain();
+    simple_subframe(all_levels(0));
+
+    // a shot 500 ns after the last window
+    wait_cycle(close_cycle + int'($ceil(500.0 / core_period_ns)));
+    refused_before = refused_shots;
+    shot(all_levels(0));
+    if (refused_shots != refused_before + 1) bench_fault("the shot after the last window was not classified as refused");
+    for (int ch = 0; ch < CHANNELS; ch++) idle_events[ch] = 50;
+    set_dump(1);
+    simple_subframe(all_levels(1));
+    drain();
+
+    // an invalid level on one channel for the third shot
+    set_dump(2);
+    for (int s = 0; s < 8; s++) begin
+      logic [11:0] levels;
+      levels = all_levels(0);
+      if (s == 2) levels[8:6] = 3'd7;
+      wait_shot_ready();
+      fill_plans(s);
+      accepted_shot(levels);
+    end
+    wait_window_closed();
+    drain();
+
+    // a shot in the last cycle of a window is refused, one in the next cycle opens the next window
+    set_dump(3);
+    for (int s = 0; s < 8; s++) begin
+      wait_shot_ready();
+      fill_plans(s);
+      accepted_shot(all_levels(s % LEVELS));
+      if (s == 1) begin
+        refused_before = refused_shots;
+        wait_cycle(win_end);
+        shot_start = 1;
+        shot_level = all_levels(0);
+        @(negedge clk_core);
+        if (refused_shots != refused_before + 1) bench_fault("shot in the last cycle of a window not classified as refused");
+        fill_plans(s);
+        shot_level = all_levels(1);
+        @(negedge clk_core);
+        shot_start = 0;
+        if (!win_active || win_start != cycle + 1) bench_fault("shot right after the window not classified as accepted");
+        s++;
+      end
+    end
+    wait_window_closed();
+    drain();
+
+    // mask and window written in mid-frame take effect at the next frame
+    write_register(REG_FRAME_LEN, 2);
+    core_cycles(APPLY_CYCLES + 1);
+    set_dump(0);
+    for (int sub = 0; sub < 4; sub++) begin
+      for (int s = 0; s < 8; s++) begin
+        wait_shot_ready();
+        random_plans(128);
+        fill_plans(s);
+        accepted_shot(all_levels(0));
+        for (int ch = 0; ch < CHANNELS; ch++) idle_events[ch] = 32;
+        if (sub == 0 && s == 1)
+          write_registers({REG_PIXEL_MASK0 + 1, REG_PIXEL_MASK0 + 2, REG_WINDOW}, {'h0f, 'h3c, 96});
+        if (sub == 2 && s == 0) write_register(REG_DUMP, 1 | (1 << 1));
+      end
+      wait_window_closed();
+    end
+    for (int ch = 0; ch < CHANNELS; ch++) idle_events[ch] = 0;
+    drain();
+    check_all_registers("after the shot tests");
+  endtask
+
+  // a write of masks and dead bins around the first shot of a frame
+
+  task automatic test_config_atomic();
+    int set_a[5] = '{'hff, 'h0f, 'hf0, 'h3c, 1};
+    int set_b[5] = '{'haa, 'hff, 'h55, 'h0f, 8};
+    tready_mode = 0;
+    power_up();
+    configure(64, 1, 1, 1);
+    set_masks(set_a[0], set_a[1], set_a[2], set_a[3]);
+    for (int ch = 0; ch < CHANNELS; ch++) set_targets(ch, {90 + 40 * ch}, {12}, 70);
+    random_plans(64);
+    for (int frame = 0; frame < 6; frame++) begin
+      longint shot_at;
+      int offset;
+      int values[5];
+      values = (frame % 2 == 0) ? set_b : set_a;
+      wait_shot_ready();
+      shot_at = cycle + 80;
+      offset = rnd_range(-60, 40);
+      side_busy = 1;
+      fork
+        begin
+          wait_cycle(shot_at + offset - 8);
+          write_registers({REG_PIXEL_MASK0, REG_PIXEL_MASK0 + 1, REG_PIXEL_MASK0 + 2, REG_PIXEL_MASK0 + 3, REG_DEAD_BINS},
+                          {values[0], values[1], values[2], values[3], values[4]}, 0);
+          side_busy = 0;
+        end
+      join_none
+      wait_cycle(shot_at);
+      for (int s = 0; s < 8; s++) begin
+        wait_shot_ready();
+        fill_plans(s);
+        accepted_shot(all_levels(s % 2));
+        if (s == 0) while (side_busy) @(negedge clk_core);
+        if (s == 3) write_register(REG_DUMP, 1 | (((frame + 1) % CHANNELS) << 1));
+      end
+      wait_window_closed();
+    end
+    drain();
+    check_all_registers("after the configuration writes");
+  endtask
+
+  // streams: registers, malformed packets, arbitration, buffer overflow
+
+  task automatic send_raw(input logic [63:0] words[$], input int last_at);
+    bit aborted;
+    int first_epoch;
+    int last_epoch;
+    axis_send(words, last_at, 1, aborted, first_epoch, last_epoch);
+  endtask
+
+  task automatic test_streams();
+    logic [63:0] words[$];
+    int values[$];
+    int types_before;
+    tready_mode = 1;
+    tready_percent = 50;
+    power_up();
+    check_all_registers("after power-up");
+
+    // writes, clamps, read-only and unlisted addresses
+    write_registers({REG_WINDOW, REG_DEAD_BINS, REG_FRAME_LEN, REG_LOW_RATE, REG_DUMP,
+                     REG_PIXEL_MASK0, REG_PIXEL_MASK0 + 1, REG_PIXEL_MASK0 + 2, REG_PIXEL_MASK0 + 3},
+                    {'h9a5, 7, 'h123, 'hbeef, 5, 'h81, 'h42, 'h24, 'h18});
+    check_all_registers("after writing every register");
+    write_registers({REG_DEAD_BINS, REG_FRAME_LEN}, {0, 0});
+    check_all_registers("after writing 0 to DEAD_BINS and FRAME_LEN");
+    write_registers({REG_DEAD_BINS, REG_FRAME_LEN}, {9, 5000});
+    check_all_registers("after writing over-range values");
+    write_registers({REG_DEAD_BINS, REG_FRAME_LEN, REG_DUMP}, {15, 4097, 'h9});
+    check_all_registers("after writing the largest field values");
+    write_registers({REG_WINDOW, REG_LOW_RATE, REG_DEAD_BINS, REG_FRAME_LEN, REG_DUMP, REG_PIXEL_MASK0, REG_PIXEL_MASK0 + 3},
+                    {0, 'h10000, 'h10, 'h80000001, 'hfffffffb, 'h1ff, 'h300});
+    check_all_registers("after writing values beyond the fields");
+    write_registers({REG_WINDOW, REG_LOW_RATE, REG_WINDOW}, {'h12345, 'hffffffff, 300});
+    check_all_registers("after two writes to one address in a packet");
+    write_registers({REG_ID, REG_STATUS, REG_SUBFRAMES, REG_LEVELS, REG_BAD_PACKETS, REG_DROPPED_PACKETS, 'h0006, 'h0020},
+                    {'h1234, 1, 'h55, 'h777, 9, 9, 'h1234, 'h5678});
+    check_all_registers("after writing read-only and unlisted addresses");
+    read_registers({'h0006, 'h0020, 'hffff}, values);
+    foreach (values[i]) if (values[i] != 0) fail($sformatf("unlisted address read %0d gives %h", i, values[i]));
+
+    // malformed packets, each followed by a good read
+    begin
+      logic [63:0] low;
+      low = write_word(REG_LOW_RATE, 'h777);
+      words = {header_word(5, 2, 1), low, low};
+      send_raw(words, 2);
+      words = {header_word(TYPE_RESPONSE, 1, 2), low};
+      send_raw(words, 1);
+      words = {header_word(TYPE_WRITE, 0, 3)};
+      send_raw(words, 0);
+      words = {header_word(TYPE_WRITE, 17, 4)};
+      repeat (17) words.push_back(low);
+      send_raw(words, 17);
+      words = {header_word(TYPE_WRITE, 4, 5), low, low};
+      send_raw(words, 2);
+      words = {header_word(TYPE_WRITE, 3, 6), low, low, low, low, low};
+      send_raw(words, 5);
+      words = {header_word(TYPE_READ, 2, 7), write_word(REG_ID, 0)};
+      send_raw(words, 1);
+      expected_bad += 7;
+    end
+    check_all_registers("after seven malformed packets");
+
+    // a response while result packets wait, then a packet lost to full buffers
+    tready_mode = 2;
+    configure(32, 1, 4, 0);
+    random_plans(20);
+    types_before = packet_types.size();
+    simple_subframe(all_levels(0));
+    simple_subframe(all_levels(0));
+    simple_subframe(all_levels(0));
+    for (int waited = 0; !records[record_key(epoch, next_index - 1)].ecmd_seen && waited < 5000; waited++) @(negedge clk_core);
+    core_cycles(200);
+    drop_allowance = 1;
+    begin
+      int tag;
+      send_read({REG_DROPPED_PACKETS, REG_SUBFRAMES}, tag);
+      fab_cycles(200);
+      if (packet_types.size() != types_before) fail("a packet moved while m_axis_tready was low");
+      tready_mode = 1;
+      tready_percent = 40;
+      wait_response(tag, values);
+      if (values.size() == 2) begin
+        if (values[0] != 1) fail($sformatf("DROPPED_PACKETS %0d with both buffers full and one more sub-frame", values[0]));
+        if (values[1] != 3) fail($sformatf("SUBFRAMES %0d after three sub-frames", values[1]));
+      end
+    end
+    simple_subframe(all_levels(0));
+    drain();
+    if (packet_types.size() != types_before + 4) fail($sformatf("%0d packets after the stall, expected 4", packet_types.size() - types_before));
+    else if (packet_types[types_before] != TYPE_RESULT || packet_types[types_before + 1] != TYPE_RESPONSE ||
+             packet_types[types_before + 2] != TYPE_RESULT)
+      fail($sformatf("order after the stall %0d %0d %0d, expected result, response, result", packet_types[types_before],
+                     packet_types[types_before + 1], packet_types[types_before + 2]));
+    if (drop_allowance != 0) fail("no result packet was dropped with both buffers full");
+    check_all_registers("after the stall");
+
+    // a dump packet under random back-pressure
+    set_dump(2);
+    tready_percent = 30;
+    simple_subframe(all_levels(1));
+    drain();
+  endtask
+
+  // test mode with the functional clock, then functional traffic
+
+  task automatic test_test_mode();
+    tready_mode = 0;
+    power_up();
+    configure(64, 1, 4, 1);
+    random_plans(40);
+    simple_subframe(all_levels(0));
+    drain();
+    core_cycles(rnd_range(0, 7));
+    test_mode = 1;
+    repeat (300) begin
+      @(negedge clk_core);
+      scan_in = 9'(rnd());
+    end
+    test_mode = 0;
+    scan_in = '0;
+    core_cycles(READY_AFTER_RESET + 100);
+    check_all_registers("after test mode");
+    configure(64, 1, 4, 1 | (1 << 1));
+    set_masks('hff, 'hff, 'hff, 'hff);
+    simple_subframe(all_levels(1));
+    drain();
+    set_dump(2);
+    simple_subframe(all_levels(2 % LEVELS));
+    drain();
+    check_register(REG_STATUS, 0, "phase error after test mode");
+  endtask
+
+  // counts saturating at 65535
+
+  task automatic test_saturation();
+    tready_mode = 0;
+    power_up();
+    configure(4095, 3, 2, 1);
+    for (int sub = 0; sub < 3; sub++) begin
+      for (int s = 0; s < 8; s++) begin
+        wait_shot_ready();
+        plan_clear();
+        repeat (4095) plan_push(0, 5, int'(rnd() % 8));
+        repeat (4095) plan_push(1, 300 + (s % 2), int'(rnd() % 8));
+        accepted_shot(all_levels(0));
+        if (s == 0 && sub == 1) write_register(REG_DUMP, 1 | (1 << 1));
+        if (s == 0 && sub == 2) write_register(REG_DUMP, 1);
+      end
+      wait_window_closed();
+    end
+    drain();
+    expect_state(0, 0, 5, STATE_SATURATED, "count at 65535");
+    expect_state(0, 0, 7, STATE_SATURATED, "count at 65535 inside the dead window");
+    if (last_reference[0] != null && last_reference[0].counts[0][5] != COUNT_MAX)
+      bench_fault("saturation scenario did not reach 65535");
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload": test_workload();
+      "reset_alone": test_reset_alone();
+      "reset_both": test_reset_both();
+      "reset_sweep": test_reset_sweep();
+      "correction": test_correction();
+      "returns": test_returns();
+      "shots": test_shots();
+      "config_atomic": test_config_atomic();
+      "streams": test_streams();
+      "test_mode": test_test_mode();
+      "saturation": test_saturation();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
