@@ -1,0 +1,82 @@
+# The project's own checks, for what the signoff command does not measure.
+
+BUILD ?= build
+PARTITION_NAME ?= channel_histogram
+TOP_NAME ?= histogram_unit
+SIGNOFF_OUT ?= $(BUILD)/signoff
+PARTITION_RESULTS ?= $(BUILD)/$(PARTITION_NAME)/results/asap7/$(PARTITION_NAME)/base
+TOP_RESULTS ?= $(BUILD)/$(TOP_NAME)/results/asap7/$(TOP_NAME)/base
+
+# final netlists and parasitics as signoff writes them
+PARTITION_FINAL_NETLIST ?= $(SIGNOFF_OUT)/$(PARTITION_NAME)/layout/final.v
+TOP_FINAL_NETLIST ?= $(SIGNOFF_OUT)/$(TOP_NAME)/layout/final.v
+PARTITION_SPEF_DIR ?= $(SIGNOFF_OUT)/$(PARTITION_NAME)/parasitics
+TOP_SPEF_DIR ?= $(SIGNOFF_OUT)/$(TOP_NAME)/parasitics
+CHECK_MODES ?= func shift
+CHECK_CORNERS ?= SS FF
+
+# scan: the stitched netlists
+SCAN_PARTITION_NETLIST ?= $(PARTITION_FINAL_NETLIST)
+SCAN_TOP_NETLIST ?= $(TOP_FINAL_NETLIST)
+
+# floorplan: the placed databases
+PARTITION_PLACED_ODB ?= $(PARTITION_RESULTS)/3_place.odb
+TOP_PLACED_ODB ?= $(TOP_RESULTS)/3_place.odb
+
+CROSSING_SKEW_REPORT ?= $(BUILD)/reports/crossing_skew.rpt
+
+flat_inputs = --top $(TOP_NAME) --partition $(PARTITION_NAME) \
+	--top-netlist $(TOP_FINAL_NETLIST) --partition-netlist $(PARTITION_FINAL_NETLIST) \
+	--top-spef $(TOP_SPEF_DIR)/$(2).spef --partition-spef $(PARTITION_SPEF_DIR)/$(2).spef \
+	--mode $(1) --corner $(2) --sdc constraints/$(TOP_NAME).$(1).sdc
+
+CHECKS = check-four-state-reset check-scan-shift check-flat-timing check-crossing-skew \
+	check-insertion-delay check-floorplan-figures check-vt-mix check-clock-slew
+
+.PHONY: $(CHECKS)
+
+check-four-state-reset:
+	python3 scripts/four_state_reset.py --design design.json --work $(BUILD)/scripts/four_state
+
+check-scan-shift:
+	python3 scripts/scan_shift.py --top $(PARTITION_NAME) --chains 8 \
+		--netlist $(SCAN_PARTITION_NETLIST) --work $(BUILD)/scripts/scan_shift
+	python3 scripts/scan_shift.py --top $(TOP_NAME) --chains 9 \
+		--netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_PARTITION_NETLIST) --work $(BUILD)/scripts/scan_shift
+
+check-flat-timing:
+	status=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+		python3 scripts/flat_sta.py flat_timing $(call flat_inputs,$$mode,$$corner) \
+			--work $(BUILD)/scripts/flat || status=1; \
+	done; done; exit $$status
+
+# crossings among the core clocks exist in the functional mode only, and are
+# checked at both corners because the divided branches spread differently
+check-crossing-skew:
+	mkdir -p $(dir $(CROSSING_SKEW_REPORT))
+	rm -f $(CROSSING_SKEW_REPORT)
+	status=0; for corner in $(CHECK_CORNERS); do \
+		python3 scripts/flat_sta.py crossing_skew $(call flat_inputs,func,$$corner) \
+			--report $(CROSSING_SKEW_REPORT).$$corner --work $(BUILD)/scripts/flat || status=1; \
+		if [ -f $(CROSSING_SKEW_REPORT).$$corner ]; then \
+			cat $(CROSSING_SKEW_REPORT).$$corner >> $(CROSSING_SKEW_REPORT); rm $(CROSSING_SKEW_REPORT).$$corner; fi; \
+	done; exit $$status
+
+check-insertion-delay:
+	python3 scripts/flat_sta.py insertion_delay $(call flat_inputs,func,SS) --work $(BUILD)/scripts/flat
+
+check-floorplan-figures:
+	PARTITION_ODB=$(PARTITION_PLACED_ODB) TOP_ODB=$(TOP_PLACED_ODB) PARTITION=$(PARTITION_NAME) \
+		timeout 900 openroad -no_init -no_splash -exit scripts/floorplan_figures.tcl; \
+	status=$$?; if [ $$status -eq 124 ]; then echo "floorplan_figures: FAIL: openroad timed out after 900 s"; fi; exit $$status
+
+check-vt-mix:
+	python3 scripts/vt_mix.py --partition $(PARTITION_NAME) --top $(TOP_NAME) \
+		--partition-netlist $(PARTITION_FINAL_NETLIST) --top-netlist $(TOP_FINAL_NETLIST) \
+		--work $(BUILD)/scripts/vt_mix
+
+check-clock-slew:
+	status=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+		python3 scripts/flat_sta.py clock_slew $(call flat_inputs,$$mode,$$corner) \
+			--work $(BUILD)/scripts/flat || status=1; \
+	done; done; exit $$status

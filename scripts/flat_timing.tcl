@@ -1,0 +1,34 @@
+source [file join [file dirname [info script]] flat_session.tcl]
+
+set label "$::env(FLAT_MODE)_$::env(FLAT_CORNER)"
+
+# worst slack of each clock group
+foreach launch [all_clocks] {
+  foreach capture [all_clocks] {
+    set from [get_name $launch]
+    set to [get_name $capture]
+    foreach {delay check} {max setup min hold} {
+      set ends [find_timing_paths -from $launch -to $capture -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $ends] == 0} {
+        continue
+      }
+      set slack [get_property [lindex $ends 0] slack]
+      set verdict [expr {$slack >= 0 ? "PASS" : "FAIL"}]
+      puts "flat_timing: $check $from to $to worst at [get_full_name [get_property [lindex $ends 0] endpoint]]"
+      puts "CHECK flat_${check}_${label}_${from}_to_${to} [format %.1f $slack] 0 $verdict"
+    }
+  }
+}
+
+# registers that no clock reaches are not timed at all
+set unclocked 0
+foreach pin [sink_clock_pins] {
+  if {[dict size [clock_arrivals $pin 1]] == 0} {
+    incr unclocked
+    if {$unclocked <= 10} {
+      puts "flat_timing: no clock at [get_full_name $pin]"
+    }
+  }
+}
+puts "CHECK flat_unclocked_registers_${label} $unclocked 0 [expr {$unclocked == 0 ? "PASS" : "FAIL"}]"
+puts "flat_timing: done"
