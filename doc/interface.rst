@@ -490,8 +490,11 @@ Resets
 inside on their own clocks. Each must be low for at least one period of its
 clock (888.9 ps for ``rst_core_n``, 1.25 ns for ``rst_fab_n``), since the
 sequences that follow a reset run by themselves after its release. While
-either is low, and for up to 31 ns after the later one rises,
-``s_axis_tready`` is low. ``test_mode`` high acts on the core side as a core
+either is low, ``s_axis_tready`` is low, and it stays low until the logic on
+both sides of the inbound crossing is running again: at most 40 ns after
+``rst_fab_n`` rises after a stream reset, and at most 80 ns after
+``rst_core_n`` rises after a core reset (measured 32 to 36 ns and 65 ns in the
+testbench's reset runs). ``test_mode`` high acts on the core side as a core
 reset.
 
 Core reset alone

@@ -24,6 +24,7 @@ module clock_reset
   output logic rst_h,
   output logic rst_q,
   output logic rst_fab,
+  output logic rst_fab_async,
 
   // status
   output logic st_phase_error
@@ -49,7 +50,6 @@ module clock_reset
   logic divider_state_delayed;
   logic [NUM_CHANNELS-1:0] channel_phase;
   logic phase_error;
-  logic fab_reset_async;
   logic fab_reset_sync;
   logic [FAB_HOLD_BITS-1:0] fab_hold_count;
 
@@ -175,7 +175,7 @@ module clock_reset
   reset_synchronizer u_fab_reset_sync (
     .clk        (clk_fab),
     .rst_async_n(rst_fab_n),
-    .rst_sync   (fab_reset_async)
+    .rst_sync   (rst_fab_async)
   );
 
   synchronizer #(
@@ -184,7 +184,7 @@ module clock_reset
   ) u_fab_reset_sample (
     .clk     (clk_fab),
     .rst     (1'b0),
-    .async_in(fab_reset_async),
+    .async_in(rst_fab_async),
     .sync_out(fab_reset_sync)
   );
 

@@ -38,6 +38,7 @@ module event_input
   logic [LEVEL_BITS-1:0] shot_port_level;
 
   logic window_open;
+  logic window_closed;
   logic [WINDOW_BITS-1:0] window_left;
   logic [LEVEL_BITS-1:0] window_level;
   logic window_level_valid;
@@ -78,7 +79,9 @@ module event_input
   end
 
   // shot acceptance
-  assign accept = shot_valid & ~window_open & ~subframe_close & ~readout_busy & ~sweep_active;
+  // the shot register lags the event register by one cycle, so the shot
+  // offered with a window's last event arrives after the window has closed
+  assign accept = shot_valid & ~window_open & ~window_closed & ~readout_busy & ~sweep_active;
   assign shot_level_valid = shot_port_level < LEVEL_BITS'(NUM_LEVELS);
 
   always_comb begin
@@ -108,6 +111,14 @@ module event_input
     end else if (window_open) begin
       window_open <= window_left != WINDOW_BITS'(1);
       window_left <= window_left - WINDOW_BITS'(1);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      window_closed <= 1'b0;
+    end else begin
+      window_closed <= window_end;
     end
   end
 

@@ -59,6 +59,7 @@ module histogram_unit
   logic rst_h;
   logic rst_q;
   logic rst_fab;
+  logic rst_fab_async;
   logic [NUM_CHANNELS-1:0] channel_rst_div;
   logic [NUM_CHANNELS-1:0] channel_rst_core;
   logic [NUM_CHANNELS-1:0] channel_div_phase;
@@ -155,6 +156,7 @@ module histogram_unit
     .rst_h            (rst_h),
     .rst_q            (rst_q),
     .rst_fab          (rst_fab),
+    .rst_fab_async    (rst_fab_async),
     .st_phase_error   (st_phase_error)
   );
 
@@ -396,6 +398,7 @@ module histogram_unit
   stream_in u_stream_in (
     .clk_fab      (clk_fab),
     .rst_fab      (rst_fab),
+    .rst_fab_async(rst_fab_async),
     .rst_core_n   (rst_core_n),
     .clk_q        (clk_q),
     .rst_q        (rst_q),
@@ -464,6 +467,7 @@ module histogram_unit
   stream_out u_stream_out (
     .clk_fab       (clk_fab),
     .rst_fab       (rst_fab),
+    .rst_fab_async (rst_fab_async),
     .clk_h         (clk_h),
     .rst_h         (rst_h),
     .clk_q         (clk_q),

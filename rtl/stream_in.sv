@@ -3,6 +3,7 @@ module stream_in
 (
   input  logic clk_fab,
   input  logic rst_fab,
+  input  logic rst_fab_async,
   input  logic rst_core_n,
   input  logic clk_q,
   input  logic rst_q,
@@ -29,6 +30,10 @@ module stream_in
   } parse_state_t;
 
   logic core_reset;
+  logic core_reset_seen;
+  logic core_side_reset;
+  logic core_side_seen;
+  logic core_settling;
   logic ready;
   logic accept;
   logic beat_valid;
@@ -58,7 +63,43 @@ module stream_in
     .rst_sync   (core_reset)
   );
 
-  assign s_axis_tready = ready && !rst_fab && !core_reset;
+  // sampled again, since the synchronised reset asserts asynchronously
+  synchronizer #(
+    .WIDTH      (1),
+    .RESET_VALUE(1'b1)
+  ) u_core_reset_sample (
+    .clk     (clk_fab),
+    .rst     (1'b0),
+    .async_in(core_reset),
+    .sync_out(core_reset_seen)
+  );
+
+  // reset of the crossing's far side
+  synchronizer #(
+    .WIDTH      (1),
+    .RESET_VALUE(1'b1)
+  ) u_core_side_sample (
+    .clk     (clk_fab),
+    .rst     (1'b0),
+    .async_in(rst_q),
+    .sync_out(core_side_reset)
+  );
+
+  // a short core reset is over at the pin long before rst_q rises, so tready
+  // stays low until rst_q has been seen high and then low. The clear of the
+  // crossing holds it low from there until the far side runs.
+  always_ff @(posedge clk_fab) begin
+    if (core_reset_seen) begin
+      core_settling <= 1'b1;
+      core_side_seen <= 1'b0;
+    end else if (core_side_reset) begin
+      core_side_seen <= 1'b1;
+    end else if (core_side_seen) begin
+      core_settling <= 1'b0;
+    end
+  end
+
+  assign s_axis_tready = ready && !rst_fab && !rst_fab_async && !core_reset && !core_reset_seen && !core_settling;
   assign accept = s_axis_tvalid && s_axis_tready;
 
   // port register

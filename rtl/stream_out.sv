@@ -3,6 +3,7 @@ module stream_out
 (
   input  logic clk_fab,
   input  logic rst_fab,
+  input  logic rst_fab_async,
   input  logic clk_h,
   input  logic rst_h,
   input  logic clk_q,
@@ -41,6 +42,7 @@ module stream_out
   logic out_valid;
   logic [63:0] out_data;
   logic out_last;
+  logic taken;
   logic load;
 
   logic result_head_valid;
@@ -95,7 +97,9 @@ module stream_out
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  assign load = !out_valid || m_axis_tready;
+  // nothing moves from the fall of rst_fab_n, which rst_fab follows only a few cycles later
+  assign taken = m_axis_tready && !rst_fab_async;
+  assign load = (!out_valid || m_axis_tready) && !rst_fab_async;
 
   // the last word of a result packet leaves the crossing only at its
   // handshake, so the formatter keeps the buffer until the packet is out
@@ -114,7 +118,7 @@ module stream_out
         result_pop = load && remaining != 8'd1;
       end
       SEND_RESULT_LAST: begin
-        result_pop = m_axis_tready;
+        result_pop = taken;
       end
       default: begin
       end
@@ -171,7 +175,7 @@ module stream_out
           end
         end
         SEND_RESULT_LAST: begin
-          if (m_axis_tready) begin
+          if (taken) begin
             state <= SEND_IDLE;
           end
         end
@@ -214,7 +218,7 @@ module stream_out
     end
   end
 
-  assign m_axis_tvalid = out_valid && !rst_fab;
+  assign m_axis_tvalid = out_valid && !rst_fab && !rst_fab_async;
   assign m_axis_tdata = out_data;
   assign m_axis_tlast = out_last;
 
