@@ -585,15 +585,15 @@ Port budgets at the top
 Port budgets of the partition
    Every partition port is registered inside the partition on clk_core, and
    the top times each boundary path in one core period. The partition's SDC
-   sets the input and output delays of every functional port to 70% of the
-   clk_core period (622.2 ps). The partition then keeps 27% (240.0 ps) for
-   its pin-to-register and register-to-pin paths after the 3% uncertainty.
-   The top keeps 70% for its launching or capturing register, its wires and
-   the clock difference between the levels (at most 100 ps within clk_core,
-   80 ps to clk_h). For the events, whose top budget leaves 50% outside the
-   die, the top's wire from the die pin to the partition pin gets the
-   remaining 20% (177.8 ps) for about 4 um. In the shift mode the partition
-   uses 40% of the 10 ns test clock, as the top does.
+   gives the top 40% of the period (355.6 ps) outside each control,
+   configuration, stream, status and scan port: about 60 ps for the top's
+   register, up to 100 ps for the clock difference between the levels and
+   the rest for the top's wire and buffers across at most 60 um. The
+   partition keeps 57% (506.7 ps) after the 3% uncertainty. The events reach
+   the partition from the top's pins, whose budget already leaves 50% outside
+   the die, so their input delay at the partition is 55% (488.9 ps), the
+   extra 5% covering the top's buffer and 4 um of wire. In the shift mode the
+   partition uses 40% of the 10 ns test clock, as the top does.
 
 Floorplan
 ---------

@@ -276,7 +276,7 @@ def top(block, macros, settings):
               f"macros: {name} {microns(block, box.yMin() - die.yMin()):.2f} um above the south edge")
     for left, right in zip(boxes, boxes[1:]):
         gap = microns(block, right.xMin() - left.xMax())
-        check(0 < gap <= spacing + 0.3, f"macros: channel of {gap:.2f} um between partitions")
+        check(0 < gap <= spacing + 0.001, f"macros: channel of {gap:.3f} um between partitions")
     check(all(c.getOrient() == "R0" for c in channels), "macros: partitions upright")
     buffers = [m for m in macros if m.getMaster().getName() == "fakeram_256x64"]
     check(len(buffers) == 2, f"macros: {len(buffers)} result buffers")

@@ -1,0 +1,82 @@
+FLOW_HOME ?= /opt/orfs/flow
+SHELL = /bin/bash
+export FLOW_HOME
+BUILD ?= build
+NUM_CORES ?= 8
+VIEWS = $(BUILD)/views
+OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
+
+# DFFHQx4 has no scan twin; the platform sets this list, so it is given here
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(abspath $(BUILD)/$(1)) \
+	FLOW_VARIANT=base \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE)" \
+	VIEWS_DIR=$(abspath $(VIEWS)) \
+	$(2)
+results = $(abspath $(BUILD)/$(1))/results/asap7/$(1)/base
+layout_image = DESIGN_ODB=$(1) LAYOUT_IMAGE=$(abspath $(2)) QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -exit flow/lib/save_layout.tcl
+
+.PHONY: all
+all: place-histogram_unit
+
+# a macro view under a second library name, for the fast corner
+$(BUILD)/%_fast.lib:
+	mkdir -p $(@D)
+	sed 's/^library *( *\([a-z0-9_]*\) *)/library(\1_fast)/' \
+		$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(notdir $*).lib > $@
+
+# partition
+.PHONY: synth-channel_histogram place-channel_histogram grt-channel_histogram views-channel_histogram
+synth-channel_histogram: $(BUILD)/channel_histogram/fakeregfile_128x64_fast.lib
+	$(call orfs,channel_histogram,synth)
+
+place-channel_histogram: synth-channel_histogram
+	$(call orfs,channel_histogram,place place_repair_timing)
+	$(call layout_image,$(call results,channel_histogram)/3_6_place_repair_timing.odb,$(BUILD)/channel_histogram/placed.png)
+
+grt-channel_histogram: place-channel_histogram
+	$(call orfs,channel_histogram,cts grt)
+
+views-channel_histogram: place-channel_histogram
+	mkdir -p $(VIEWS)
+	for corner in slow fast typical; do \
+		DESIGN_ODB=$(call results,channel_histogram)/3_6_place_repair_timing.odb \
+		SDC_FUNC=$(CURDIR)/constraints/channel_histogram.func.sdc \
+		VIEW_CORNER=$$corner VIEWS=$(abspath $(VIEWS)) \
+		$(OPENROAD) flow/lib/write_views.tcl || exit 1; \
+	done
+
+# top
+.PHONY: synth-histogram_unit place-histogram_unit
+synth-histogram_unit: views-channel_histogram $(BUILD)/histogram_unit/fakeram_256x64_fast.lib
+	$(call orfs,histogram_unit,synth)
+
+# no repair before the tree: the partitions' clock latency would turn into hold buffers
+place-histogram_unit: synth-histogram_unit
+	$(call orfs,histogram_unit,place)
+	$(call layout_image,$(call results,histogram_unit)/3_place.odb,$(BUILD)/histogram_unit/placed.png)
+
+# continuous integration: the partition through global placement
+.PHONY: ci-place check-floorplan
+ci-place: $(BUILD)/channel_histogram/fakeregfile_128x64_fast.lib
+	$(call orfs,channel_histogram,$(call results,channel_histogram)/3_3_place_gp.odb)
+	set -o pipefail; for mode in func shift; do \
+		DESIGN_ODB=$(call results,channel_histogram)/3_3_place_gp.odb \
+		CHECK_SDC=$(CURDIR)/constraints/channel_histogram.$$mode.sdc \
+		$(OPENROAD) flow/lib/ci_check.tcl 2>&1 | tee $(BUILD)/channel_histogram/ci_$$mode.log || exit 1; \
+		if grep -E "FAIL|'[^']+' not found|unconstrained endpoint|Error" $(BUILD)/channel_histogram/ci_$$mode.log; then \
+			echo "ci-place: $$mode mode failed"; exit 1; fi; \
+	done
+
+check-floorplan:
+	openroad -python -exit scripts/check_floorplan.py channel_histogram $(call results,channel_histogram)/3_6_place_repair_timing.odb
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/channel_histogram $(BUILD)/histogram_unit $(VIEWS)
+include flow/partition_route.mk

@@ -1,0 +1,230 @@
+# Runs after clock_tree_synthesis, in its session. The pins that clock.tcl
+# held off the tree are hung on register leaves, the divider is moved to the
+# trunk tap that lines clk_h up with clk_core, and timing is repaired once the
+# constraints have been read again against the built tree.
+
+# the clock arrival helpers that the constraints use
+source /opt/signoff/sdc.tcl
+
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc clock_arrival {pin_name} {
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
+  set worst ""
+  dict for {clock corners} $arrivals {
+    dict for {corner time} $corners {
+      if {$worst eq "" || $time > $worst} {
+        set worst $time
+      }
+    }
+  }
+  if {$worst eq ""} {
+    error "clock_tree_repair: no clock arrival at $pin_name"
+  }
+  return [expr {$worst * 1e12}]
+}
+
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF|DLL)} [[$inst getMaster] getName]]
+}
+
+# buffered nets of a tree, from its root down to the gates, registers and macros
+proc tree_nets {root} {
+  set nets [list $root]
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [lsearch -exact $nets $output] < 0} {
+        lappend nets $output
+        lappend queue $output
+      }
+    }
+  }
+  return $nets
+}
+
+proc register_leaves {nets} {
+  set leaves {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [is_register [$iterm getInst]]} {
+        lappend leaves $net
+        break
+      }
+    }
+  }
+  return $leaves
+}
+
+proc net_arrival {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0.0
+  }
+  return [clock_arrival [$driver getName]]
+}
+
+proc distance {net inst} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+  } else {
+    lassign [[$driver getInst] getLocation] x y
+  }
+  lassign [$inst getLocation] inst_x inst_y
+  return [ord::dbu_to_microns [expr {abs($x - $inst_x) + abs($y - $inst_y)}]]
+}
+
+# held gates onto the nearest register leaf of their clock
+foreach held $::held_clock_pins {
+  lassign $held inst_name net_name
+  set inst [$block findInst $inst_name]
+  set leaves [register_leaves [tree_nets [$block findNet $net_name]]]
+  set best ""
+  foreach leaf $leaves {
+    set span [distance $leaf $inst]
+    if {$best eq "" || $span < $best_span} {
+      set best $leaf
+      set best_span $span
+    }
+  }
+  [$inst findITerm CLK] connect $best
+  puts [format "clock_tree_repair: %s/CLK on %s, %.1f um away" $inst_name [$best getName] $best_span]
+}
+estimate_parasitics -placement
+
+# divider tap and trunk delay
+# clk_h reaches its registers through the divider, its mux and its own tree,
+# which is deeper than the whole clk_core tree. The divider is clocked from
+# the clk_core pin, and a chain of buffers in front of the rest of the
+# clk_core tree brings the two clocks' mean register arrivals together.
+set divider [$block findInst $::divider_flop]
+set divider_pin [$divider findITerm CLK]
+set divider_clock [$divider_pin getNet]
+set core_port [$block findBTerm clk_core]
+set core_root [$core_port getNet]
+$divider_pin disconnect
+$divider_pin connect $core_root
+puts "clock_tree_repair: $::divider_flop/CLK moved from [$divider_clock getName] to [$core_root getName]"
+estimate_parasitics -placement
+
+proc mean_arrival {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  return [expr {[tcl::mathfunc::max {*}[dict values $means]] * 1e12}]
+}
+
+set pad_loads {}
+foreach iterm [$core_root getITerms] {
+  if {$iterm ne $divider_pin} {
+    lappend pad_loads $iterm
+  }
+}
+set pad_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set port_box [$core_port getBBox]
+set pad_x [$port_box xCenter]
+set pad_y [expr {[[$block getCoreArea] yMax] - 4 * [$pad_master getHeight]}]
+set pad_count 0
+set pad_end $core_root
+
+# the gap is measured again after each buffer, since the first ones also
+# take the divider's share of the port's load
+while {1} {
+  set gap [expr {[mean_arrival clk_h] - [mean_arrival clk_core]}]
+  puts [format "clock_tree_repair: %d trunk buffers, clk_h mean register arrival %.1f ps after clk_core" $pad_count $gap]
+  if {$gap < 30.0 || $pad_count >= 16} {
+    break
+  }
+  set pad [odb::dbInst_create $block $pad_master clk_core_trunk_$pad_count]
+  $pad setLocation [expr {$pad_x - [$pad_master getWidth] / 2}] [expr {$pad_y - $pad_count * [$pad_master getHeight]}]
+  $pad setPlacementStatus PLACED
+  $pad setSourceType TIMING
+  set pad_net [odb::dbNet_create $block clk_core_trunk_$pad_count]
+  $pad_net setSigType CLOCK
+  [$pad findITerm A] connect $pad_end
+  [$pad findITerm Y] connect $pad_net
+  foreach iterm $pad_loads {
+    $iterm disconnect
+    $iterm connect $pad_net
+  }
+  set pad_end $pad_net
+  incr pad_count
+  estimate_parasitics -placement
+}
+
+# the bypass input takes clk_core where the divided clock leaves the divider,
+# so that both modes see one clk_h tree at about the same delay
+set trunk [tree_nets $core_root]
+set mux_name [get_full_name [get_cells -hierarchical *u_clk_h_mux.u_mux]]
+set mux [$block findInst $mux_name]
+set bypass_pin [$mux findITerm B1]
+set bypass_net [$bypass_pin getNet]
+set target [expr {[clock_arrival $mux_name/Y] - 40.0}]
+set best ""
+foreach net $trunk {
+  set cost [expr {abs([net_arrival $net] - $target) + 0.5 * [distance $net $mux]}]
+  if {$best eq "" || $cost < $best_cost} {
+    set best $net
+    set best_cost $cost
+  }
+}
+$bypass_pin disconnect
+$bypass_pin connect $best
+puts "clock_tree_repair: $mux_name/B1 moved from [$bypass_net getName] to [$best getName]"
+
+# buffers left without loads by the moves
+foreach net [list $divider_clock $bypass_net] {
+  while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      break
+    }
+    puts "clock_tree_repair: [$driver getName] drives nothing now and is removed"
+    set input_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
+}
+
+estimate_parasitics -placement
+foreach clock {clk_core clk_h} {
+  puts [format "clock_tree_repair: %s mean register arrival %.1f ps" $clock [mean_arrival $clock]]
+}
+report_clock_latency
+
+# port budgets follow the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# repair
+# The hold delay cells are barred by the platform's list of cells, which
+# takes in every *xp* name. The memories' 50 ps input hold needs them.
+unset_dont_use [get_lib_cells */HB*]
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

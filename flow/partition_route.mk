@@ -1,0 +1,35 @@
+# partition clock tree, routing, finishing, views and sign-off
+CHANNEL_RESULTS = $(call results,channel_histogram)
+CHANNEL_VIEWS ?= $(BUILD)/channel_histogram/views
+
+.PHONY: route-channel_histogram final-channel_histogram views-final-channel_histogram signoff-channel_histogram
+
+route-channel_histogram: place-channel_histogram
+	$(call orfs,channel_histogram,cts route)
+
+# the ECO on the routed database writes the finishing stage's input
+final-channel_histogram: route-channel_histogram
+	if [ ! $(CHANNEL_RESULTS)/6_1_fill.odb -nt $(CHANNEL_RESULTS)/5_route.odb ]; then \
+		$(call orfs,channel_histogram,run RUN_SCRIPT=$(CURDIR)/flow/channel_histogram/eco.tcl RUN_LOG_NAME_STEM=5_4_eco) || exit 1; \
+		test $(CHANNEL_RESULTS)/6_1_fill.odb -nt $(CHANNEL_RESULTS)/5_route.odb || exit 1; \
+	fi
+	$(call orfs,channel_histogram,finish)
+	$(call layout_image,$(CHANNEL_RESULTS)/6_final.odb,$(BUILD)/channel_histogram/routed.png)
+
+# one corner a session, from constraints without the driving cell
+views-final-channel_histogram: final-channel_histogram
+	mkdir -p $(CHANNEL_VIEWS)
+	sed '/^set_driving_cell/d' constraints/channel_histogram.func.sdc > $(CHANNEL_VIEWS)/channel_histogram.views.sdc
+	for corner in slow fast typical; do \
+		DESIGN_ODB=$(CHANNEL_RESULTS)/6_final.odb \
+		DESIGN_SPEF=$(CHANNEL_RESULTS)/6_final.spef \
+		SDC_VIEWS=$(abspath $(CHANNEL_VIEWS))/channel_histogram.views.sdc \
+		VIEW_CORNER=$$corner VIEWS=$(abspath $(CHANNEL_VIEWS)) \
+		$(OPENROAD) flow/lib/write_final_views.tcl || exit 1; \
+	done
+	cp $(CHANNEL_RESULTS)/6_final.v $(CHANNEL_VIEWS)/channel_histogram.v
+	cp $(CHANNEL_RESULTS)/6_final.spef $(CHANNEL_VIEWS)/channel_histogram.spef
+	cp $(CHANNEL_RESULTS)/6_final.gds $(CHANNEL_VIEWS)/channel_histogram.gds
+
+signoff-channel_histogram: views-final-channel_histogram
+	signoff run signoff/channel_histogram.toml --out $(BUILD)/signoff/channel_histogram -j 4
