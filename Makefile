@@ -80,3 +80,5 @@ check-floorplan:
 clean:
 	rm -rf $(BUILD)/channel_histogram $(BUILD)/histogram_unit $(VIEWS)
 include flow/partition_route.mk
+include scripts/checks.mk
+include ci.mk

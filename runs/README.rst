@@ -1,0 +1,51 @@
+Runs
+====
+
+One row for each run that decided something. WNS and TNS are setup slack at
+SS with OCV and uncertainty, ideal clocks before the tree; hold is the worst
+hold slack at SS and FF. Overflow is from global routing. Areas are standard
+cells plus macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 001 level count
+     - d00f355, c88bbf3
+     - partition
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 5,390 at four levels, 4,140 at three
+   * - 002 partition placement
+     - db1d3db, 80126c0
+     - partition
+     - detailed placement, trial global route
+     - -1.5 clk_core, -0.8 clk_h
+     - -3.6
+     - +9.3 SS, +0.6 FF
+     - 0
+     - not run
+     - 3,569 + 843
+   * - 003 top placement
+     - 80126c0
+     - top
+     - detailed placement, trial global route
+     - +58.5 clk_core, +152.1 clk_h, +626.9 clk_q, +311.0 clk_fab
+     - 0
+     - -26.1 SS (before any tree)
+     - 0
+     - not run
+     - 2,533 + 4 partitions + 2 buffers
