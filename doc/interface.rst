@@ -359,7 +359,10 @@ Configuration timing
    of a packet. A write packet that ends during a frame takes effect at the
    next frame. For a packet that ends within about 100 ns before a frame's
    first shot the order is free: the frame uses either the old or the new
-   set, each whole. ``LOW_RATE`` and ``DUMP`` are sampled when the first bin
+   set, each whole, and all four channels make the same choice. The
+   channels always change sets at the same shot, so that they stay in step
+   (a channel on another ``FRAME_LEN`` or ``WINDOW`` would close its
+   sub-frames apart from the others). ``LOW_RATE`` and ``DUMP`` are sampled when the first bin
    of a readout reaches the top, 28 to 30 clk_core cycles after the eighth
    window closes, and apply to that readout's decision and packet. For a
    write packet that ends within 8 cycles of that point the order is free.

@@ -12,9 +12,9 @@ selects the power, formats the result packets and holds the configuration
 registers. The unit is built on ASAP7 for 1.125 GHz at the SS corner
 (0.63 V, 100 C), and the chip carries 32 copies of it for 128 channels.
 
-The number of energy levels is the package parameter ``NUM_LEVELS``. It is 4
-as planned and may be set from 3 to 5 after the first synthesis, whichever
-comes nearest 22,000 instances per partition. Every per-level structure
+The number of energy levels is the package parameter ``NUM_LEVELS``. It was
+planned as 4 with 3 to 5 allowed after the first synthesis, and is 3, the
+count nearest 22,000 instances per partition (run 001 of the run records). Every per-level structure
 (memory, bin update unit, correction unit) exists once per level, and the
 partitions are instantiated without parameter overrides. What is seen at the
 ports and in the registers is defined in Interface. This chapter describes
@@ -243,7 +243,7 @@ unit totals about 104,000 instances.
    * - level histogram, behind ``histogram_memory``
      - ``fakeregfile_128x64``, 1R1W
      - 8.36 x 33.6 um
-     - ``NUM_LEVELS`` per partition, 16 in all
+     - ``NUM_LEVELS`` per partition, 12 in all at three levels
      - ``rclk`` and ``wclk`` on gated clk_core
      - 512 counts of 16 bits per level
    * - result buffer, behind ``result_memory``
@@ -644,9 +644,10 @@ each partition's event ports on the die edge beneath it. The strip is set
 by the height of the result buffers, not by its cell area.
 
 Inside a partition the event input and shot decode sit at the south edge.
-The level memories stand in two facing pairs at mid-height, levels 0 and 1
-on the west edge, mirrored, and levels 2 and 3 on the east edge, with their
-pins toward the 31 um of logic between the pairs. Each bin update unit sits
+The level memories stand at mid-height with their pins toward the logic
+between them: the lower half of the levels on the west edge, mirrored
+(levels 0 and 1 at three levels), and the rest on the east edge (level 2),
+as two facing pairs at four levels. Each bin update unit sits
 at its memory's pins, the correction units fill the column between and above
 the pairs, and the merge and output registers sit at the north edge under
 the top's peak tracker for that channel. The clock pin is at the middle of

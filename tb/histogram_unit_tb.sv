@@ -29,12 +29,18 @@ module histogram_unit_tb;
   // timing in clk_core cycles (Interface, Readout and Resets)
   localparam int READOUT_CYCLES = 1046;
   localparam int LOOP_LIMIT_H = 540;
-  localparam int UNCOUNTED_EDGES = 48;
-  localparam int SETTLE_EDGES = 56;
+  localparam int UNCOUNTED_EDGES = 51;
+  localparam int SETTLE_EDGES = 51;
   localparam int SWEEP_EDGES = 176;
+  localparam int CLK_Q_START = 12;
+  localparam int CLK_Q_RUNNING = 52;
   localparam int READY_AFTER_RESET = 200;
   localparam int APPLY_CYCLES = 128;
   localparam int FAB_GRACE = 8;
+  // DUMP and LOW_RATE are sampled 28 to 30 cycles after the close, free within 8 (Interface, Configuration timing)
+  localparam int SAMPLE_FIRST = 28;
+  localparam int SAMPLE_LAST = 30;
+  localparam int SAMPLE_FREE = 8;
 
   // ports
   logic clk_core = 0;
@@ -169,9 +175,7 @@ module histogram_unit_tb;
     int candidates;
     int mask[2][CHANNELS];
     int dead[2];
-    bit dump_enable;
-    int dump_channel;
-    int low_rate;
+    real close_ns;
     int current[CHANNELS];
     // outcome
     bit checked;
@@ -186,6 +190,7 @@ module histogram_unit_tb;
 
   bit core_in_reset = 1;
   longint reset_assert_cycle = 0;
+  longint pin_release_cycle = -1000000;
   longint release_cycle = -1000000;
   int epoch = 0;
 
@@ -226,6 +231,15 @@ module histogram_unit_tb;
   int reg_value[int];
   int reg_previous[int];
   longint reg_done[int];
+  typedef struct {
+    int epoch;
+    real end_ns;
+    int dump;
+    int low_rate;
+  } sampled_write_t;
+  sampled_write_t sampled_writes[$];
+  real send_end_ns = 0.0;
+  longint send_end_cycle = 0;
   int expected_bad = 0;
   int bad_pool = 0;
   int expected_dropped = 0;
@@ -459,11 +473,7 @@ module histogram_unit_tb;
     record.candidates = act_candidates;
     record.mask = act_mask;
     record.dead = act_dead;
-    if (!register_settled(REG_DUMP, cycle) || !register_settled(REG_LOW_RATE, cycle))
-      bench_fault("DUMP or LOW_RATE written too close to a readout");
-    record.dump_enable = reg_value[REG_DUMP][0];
-    record.dump_channel = (reg_value[REG_DUMP] >> 1) & 3;
-    record.low_rate = reg_value[REG_LOW_RATE];
+    record.close_ns = $realtime;
     record.current = model_levels;
     sub_in_frame++;
     record.frame_last = (sub_in_frame >= act_frame_len);
@@ -477,6 +487,40 @@ module histogram_unit_tb;
       sub_in_frame = 0;
     end
     close_cycle = cycle;
+  endfunction
+
+  // DUMP and LOW_RATE that a readout may have sampled, the certain pair first
+  function automatic void sampled_options(input subframe_record record, output int dumps[$], output int low_rates[$]);
+    int dump;
+    int low_rate;
+    dumps = {};
+    low_rates = {};
+    dump = default_value(REG_DUMP);
+    low_rate = default_value(REG_LOW_RATE);
+    foreach (sampled_writes[i]) begin
+      real after;
+      if (sampled_writes[i].epoch != record.epoch) continue;
+      after = (sampled_writes[i].end_ns - record.close_ns) / core_period_ns;
+      if (after < real'(SAMPLE_FIRST - SAMPLE_FREE)) begin
+        dump = sampled_writes[i].dump;
+        low_rate = sampled_writes[i].low_rate;
+      end else if (after <= real'(SAMPLE_LAST + SAMPLE_FREE)) begin
+        dumps.push_back(sampled_writes[i].dump);
+        low_rates.push_back(sampled_writes[i].low_rate);
+      end
+    end
+    dumps.push_front(dump);
+    low_rates.push_front(low_rate);
+  endfunction
+
+  // where a write ended against the sampling point of the last readout: -1 before, 0 free, 1 after
+  function automatic int sample_side(input real end_ns);
+    real after;
+    if (last_record == null) return -1;
+    after = (end_ns - last_record.close_ns) / core_period_ns;
+    if (after < real'(SAMPLE_FIRST - SAMPLE_FREE)) return -1;
+    if (after <= real'(SAMPLE_LAST + SAMPLE_FREE)) return 0;
+    return 1;
   endfunction
 
   // ecmd monitor state
@@ -522,6 +566,12 @@ module histogram_unit_tb;
       fail($sformatf("ecmd_level %h after core reset, expected 0", ecmd_level));
     if (core_in_reset && cycle - reset_assert_cycle > 16 && ecmd_valid)
       fail("ecmd_valid high during core reset");
+
+    // clk_q first rises at edge 12 of the release sequence (Interface, Resets)
+    if (!core_in_reset && !test_mode && cycle - release_cycle >= CLK_Q_START &&
+        ecmd_phase !== 1'((cycle - release_cycle - CLK_Q_START) % 4 == 0))
+      fail($sformatf("ecmd_phase %b at edge %0d after the release, clk_q rises at edge %0d and every 4 after", ecmd_phase,
+                     cycle - release_cycle, CLK_Q_START));
     if (!quiet) begin
       if (ecmd_phase) begin
         if (last_q_edge >= 0 && cycle - last_q_edge != 4)
@@ -551,6 +601,7 @@ module histogram_unit_tb;
 
   always @(posedge clk_core) begin
     cycle++;
+    if (!rst_core_n) pin_release_cycle = cycle;
     if (!rst_core_n || test_mode) begin
       if (!core_in_reset) model_reset();
       core_in_reset = 1;
@@ -698,6 +749,9 @@ module histogram_unit_tb;
     end
     epoch_history[fab_cycle % 64] = epoch;
 
+    // the core side runs only after edge 52 of the release sequence
+    if (rst_core_n && s_axis_tready === 1'b1 && cycle - pin_release_cycle <= CLK_Q_RUNNING)
+      fail($sformatf("s_axis_tready high %0d clk_core edges after rst_core_n rose, before the core side runs", cycle - pin_release_cycle));
     if ((!rst_core_n || !rst_fab_n) && s_axis_tready === 1'b1) ready_in_reset++;
     else if (rst_core_n && rst_fab_n && ready_in_reset > 0) begin
       fail($sformatf("s_axis_tready high at %0d clk_fab edges while a reset was active", ready_in_reset));
@@ -711,7 +765,11 @@ module histogram_unit_tb;
 
     if (!rst_fab_n) begin
       if (fab_reset_seen && m_axis_tvalid === 1'b1) valid_in_reset++;
-      if (!fab_reset_seen) abandon_packet();
+      if (!fab_reset_seen) begin
+        abandon_packet();
+        // a response waiting or in progress is lost (Interface, Resets)
+        pending_reads.delete();
+      end
       fab_reset_seen = 1;
       previous_valid = 0;
       previous_ready = 0;
@@ -775,12 +833,13 @@ module histogram_unit_tb;
           if (records.exists(key)) records[key].lost = 1;
           last_result_index[packet_epoch] = index;
         end
-        expected_dropped++;
+        // a core reset since the packet began has cleared the count
+        if (packet_epoch == epoch) expected_dropped++;
         $display("NOTE stream reset abandoned result packet %0d after %0d words", seq, out_words.size());
       end else begin
         $display("NOTE stream reset abandoned a packet of type %0d after %0d words", packet_type, out_words.size());
       end
-    end else if (out_first_valid >= 0) begin
+    end else if (out_first_valid >= 0 && m_axis_tdata[63:60] == TYPE_RESULT) begin
       dropped_pool++;
     end
     out_words.delete();
@@ -935,23 +994,43 @@ module histogram_unit_tb;
     int expected_length;
     int channel_base;
     int choice;
+    int dump_options[$];
+    int low_rate_options[$];
+    int low_rates[$];
+    bit dump_enable;
+    int dump_channel;
     string where;
     where = $sformatf("result %0d (sub-frame %0d of reset %0d)", seq, record.index, record.epoch);
     header = out_words[0];
     length = int'(header[59:52]);
-    expected_length = record.dump_enable ? 148 : 20;
-    if (length != expected_length) begin
-      fail($sformatf("%s: length %0d, expected %0d", where, length, expected_length));
-      return;
+
+    // DUMP and LOW_RATE sampled by this readout
+    sampled_options(record, dump_options, low_rate_options);
+    foreach (dump_options[i]) begin
+      bit enable;
+      enable = dump_options[i][0];
+      if (length == (enable ? 148 : 20) && header[50] == enable && int'(header[49:48]) == (enable ? (dump_options[i] >> 1) & 3 : 0))
+        low_rates.push_back(low_rate_options[i]);
     end
+    if (dump_options.size() > 1)
+      $display("NOTE %s: DUMP or LOW_RATE written near the sampling point, %0d of %0d settings fit the header", where,
+               low_rates.size(), dump_options.size());
+    if (low_rates.size() == 0) begin
+      dump_enable = dump_options[0][0];
+      expected_length = dump_enable ? 148 : 20;
+      fail($sformatf("%s: length %0d, dump bit %0d, dump channel %0d, expected %0d, %0d, %0d", where, length, header[50],
+                     header[49:48], expected_length, dump_enable, dump_enable ? (dump_options[0] >> 1) & 3 : 0));
+      if (length != 20 && length != 148) return;
+    end
+    dump_enable = header[50];
+    dump_channel = int'(header[49:48]);
+    if (length != (dump_enable ? 148 : 20)) return;
+    if (low_rates.size() == 0) low_rates.push_back(low_rate_options[0]);
     if (out_words.size() != length + 1) return;
     if (header[51] != record.frame_last) fail($sformatf("%s: frame-last bit %0d, expected %0d", where, header[51], record.frame_last));
-    if (header[50] != record.dump_enable) fail($sformatf("%s: dump bit %0d, expected %0d", where, header[50], record.dump_enable));
-    if (int'(header[49:48]) != (record.dump_enable ? record.dump_channel : 0))
-      fail($sformatf("%s: dump channel %0d, expected %0d", where, header[49:48], record.dump_enable ? record.dump_channel : 0));
     if (header[47:32] != 0 || header[15:0] != 0) fail($sformatf("%s: unlisted header bits set (%h)", where, header));
     if (out_words[length][63]) fail($sformatf("%s: marked aborted without a reset", where));
-    channel_base = 1 + (record.dump_enable ? 128 : 0);
+    channel_base = 1 + (dump_enable ? 128 : 0);
 
     // configuration in force: the one whose masks give the counted events
     choice = -1;
@@ -1055,7 +1134,7 @@ module histogram_unit_tb;
         longint sum;
         int mismatches;
         bit dumped;
-        dumped = record.dump_enable && record.dump_channel == ch && int'(header[49:48]) == ch;
+        dumped = dump_enable && dump_channel == ch;
         mismatches = 0;
         sum = 0;
         for (int b = 0; b < BINS; b++) begin
@@ -1081,7 +1160,7 @@ module histogram_unit_tb;
                            pack_return(returns_dut[k]), returns_dut[k].bin, returns_dut[k].rate,
                            pack_return(returns_expected[k]), returns_expected[k].bin, returns_expected[k].rate));
         end
-        expected_next.push_back(next_level(strongest_level, returns_expected[0], mean, record.low_rate));
+        foreach (low_rates[i]) expected_next.push_back(next_level(strongest_level, returns_expected[0], mean, low_rates[i]));
       end
       if (!contains(expected_next, dut_next))
         fail($sformatf("%s channel %0d: next level %0d, expected %0d (current %0d, strongest return bin %0d rate %0d%s, mean %0d)",
@@ -1231,9 +1310,34 @@ module histogram_unit_tb;
   endtask
 
   // inbound packets
+  // s_axis_tready after a reset (Interface, Resets)
+  localparam real READY_AFTER_FAB_NS = 40.0;
+  localparam real READY_AFTER_CORE_NS = 80.0;
+  real core_rise_ns = -1000.0;
+  real fab_rise_ns = -1000.0;
+
+  always @(posedge rst_core_n) core_rise_ns = $realtime;
+  always @(posedge rst_fab_n) fab_rise_ns = $realtime;
+
+  // the first word offered after a release, before the bound runs out, is taken by the bound
+  function automatic void ready_after_reset(input real offered_ns, input real taken_ns);
+    real later;
+    real bound;
+    later = (core_rise_ns > fab_rise_ns) ? core_rise_ns : fab_rise_ns;
+    bound = core_rise_ns + READY_AFTER_CORE_NS;
+    if (fab_rise_ns + READY_AFTER_FAB_NS > bound) bound = fab_rise_ns + READY_AFTER_FAB_NS;
+    if (offered_ns < later || offered_ns > bound) return;
+    $display("NOTE first inbound word offered %0.1f ns and taken %0.1f ns after rst_core_n rose, %0.1f ns after rst_fab_n rose",
+             offered_ns - core_rise_ns, taken_ns - core_rise_ns, taken_ns - fab_rise_ns);
+    if (taken_ns > bound + FAB_PERIOD_NS)
+      fail($sformatf("s_axis_tready still low %0.1f ns after rst_core_n and %0.1f ns after rst_fab_n rose, limits %0.0f and %0.0f ns",
+                     taken_ns - core_rise_ns, taken_ns - fab_rise_ns, READY_AFTER_CORE_NS, READY_AFTER_FAB_NS));
+  endfunction
+
   task automatic axis_send(input logic [63:0] words[$], input int last_at, input bit gaps,
                            output bit aborted, output int first_epoch, output int last_epoch);
     int waited;
+    real offered_ns;
     aborted = 0;
     first_epoch = epoch;
     last_epoch = epoch;
@@ -1248,6 +1352,7 @@ module histogram_unit_tb;
       s_axis_tvalid = 1;
       s_axis_tdata = words[i];
       s_axis_tlast = (i == last_at);
+      offered_ns = $realtime;
       waited = 0;
       while (1) begin
         @(posedge clk_fab);
@@ -1264,6 +1369,9 @@ module histogram_unit_tb;
         if (s_axis_tready === 1'b1) break;
       end
       if (aborted) break;
+      send_end_ns = $realtime;
+      send_end_cycle = cycle;
+      if (i == 0) ready_after_reset(offered_ns, $realtime);
       if (cycle - release_cycle < 300 && !core_in_reset)
         $display("NOTE inbound word %0d taken %0d clk_core cycles after rst_core_n rose", i, cycle - release_cycle);
       if (i == 0) first_epoch = epoch;
@@ -1292,6 +1400,11 @@ module histogram_unit_tb;
     return word;
   endfunction
 
+  function automatic bit touches_sampled(input int addresses[$]);
+    foreach (addresses[i]) if (addresses[i] inside {REG_DUMP, REG_LOW_RATE}) return 1;
+    return 0;
+  endfunction
+
   task automatic write_registers(input int addresses[$], input int values[$], input bit gaps = 1);
     logic [63:0] words[$];
     bit aborted;
@@ -1305,20 +1418,33 @@ module histogram_unit_tb;
       return;
     end
     if (first_epoch != last_epoch) begin
-      expected_bad++;
+      // the internal reset follows within 4 cycles, and test mode leaves s_axis_tready up, so a last
+      // word taken just after the start may still count as taken before it
+      if (send_end_cycle - reset_assert_cycle <= 8) bad_pool++;
+      else expected_bad++;
       return;
     end
+
+    // a core reset after the last word leaves nothing of the packet, applied or not
+    if (epoch != last_epoch) return;
+
     foreach (addresses[i]) if (writable(addresses[i])) reg_previous[addresses[i]] = reg_value[addresses[i]];
     foreach (addresses[i]) begin
-      if (addresses[i] inside {REG_DUMP, REG_LOW_RATE} && cycle - close_cycle <= READOUT_CYCLES) begin
-        if (cycle - close_cycle <= 8) bench_fault("DUMP or LOW_RATE write ends as a readout starts");
-        else $display("NOTE write of register %h ends %0d clk_core cycles after the window close that started a readout",
-                      addresses[i], cycle - close_cycle);
-      end
       if (writable(addresses[i])) begin
         reg_value[addresses[i]] = field_value(addresses[i], values[i]);
         reg_done[addresses[i]] = cycle;
       end
+    end
+    if (touches_sampled(addresses)) begin
+      sampled_write_t entry;
+      entry.epoch = epoch;
+      entry.end_ns = send_end_ns;
+      entry.dump = reg_value[REG_DUMP];
+      entry.low_rate = reg_value[REG_LOW_RATE];
+      sampled_writes.push_back(entry);
+      if (sample_side(send_end_ns) == 0)
+        $display("NOTE DUMP or LOW_RATE write ends %0.1f clk_core cycles after the window close that started a readout",
+                 (send_end_ns - last_record.close_ns) / core_period_ns);
     end
   endtask
 

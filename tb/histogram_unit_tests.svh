@@ -54,6 +54,24 @@
         fail($sformatf("%s: channel %0d level %0d after the energy command, expected %0d", what, ch, model_levels[ch], expected[ch]));
   endtask
 
+  // the scenario needs a channel whose level LOW_RATE 0 holds and the default steps up
+  function automatic void low_rate_decides(input string what);
+    bit decides;
+    decides = 0;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      readout_reference reference;
+      return_t found[4];
+      longint sum;
+      reference = scenario_reference(ch);
+      if (reference == null) return;
+      find_returns(reference.code, reference.level_sat, found);
+      sum = 0;
+      for (int b = 0; b < BINS; b++) sum += reference.code[b];
+      if (next_level(0, found[0], int'(sum >> 9), 0) != next_level(0, found[0], int'(sum >> 9), 'h100)) decides = 1;
+    end
+    if (!decides) bench_fault($sformatf("%s: no channel's level depends on LOW_RATE", what));
+  endfunction
+
   task automatic release_both_at_negedge();
     @(negedge clk_core);
     rst_core_n = 1;
@@ -360,8 +378,10 @@
 
   // reset position swept over the words of packets
 
-  task automatic inbound_sweep(input bit core);
-    for (int position = 0; position <= 4; position++) begin
+  // kind: 0 stream reset, 1 core reset, 2 test mode
+  task automatic inbound_sweep(input int kind);
+    // test mode says nothing of s_axis_tready, so a packet starts before it
+    for (int position = (kind == 2) ? 1 : 0; position <= 4; position++) begin
       int start;
       start = inbound_handshakes;
       fork
@@ -374,12 +394,17 @@
             for (int waited = 0; inbound_handshakes < start + position && waited < 20000; waited++) @(posedge clk_fab);
             #0.2;
           end
-          if (core) core_reset_pulse(core_reset_min_ns);
-          else fab_reset_pulse(fab_reset_min_ns);
+          if (kind == 1) core_reset_pulse(core_reset_min_ns);
+          else if (kind == 0) fab_reset_pulse(fab_reset_min_ns);
+          else begin
+            test_mode = 1;
+            core_cycles(8 + 4 * position);
+            test_mode = 0;
+          end
         end
       join
       core_cycles(READY_AFTER_RESET + 20);
-      if (!core && position == 4) begin
+      if (kind == 0 && position == 4) begin
         int values[$];
         read_registers({REG_WINDOW, REG_LOW_RATE}, values);
         if (values.size() == 2 && values[0] == reg_previous[REG_WINDOW] && values[1] == reg_previous[REG_LOW_RATE]) begin
@@ -387,9 +412,11 @@
           reg_value[REG_WINDOW] = reg_previous[REG_WINDOW];
           reg_value[REG_LOW_RATE] = reg_previous[REG_LOW_RATE];
           reg_value[REG_DEAD_BINS] = reg_previous[REG_DEAD_BINS];
+          void'(sampled_writes.pop_back());
         end
       end
-      check_all_registers($sformatf("%s reset after %0d words of a write packet", core ? "core" : "stream", position));
+      check_all_registers($sformatf("%s after %0d words of a write packet", kind == 1 ? "core reset" : kind == 0 ? "stream reset" : "test mode",
+                                    position));
     end
   endtask
 
@@ -440,6 +467,28 @@
       core_cycles(READY_AFTER_RESET);
     end
     check_all_registers("after the core reset sweep");
+
+    // a response waiting at the port, still crossing, or in progress is lost without being counted
+    $display("stream reset over an outbound response packet");
+    for (int position = 0; position <= 4; position++) begin
+      int tag;
+      int addresses[$];
+      for (int i = 0; i < 6; i++) addresses.push_back(i % 2 == 0 ? REG_LEVELS : REG_WINDOW);
+      tready_mode = (position < 3) ? 2 : 1;
+      tready_percent = 10;
+      send_read(addresses, tag);
+      if (position < 3) begin
+        fab_cycles(30 + 12 * position);
+      end else begin
+        for (int waited = 0; out_words.size() < position - 1 && waited < 20000; waited++) @(posedge clk_fab);
+        #0.2;
+      end
+      fab_reset_pulse(fab_reset_min_ns);
+      tready_mode = 0;
+      core_cycles(READY_AFTER_RESET);
+      if (response_data.exists(tag)) fail($sformatf("response to a read cut by a stream reset at step %0d was sent", position));
+      check_all_registers($sformatf("after a stream reset over a response at step %0d", position));
+    end
   endtask
 
   // correction: D = 0, D < h, N = 0, saturation, bright return over two levels, forwarding
@@ -515,6 +564,37 @@
       int expected[CHANNELS] = '{-1, (LEVELS > 4) ? 4 : LEVELS - 1, -1, -1};
       expect_levels(expected, "channel with no enabled pixel steps up each sub-frame");
     end
+
+    // every second bin filled with 1 to 180 counts over a frame of 24 shots, so that the weight
+    // sums reach 8 bits at high rates; channel 0 at one level, the others over two, each dumped once
+    set_masks('hff, 'hff, 'hff, 'hff);
+    configure(1000, 3, 1, 1 | (1 << 1));
+    for (int sub = 0; sub < CHANNELS; sub++) begin
+      int dumps[CHANNELS] = '{1, 3, 0, 2};
+      if (sub > 0) set_dump(dumps[sub]);
+      for (int s = 0; s < 8; s++) begin
+        logic [11:0] levels;
+        levels = all_levels(s % 2);
+        levels[2:0] = 3'd0;
+        wait_shot_ready();
+        comb_plans((sub % 3) * 8 + s);
+        accepted_shot(levels);
+      end
+      wait_window_closed();
+      drain();
+      if (sub == 2) expect_state(0, 0, 40, STATE_NORMAL, "comb bin");
+    end
+    expect_state(1, 1, 40, STATE_NORMAL, "comb bin at level 1");
+  endtask
+
+  task automatic comb_plans(input int shot_in_frame);
+    plan_clear();
+    for (int ch = 0; ch < CHANNELS; ch++)
+      for (int b = 0; b < BINS; b += 2) begin
+        int total;
+        total = 1 + ((b / 2) * 37 + ch * 11) % 180;
+        repeat (total / 24 + ((shot_in_frame < total % 24) ? 1 : 0)) plan_push(ch, b, int'(rnd() % 8));
+      end
   endtask
 
   // returns and power selection
@@ -624,17 +704,35 @@
     power_up();
     configure(128, 1, 4, 1);
     random_plans(60);
-    simple_subframe(all_levels(0));
+    for (int s = 0; s < 8; s++) begin
+      wait_shot_ready();
+      fill_plans(s);
+      accepted_shot(all_levels(0));
+    end
 
-    // a shot right after the eighth window is refused and counts in the next sub-frame
+    // DUMP and LOW_RATE written as the eighth window closes apply to the readout already running,
+    // and a shot right after the eighth window is refused and counts in the next sub-frame
     refused_before = refused_shots;
-    shot(all_levels(0));
+    fork
+      begin
+        wait_cycle(win_end - 14);
+        write_registers({REG_DUMP, REG_LOW_RATE}, {1 | (3 << 1), 0}, 0);
+      end
+      begin
+        wait_cycle(win_end);
+        shot(all_levels(0));
+      end
+    join
     if (refused_shots != refused_before + 1) bench_fault("shot right after the eighth window not classified as refused");
+    if (sample_side(send_end_ns) != -1 || send_end_ns < last_record.close_ns)
+      bench_fault("write meant for the running readout did not end between the close and the sampling point");
 
-    // DUMP written while the readout runs applies to the next readout
-    fab_cycles(4);
-    write_register(REG_DUMP, 1 | (3 << 1));
+    // a write after the sampling point applies to the next readout
+    wait_cycle(close_cycle + SAMPLE_LAST + SAMPLE_FREE + 24);
+    write_registers({REG_DUMP, REG_LOW_RATE}, {1 | (1 << 1), 'h100}, 0);
+    if (sample_side(send_end_ns) != 1) bench_fault("write meant for the next readout ended near the sampling point");
     drain();
+    low_rate_decides("LOW_RATE written right after the window");
     simple_subframe(all_levels(0));
 
     // a shot 500 ns after the last window
@@ -681,7 +779,35 @@
         s++;
       end
     end
+
+    // a shot refused in the last cycle of the eighth window counts in that sub-frame (Interface, Events and shots)
+    refused_before = refused_shots;
+    wait_cycle(win_end - 1);
+    shot(all_levels(0));
+    if (refused_shots != refused_before + 1) bench_fault("shot in the last cycle of the eighth window not classified as refused");
+    $display("NOTE shot refused at clk_core cycle %0d, the last cycle of sub-frame %0d's eighth window", cycle, next_index - 1);
     wait_window_closed();
+    drain();
+
+    // WINDOW written as 0 gives one cycle, and a shot in that cycle is refused
+    configure(0, 1, 4, 1 | (2 << 1));
+    random_plans(2);
+    for (int s = 0; s < 8; s++) begin
+      wait_shot_ready();
+      fill_plans(s);
+      for (int ch = 0; ch < CHANNELS; ch++) idle_events[ch] = 3;
+      accepted_shot(all_levels(s % LEVELS));
+      if (s % 2 == 1 && s < 7) begin
+        refused_before = refused_shots;
+        shot_start = 1;
+        shot_level = all_levels(0);
+        @(negedge clk_core);
+        shot_start = 0;
+        if (refused_shots != refused_before + 1) bench_fault("shot in a one-cycle window not classified as refused");
+      end
+    end
+    wait_window_closed();
+    for (int ch = 0; ch < CHANNELS; ch++) idle_events[ch] = 0;
     drain();
 
     // mask and window written in mid-frame take effect at the next frame
@@ -879,6 +1005,9 @@
     simple_subframe(all_levels(2 % LEVELS));
     drain();
     check_register(REG_STATUS, 0, "phase error after test mode");
+
+    $display("test mode over an inbound packet");
+    inbound_sweep(2);
   endtask
 
   // counts saturating at 65535
