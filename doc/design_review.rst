@@ -24,9 +24,9 @@ gives wrong results in a rare case or leaves a budget short.
      - serious
      - Separate partition pins ``rst_div`` and ``rst_core``, with
        ``rst_core`` released at least 32 clk_core cycles after ``rst_div``.
-     - bench: core reset from a random start state, every clk_h and clk_q
-       control output known and at its reset value; run: four-state reset
-       simulation
+     - bench runs ``reset_both`` (minimum-length resets from a random
+       state) and ``reset_alone``; four-state reset check
+       (``make check-four-state-reset``)
    * - DR2
      - Dividers held in reset stop clk_h and clk_q, so their synchronous
        resets never act. ``ecmd_valid`` is unknown after power-up and stale
@@ -36,14 +36,15 @@ gives wrong results in a rare case or leaves a budget short.
      - The sequencer resets the dividers briefly at assertion and runs them
        while the other resets are held. FIFO clears come from the sequenced
        resets, and each side waits for the other's pointer at zero.
-     - bench: each reset alone in mid-traffic, and an access in the first
-       cycle after it; run: four-state reset simulation
+     - bench runs ``reset_alone`` and ``reset_both``; four-state reset
+       check
    * - DR3
      - Clock gates are off during reset, so gated flops (``hs_valid``, the
        forwarding flag) stay unknown for a sub-frame after reset.
      - serious
      - ``clock_gate`` keeps its clock running while its domain is in reset.
-     - run: four-state reset simulation; bench: first readout after a reset
+     - four-state reset check; bench run ``reset_alone`` (first readout
+       after each reset)
    * - DR4
      - A reset of one stream side cuts a packet. After a fab reset a packet
        leaves without its header, and after a core reset packets merge or
@@ -54,8 +55,8 @@ gives wrong results in a rare case or leaves a budget short.
        words and an abort mark. On a fab reset the drain drops and counts its
        packet. A write packet is applied only at a ``tlast`` at its stated
        length.
-     - bench: each reset in every beat of an inbound and an outbound packet,
-       with ``m_axis_tready`` low and high
+     - bench runs ``reset_sweep`` (resets after each word of write,
+       result and response packets) and ``reset_alone``
    * - DR5
      - With S the sum of all earlier counts, D = N x P - S turns negative from
        bin 4 at the full event rate, and rates, weights, returns and levels
@@ -63,30 +64,30 @@ gives wrong results in a rare case or leaves a budget short.
      - serious
      - S sums only the ``DEAD_BINS`` bins below. D at most h, or a saturated
        count in the window, marks the bin saturated with the rate ceiling.
-     - model test: D = 0, D below h, N = 0 and saturated counts; bench:
-       sustained workload at the full event rate
+     - bench runs ``correction``, ``workload`` and ``saturation``; model
+       tests ``test_dr5_*``
    * - DR6
      - Weighting the merge by D keeps a level's full weight at the bin where
        it saturates, so a bright bin reads 6 against a true 0.94.
      - serious
      - Weight by D - h, a saturated level has weight 0, and all-zero weights
        give the ceiling with the saturation flag.
-     - model test and bench: a bright near return seen at two levels
+     - bench run ``correction``; model test
+       ``test_dr6_merge_weight_is_open_trials_less_count``
    * - DR7
      - An energy gain applied to every rate also multiplies ambient light, so
        a low level never steps up again in daylight.
      - serious
      - No gain in the merge. Power selection compares the strongest return's
        rate above the channel's mean rate with ``LOW_RATE``.
-     - bench: constant ambient light with and without a return, level steps
-       up
+     - bench run ``returns``; model tests ``test_dr7_*``
    * - DR8
      - The four largest bins are often one return spread over adjacent bins,
        so a second target is never reported.
      - serious
      - Returns are local maxima of the merged rate. This adds one clk_h stage
        inside the loop reserve.
-     - bench: a wide return beside a weak one, and returns at bins 0 and 511
+     - bench run ``returns``; model tests ``test_dr8_*``
    * - DR9
      - A shot during the readout changes N and the sub-frame count while the
        old frame is still being corrected, and the refused shot lowers the
@@ -94,7 +95,8 @@ gives wrong results in a rare case or leaves a budget short.
      - serious
      - N and P are latched at the start of the readout. A refused shot counts
        as dropped, not as fired, and not toward the eight.
-     - bench: a shot 500 ns after the last window with ``FRAME_LEN`` 1
+     - bench run ``shots``; model test
+       ``test_dr9_shot_during_readout_refused``
    * - DR10
      - A partition's Liberty model has no arcs for ports on its internal
        clk_h, so the top's run finds unconstrained endpoints on ``hs_*``,
@@ -102,8 +104,8 @@ gives wrong results in a rare case or leaves a budget short.
      - serious
      - Every partition port is launched or captured by a clk_core flop,
        enabled in the clk_h phase where the data moves at the clk_h rate.
-     - run: top sign-off, early and full, with no unconstrained endpoint on
-       the partition's Liberty
+     - ``signoff run --early`` at the top (run 003: constrained passes
+       on the partition's Liberty); the whole run is open
    * - DR11
      - Clock trees built to 595 ps on clk_core and 714 ps on clk_h differ by
        119 ps at the read-data crossing, against 80 ps, since a divided
@@ -113,8 +115,9 @@ gives wrong results in a rare case or leaves a budget short.
        of the leaf tree, clk_core branches to crossing sinks and memories are
        padded, and the partition's boundary latency is stated for the top's
        tree.
-     - run: flat crossing-skew report at every crossing, in both modes and at
-       both corners
+     - flat crossing-skew and insertion-delay checks (``make check-crossing-skew``,
+       ``make check-insertion-delay``); not yet run on
+       routed views
    * - DR12
      - The memories' Liberty charges 1.345 pJ per clock edge (6 mW each when
        running freely), and sign-off adds 4 mW on top, so the IR split was
@@ -123,46 +126,48 @@ gives wrong results in a rare case or leaves a budget short.
      - Memory clocks are gated outside windows, readout and sweep, straps are
        sized from the sign-off power figure, and the integration notes state
        the feed pitch.
-     - run: sign-off power and IR drop at both levels with the stated
-       sources
+     - sign-off ``power`` and ``ir`` at both levels; not yet run
    * - DR13
      - A configuration change reaches the partition several cycles after the
        frame's first shot, so the first window uses old values.
      - minor
      - A pending set in each partition is loaded into the active set with
        the frame's first accepted shot.
-     - bench: pixel mask and window written in mid-frame
+     - bench runs ``shots`` and ``config_atomic``; model test
+       ``test_case5_configuration_applied_whole_at_frame_start``
    * - DR14
      - The forwarded count has no age, so the first event of a new frame on
        the last bin written before the clear reads the old count.
      - minor
      - Forward only after a valid write in the previous cycle, and clear the
        forwarding register in the readout.
-     - bench: an event on the last bin written before a frame's clear
+     - bench run ``correction``; model test
+       ``test_dr14_first_hit_after_frame_clear_counts_one``
    * - DR15
      - Leaving the shift mode leaves the dividers in any phase until the
        next core reset.
      - minor
      - ``test_mode`` holds the reset sequencer in reset.
-     - run: scan shift simulation followed by functional traffic
+     - bench run ``test_mode``; scan shift check (``make check-scan-shift``)
    * - DR16
      - Events during reset cannot be counted, since the counters are in
        reset too.
      - minor
      - They are dropped uncounted, and only the sweep's drops are counted.
-     - bench: events during reset and during the sweep
+     - bench run ``reset_alone``
    * - DR17
      - About 1,400 hold and repair buffers per partition, for the memories'
        50 ps input hold and for hold in the shift mode, were missing from the
        budget.
      - minor
      - The partition's clock and repair budget is 2,000 instances.
-     - run: first placed and routed partition, instances by kind
+     - run 002 (instances by kind after placement); the routed count is
+       open
    * - DR18
      - A 44 um top strip leaves 2 um beside the 42 um result buffers.
      - minor
      - The top strip is about 52 um.
-     - run: top floorplan picture and the floorplan check in CI
+     - run 003 (top floorplan picture) and the floorplan check in CI
    * - DR19
      - One invalid level on one channel stops that channel's shot count, so
        the four partitions leave step and stay apart until reset.
@@ -170,8 +175,8 @@ gives wrong results in a rare case or leaves a budget short.
      - A shot with an invalid level counts toward the sub-frame's eight, its
        events are dropped and counted, and it is not counted in N
        (Interface, Events and shots).
-     - bench: an invalid level on one channel in mid-sub-frame, channels
-       stay in step; model test: invalid level
+     - bench run ``shots``; model test
+       ``test_case1_invalid_level_on_shot_3``
    * - DR20
      - Behind a strong target the open trials D can fall to 1, so a single
        stray count there gives D at most h and the rate ceiling, and that bin
@@ -179,28 +184,28 @@ gives wrong results in a rare case or leaves a budget short.
      - serious
      - A level with 8 x D below N x P is blind, with weight 0 and rate 0 and
        not saturated (Interface, Correction and merge).
-     - model test: one count behind a bright return is blind; bench: stray
-       count behind a bright target
+     - bench run ``returns``; model test
+       ``test_case2_stray_count_behind_strong_target_is_blind``
    * - DR21
      - The top cannot tell whether the strongest return is saturated at the
        current level, so it cannot decide to step down.
      - serious
      - Each bin carries one saturation bit per level (``hs_level_sat``), and
        each return stores them (Interface, Outbound packets).
-     - bench: strongest return saturated at the current level steps down;
-       model test: level saturation bits of each return
+     - bench run ``returns``; model tests ``test_case3_*``
    * - DR22
      - With no return the level is held, so a level that is too low to see
        any target stays there.
      - serious
      - With no return the level steps up by one (Interface, Returns and
        power selection).
-     - bench: no return, the level steps up to the highest and stays
+     - bench run ``returns``; model test
+       ``test_case4_no_return_steps_up_from_0``
    * - DR23
      - A frame can start with half of a configuration packet applied, so one
        frame mixes two configurations.
      - minor
      - ``cfg_commit`` follows the packet's last register write, so all
        registers move together (Interface, Registers).
-     - bench: a write packet that ends next to a frame's first shot, all
-       fields taking effect in the same frame
+     - bench run ``config_atomic``; model test
+       ``test_case5_configuration_applied_whole_at_frame_start``
