@@ -27,7 +27,8 @@ module channel_status
   logic [3:0] dropped_shots;
   logic [NUM_LEVELS*4-1:0] fired_shots;
   logic held_event;
-  logic held_shot;
+  logic held_close;
+  logic [3:0] closing_shots;
 
   logic snapshot;
   logic [NUM_PIXELS-1:0] pixel_hit;
@@ -41,6 +42,11 @@ module channel_status
   // where clk_h rises, so counts from the cycle in between are held back one
   // edge and start the next sub-frame
   assign snapshot = start_request & h_phase;
+
+  // a shot refused in the window's last cycle arrives one cycle after the
+  // last event and still counts in the closing sub-frame, also when the
+  // snapshot falls on that cycle
+  assign closing_shots = (shot_dropped && !held_close && !(&dropped_shots)) ? dropped_shots + 4'd1 : dropped_shots;
 
   // events per pixel
   // one clock gate per counter in place of an enable; eight windows of at
@@ -86,17 +92,17 @@ module channel_status
       dropped_events <= '0;
       dropped_shots <= '0;
       held_event <= 1'b0;
-      held_shot <= 1'b0;
+      held_close <= 1'b0;
     end else if (snapshot) begin
       dropped_events <= COUNT_BITS'(held_event) + COUNT_BITS'(event_dropped);
-      dropped_shots <= 4'(held_shot) + 4'(shot_dropped);
+      dropped_shots <= 4'(shot_dropped & held_close);
       held_event <= 1'b0;
-      held_shot <= 1'b0;
-    end else if (close_pending) begin
-      held_event <= event_dropped;
-      held_shot <= shot_dropped;
+      held_close <= 1'b0;
     end else begin
-      if (event_dropped && !(&dropped_events)) begin
+      if (close_pending) begin
+        held_event <= event_dropped;
+        held_close <= 1'b1;
+      end else if (event_dropped && !(&dropped_events)) begin
         dropped_events <= dropped_events + COUNT_BITS'(1);
       end
       if (shot_dropped && !(&dropped_shots)) begin
@@ -137,7 +143,7 @@ module channel_status
     end else begin
       st_pixel_events <= pixel_events;
       st_dropped_events <= dropped_events;
-      st_dropped_shots <= dropped_shots;
+      st_dropped_shots <= closing_shots;
       st_shots <= fired_shots;
       st_frame_last <= frame_last;
     end
