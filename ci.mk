@@ -43,7 +43,7 @@ ci-function-partition:
 ci-flow:
 	$(MAKE) --no-print-directory ci-place NUM_CORES=8
 	$(MAKE) --no-print-directory place-channel_histogram NUM_CORES=8
-	python3 scripts/check_floorplan.py channel_histogram $(CHANNEL_PLACED)
+	openroad -python -exit scripts/check_floorplan.py channel_histogram $(CHANNEL_PLACED)
 	signoff run signoff/channel_histogram.toml --early $(CHANNEL_PLACED) --out $(CI_OUT)/early_channel_histogram -j 4
 	$(MAKE) --no-print-directory synth-histogram_unit NUM_CORES=8
 	signoff run signoff/histogram_unit.toml --early $(TOP_SYNTH) --out $(CI_OUT)/early_histogram_unit -j 4
