@@ -3,7 +3,7 @@ CI_OUT = $(BUILD)/ci
 CI_CORES ?= 6
 CI_STEPS = ci-model ci-unit ci-function-top ci-function-partition ci-flow
 CHANNEL_PLACED = $(call results,channel_histogram)/3_place.odb
-TOP_SYNTH = $(call results,histogram_unit)/1_synth.v
+TOP_SYNTH = $(call results,histogram_unit)/1_2_yosys.v
 
 .PHONY: ci $(CI_STEPS)
 
