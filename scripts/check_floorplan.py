@@ -12,7 +12,9 @@ import tomllib
 import odb
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-PARTITION_UTILIZATION = (51.0, 61.0)
+# the specification's 56% is a ceiling for the finished block; a placed block
+# below 45% would waste the die
+PARTITION_UTILIZATION = (45.0, 56.0)
 TOP_STRIP_UM = 52.0
 PARTITION_ROW_UM = (4.0, 8.0)
 
@@ -47,10 +49,14 @@ def is_physical(master):
         ("TAPCELL", "FILLER", "DECAP"))
 
 
+def is_fill(master):
+    return master.getName().startswith(("FILLER", "DECAP"))
+
+
 def utilization(block, macros):
     core = block.getCoreArea()
     cells = sum(microns(block, i.getMaster().getWidth()) * microns(block, i.getMaster().getHeight())
-                for i in block.getInsts() if not i.getMaster().isBlock())
+                for i in block.getInsts() if not i.getMaster().isBlock() and not is_fill(i.getMaster()))
     macro_area = sum(area(block, m.getBBox()) for m in macros)
     percent = 100.0 * (cells + macro_area) / area(block, core)
     print(f"core {microns(block, core.dx()):.2f} x {microns(block, core.dy()):.2f} um, "
