@@ -136,6 +136,8 @@ module histogram_unit_tb;
   endfunction
 
   longint cycle = 0;
+  real q_rise_ns = 0.0;
+  real q_period_ns = 0.0;
   int plan[CHANNELS][$];
   int idle_events[CHANNELS];
   bit full_rate = 0;
@@ -186,6 +188,9 @@ module histogram_unit_tb;
     longint ecmd_cycle;
     int dut_next[CHANNELS];
     int offered_events;
+    bit twin;
+    int sweep_offset;
+    int choice;
   endclass
 
   bit core_in_reset = 1;
@@ -209,6 +214,10 @@ module histogram_unit_tb;
   int act_candidates;
   int act_mask[2][CHANNELS];
   int act_dead[2];
+  // the sweep of configuration writes lets WINDOW fall in the free interval before a frame
+  bit window_free = 0;
+  bit twin_stimulus = 0;
+  int sweep_offset = -1;
 
   int hist_pix[CHANNELS][LEVELS][PIXELS][BINS];
   int shots_frame[CHANNELS][LEVELS];
@@ -240,6 +249,7 @@ module histogram_unit_tb;
   sampled_write_t sampled_writes[$];
   real send_end_ns = 0.0;
   longint send_end_cycle = 0;
+  int packets_taken = 0;
   int expected_bad = 0;
   int bad_pool = 0;
   int expected_dropped = 0;
@@ -367,9 +377,11 @@ module histogram_unit_tb;
     for (int ch = 0; ch < CHANNELS; ch++) act_mask[0][ch] = reg_value[REG_PIXEL_MASK0 + ch];
     if (ambiguous.size() > 0) begin
       foreach (ambiguous[i]) begin
-        if (ambiguous[i] == REG_WINDOW || ambiguous[i] == REG_FRAME_LEN)
+        if (ambiguous[i] == REG_FRAME_LEN || (ambiguous[i] == REG_WINDOW && !window_free))
           bench_fault("WINDOW or FRAME_LEN written too close to the first shot of a frame");
       end
+      // either window may be in force, so the bench times the longer one and plans events in the shorter
+      if (!register_settled(REG_WINDOW, cycle) && reg_previous[REG_WINDOW] > act_window) act_window = reg_previous[REG_WINDOW];
       act_candidates = 2;
       act_dead[1] = register_settled(REG_DEAD_BINS, cycle) ? reg_value[REG_DEAD_BINS] : reg_previous[REG_DEAD_BINS];
       for (int ch = 0; ch < CHANNELS; ch++)
@@ -475,6 +487,9 @@ module histogram_unit_tb;
     record.dead = act_dead;
     record.close_ns = $realtime;
     record.current = model_levels;
+    record.twin = twin_stimulus;
+    record.sweep_offset = sweep_offset;
+    record.choice = -1;
     sub_in_frame++;
     record.frame_last = (sub_in_frame >= act_frame_len);
     records[record_key(epoch, record.index)] = record;
@@ -620,6 +635,10 @@ module histogram_unit_tb;
       end
     end
     ecmd_monitor();
+    if (!core_in_reset && (cycle - release_cycle - CLK_Q_START) % 4 == 0) begin
+      q_period_ns = $realtime - q_rise_ns;
+      q_rise_ns = $realtime;
+    end
   end
 
   // event and shot drive, half a cycle ahead of the edge that samples
@@ -988,6 +1007,15 @@ module histogram_unit_tb;
     return count;
   endfunction
 
+  function automatic string fit_name(input int fit);
+    case (fit)
+      1: return "written";
+      2: return "before the write";
+      3: return "either";
+      default: return "neither";
+    endcase
+  endfunction
+
   function automatic void check_result(input subframe_record record, input int seq);
     logic [63:0] header;
     int length;
@@ -1032,6 +1060,52 @@ module histogram_unit_tb;
     if (out_words[length][63]) fail($sformatf("%s: marked aborted without a reset", where));
     channel_base = 1 + (dump_enable ? 128 : 0);
 
+    // each channel's own fit: all four must take the same set at the first shot (Interface, Configuration timing)
+    if (record.candidates > 1) begin
+      int fits[CHANNELS];
+      int common;
+      string text;
+      common = 3;
+      text = "";
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        fits[ch] = 0;
+        for (int c = 0; c < record.candidates; c++) begin
+          bit match;
+          match = 1;
+          for (int p = 0; p < PIXELS; p++) begin
+            logic [63:0] word;
+            word = out_words[channel_base + 5 * ch + 2 + p / 4];
+            if (int'(word[16 * (p % 4) +: 16]) != (record.mask[c][ch][p] ? record.window_events[ch][p] : 0)) match = 0;
+          end
+          if (match) fits[ch] |= 1 << c;
+        end
+        common &= fits[ch];
+        text = {text, $sformatf(" channel %0d ", ch), fit_name(fits[ch])};
+      end
+      if (common == 0)
+        fail($sformatf("%s: the channels did not take one configuration at the first shot of the frame%s:%s", where,
+                       record.sweep_offset >= 0 ? $sformatf(" (write ended %0d clk_core cycles before it)", record.sweep_offset) : "", text));
+    end
+
+    // identical events and levels on every channel give identical channel words, the levels aside
+    if (record.twin) begin
+      for (int ch = 1; ch < CHANNELS; ch++)
+        for (int w = 0; w < 5; w++) begin
+          logic [63:0] word;
+          logic [63:0] first;
+          word = out_words[channel_base + 5 * ch + w];
+          first = out_words[channel_base + w];
+          if (w == 4) begin
+            word[63] = 0;
+            word[41:36] = 0;
+            first[41:36] = 0;
+          end
+          if (word != first)
+            fail($sformatf("%s: channel %0d word %0d is %h, channel 0 gives %h for the same events (write ended %0d clk_core cycles before the first shot)",
+                           where, ch, w, word, first, record.sweep_offset));
+        end
+    end
+
     // configuration in force: the one whose masks give the counted events
     choice = -1;
     for (int c = 0; c < record.candidates && choice < 0; c++) begin
@@ -1047,6 +1121,7 @@ module histogram_unit_tb;
         end
       if (match) choice = c;
     end
+    record.choice = choice;
     if (choice < 0) begin
       choice = 0;
       for (int ch = 0; ch < CHANNELS; ch++)
@@ -1061,7 +1136,7 @@ module histogram_unit_tb;
                            record.candidates > 1 ? " (neither configuration matches)" : ""));
         end
     end
-    if (record.candidates > 1)
+    if (record.candidates > 1 && record.sweep_offset < 0)
       $display("NOTE %s: configuration %s in force at the first shot", where, choice == 0 ? "written" : "before the write");
 
     for (int ch = 0; ch < CHANNELS; ch++) begin
@@ -1371,6 +1446,7 @@ module histogram_unit_tb;
       if (aborted) break;
       send_end_ns = $realtime;
       send_end_cycle = cycle;
+      if (i == words.size() - 1) packets_taken++;
       if (i == 0) ready_after_reset(offered_ns, $realtime);
       if (cycle - release_cycle < 300 && !core_in_reset)
         $display("NOTE inbound word %0d taken %0d clk_core cycles after rst_core_n rose", i, cycle - release_cycle);

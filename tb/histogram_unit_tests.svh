@@ -700,6 +700,7 @@
 
   task automatic test_shots();
     int refused_before;
+    int close_parity;
     tready_mode = 0;
     power_up();
     configure(128, 1, 4, 1);
@@ -782,9 +783,32 @@
 
     // a shot refused in the last cycle of the eighth window counts in that sub-frame (Interface, Events and shots)
     refused_before = refused_shots;
+    close_parity = int'((win_end - release_cycle) % 2);
     wait_cycle(win_end - 1);
     shot(all_levels(0));
     if (refused_shots != refused_before + 1) bench_fault("shot in the last cycle of the eighth window not classified as refused");
+    $display("NOTE shot refused at clk_core cycle %0d, the last cycle of sub-frame %0d's eighth window", cycle, next_index - 1);
+    wait_window_closed();
+    drain();
+
+    // the same with the eighth window closing on the other clk_h phase
+    for (int s = 0; s < 7; s++) begin
+      wait_shot_ready();
+      fill_plans(s);
+      accepted_shot(all_levels(s % LEVELS));
+    end
+    wait_shot_ready();
+    while (!shot_acceptable(cycle + 1) || int'((cycle + 1 + act_window - release_cycle) % 2) == close_parity) @(negedge clk_core);
+    fill_plans(7);
+    shot_start = 1;
+    shot_level = all_levels(1);
+    @(negedge clk_core);
+    shot_start = 0;
+    refused_before = refused_shots;
+    wait_cycle(win_end - 1);
+    shot(all_levels(0));
+    if (refused_shots != refused_before + 1 || int'((cycle - release_cycle) % 2) == close_parity)
+      bench_fault("shot in the last cycle of the eighth window, on the other clk_h phase, not classified as refused");
     $display("NOTE shot refused at clk_core cycle %0d, the last cycle of sub-frame %0d's eighth window", cycle, next_index - 1);
     wait_window_closed();
     drain();
@@ -872,6 +896,102 @@
     end
     drain();
     check_all_registers("after the configuration writes");
+    config_sweep(2, 112);
+    check_all_registers("after the configuration sweep");
+  endtask
+
+  // the same events on every channel, so that the four channels must report alike
+  task automatic twin_plans(input int count);
+    plan_clear();
+    repeat (count) begin
+      int code;
+      code = (int'(rnd() % 2) == 0) ? event_code(100 + rnd_range(-4, 4), int'(rnd() % PIXELS))
+                                      : event_code(int'(rnd() % BINS), int'(rnd() % PIXELS));
+      for (int ch = 0; ch < CHANNELS; ch++) plan[ch].push_back(code);
+    end
+  endtask
+
+  // a write of WINDOW, DEAD_BINS and the masks ends 2 to 112 clk_core cycles (about 100 ns) before the first shot of
+  // a frame, one cycle further each frame; whichever set a frame takes, the four channels must take the same one
+  task automatic config_sweep(input int first_offset, input int last_offset);
+    int set_a[3] = '{16, 2, 'h3c};
+    int set_b[3] = '{24, 6, 'hc3};
+    configure(set_a[0], 1, set_a[1], 0);
+    set_masks(set_a[2], set_a[2], set_a[2], set_a[2]);
+    window_free = 1;
+    twin_stimulus = 1;
+    // the commit reaches the channels on a clk_q edge and the inbound port is paced by clk_q, so each pass starts
+    // its writes at one point of the clk_q cycle to hold the last word near one point of it, and the offset alone
+    // moves the shot against the commit; the two passes start one clk_core cycle apart
+    for (int phase = 0; phase < 2; phase++) begin
+      string pattern;
+      longint keys[$];
+      real end_low;
+      real end_high;
+      int end_cycles;
+      for (int offset = first_offset; offset <= last_offset; offset++) begin
+        int values[3];
+        int taken;
+        real target;
+        real position;
+        values = (reg_value[REG_WINDOW] == set_a[0]) ? set_b : set_a;
+        wait_shot_ready();
+        target = (real'(phase) + 0.3) * q_period_ns / 4.0;
+        for (int tries = 0; tries <= 4000; tries++) begin
+          @(posedge clk_fab);
+          position = $realtime - q_rise_ns;
+          position = position - q_period_ns * $floor(position / q_period_ns);
+          if (position >= target && position < target + 0.04) break;
+          if (tries == 4000) bench_fault("no clk_fab edge at the start point of the sweep write");
+        end
+        taken = packets_taken;
+        fork
+          write_registers({REG_WINDOW, REG_DEAD_BINS, REG_PIXEL_MASK0, REG_PIXEL_MASK0 + 1, REG_PIXEL_MASK0 + 2,
+                           REG_PIXEL_MASK0 + 3}, {values[0], values[1], values[2], values[2], values[2], values[2]}, 0);
+        join_none
+        while (packets_taken == taken) @(negedge clk_core);
+        position = send_end_ns - q_rise_ns;
+        position = position - q_period_ns * $floor(position / q_period_ns);
+        if (offset == first_offset) begin
+          end_low = position;
+          end_high = position;
+          end_cycles = 0;
+        end
+        if (position < end_low) end_low = position;
+        if (position > end_high) end_high = position;
+        end_cycles |= 1 << int'((send_end_cycle - release_cycle - CLK_Q_START) % 4);
+        wait_cycle(send_end_cycle + offset);
+        if (!shot_acceptable(cycle + 1) || cycle + 1 != send_end_cycle + offset)
+          bench_fault($sformatf("first shot of the sweep frame not %0d cycles after the write", offset));
+        sweep_offset = offset;
+        twin_plans(16);
+        shot_start = 1;
+        shot_level = all_levels(0);
+        @(negedge clk_core);
+        shot_start = 0;
+        for (int s = 1; s < 8; s++) begin
+          wait_shot_ready();
+          twin_plans(16);
+          accepted_shot(all_levels(s % 2));
+        end
+        wait_window_closed();
+        keys.push_back(record_key(epoch, next_index - 1));
+      end
+      drain();
+
+      // the set each frame took, by offset: n written, o before the write, x neither
+      pattern = "";
+      foreach (keys[i]) begin
+        subframe_record record;
+        record = records[keys[i]];
+        pattern = {pattern, !record.checked ? "?" : record.choice == 0 ? "n" : record.choice == 1 ? "o" : "x"};
+      end
+      $display("NOTE writes started %0.2f ns into the clk_q cycle ended %0.3f to %0.3f ns into it (clk_core cycles %b of 3210), %0d to %0d cycles before the first shot: %s",
+               (real'(phase) + 0.3) * q_period_ns / 4.0, end_low, end_high, 4'(end_cycles), first_offset, last_offset, pattern);
+    end
+    window_free = 0;
+    twin_stimulus = 0;
+    sweep_offset = -1;
   endtask
 
   // streams: registers, malformed packets, arbitration, buffer overflow
