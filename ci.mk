@@ -33,7 +33,7 @@ ci-unit:
 
 # mutants join the bench at the top, where the partition's copies are tested
 ci-function-top:
-	signoff run signoff/histogram_unit.toml --only lock,design,bench,mutants --out $(CI_OUT)/histogram_unit -j $(CI_CORES)
+	signoff run signoff/histogram_unit.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/histogram_unit -j $(CI_CORES)
 
 ci-function-partition:
 	signoff run signoff/channel_histogram.toml --only lock,design,bench --out $(CI_OUT)/channel_histogram -j 2
