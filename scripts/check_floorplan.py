@@ -131,6 +131,11 @@ def scan_successors(net):
         elif master.startswith(("BUF", "HB")) and pin == "A":
             output = [t for t in iterm.getInst().getITerms() if t.isOutputSignal()][0]
             found.extend(scan_successors(output.getNet()))
+        elif iterm.getInst().getMaster().isBlock() and pin.startswith("scan_in"):
+            # a hardened block's own chain, checked at its level, continues at its scan_out of that index
+            output = iterm.getInst().findITerm(pin.replace("scan_in", "scan_out"))
+            if output is not None and output.getNet() is not None:
+                found.extend(scan_successors(output.getNet()))
     for bterm in net.getBTerms():
         if bterm.getName().startswith("scan_out"):
             found.append(bterm.getName())
