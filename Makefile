@@ -52,13 +52,20 @@ views-channel_histogram: place-channel_histogram
 	done
 
 # top
+# The top is built on the partition's final views, which TOP_VIEWS_TARGET
+# writes into TOP_VIEWS. Both can be given on the command line, to place the
+# top on views that already stand without running the partition's flow.
+TOP_VIEWS_TARGET ?= views-final-channel_histogram
+TOP_VIEWS ?= $(BUILD)/channel_histogram/views
+top_orfs = $(call orfs,histogram_unit,$(1) CHANNEL_VIEWS_DIR=$(abspath $(TOP_VIEWS)))
+
 .PHONY: synth-histogram_unit place-histogram_unit
-synth-histogram_unit: views-channel_histogram $(BUILD)/histogram_unit/fakeram_256x64_fast.lib
-	$(call orfs,histogram_unit,synth)
+synth-histogram_unit: $(TOP_VIEWS_TARGET) $(BUILD)/histogram_unit/fakeram_256x64_fast.lib
+	$(call top_orfs,synth)
 
 # no repair before the tree: the partitions' clock latency would turn into hold buffers
 place-histogram_unit: synth-histogram_unit
-	$(call orfs,histogram_unit,place)
+	$(call top_orfs,place)
 	$(call layout_image,$(call results,histogram_unit)/3_place.odb,$(BUILD)/histogram_unit/placed.png)
 
 # continuous integration: the partition through global placement
@@ -82,3 +89,4 @@ clean:
 include flow/partition_route.mk
 include scripts/checks.mk
 include ci.mk
+include flow/top_route.mk

@@ -163,4 +163,4 @@ Pins
 The clock ports sit at the middle of the north edge, above the unit's clock
 and reset logic.
 
-.. |m8_pitch| replace:: P um (P to be fixed by the chip's power-grid work)
+.. |m8_pitch| replace:: 21.6 um for each rail, VDD and VSS alternating every 10.8 um

@@ -7,10 +7,15 @@ CHANNEL_VIEWS ?= $(BUILD)/channel_histogram/views
 route-channel_histogram: place-channel_histogram
 	$(call orfs,channel_histogram,cts route)
 
-# the ECO on the routed database writes the finishing stage's input
+# The ECO on the routed database writes the finishing stage's input, one
+# corner a pass: setup and slow hold first, then fast hold.
+eco_pass = $(call orfs,channel_histogram,run RUN_SCRIPT=$(CURDIR)/flow/channel_histogram/eco.tcl \
+	RUN_LOG_NAME_STEM=$(3) CORNERS=$(4) ECO_FROM=$(1) ECO_TO=$(2))
+
 final-channel_histogram: route-channel_histogram
 	if [ ! $(CHANNEL_RESULTS)/6_1_fill.odb -nt $(CHANNEL_RESULTS)/5_route.odb ]; then \
-		$(call orfs,channel_histogram,run RUN_SCRIPT=$(CURDIR)/flow/channel_histogram/eco.tcl RUN_LOG_NAME_STEM=5_4_eco) || exit 1; \
+		$(call eco_pass,5_route,5_4_eco_slow,5_4_eco_slow,slow) && \
+		$(call eco_pass,5_4_eco_slow,6_1_fill,5_5_eco_fast,fast) && \
 		test $(CHANNEL_RESULTS)/6_1_fill.odb -nt $(CHANNEL_RESULTS)/5_route.odb || exit 1; \
 	fi
 	$(call orfs,channel_histogram,finish)

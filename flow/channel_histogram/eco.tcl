@@ -1,15 +1,38 @@
+# One corner a pass (make sets CORNERS). With both loaded, clk_h took the
+# slow corner's latency up to its divider at the fast corner too, which
+# showed hold misses that the fast corner alone does not have.
+set from $::env(ECO_FROM)
+set ::to $::env(ECO_TO)
+set to $::to
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design $from.odb $from.sdc
 set_propagated_clock [all_clocks]
 
+# A net named like an instance loses its parasitics, since SPEF reads the
+# net's inner nodes (NET:N) as that instance's pins. The trunk nets of
+# clock_tree_repair.tcl had their buffers' names.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    puts "eco: net $name renamed ${name}_net"
+  }
+}
+
 # routed parasitics
-# One extraction is read into each corner on its own. Read once for both,
-# the fast corner's hold came out a few ps away from sign-off's.
+# Extraction runs in a session of its own on the written database, since it
+# drops the router's patches from the database that it leaves.
 proc read_routed_parasitics {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  foreach corner {slow fast} {
+  set script $::env(RESULTS_DIR)/$name.extract.tcl
+  set channel [open $script w]
+  puts $channel "read_db $::env(RESULTS_DIR)/$::to.odb"
+  puts $channel "define_process_corner -ext_model_index 0 X"
+  puts $channel "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $channel "write_spef $::env(RESULTS_DIR)/$name.spef"
+  close $channel
+  exec $::env(OPENROAD_EXE) -no_init -exit $script >@ stdout 2>@ stderr
+  foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
   }
 }
@@ -21,7 +44,10 @@ proc report_slack {label} {
   report_tns
 }
 
-read_routed_parasitics 5_4_eco_before
+orfs_write_db $::env(RESULTS_DIR)/$to.odb
+orfs_write_sdc $::env(RESULTS_DIR)/$to.sdc
+
+read_routed_parasitics ${to}_before
 report_slack routed
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end
@@ -29,14 +55,11 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -forma
 set setup_miss [expr {[sta::worst_slack_cmd max] < 0}]
 set hold_miss [expr {[sta::worst_slack_cmd min] < 0}]
 if {!$setup_miss && !$hold_miss} {
-  puts "eco: timing met on the routed layout, no change"
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  puts "eco: timing met on the routed layout at $::env(CORNERS), no change"
   exit
 }
 
 # cells and their places before the repair
-set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -76,15 +99,15 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+detailed_route -output_drc $::env(REPORTS_DIR)/${to}_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+orfs_write_db $::env(RESULTS_DIR)/$to.odb
+orfs_write_sdc $::env(RESULTS_DIR)/$to.sdc
 
-read_routed_parasitics 5_4_eco_after
+read_routed_parasitics ${to}_after
 report_slack repaired
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

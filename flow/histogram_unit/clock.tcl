@@ -1,3 +1,107 @@
 # The tree is built from BUFx12 down against M5, where its trunks are routed,
 # not against the platform's 51 ohm/um for clock wires.
 set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# divider clock paths
+# Each divider flop reaches its bypass mux through the buffers and inverters
+# that also drive h_phase and q_phase, behind nets that placement kept from
+# buffering. A clock inverter of its own drives the mux, so the phase nets
+# become plain data nets that repair may buffer.
+set ::divider_flops {}
+set port_box [[$block findBTerm clk_core] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set top_row [expr {[[$block getCoreArea] yMax] - $row_height}]
+set offset [ord::microns_to_dbu -3.0]
+foreach wrapper {clk_h_mux clk_q_mux} {
+  set mux [get_cells -hierarchical *${wrapper}.u_mux]
+  if {[llength $mux] != 1} {
+    error "clock.tcl: expected one $wrapper, found [llength $mux]"
+  }
+  set mux_inst [$block findInst [get_full_name $mux]]
+  set mux_input [$mux_inst findITerm A1]
+  set net [$mux_input getNet]
+  set inversions 0
+  while {1} {
+    $net setDoNotTouch 0
+    set driver [$net getFirstOutput]
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      break
+    }
+    if {[string match INV* $master]} {
+      incr inversions
+    } elseif {![string match BUF* $master]} {
+      error "clock.tcl: unexpected $master [$inst getName] on the path to $wrapper"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  if {[[$driver getMTerm] getName] ne "QN" || $inversions % 2 != 1} {
+    error "clock.tcl: the path to $wrapper does not invert its divider's QN"
+  }
+  set divider $inst
+  set divider_output $net
+  lappend ::divider_flops [$divider getName]
+
+  # divider and mux beside the clock port, which feeds both ahead of the tree
+  $divider setLocation [expr {$port_x + $offset}] [expr {$top_row - $row_height}]
+  $mux_inst setLocation [expr {$port_x + $offset}] [expr {$top_row - 2 * $row_height}]
+  set offset [ord::microns_to_dbu 1.0]
+
+  set data_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] ${wrapper}_data_buffer]
+  lassign [$divider getLocation] x y
+  $data_buffer setLocation $x $y
+  $data_buffer setPlacementStatus PLACED
+  set phase_net [odb::dbNet_create $block ${wrapper}_data]
+  foreach iterm [$divider_output getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $phase_net
+  }
+  [$data_buffer findITerm A] connect $divider_output
+  [$data_buffer findITerm Y] connect $phase_net
+
+  set clock_inverter [odb::dbInst_create $block [$db findMaster INVx3_ASAP7_75t_L] ${wrapper}_inverter]
+  lassign [$mux_inst getLocation] x y
+  $clock_inverter setLocation $x $y
+  $clock_inverter setPlacementStatus PLACED
+  [$clock_inverter findITerm A] connect $divider_output
+  set divider_clock [odb::dbNet_create $block ${wrapper}_clock]
+  [$clock_inverter findITerm Y] connect $divider_clock
+  $mux_input disconnect
+  $mux_input connect $divider_clock
+  $divider_output setDoNotTouch 1
+  $divider_clock setDoNotTouch 1
+  puts "clock.tcl: [$divider getName] drives $wrapper through ${wrapper}_inverter"
+}
+
+# macro clock pins
+# The tree builder would put the partitions and the result buffers on one
+# macro tree, far ahead of the registers they talk to. Their clock pins are
+# taken off the tree here: clock_tree.tcl hangs the result buffers on clk_h
+# register leaves and gives the partitions a trunk of their own.
+set ::held_macro_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getName] ni {clk clk_core}} {
+      continue
+    }
+    lappend ::held_macro_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "clock.tcl: [llength $::held_macro_pins] macro clock pins held off the tree"
+foreach held $::held_macro_pins {
+  puts "clock.tcl: held [join $held { }]"
+}

@@ -1,6 +1,6 @@
 BLOCK_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(BLOCK_DIR)/../..)
-VIEWS_DIR ?= $(PROJECT_DIR)/build/views
+CHANNEL_VIEWS_DIR ?= $(PROJECT_DIR)/build/channel_histogram/views
 
 export DESIGN_NAME = histogram_unit
 export DESIGN_NICKNAME = histogram_unit
@@ -14,9 +14,11 @@ export SDC_SHIFT = $(PROJECT_DIR)/constraints/histogram_unit.shift.sdc
 export SCAN_EN = flow
 
 # result buffers and partitions
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(VIEWS_DIR)/channel_histogram.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(VIEWS_DIR)/channel_histogram_slow.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(CHANNEL_VIEWS_DIR)/channel_histogram.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(CHANNEL_VIEWS_DIR)/channel_histogram_slow.lib
 export GDS_ALLOW_EMPTY = fakeram_256x64
+CHANNEL_GDS ?= $(CHANNEL_VIEWS_DIR)/channel_histogram.gds
+export ADDITIONAL_GDS = $(CHANNEL_GDS)
 
 # corners
 # OpenSTA keeps the first of two libraries with one name, so the fast corner
@@ -24,7 +26,7 @@ export GDS_ALLOW_EMPTY = fakeram_256x64
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(WORK_HOME)/fakeram_256x64_fast.lib $(VIEWS_DIR)/channel_histogram_fast.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(WORK_HOME)/fakeram_256x64_fast.lib $(CHANNEL_VIEWS_DIR)/channel_histogram_fast.lib
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/histogram_unit/setup.tcl
 
 # synthesis
@@ -36,9 +38,9 @@ export ABC_AREA = 0
 
 # floorplan
 # four 49.14 um partitions and three 8 um channels with 2 um either side, and
-# a north strip of 52 um above the 163.08 um partitions standing 4 um up
-export DIE_AREA = 0 0 224.64 219.24
-export CORE_AREA = 1.08 1.08 223.56 218.16
+# a north strip of 52 um above the 185.76 um partitions standing 4 um up
+export DIE_AREA = 0 0 224.64 241.92
+export CORE_AREA = 1.08 1.08 223.56 240.84
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/histogram_unit/floorplan.tcl
 export MACRO_ROWS_HALO_X = 4.0
 export MACRO_ROWS_HALO_Y = 1.08
@@ -53,6 +55,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY = 0.55
 # eight chains through the core-clock flops and the partitions, one for clk_fab
 export SCAN_CHAINS = 9
+export SCAN_PORT_CHAINS = clk_fab 8
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/lib/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/lib/keep_clock_sources.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/lib/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/lib/connect_supplies.tcl
@@ -61,9 +65,12 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/lib/connect_supplies.tcl
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# mean clock arrival at the partition's boundary registers from its clk_core
+# pin at the slow corner, in ps, printed by partition_latency.tcl
+export CHANNEL_CLOCK_LATENCY ?= 328
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/histogram_unit/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/histogram_unit/eco.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/histogram_unit/clock_tree.tcl
 
 # reports
 export SKIP_REPORT_METRICS = 1

@@ -1,8 +1,3 @@
-# Runs after clock_tree_synthesis, in its session. The pins that clock.tcl
-# held off the tree are hung on register leaves, the divider is moved to the
-# trunk tap that lines clk_h up with clk_core, and timing is repaired once the
-# constraints have been read again against the built tree.
-
 # the clock arrival helpers that the constraints use
 source /opt/signoff/sdc.tcl
 
@@ -153,7 +148,7 @@ while {1} {
   $pad setLocation [expr {$pad_x - [$pad_master getWidth] / 2}] [expr {$pad_y - $pad_count * [$pad_master getHeight]}]
   $pad setPlacementStatus PLACED
   $pad setSourceType TIMING
-  set pad_net [odb::dbNet_create $block clk_core_trunk_$pad_count]
+  set pad_net [odb::dbNet_create $block clk_core_trunk_${pad_count}_net]
   $pad_net setSigType CLOCK
   [$pad findITerm A] connect $pad_end
   [$pad findITerm Y] connect $pad_net

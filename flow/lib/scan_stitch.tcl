@@ -6,6 +6,11 @@
 # for pins timed by a clock that enters at a port. Where a chain passes from
 # one branch to another a lockup latch, clocked by the branch it leaves,
 # holds the data for half a cycle against the skew between the branches.
+#
+# SCAN_PORT_CHAINS names a clock port whose flops form chains of their own
+# (at the top, the clk_fab flops on chain 8). Where a scan_in port already
+# feeds a hardened block, the chain's flops go between the port and the
+# block, and the last block of the chain in series drives scan_out.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -46,14 +51,21 @@ foreach inst [$block getInsts] {
   }
   dict lappend branches [clock_branch [[$inst findITerm CLK] getNet]] $inst
 }
+set port_chains [expr {[info exists ::env(SCAN_PORT_CHAINS)] ? $::env(SCAN_PORT_CHAINS) : {}}]
+set main_chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  if {$chain ni [join [dict values $port_chains]]} {
+    lappend main_chains $chain
+  }
+}
 set port_branch ""
 foreach branch [dict keys $branches] {
-  if {[$block findBTerm $branch] ne "NULL"} {
+  if {[$block findBTerm $branch] ne "NULL" && ![dict exists $port_chains $branch]} {
     set port_branch $branch
   }
 }
-if {$port_branch eq "" || [llength [dict get $branches $port_branch]] < 2 * $chain_count} {
-  error "scan_stitch: too few flops on a clock port's branch to begin and end $chain_count chains"
+if {$port_branch eq "" || [llength [dict get $branches $port_branch]] < 2 * [llength $main_chains]} {
+  error "scan_stitch: too few flops on a clock port's branch to begin and end [llength $main_chains] chains"
 }
 
 # serpentine order in bands of rows
@@ -93,27 +105,64 @@ proc net_of_port {block name} {
   return $net
 }
 
+# a port branch of its own, shared among its chains
+proc port_chain_members {branches port_chains chain} {
+  dict for {branch chains} $port_chains {
+    set index [lsearch -exact $chains $chain]
+    if {$index >= 0} {
+      if {![dict exists $branches $branch]} {
+        error "scan_stitch: no flops on clock port $branch for chain $chain"
+      }
+      set members {}
+      foreach inst [share [dict get $branches $branch] $index [llength $chains]] {
+        lappend members [list $branch $inst]
+      }
+      return $members
+    }
+  }
+  return {}
+}
+
+# scan_in pins of hardened blocks on a net
+proc block_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
 set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set own [share [dict get $branches $port_branch] $chain $chain_count]
-  set half [expr {[llength $own] / 2}]
-  set members {}
-  foreach inst [lrange $own 0 [expr {$half - 1}]] {
-    lappend members [list $port_branch $inst]
-  }
-  foreach branch [lsort [dict keys $branches]] {
-    if {$branch eq $port_branch} {
-      continue
+  set members [port_chain_members $branches $port_chains $chain]
+  if {![llength $members]} {
+    set index [lsearch -exact $main_chains $chain]
+    set main_count [llength $main_chains]
+    set own [share [dict get $branches $port_branch] $index $main_count]
+    set half [expr {[llength $own] / 2}]
+    foreach inst [lrange $own 0 [expr {$half - 1}]] {
+      lappend members [list $port_branch $inst]
     }
-    foreach inst [share [dict get $branches $branch] $chain $chain_count] {
-      lappend members [list $branch $inst]
+    foreach branch [lsort [dict keys $branches]] {
+      if {$branch eq $port_branch || [dict exists $port_chains $branch]} {
+        continue
+      }
+      foreach inst [share [dict get $branches $branch] $index $main_count] {
+        lappend members [list $branch $inst]
+      }
     }
-  }
-  foreach inst [lrange $own $half end] {
-    lappend members [list $port_branch $inst]
+    foreach inst [lrange $own $half end] {
+      lappend members [list $port_branch $inst]
+    }
   }
 
   set shift_net [net_of_port $block "scan_in\[$chain\]"]
+  set blocks [block_loads $shift_net]
+  foreach iterm $blocks {
+    $iterm disconnect
+  }
   set previous ""
   set previous_branch ""
   foreach member $members {
@@ -140,7 +189,23 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous_branch $branch
   }
 
-  # the chain's last flop drives scan_out in place of the RTL's constant
+  # hardened blocks in series after the flops
+  while {[llength $blocks]} {
+    if {[llength $blocks] > 1} {
+      error "scan_stitch: chain $chain feeds [llength $blocks] blocks at once"
+    }
+    set iterm [lindex $blocks 0]
+    $iterm connect $shift_net
+    set output_pin [string map {scan_in scan_out} [[$iterm getMTerm] getName]]
+    set shift_net [[[$iterm getInst] findITerm $output_pin] getNet]
+    if {$shift_net eq "NULL"} {
+      error "scan_stitch: [[$iterm getInst] getName]/$output_pin drives no net"
+    }
+    puts "scan_stitch: chain $chain passes through [[$iterm getInst] getName]"
+    set blocks [block_loads $shift_net]
+  }
+
+  # the chain's end drives scan_out in place of the RTL's constant
   set out_port [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$out_port getNet]
   if {$old_net ne "NULL"} {

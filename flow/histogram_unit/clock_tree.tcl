@@ -1,0 +1,276 @@
+# Runs after clock_tree_synthesis, in its session. The result buffers are
+# hung on clk_h register leaves, the dividers and bypass muxes move to the
+# clk_core port ahead of the leaf tree, the partitions get a balanced trunk,
+# and the trees are delayed at their roots until the top's registers meet
+# the partitions' boundary registers. Timing is then repaired against the
+# built tree.
+
+# the clock arrival helpers that the constraints use
+source /opt/signoff/sdc.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set core [$block getCoreArea]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# arrivals at the slow corner, in ps, midway between early and late
+proc slow_time {corners} {
+  if {[dict exists $corners slow]} {
+    return [expr {[dict get $corners slow] * 1e12}]
+  }
+  return [expr {[tcl::mathfunc::max {*}[dict values $corners]] * 1e12}]
+}
+
+proc pin_arrival {pin_name} {
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
+  if {![dict size $arrivals]} {
+    error "clock_tree: no clock arrival at $pin_name"
+  }
+  return [slow_time [lindex [dict values $arrivals] 0]]
+}
+
+proc mean_arrival {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  return [slow_time $means]
+}
+
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF|DLL)} [[$inst getMaster] getName]]
+}
+
+# buffered nets of a tree, from its root down to the gates, registers and macros
+proc tree_nets {root} {
+  set nets [list $root]
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [lsearch -exact $nets $output] < 0} {
+        lappend nets $output
+        lappend queue $output
+      }
+    }
+  }
+  return $nets
+}
+
+proc distance {net inst} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    lassign [[$driver getInst] getLocation] x y
+  }
+  lassign [$inst getLocation] inst_x inst_y
+  return [ord::dbu_to_microns [expr {abs($x - $inst_x) + abs($y - $inst_y)}]]
+}
+
+# a clock buffer at (x, y) between a net and the given loads; returns its output
+proc insert_clock_buffer {net loads name x y {master_name BUFx4_ASAP7_75t_L}} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setSourceType TIMING
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return $output
+}
+
+set core_port [$block findBTerm clk_core]
+set core_root [$core_port getNet]
+lassign [ord::get_die_area] die_left die_bottom die_right die_top
+set middle [ord::microns_to_dbu [expr {($die_left + $die_right) / 2}]]
+
+# result buffers on the nearest clk_h register leaf
+set partitions {}
+foreach held $::held_macro_pins {
+  lassign $held inst_name pin_name net_name
+  set inst [$block findInst $inst_name]
+  if {[[$inst getMaster] getName] eq "channel_histogram"} {
+    lappend partitions $inst
+    continue
+  }
+  set best ""
+  foreach leaf [tree_nets [$block findNet $net_name]] {
+    set registers 0
+    foreach iterm [$leaf getITerms] {
+      if {![$iterm isOutputSignal] && [is_register [$iterm getInst]]} {
+        set registers 1
+        break
+      }
+    }
+    if {!$registers} {
+      continue
+    }
+    set span [distance $leaf $inst]
+    if {$best eq "" || $span < $best_span} {
+      set best $leaf
+      set best_span $span
+    }
+  }
+  if {$best eq ""} {
+    error "clock_tree: no register leaf on $net_name for $inst_name"
+  }
+  [$inst findITerm $pin_name] connect $best
+  puts [format "clock_tree: %s/%s on %s, %.1f um away" $inst_name $pin_name [$best getName] $best_span]
+}
+
+# dividers and bypass inputs on the port, ahead of the leaf tree
+set held_loads {}
+foreach name $::divider_flops {
+  set pin [[$block findInst $name] findITerm CLK]
+  set old [$pin getNet]
+  $pin disconnect
+  $pin connect $core_root
+  lappend held_loads $pin
+  puts "clock_tree: $name/CLK moved from [$old getName] to [$core_root getName]"
+}
+set muxes {}
+foreach wrapper {clk_h_mux clk_q_mux} {
+  set mux [$block findInst [get_full_name [get_cells -hierarchical *${wrapper}.u_mux]]]
+  dict set muxes $wrapper $mux
+  set pin [$mux findITerm B1]
+  $pin disconnect
+  $pin connect $core_root
+  lappend held_loads $pin
+}
+
+# partition trunk
+# A root buffer under the port drives one buffer over each pair of
+# partitions, which drives the pair's two clock pins, so the four pins see
+# equal wire from the port. The root sits at the port to keep the port's
+# own net short: at the partitions' row it added 50 ps to the trunk.
+set pins {}
+foreach inst [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $partitions] {
+  set pin [$inst findITerm clk_core]
+  set box [$pin getBBox]
+  lappend pins [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMax]]
+}
+if {[llength $pins] != 4} {
+  error "clock_tree: expected four partition clock pins, found [llength $pins]"
+}
+set trunk_y [expr {[lindex $pins 0 2] + 4 * $row_height}]
+set port_box [$core_port getBBox]
+set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set trunk_root [insert_clock_buffer $core_root {} clk_trunk_root $root_x [expr {[$core yMax] - $row_height}] BUFx12_ASAP7_75t_L]
+set trunk_input [[$block findInst clk_trunk_root] findITerm A]
+foreach side {west east} first {0 2} {
+  set left [lindex $pins $first]
+  set right [lindex $pins [expr {$first + 1}]]
+  set x [expr {([lindex $left 1] + [lindex $right 1]) / 2}]
+  insert_clock_buffer $trunk_root [list [lindex $left 0] [lindex $right 0]] clk_trunk_$side $x $trunk_y BUFx12_ASAP7_75t_L
+}
+estimate_parasitics -placement
+
+# the partition's own latency from its clock pin to its boundary registers
+set partition_latency $::env(CHANNEL_CLOCK_LATENCY)
+puts [format "clock_tree: partition boundary latency %.1f ps" $partition_latency]
+
+proc partition_arrival {pins partition_latency} {
+  set total 0.0
+  foreach entry $pins {
+    set pin [lindex $entry 0]
+    set total [expr {$total + [pin_arrival [[$pin getInst] getName]/clk_core]}]
+  }
+  return [expr {$total / [llength $pins] + $partition_latency}]
+}
+
+# root delays
+# Each group of the top's registers is delayed at its root, one buffer at a
+# time, until its mean arrival is within 15 ps of the latest group, which is
+# normally the partitions' registers behind the trunk.
+set core_loads {}
+foreach iterm [$core_root getITerms] {
+  if {$iterm ne $trunk_input && $iterm ni $held_loads && ![$iterm isOutputSignal]} {
+    lappend core_loads $iterm
+  }
+}
+set groups [dict create \
+  clk_core [list $core_root $core_loads [$core_port getBBox]] \
+  clk_h [list [[[dict get $muxes clk_h_mux] findITerm Y] getNet] {} [[dict get $muxes clk_h_mux] getBBox]] \
+  clk_q [list [[[dict get $muxes clk_q_mux] findITerm Y] getNet] {} [[dict get $muxes clk_q_mux] getBBox]]]
+dict for {clock group} $groups {
+  lassign $group net loads box
+  if {![llength $loads]} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+  }
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  dict set groups $clock [list $net $loads $x [expr {min([$box yMin], [$core yMax] - 2 * $row_height)}] 0]
+}
+
+for {set round 0} {$round < 40} {incr round} {
+  set arrivals [dict create partitions [partition_arrival $pins $partition_latency]]
+  foreach clock [dict keys $groups] {
+    dict set arrivals $clock [mean_arrival $clock]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+  puts "clock_tree: round $round mean arrivals [dict map {key value} $arrivals {format %.1f $value}]"
+  set added 0
+  dict for {clock group} $groups {
+    lassign $group net loads x y count
+    if {[dict get $arrivals $clock] > $target - 15.0} {
+      continue
+    }
+    set name ${clock}_delay_$count
+    set net [insert_clock_buffer $net $loads $name $x [expr {$y - ($count + 1) * $row_height}]]
+    dict set groups $clock [list $net $loads $x $y [incr count]]
+    incr added
+  }
+  if {!$added} {
+    break
+  }
+  estimate_parasitics -placement
+}
+dict for {clock group} $groups {
+  puts "clock_tree: $clock delayed by [lindex $group 4] buffers"
+}
+
+report_clock_latency
+
+# port budgets follow the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# repair
+# The hold delay cells are barred by the platform's list of cells, which
+# takes in every *xp* name. The result buffers' 50 ps input hold needs them.
+unset_dont_use [get_lib_cells */HB*]
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
