@@ -46,4 +46,4 @@ ci-flow:
 	openroad -python -exit scripts/check_floorplan.py channel_histogram $(CHANNEL_PLACED)
 	signoff run signoff/channel_histogram.toml --early $(CHANNEL_PLACED) --out $(CI_OUT)/early_channel_histogram -j 4
 	$(MAKE) --no-print-directory synth-histogram_unit NUM_CORES=8 TOP_VIEWS_TARGET=views-channel_histogram TOP_VIEWS=$(VIEWS)
-	signoff run signoff/histogram_unit.toml --early $(TOP_SYNTH) --out $(CI_OUT)/early_histogram_unit -j 4
+	signoff run signoff/histogram_unit.toml --early $(TOP_SYNTH) -D channel_views=$(VIEWS) --out $(CI_OUT)/early_histogram_unit -j 4

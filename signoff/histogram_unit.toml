@@ -1,6 +1,10 @@
 include = "signoff/histogram_unit.limits.toml"
 design = "design.json"
 
+# the partition's views; CI points this at the placed partition's views
+[vars]
+channel_views = "build/channel_histogram/views"
+
 [files]
 synth = "build/histogram_unit/results/asap7/histogram_unit/base/1_2_yosys.v"
 odb = "build/histogram_unit/results/asap7/histogram_unit/base/6_final.odb"
@@ -16,9 +20,9 @@ model = ["models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "channel_histogram"
-lef = "build/channel_histogram/views/channel_histogram.lef"
+lef = "$channel_views/channel_histogram.lef"
 gds = "build/channel_histogram/results/asap7/channel_histogram/base/6_final.gds"
-lib = { slow = "build/channel_histogram/views/channel_histogram_slow.lib", fast = "build/channel_histogram/views/channel_histogram_fast.lib", typical = "build/channel_histogram/views/channel_histogram_typical.lib" }
+lib = { slow = "$channel_views/channel_histogram_slow.lib", fast = "$channel_views/channel_histogram_fast.lib", typical = "$channel_views/channel_histogram_typical.lib" }
 
 # the chip's feed: the crossings of the top's M7 straps with its M8 straps at the pitch that
 # Integration notes, Supply, assumes, printed by flow/histogram_unit/power_sources.tcl (M8_PITCH=21.6)
