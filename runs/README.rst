@@ -49,3 +49,13 @@ cells plus macros.
      - 0
      - not run
      - 2,533 + 4 partitions + 2 buffers
+   * - 004 partition routed
+     - 561431f (RTL before 19093dc)
+     - partition
+     - GDS, views, sign-off in progress
+     - +17.4 clk_core, +80.8 clk_h (extracted)
+     - 0
+     - +11.2 SS, +2.0 FF; shift FF -1.0
+     - 0
+     - 0 router violations; DRC deck not finished
+     - 4,651 cells, taps and memories on 8,824 core

@@ -50,3 +50,8 @@ reason = "scan flops and chains are stitched after synthesis; the RTL declares t
 what = "unread_input"
 names = ["ev_ts[0]", "ev_ts[1]", "ev_ts[2]"]
 reason = "an event is binned at 2 ns, so the three low bits of the 250 ps timestamp select nothing in the partition; the port keeps the interface's full width"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the chain stitch places where a scan chain crosses from one clock branch to another; transparent while the clock is low, they hold the shifted bit for the next branch"
