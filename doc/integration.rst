@@ -3,9 +3,10 @@ Integration notes
 
 The chip places ``histogram_unit`` 32 times, one copy for every four receive
 channels. Each copy is a hardened block with four hardened
-``channel_histogram`` partitions inside. Its first outline is about
-224 x 200 um (estimate), and the run record of the first synthesis gives the
-corrected outline. The ports, registers and packets are defined in
+``channel_histogram`` partitions inside. The plan's outline of about
+224 x 200 um rested on the size estimates. As built, each partition is
+49.14 x 185.76 um (run 004) and the unit 224.64 x 241.92 um, with the
+partitions in a row 4 um above the south edge and a 52 um strip above them. The ports, registers and packets are defined in
 Interface, and the clocks, resets and floorplan in Specification.
 
 Hand-over
