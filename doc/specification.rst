@@ -298,7 +298,7 @@ Divider phases
    ``div_q``, high in the clk_core cycle that ends on a rising edge of clk_h.
    A clk_core register that talks to clk_h logic, or that crosses the
    partition boundary at the clk_h rate, updates only when ``h_phase`` is
-   high. Each partition drives ``div_q`` out on ``div_phase``. The top has an
+   high. Each partition drives a copy of ``div_q``, a flop on its leaf tree that toggles and resets with the divider, out on ``div_phase``. The top has an
    identical divider, compares the four ``div_phase`` inputs with it in every
    cycle and sets the sticky phase error in ``STATUS`` on a mismatch.
 
@@ -460,7 +460,7 @@ Power-selection loop
 
    Beyond the 512 cycles of the stream with its first read, the latencies
    take 22 of the 28 cycles. The testbench's sustained workload prints the
-   worst loop as ``FIGURE loop_clk_h``.
+   worst loop as ``FIGURE max_loop_clk_h``.
 
 Bin-update loop
    The loop closes in one clk_core cycle beside the memory read.
@@ -772,7 +772,7 @@ Sign-off
 
 Both levels are signed off by the ``signoff`` command in the modes ``func``
 and ``shift``, with the partition tested where it stands in the top's
-testbench. The sustained workload prints ``FIGURE loop_clk_h`` and
+testbench. The sustained workload prints ``FIGURE max_loop_clk_h`` and
 ``FIGURE event_rate_pct`` (events counted as a share of events offered at one
 per channel per clk_core cycle). The project's own scripts cover flat timing
 across the levels in both modes, skew per domain and at the crossing

@@ -10,6 +10,7 @@ module channel_clock (
 );
 
   logic div_q;
+  logic div_copy;
   logic rst_core_retimed;
 
   // divider
@@ -29,7 +30,24 @@ module channel_clock (
   );
 
   assign h_phase = ~div_q;
-  assign div_phase = div_q;
+
+  // phase output
+  // The divider is clocked from the clk_core pin ahead of the leaf tree, so
+  // that clk_h reaches its registers with clk_core. The div_phase port is
+  // driven by a copy on the leaf tree, launched at the partition's boundary
+  // latency like every other output: from the divider itself the port's
+  // register sat 336 ps ahead of the mean port register arrival at the slow
+  // corner (sign-off port skew, limit 44 ps). The copy toggles and resets with
+  // the divider, so it always holds the divider's state.
+  always_ff @(posedge clk_core) begin
+    if (rst_div) begin
+      div_copy <= 1'b0;
+    end else begin
+      div_copy <= ~div_copy;
+    end
+  end
+
+  assign div_phase = div_copy;
 
   // clk_h reset
   // the copy on clk_core moves only where clk_h falls, so the clk_h flop never

@@ -153,7 +153,7 @@ module clock_reset
   );
 
   // phase monitor
-  // div_phase comes straight from each partition's divider flop, and the own state is delayed to match its capture
+  // div_phase comes from a copy of each partition's divider, and the own state is delayed to match its capture
   always_ff @(posedge clk_core) begin
     channel_phase <= channel_div_phase;
     divider_state_delayed <= divider_state;
