@@ -18,6 +18,10 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	VIEWS_DIR=$(abspath $(VIEWS)) \
 	$(2)
 results = $(abspath $(BUILD)/$(1))/results/asap7/$(1)/base
+# an ECO pass on a routed database (flow/lib/eco.tcl): level, from, to, log,
+# corner, another mode's constraints, further flow variables
+eco_pass = $(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
+	ECO_FROM=$(2) ECO_TO=$(3) RUN_LOG_NAME_STEM=$(4) CORNERS=$(5) ECO_MODE_SDC=$(6) $(7))
 layout_image = DESIGN_ODB=$(1) LAYOUT_IMAGE=$(abspath $(2)) QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -exit flow/lib/save_layout.tcl
 
@@ -82,6 +86,21 @@ ci-place: $(BUILD)/channel_histogram/fakeregfile_128x64_fast.lib
 
 check-floorplan:
 	openroad -python -exit scripts/check_floorplan.py channel_histogram $(call results,channel_histogram)/3_6_place_repair_timing.odb
+
+# both levels to GDS, the signoff command on each, then the own checks and
+# reports; every step runs, and any failure fails the target
+SIGNOFF_STEPS = signoff-run-channel_histogram signoff-run-histogram_unit $(CHECKS)
+
+.PHONY: signoff signoff-run-channel_histogram signoff-run-histogram_unit
+signoff: views-final-channel_histogram
+	$(MAKE) --no-print-directory final-histogram_unit
+	failed=""; for step in $(SIGNOFF_STEPS); do \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
+
+signoff-run-%:
+	signoff run signoff/$*.toml --out $(BUILD)/signoff/$* -j 4
 
 .PHONY: clean
 clean:

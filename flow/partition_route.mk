@@ -8,14 +8,13 @@ route-channel_histogram: place-channel_histogram
 	$(call orfs,channel_histogram,cts route)
 
 # The ECO on the routed database writes the finishing stage's input, one
-# corner a pass: setup and slow hold first, then fast hold.
-eco_pass = $(call orfs,channel_histogram,run RUN_SCRIPT=$(CURDIR)/flow/channel_histogram/eco.tcl \
-	RUN_LOG_NAME_STEM=$(3) CORNERS=$(4) ECO_FROM=$(1) ECO_TO=$(2))
-
+# corner and mode a pass: setup and slow hold first, then fast hold, then
+# fast hold in the shift mode, whose port budgets count from the bypassed tree.
 final-channel_histogram: route-channel_histogram
 	if [ ! $(CHANNEL_RESULTS)/6_1_fill.odb -nt $(CHANNEL_RESULTS)/5_route.odb ]; then \
-		$(call eco_pass,5_route,5_4_eco_slow,5_4_eco_slow,slow) && \
-		$(call eco_pass,5_4_eco_slow,6_1_fill,5_5_eco_fast,fast) && \
+		$(call eco_pass,channel_histogram,5_route,5_4_eco_slow,5_4_eco_slow,slow) && \
+		$(call eco_pass,channel_histogram,5_4_eco_slow,5_5_eco_fast,5_5_eco_fast,fast) && \
+		$(call eco_pass,channel_histogram,5_5_eco_fast,6_1_fill,5_6_eco_shift_fast,fast,$(CURDIR)/constraints/channel_histogram.shift.sdc) && \
 		test $(CHANNEL_RESULTS)/6_1_fill.odb -nt $(CHANNEL_RESULTS)/5_route.odb || exit 1; \
 	fi
 	$(call orfs,channel_histogram,finish)
@@ -37,4 +36,4 @@ views-final-channel_histogram: final-channel_histogram
 	cp $(CHANNEL_RESULTS)/6_final.gds $(CHANNEL_VIEWS)/channel_histogram.gds
 
 signoff-channel_histogram: views-final-channel_histogram
-	signoff run signoff/channel_histogram.toml --out $(BUILD)/signoff/channel_histogram -j 4
+	$(MAKE) --no-print-directory signoff-run-channel_histogram

@@ -11,13 +11,14 @@ route-histogram_unit: place-histogram_unit
 	$(call top_orfs,cts grt CORNERS=slow)
 	$(call top_orfs,route)
 
-# the ECO on the routed database writes the finishing stage's input
+# The ECO on the routed database writes the finishing stage's input, one
+# corner and mode a pass, as for the partition.
+top_views = CHANNEL_VIEWS_DIR=$(abspath $(TOP_VIEWS))
 final-histogram_unit: route-histogram_unit
 	if [ ! $(TOP_RESULTS)/6_1_fill.odb -nt $(TOP_RESULTS)/5_route.odb ]; then \
-		$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/histogram_unit/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_slow \
-			CORNERS=slow ECO_FROM=5_route ECO_TO=5_4_eco) || exit 1; \
-		$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/histogram_unit/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_fast \
-			CORNERS=fast ECO_FROM=5_4_eco ECO_TO=6_1_fill) || exit 1; \
+		$(call eco_pass,histogram_unit,5_route,5_4_eco_slow,5_4_eco_slow,slow,,$(top_views)) && \
+		$(call eco_pass,histogram_unit,5_4_eco_slow,5_5_eco_fast,5_5_eco_fast,fast,,$(top_views)) && \
+		$(call eco_pass,histogram_unit,5_5_eco_fast,6_1_fill,5_6_eco_shift_fast,fast,$(CURDIR)/constraints/histogram_unit.shift.sdc,$(top_views)) && \
 		test $(TOP_RESULTS)/6_1_fill.odb -nt $(TOP_RESULTS)/5_route.odb || exit 1; \
 	fi
 	$(call top_orfs,finish)
@@ -27,4 +28,4 @@ check-floorplan-histogram_unit:
 	openroad -python -exit scripts/check_floorplan.py histogram_unit $(TOP_RESULTS)/3_place.odb
 
 signoff-histogram_unit: final-histogram_unit
-	signoff run signoff/histogram_unit.toml --out $(BUILD)/signoff/histogram_unit -j 4
+	$(MAKE) --no-print-directory signoff-run-histogram_unit

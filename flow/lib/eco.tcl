@@ -1,3 +1,5 @@
+# ECO on a routed database, for either level: repair from routed parasitics,
+# reroute only the nets whose pins changed, refill.
 # One corner a pass (make sets CORNERS). With both loaded, clk_h took the
 # slow corner's latency up to its divider at the fast corner too, which
 # showed hold misses that the fast corner alone does not have.
@@ -5,12 +7,23 @@ set from $::env(ECO_FROM)
 set ::to $::env(ECO_TO)
 set to $::to
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $from.odb $from.sdc
+# ECO_MODE_SDC names another mode's constraints: the pass repairs that mode,
+# and the functional constraints pass on unchanged to the next stage. They
+# are read once the routed parasitics are in, since their port budgets count
+# from the tree's mean arrival.
+if {[info exists ::env(ECO_MODE_SDC)] && $::env(ECO_MODE_SDC) ne ""} {
+  set ::mode_sdc $::env(ECO_MODE_SDC)
+  close [open $::env(RESULTS_DIR)/${to}_empty.sdc w]
+  load_design $from.odb ${to}_empty.sdc
+} else {
+  set ::mode_sdc ""
+  load_design $from.odb $from.sdc
+}
 set_propagated_clock [all_clocks]
 
 # A net named like an instance loses its parasitics, since SPEF reads the
-# net's inner nodes (NET:N) as that instance's pins. The trunk nets of
-# clock_tree_repair.tcl had their buffers' names.
+# net's inner nodes (NET:N) as that instance's pins, and Verilator refuses
+# the netlist. The tree's delay buffers and their nets had one name.
 set block [ord::get_db_block]
 foreach net [$block getNets] {
   set name [$net getName]
@@ -44,10 +57,23 @@ proc report_slack {label} {
   report_tns
 }
 
+proc write_constraints {} {
+  if {$::mode_sdc ne ""} {
+    file copy -force $::env(RESULTS_DIR)/$::env(ECO_FROM).sdc $::env(RESULTS_DIR)/$::to.sdc
+  } else {
+    orfs_write_sdc $::env(RESULTS_DIR)/$::to.sdc
+  }
+}
+
 orfs_write_db $::env(RESULTS_DIR)/$to.odb
-orfs_write_sdc $::env(RESULTS_DIR)/$to.sdc
+write_constraints
 
 read_routed_parasitics ${to}_before
+if {$::mode_sdc ne ""} {
+  set ::clock_tree_built 1
+  read_sdc $::mode_sdc
+  set_propagated_clock [all_clocks]
+}
 report_slack routed
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end
@@ -67,6 +93,8 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+# the memories' 50 ps input hold needs the delay cells that the platform's
+# list of cells bars with every *xp* name
 unset_dont_use [get_lib_cells */HB*]
 if {$setup_miss} {
   repair_timing -setup -setup_margin 5 -verbose
@@ -99,15 +127,13 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
 
-detailed_route -output_drc $::env(REPORTS_DIR)/${to}_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -verbose 1
+# the routing layers are the database's, set at the floorplan
+detailed_route -output_drc $::env(REPORTS_DIR)/${to}_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 orfs_write_db $::env(RESULTS_DIR)/$to.odb
-orfs_write_sdc $::env(RESULTS_DIR)/$to.sdc
+write_constraints
 
 read_routed_parasitics ${to}_after
 report_slack repaired
