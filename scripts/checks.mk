@@ -24,6 +24,7 @@ PARTITION_PLACED_ODB ?= $(PARTITION_RESULTS)/3_place.odb
 TOP_PLACED_ODB ?= $(TOP_RESULTS)/3_place.odb
 
 CROSSING_SKEW_REPORT ?= $(BUILD)/reports/crossing_skew.rpt
+LOOP_LATENCY_REPORT ?= $(BUILD)/reports/loop_latency.rpt
 
 flat_inputs = --top $(TOP_NAME) --partition $(PARTITION_NAME) \
 	--top-netlist $(TOP_FINAL_NETLIST) --partition-netlist $(PARTITION_FINAL_NETLIST) \
@@ -31,7 +32,8 @@ flat_inputs = --top $(TOP_NAME) --partition $(PARTITION_NAME) \
 	--mode $(1) --corner $(2) --sdc constraints/$(TOP_NAME).$(1).sdc
 
 CHECKS = check-four-state-reset check-scan-shift check-flat-timing check-crossing-skew \
-	check-insertion-delay check-floorplan-figures check-vt-mix check-clock-slew
+	check-insertion-delay check-floorplan-figures check-vt-mix check-clock-slew \
+	report-loop-latency
 
 .PHONY: $(CHECKS)
 
@@ -80,3 +82,8 @@ check-clock-slew:
 		python3 scripts/flat_sta.py clock_slew $(call flat_inputs,$$mode,$$corner) \
 			--work $(BUILD)/scripts/flat || status=1; \
 	done; done; exit $$status
+
+# the loop latency that the top's sign-off bench measured, run by run
+report-loop-latency:
+	python3 scripts/loop_latency.py --bench $(SIGNOFF_OUT)/$(TOP_NAME)/bench \
+		--limits signoff/$(TOP_NAME).limits.toml --report $(LOOP_LATENCY_REPORT)

@@ -558,6 +558,7 @@ module histogram_unit_tb;
     begin
       longint loop_h;
       loop_h = (edge_cycle - record.close_cycle + 1) / 2;
+      $display("LOOP sub-frame %0d: %0d clk_h cycles from the window's close to ecmd_valid", record.index, loop_h);
       if (loop_h > worst_loop_h) worst_loop_h = loop_h;
       if (loop_h > LOOP_LIMIT_H)
         fail($sformatf("sub-frame %0d: ecmd_valid %0d clk_h cycles after the window closed, limit %0d",

@@ -110,7 +110,7 @@
     check_all_registers("after the workload");
     if (offered_total == 0) fail("workload offered no events");
     else begin
-      $display("FIGURE loop_clk_h %0d", worst_loop_h);
+      $display("FIGURE max_loop_clk_h %0d", worst_loop_h);
       $display("FIGURE event_rate_pct %0d", (counted_total * 100) / offered_total);
       $display("events counted %0d of %0d offered in windows", counted_total, offered_total);
     end
