@@ -4,8 +4,14 @@ CHANNEL_VIEWS ?= $(BUILD)/channel_histogram/views
 
 .PHONY: route-channel_histogram final-channel_histogram views-final-channel_histogram signoff-channel_histogram
 
+# The tree and global route repair at the slow corner alone, as at the top:
+# with both corners loaded the fast corner took clk_h's slow latency up to
+# the divider, and repairing those false hold misses on clk_core to clk_h
+# paths put 120 ps delay cells on setup paths (-38 ps after the tree). The
+# ECO passes repair each corner on the routed layout.
 route-channel_histogram: place-channel_histogram
-	$(call orfs,channel_histogram,cts route)
+	$(call orfs,channel_histogram,cts grt CORNERS=slow)
+	$(call orfs,channel_histogram,route)
 
 # The ECO on the routed database writes the finishing stage's input, one
 # corner and mode a pass: setup and slow hold first, then fast hold, then
