@@ -7,10 +7,11 @@ CHANNEL_VIEWS ?= $(BUILD)/channel_histogram/views
 # The tree and global route repair at the slow corner alone, as at the top:
 # with both corners loaded the fast corner took clk_h's slow latency up to
 # the divider, and repairing those false hold misses on clk_core to clk_h
-# paths put 120 ps delay cells on setup paths (-38 ps after the tree). The
-# ECO passes repair each corner on the routed layout.
+# paths put 120 ps delay cells on setup paths (-38 ps after the tree). Hold
+# at the fast corner is repaired on the global route, one mode a pass.
 route-channel_histogram: place-channel_histogram
 	$(call orfs,channel_histogram,cts grt CORNERS=slow)
+	$(call grt_hold,channel_histogram)
 	$(call orfs,channel_histogram,route)
 
 # The ECO on the routed database writes the finishing stage's input, one

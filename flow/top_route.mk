@@ -1,5 +1,6 @@
 # top clock tree, routing, ECO, finishing and sign-off
 TOP_RESULTS = $(call results,histogram_unit)
+top_views = CHANNEL_VIEWS_DIR=$(abspath $(TOP_VIEWS))
 
 .PHONY: route-histogram_unit final-histogram_unit check-floorplan-histogram_unit signoff-histogram_unit
 
@@ -9,11 +10,11 @@ TOP_RESULTS = $(call results,histogram_unit)
 # fast one. The ECO repairs the routed layout one corner a session.
 route-histogram_unit: place-histogram_unit
 	$(call top_orfs,cts grt CORNERS=slow)
+	$(call grt_hold,histogram_unit,$(top_views))
 	$(call top_orfs,route)
 
 # The ECO on the routed database writes the finishing stage's input, one
 # corner and mode a pass, as for the partition.
-top_views = CHANNEL_VIEWS_DIR=$(abspath $(TOP_VIEWS))
 final-histogram_unit: route-histogram_unit
 	if [ ! $(TOP_RESULTS)/6_1_fill.odb -nt $(TOP_RESULTS)/5_route.odb ]; then \
 		$(call eco_pass,histogram_unit,5_route,5_4_eco_slow,5_4_eco_slow,slow,,$(top_views)) && \
