@@ -210,6 +210,38 @@ dict for {clock group} $groups {
   puts "clock_tree: $clock delayed by [lindex $group 4] buffers"
 }
 
+# bypass inputs
+# In the shift mode the muxes pass clk_core in place of the dividers, whose
+# outputs come 60 to 70 ps after the port. Each bypass input moves to the
+# clk_core tree net that arrives about as late as its divider, so that both
+# modes see the divided trees at about the same delay.
+proc driver_arrival {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0.0
+  }
+  return [pin_arrival [$driver getName]]
+}
+
+set core_nets [tree_nets $core_root]
+foreach wrapper {clk_h_mux clk_q_mux} {
+  set mux [dict get $muxes $wrapper]
+  set target [expr {[pin_arrival [$mux getName]/Y] - 40.0}]
+  set best ""
+  foreach net $core_nets {
+    set cost [expr {abs([driver_arrival $net] - $target) + 0.5 * [distance $net $mux]}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  set pin [$mux findITerm B1]
+  $pin disconnect
+  $pin connect $best
+  puts [format "clock_tree: %s/B1 on %s, %.1f ps against %.1f ps" [$mux getName] [$best getName] [driver_arrival $best] $target]
+}
+estimate_parasitics -placement
+
 report_clock_latency
 
 # port budgets follow the built tree
