@@ -1,4 +1,4 @@
-# Prints the [power] sources of signoff/histogram_unit.toml: every crossing
+# Writes the [power] sources of signoff/histogram_unit.toml: every crossing
 # of the top's M7 straps with the chip's M8 straps. Those run east to west,
 # M8_PITCH apart for each net, VDD a quarter pitch above the core's edge and
 # VSS half a pitch above VDD.
@@ -9,6 +9,7 @@ set core [$block getCoreArea]
 set bottom [ord::dbu_to_microns [$core yMin]]
 set top [ord::dbu_to_microns [$core yMax]]
 
+set lines {}
 foreach net_name {VDD VSS} offset {0.25 0.75} {
   set columns {}
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -29,5 +30,11 @@ foreach net_name {VDD VSS} offset {0.25 0.75} {
       }
     }
   }
-  puts "sources.$net_name = \[[join $points {, }]\]"
+  lappend lines "sources.$net_name = \[[join $points {, }]\]"
 }
+
+# written to a file, since lines this long came out of the console with
+# pieces of other lines spliced in
+set channel [open $::env(SOURCES_FILE) w]
+puts $channel [join $lines "\n"]
+close $channel
