@@ -9,7 +9,7 @@ top_views = CHANNEL_VIEWS_DIR=$(abspath $(TOP_VIEWS))
 # moved clk_h by 48 ps at the slow corner and made false hold misses at the
 # fast one. The ECO repairs the routed layout one corner a session.
 route-histogram_unit: place-histogram_unit
-	$(call top_orfs,cts grt CORNERS=slow)
+	$(call top_orfs,cts grt CORNERS=slow CHANNEL_CLOCK_LATENCY=$$(cat $(abspath $(TOP_VIEWS))/channel_histogram.latency))
 	$(call grt_hold,histogram_unit,$(top_views))
 	$(call top_orfs,route)
 

@@ -66,8 +66,8 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 # mean clock arrival at the partition's boundary registers from its clk_core
-# pin at the slow corner, in ps, printed by partition_latency.tcl
-export CHANNEL_CLOCK_LATENCY ?= 328
+# pin at the slow corner, in ps: the route target reads it from the views
+export CHANNEL_CLOCK_LATENCY ?=
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/histogram_unit/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/histogram_unit/clock_tree.tcl
