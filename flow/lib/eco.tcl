@@ -97,7 +97,8 @@ global_route -start_incremental
 # list of cells bars with every *xp* name
 unset_dont_use [get_lib_cells */HB*]
 if {$setup_miss} {
-  repair_timing -setup -setup_margin 5 -verbose
+  # buffer removal crashed in stitchTrees on the routed partition (signal 11)
+  repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
 }
 repair_timing -hold -hold_margin 5 -verbose
 detailed_placement

@@ -1,10 +1,12 @@
-# Hold repair on the globally routed database, one corner and mode a pass,
-# ahead of detailed routing. The tree and global route are repaired at the
-# slow corner alone, since with both corners loaded a divided clock takes the
-# slow latency up to its divider at the fast corner too. An ECO on the
-# routed top made the detailed router reroute every net and stop (segfault
-# after checkConnectivity breaks), so hold at the fast corner and in the
-# shift mode is repaired here, where only guides change.
+# Hold repair on the globally routed database, one mode a pass, ahead of
+# detailed routing. The tree and global route are repaired at the slow corner
+# alone, since with both corners loaded a divided clock takes the slow
+# latency up to its divider at the fast corner too. An ECO on the routed top
+# made the detailed router reroute every net and stop (segfault after
+# checkConnectivity breaks), so hold at the fast corner and in the shift mode
+# is repaired here, where only guides change. Both corners are loaded, so
+# that the delay cells keep off slow setup paths; the misses that the mixed
+# latency shows on clk_core to clk_h paths are mended only where setup allows.
 set from $::env(GRT_FROM)
 set to $::env(GRT_TO)
 source $::env(SCRIPTS_DIR)/load.tcl
