@@ -23,16 +23,16 @@ results = $(abspath $(BUILD)/$(1))/results/asap7/$(1)/base
 eco_pass = $(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
 	ECO_FROM=$(2) ECO_TO=$(3) RUN_LOG_NAME_STEM=$(4) CORNERS=$(5) ECO_MODE_SDC=$(6) $(7))
 # hold at the fast corner in both modes on the globally routed database,
-# ahead of detailed routing (flow/lib/grt_hold.tcl): level, further variables.
-# The slow corner is loaded too, so that the delay cells stay off setup paths:
-# at the fast corner alone, 258 of them took the partition to -242 ps at SS.
+# ahead of detailed routing (flow/lib/grt_hold.tcl), away from the nets
+# within 120 ps of a setup miss at SS: level, further variables
+grt_hold_pass = $(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/lib/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold_$(2) \
+	CORNERS=$(3) GRT_FROM=$(4) GRT_TO=$(5) GRT_MODE_SDC=$(6) GRT_GUARD=5_1_grt.guard GRT_GUARD_PS=120 $(7))
 grt_hold = results=$(call results,$(1)); \
 	if [ ! $$results/5_1_grt.hold -nt $$results/4_cts.odb ]; then \
 		cp $$results/5_1_grt.odb $$results/5_1_grt_slow.odb && cp $$results/5_1_grt.sdc $$results/5_1_grt_slow.sdc && \
-		$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/lib/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold_fast \
-			CORNERS="slow fast" GRT_FROM=5_1_grt_slow GRT_TO=5_1_grt_fast GRT_MODE_SDC= $(2)) && \
-		$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/lib/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold_shift_fast \
-			CORNERS="slow fast" GRT_FROM=5_1_grt_fast GRT_TO=5_1_grt GRT_MODE_SDC=$(CURDIR)/constraints/$(1).shift.sdc $(2)) && \
+		$(call grt_hold_pass,$(1),guard,slow,5_1_grt_slow,,,$(2)) && \
+		$(call grt_hold_pass,$(1),fast,fast,5_1_grt_slow,5_1_grt_fast,,$(2)) && \
+		$(call grt_hold_pass,$(1),shift_fast,fast,5_1_grt_fast,5_1_grt,$(CURDIR)/constraints/$(1).shift.sdc,$(2)) && \
 		touch $$results/5_1_grt.hold || exit 1; \
 	fi
 layout_image = DESIGN_ODB=$(1) LAYOUT_IMAGE=$(abspath $(2)) QT_QPA_PLATFORM=offscreen \

@@ -1,12 +1,13 @@
 # Hold repair on the globally routed database, one mode a pass, ahead of
-# detailed routing. The tree and global route are repaired at the slow corner
-# alone, since with both corners loaded a divided clock takes the slow
-# latency up to its divider at the fast corner too. An ECO on the routed top
-# made the detailed router reroute every net and stop (segfault after
-# checkConnectivity breaks), so hold at the fast corner and in the shift mode
-# is repaired here, where only guides change. Both corners are loaded, so
-# that the delay cells keep off slow setup paths; the misses that the mixed
-# latency shows on clk_core to clk_h paths are mended only where setup allows.
+# detailed routing. An ECO on the routed top made the detailed router
+# reroute every net and stop (segfault after checkConnectivity breaks), so
+# hold at the fast corner and in the shift mode is repaired here, where only
+# guides change. Each pass loads one corner, since with both loaded a divided
+# clock takes the slow latency up to its divider at the other corner too
+# (the partition read -93 ps at SS with both, -9 ps alone). A slow pass
+# first lists the nets within GRT_GUARD_PS of a setup miss at SS, and the
+# hold passes leave those nets alone: at the fast corner alone, 258 delay
+# cells on bin update and memory write paths took the partition to -242 ps.
 set from $::env(GRT_FROM)
 set to $::env(GRT_TO)
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -44,6 +45,34 @@ proc report_slack {label} {
 }
 
 report_slack "global route at $::env(CORNERS)"
+
+# guard list at the slow corner
+set guard_file $::env(RESULTS_DIR)/$::env(GRT_GUARD)
+if {$::env(CORNERS) eq "slow"} {
+  set guarded {}
+  foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF" || $slack >= $::env(GRT_GUARD_PS)} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend guarded [[$iterm getNet] getName]
+    }
+  }
+  set channel [open $guard_file w]
+  puts $channel [join [lsort -unique $guarded] "\n"]
+  close $channel
+  puts "grt_hold: [llength [lsort -unique $guarded]] nets within $::env(GRT_GUARD_PS) ps of a setup miss"
+  exit
+}
+set guarded [split [string trim [read [set channel [open $guard_file]]]] "\n"]
+close $channel
+set block [ord::get_db_block]
+foreach name $guarded {
+  [$block findNet $name] setDoNotTouch 1
+}
+puts "grt_hold: [llength $guarded] nets guarded"
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end
 
 # repair
@@ -58,6 +87,9 @@ if {[sta::worst_slack_cmd min] < 0} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$to.rpt
   estimate_parasitics -global_routing
   report_slack repaired
+  foreach name $guarded {
+    [$block findNet $name] setDoNotTouch 0
+  }
 } else {
   puts "grt_hold: hold met at $::env(CORNERS), no change"
 }
