@@ -24,6 +24,11 @@ set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_core] -to [get
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
 
+# scan_en, timed on clk_core, also switches the clk_fab chain. It settles a
+# whole test period ahead of the capture, so it takes that bound and not the
+# functional one between the clocks, which it missed by 4.5 ns.
+set_max_delay $test_period -from [get_ports scan_en] -to [get_clocks clk_fab]
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
