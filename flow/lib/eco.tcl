@@ -80,6 +80,19 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -forma
 
 set setup_miss [expr {[sta::worst_slack_cmd max] < 0}]
 set hold_miss [expr {[sta::worst_slack_cmd min] < 0}]
+
+# setup guard
+# The slow pass lists the nets within ECO_GUARD_PS of a setup miss, and the
+# fast passes leave them alone, as on the global route.
+source [file dirname [info script]]/setup_guard.tcl
+set guard_file $::env(RESULTS_DIR)/$::env(ECO_GUARD)
+set guarded {}
+if {$::env(CORNERS) eq "slow" && $::mode_sdc eq ""} {
+  write_setup_guard $guard_file $::env(ECO_GUARD_PS)
+} elseif {[file exists $guard_file]} {
+  set guarded [read_setup_guard $guard_file]
+}
+
 if {!$setup_miss && !$hold_miss} {
   puts "eco: timing met on the routed layout at $::env(CORNERS), no change"
   exit
@@ -100,7 +113,9 @@ if {$setup_miss} {
   # buffer removal crashed in stitchTrees on the routed partition (signal 11)
   repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
 }
+set_setup_guard $guarded 1
 repair_timing -hold -hold_margin 5 -verbose
+set_setup_guard $guarded 0
 detailed_placement
 check_placement -verbose
 

@@ -47,31 +47,14 @@ proc report_slack {label} {
 report_slack "global route at $::env(CORNERS)"
 
 # guard list at the slow corner
+source [file dirname [info script]]/setup_guard.tcl
 set guard_file $::env(RESULTS_DIR)/$::env(GRT_GUARD)
 if {$::env(CORNERS) eq "slow"} {
-  set guarded {}
-  foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
-    set slack [get_property $pin slack_max]
-    if {$slack eq "" || $slack eq "INF" || $slack >= $::env(GRT_GUARD_PS)} {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend guarded [[$iterm getNet] getName]
-    }
-  }
-  set channel [open $guard_file w]
-  puts $channel [join [lsort -unique $guarded] "\n"]
-  close $channel
-  puts "grt_hold: [llength [lsort -unique $guarded]] nets within $::env(GRT_GUARD_PS) ps of a setup miss"
+  write_setup_guard $guard_file $::env(GRT_GUARD_PS)
   exit
 }
-set guarded [split [string trim [read [set channel [open $guard_file]]]] "\n"]
-close $channel
-set block [ord::get_db_block]
-foreach name $guarded {
-  [$block findNet $name] setDoNotTouch 1
-}
+set guarded [read_setup_guard $guard_file]
+set_setup_guard $guarded 1
 puts "grt_hold: [llength $guarded] nets guarded"
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end
 
@@ -87,9 +70,7 @@ if {[sta::worst_slack_cmd min] < 0} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$to.rpt
   estimate_parasitics -global_routing
   report_slack repaired
-  foreach name $guarded {
-    [$block findNet $name] setDoNotTouch 0
-  }
+  set_setup_guard $guarded 0
 } else {
   puts "grt_hold: hold met at $::env(CORNERS), no change"
 }
