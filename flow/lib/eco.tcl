@@ -140,8 +140,21 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $touched] nets rerouted"
+puts "eco: [dict size $touched] nets changed"
 global_route -end_incremental
+
+# every signal wire goes, and the router starts again from the guides: on
+# the routed layouts it rerouted every net anyway, and with the old wires
+# kept it stopped on untouched pins (DRT-1231 on the partition, a
+# segmentation fault after checkConnectivity breaks on the top)
+set cleared 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "eco: wires of $cleared nets cleared"
 
 # the routing layers are the database's, set at the floorplan
 detailed_route -output_drc $::env(REPORTS_DIR)/${to}_drc.rpt -verbose 1
