@@ -44,7 +44,14 @@ proc net_arrival {net} {
   return [clock_arrival [$driver getName]]
 }
 
-# held gates onto the nearest register leaf of their clock
+# held gates onto the nearest register leaf of their clock, then up the
+# tree until they lead it by 80 ps
+# The memories' inputs need 50 ps of hold at every corner. On the leaf, the
+# hold passes put up to three 120 ps delay cells on bin update paths that end
+# at a memory's write data, which missed setup by 166 ps at SS once routed.
+# Leading the registers instead costs those inputs 80 ps of setup and gives
+# the read data 80 ps.
+set memory_clock_lead 80.0
 foreach held $::held_clock_pins {
   lassign $held inst_name net_name
   set inst [$block findInst $inst_name]
@@ -57,8 +64,18 @@ foreach held $::held_clock_pins {
       set best_span $span
     }
   }
-  [$inst findITerm CLK] connect $best
-  puts [format "clock_tree_repair: %s/CLK on %s, %.1f um away" $inst_name [$best getName] $best_span]
+  set target [expr {[net_arrival $best] - $memory_clock_lead}]
+  set tap $best
+  while {[net_arrival $tap] > $target} {
+    set driver [$tap getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set tap [[[$driver getInst] findITerm A] getNet]
+  }
+  [$inst findITerm CLK] connect $tap
+  puts [format "clock_tree_repair: %s/CLK on %s, %.1f ps ahead of leaf %s %.1f um away" $inst_name \
+    [$tap getName] [expr {[net_arrival $best] - [net_arrival $tap]}] [$best getName] $best_span]
 }
 estimate_parasitics -placement
 
