@@ -25,15 +25,18 @@ eco_pass = $(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
 	ECO_GUARD=5_4_eco.guard ECO_GUARD_PS=60 $(7))
 # hold at the fast corner in both modes on the globally routed database,
 # ahead of detailed routing (flow/lib/grt_hold.tcl), away from the nets
-# within 120 ps of a setup miss at SS: level, further variables
+# within 120 ps of a setup miss at SS: level, further variables. The repair
+# passes load the slow corner too, so that they weigh each delay cell against
+# setup: with the fast corner alone, cells added one after another on a path
+# took the top's event inputs to -162 ps at SS.
 grt_hold_pass = $(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/lib/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold_$(2) \
 	CORNERS=$(3) GRT_FROM=$(4) GRT_TO=$(5) GRT_MODE_SDC=$(6) GRT_GUARD=5_1_grt.guard GRT_GUARD_PS=120 $(7))
 grt_hold = results=$(call results,$(1)); \
 	if [ ! $$results/5_1_grt.hold -nt $$results/4_cts.odb ]; then \
 		cp $$results/5_1_grt.odb $$results/5_1_grt_slow.odb && cp $$results/5_1_grt.sdc $$results/5_1_grt_slow.sdc && \
 		$(call grt_hold_pass,$(1),guard,slow,5_1_grt_slow,,,$(2)) && \
-		$(call grt_hold_pass,$(1),fast,fast,5_1_grt_slow,5_1_grt_fast,,$(2)) && \
-		$(call grt_hold_pass,$(1),shift_fast,fast,5_1_grt_fast,5_1_grt,$(CURDIR)/constraints/$(1).shift.sdc,$(2)) && \
+		$(call grt_hold_pass,$(1),fast,"slow fast",5_1_grt_slow,5_1_grt_fast,,$(2)) && \
+		$(call grt_hold_pass,$(1),shift_fast,"slow fast",5_1_grt_fast,5_1_grt,$(CURDIR)/constraints/$(1).shift.sdc,$(2)) && \
 		touch $$results/5_1_grt.hold || exit 1; \
 	fi
 layout_image = DESIGN_ODB=$(1) LAYOUT_IMAGE=$(abspath $(2)) QT_QPA_PLATFORM=offscreen \
