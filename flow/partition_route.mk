@@ -16,11 +16,12 @@ route-channel_histogram: place-channel_histogram
 
 # The ECO on the routed database writes the finishing stage's input, one
 # corner and mode a pass: setup and slow hold first, then fast hold, then
-# fast hold in the shift mode, whose port budgets count from the bypassed tree.
+# fast hold in the shift mode, whose port budgets count from the bypassed
+# tree. The last pass routes the changes of all three.
 final-channel_histogram: route-channel_histogram
 	if [ ! $(CHANNEL_RESULTS)/6_1_fill.odb -nt $(CHANNEL_RESULTS)/5_route.odb ]; then \
-		$(call eco_pass,channel_histogram,5_route,5_4_eco_slow,5_4_eco_slow,slow) && \
-		$(call eco_pass,channel_histogram,5_4_eco_slow,5_5_eco_fast,5_5_eco_fast,fast) && \
+		$(call eco_pass,channel_histogram,5_route,5_4_eco_slow,5_4_eco_slow,slow,,ECO_ROUTE=0) && \
+		$(call eco_pass,channel_histogram,5_4_eco_slow,5_5_eco_fast,5_5_eco_fast,fast,,ECO_ROUTE=0) && \
 		$(call eco_pass,channel_histogram,5_5_eco_fast,6_1_fill,5_6_eco_shift_fast,fast,$(CURDIR)/constraints/channel_histogram.shift.sdc) && \
 		test $(CHANNEL_RESULTS)/6_1_fill.odb -nt $(CHANNEL_RESULTS)/5_route.odb || exit 1; \
 	fi

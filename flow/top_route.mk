@@ -17,8 +17,8 @@ route-histogram_unit: place-histogram_unit
 # corner and mode a pass, as for the partition.
 final-histogram_unit: route-histogram_unit
 	if [ ! $(TOP_RESULTS)/6_1_fill.odb -nt $(TOP_RESULTS)/5_route.odb ]; then \
-		$(call eco_pass,histogram_unit,5_route,5_4_eco_slow,5_4_eco_slow,slow,,$(top_views)) && \
-		$(call eco_pass,histogram_unit,5_4_eco_slow,5_5_eco_fast,5_5_eco_fast,fast,,$(top_views)) && \
+		$(call eco_pass,histogram_unit,5_route,5_4_eco_slow,5_4_eco_slow,slow,,$(top_views) ECO_ROUTE=0) && \
+		$(call eco_pass,histogram_unit,5_4_eco_slow,5_5_eco_fast,5_5_eco_fast,fast,,$(top_views) ECO_ROUTE=0) && \
 		$(call eco_pass,histogram_unit,5_5_eco_fast,6_1_fill,5_6_eco_shift_fast,fast,$(CURDIR)/constraints/histogram_unit.shift.sdc,$(top_views)) && \
 		test $(TOP_RESULTS)/6_1_fill.odb -nt $(TOP_RESULTS)/5_route.odb || exit 1; \
 	fi

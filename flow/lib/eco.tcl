@@ -93,9 +93,21 @@ if {$::env(CORNERS) eq "slow" && $::mode_sdc eq ""} {
   set guarded [read_setup_guard $guard_file]
 }
 
+# A pass with ECO_ROUTE 0 leaves its changes placed beside the old wires,
+# and the next pass that routes takes them up, so that one detailed route
+# serves every corner and mode.
+set route [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE)}]
+set deferred [file exists $::env(RESULTS_DIR)/$from.unrouted]
+file delete $::env(RESULTS_DIR)/$to.unrouted
 if {!$setup_miss && !$hold_miss} {
   puts "eco: timing met on the routed layout at $::env(CORNERS), no change"
-  exit
+  if {!$deferred} {
+    exit
+  }
+  if {!$route} {
+    close [open $::env(RESULTS_DIR)/$to.unrouted w]
+    exit
+  }
 }
 
 # cells and their places before the repair
@@ -105,7 +117,9 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-global_route -start_incremental
+if {$route} {
+  global_route -start_incremental
+}
 # the memories' 50 ps input hold needs the delay cells that the platform's
 # list of cells bars with every *xp* name
 unset_dont_use [get_lib_cells */HB*]
@@ -118,6 +132,13 @@ repair_timing -hold -hold_margin 5 -verbose
 set_setup_guard $guarded 0
 detailed_placement
 check_placement -verbose
+if {!$route} {
+  orfs_write_db $::env(RESULTS_DIR)/$to.odb
+  write_constraints
+  close [open $::env(RESULTS_DIR)/$to.unrouted w]
+  puts "eco: changes placed, routing deferred"
+  exit
+}
 
 # wires of every net whose pins were added, resized or moved
 set touched {}
