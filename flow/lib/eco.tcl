@@ -117,9 +117,9 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-if {$route} {
-  global_route -start_incremental
-}
+# the repair's rebuffering reads the global router, also in a pass that
+# defers routing (a segmentation fault without it)
+global_route -start_incremental
 # the memories' 50 ps input hold needs the delay cells that the platform's
 # list of cells bars with every *xp* name
 unset_dont_use [get_lib_cells */HB*]
