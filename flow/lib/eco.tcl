@@ -177,6 +177,11 @@ foreach net [$block getNets] {
 }
 puts "eco: wires of $cleared nets cleared"
 
+# guides for every net: the incremental route leaves out the nets that a
+# deferred pass added, which the router then left open (38 hold buffers'
+# outputs on the partition)
+global_route -congestion_iterations 30
+
 # the routing layers are the database's, set at the floorplan
 detailed_route -output_drc $::env(REPORTS_DIR)/${to}_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
