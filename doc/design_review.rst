@@ -105,7 +105,8 @@ gives wrong results in a rare case or leaves a budget short.
      - Every partition port is launched or captured by a clk_core flop,
        enabled in the clk_h phase where the data moves at the clk_h rate.
      - ``signoff run --early`` at the top (run 003: constrained passes
-       on the partition's Liberty); the whole run is open
+       on the partition's Liberty); the routed top's run (run 006) is
+       open
    * - DR11
      - Clock trees built to 595 ps on clk_core and 714 ps on clk_h differ by
        119 ps at the read-data crossing, against 80 ps, since a divided
@@ -116,8 +117,9 @@ gives wrong results in a rare case or leaves a budget short.
        padded, and the partition's boundary latency is stated for the top's
        tree.
      - flat crossing-skew and insertion-delay checks (``make check-crossing-skew``,
-       ``make check-insertion-delay``); not yet run on
-       routed views
+       ``make check-insertion-delay``); not yet run on routed views. The
+       partition's boundary latency is written with its views (run 005:
+       371.6 ps at SS)
    * - DR12
      - The memories' Liberty charges 1.345 pJ per clock edge (6 mW each when
        running freely), and sign-off adds 4 mW on top, so the IR split was
@@ -126,7 +128,8 @@ gives wrong results in a rare case or leaves a budget short.
      - Memory clocks are gated outside windows, readout and sweep, straps are
        sized from the sign-off power figure, and the integration notes state
        the feed pitch.
-     - sign-off ``power`` and ``ir`` at both levels; not yet run
+     - sign-off ``power`` and ``ir`` at the partition (layout of run 004:
+       17.0 mW, 0.305% drop); the top's are open
    * - DR13
      - A configuration change reaches the partition several cycles after the
        frame's first shot, so the first window uses old values.
@@ -161,13 +164,14 @@ gives wrong results in a rare case or leaves a budget short.
        budget.
      - minor
      - The partition's clock and repair budget is 2,000 instances.
-     - run 002 (instances by kind after placement); the routed count is
-       open
+     - run 002 (instances by kind after placement); run 005 (29,320
+       instances routed, 50.8% utilization)
    * - DR18
      - A 44 um top strip leaves 2 um beside the 42 um result buffers.
      - minor
      - The top strip is about 52 um.
-     - run 003 (top floorplan picture) and the floorplan check in CI
+     - run 003 (top floorplan picture), the floorplan check in CI and
+       run 006 (routed top)
    * - DR19
      - One invalid level on one channel stops that channel's shot count, so
        the four partitions leave step and stay apart until reset.

@@ -5,7 +5,7 @@ The chip places ``histogram_unit`` 32 times, one copy for every four receive
 channels. Each copy is a hardened block with four hardened
 ``channel_histogram`` partitions inside. The plan's outline of about
 224 x 200 um rested on the size estimates. As built, each partition is
-49.14 x 185.76 um (run 004) and the unit 224.64 x 241.92 um, with the
+49.14 x 185.76 um (runs 004 and 005) and the unit 224.64 x 241.92 um, with the
 partitions in a row 4 um above the south edge and a 52 um strip above them. The ports, registers and packets are defined in
 Interface, and the clocks, resets and floorplan in Specification.
 
@@ -91,9 +91,9 @@ and the unit's tree is balanced to the partition's boundary latency.
    * - Latency
      - Slow corner
      - Fast corner
-   * - partition, ``clk_core`` pin to its sinks
-     - from the routed partition's run
-     - from the routed partition's run
+   * - partition, ``clk_core`` pin to its boundary registers (mean)
+     - 371.6 ps (run 005, ``channel_histogram.latency`` in the views)
+     - not yet measured
    * - unit, ``clk_core`` port to its sinks
      - from the routed top's run
      - from the routed top's run

@@ -298,9 +298,10 @@ Divider phases
    ``div_q``, high in the clk_core cycle that ends on a rising edge of clk_h.
    A clk_core register that talks to clk_h logic, or that crosses the
    partition boundary at the clk_h rate, updates only when ``h_phase`` is
-   high. Each partition drives a copy of ``div_q``, a flop on its leaf tree that toggles and resets with the divider, out on ``div_phase``. The top has an
-   identical divider, compares the four ``div_phase`` inputs with it in every
-   cycle and sets the sticky phase error in ``STATUS`` on a mismatch.
+   high. Each partition drives a copy of ``div_q`` out on ``div_phase``, a
+   flop on its leaf tree that toggles and resets with the divider. The top
+   has an identical divider, compares the four ``div_phase`` inputs with it in
+   every cycle and sets the sticky phase error in ``STATUS`` on a mismatch.
 
    At the top a second flop, ``q_state``, toggles on clk_core when
    ``h_phase`` is high and is reset with the divider. clk_q is ``q_state``
@@ -778,6 +779,11 @@ per channel per clk_core cycle). The project's own scripts cover flat timing
 across the levels in both modes, skew per domain and at the crossing
 registers, insertion delay, utilization, the Vt mix, a scan shift simulation
 through every chain and a four-state reset simulation.
+
+The RTL is frozen at commit c41a36a, whose last change drives ``div_phase``
+from a copy of the divider on the leaf tree. From then on an RTL change needs
+a reason from a report, a review or a failing test, and the run records name
+it.
 
 .. |rst_core_min| replace:: one clk_core period (888.9 ps)
 .. |rst_fab_min| replace:: one clk_fab period (1.25 ns)

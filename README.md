@@ -11,33 +11,32 @@ chip carries 32 copies of the unit.
 
 ![top level after placement](doc/images/histogram_unit_placed.png)
 
-The design is not signed off. Both levels are placed at 1.125 GHz within 5%
-of every period. The partition is routed to GDS and its first whole sign-off
-run is open on the items in `signoff/pending`; the top's route and sign-off
-are the next work. The partition has `NUM_LEVELS` = 3, the nearest of the
-allowed counts to the specification's size estimate, so the unit has 14
-memory macros (12 level memories and 2 result buffers) where the plan's four
-levels had 18.
+The design is not signed off. The RTL is frozen at commit c41a36a. Both
+levels are routed to GDS from the frozen RTL (runs 005 and 006); the
+partition's whole sign-off run and the top's first run are recorded in
+`runs/` with every miss in `signoff/pending`. The partition has
+`NUM_LEVELS` = 3, the nearest of the allowed counts to the specification's
+size estimate, so the unit has 14 memory macros (12 level memories and 2
+result buffers) where the plan's four levels had 18.
 
 ## Targets and results
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| clock at SS with 5% OCV, 3% setup uncertainty | 888.9 ps | partition routed: setup +17.4 ps clk_core, +80.8 ps clk_h; top placed: +58.5 ps clk_core, +152.1 clk_h, +626.9 clk_q, +311.0 clk_fab | partition sign-off run (layout of 561431f); run 003 |
-| hold at SS and FF, 8 ps uncertainty | 0 ps | partition functional +11.2 (SS), +2.0 (FF); shift mode at FF -1.0 ps, open | partition sign-off run |
-| power-selection loop | 540 clk_h | 529 clk_h | bench run `workload` at 1f69fc8 |
-| events counted at one per channel per cycle | 100% | 100% (110,592 of 110,592) | bench run `workload` at 1f69fc8 |
-| skew per domain | 100 ps | partition clk_core registers 32 ps (102 ps with the memories' clock pins), clk_h 47 ps; flat figure not yet run | partition routed (561431f) |
-| skew at clk_core, clk_h, clk_q crossings | 80 ps | partition alone 88 ps worst at SS (a reset retiming pair), data crossings at most 77 ps; flat report not yet run | partition routed (561431f) |
-| insertion delay | 595 ps clk_core, 714 ps divided | partition 452 ps clk_core, 453 ps clk_h; flat figure not yet run | partition routed (561431f) |
-| partition utilization | 56% | 52.7% routed | partition routed (561431f) |
+| clock at SS with 5% OCV, 3% setup uncertainty | 888.9 ps | partition routed: -1.1 ps clk_core before the ECO, +6.8 ps estimated after it; top routed, not yet judged | 005, 006 |
+| hold at SS and FF, 8 ps uncertainty | 0 ps | partition routed: SS +6.8 ps, FF -26.4 ps before the ECO; shift mode at FF -6.2 ps after it; top not yet judged | 005 |
+| power-selection loop | 540 clk_h | 530 clk_h worst over all bench runs, 529 in the workload | `scripts/loop_latency.py` on the bench of 40d0ccb |
+| events counted at one per channel per cycle | 100% | 100% | bench run `workload` at 40d0ccb |
+| skew per domain and at crossings | 100 ps, 80 ps | flat report not yet run on routed views | |
+| insertion delay | 595 ps clk_core, 714 ps divided | partition boundary latency 371.6 ps at SS; flat figure not yet run | 005 |
+| partition utilization | 56% | 50.8% routed (49.3% placed) | 005 |
 | channels between partitions | 8 um | 7.98, 7.93, 7.98 um | run 003 |
-| SLVT share | 32% | partition 17.6%, top 12.4% (placed) | runs 002, 003 |
-| routing layers | partition M1 to M5, top to M7 | partition routed within M5 (sign-off `routing` passes); top routing in progress | partition sign-off run |
-| static IR drop | 1% partition, 2% top | not yet judged; the flow's own estimate at the partition reads 2.7% | |
-| instances | about 104,000 | about 141,000: 4 x 30,860 routed partitions and 17,937 placed at the top | runs 001 to 003 |
+| SLVT share | 32% | partition 17.6%, top 12.4% (placed, runs 002, 003); routed figure not yet run | |
+| routing layers | partition M1 to M5, top to M7 | partition routed within M5; top routed with 0 router violations | 005, 006 |
+| static IR drop | 1% partition, 2% top | partition 0.305% (layout of run 004) | 004 |
+| instances | about 104,000 | about 138,000: 4 x 29,320 routed partitions and 20,728 at the top | 005, 006 |
 | RTL coverage | 90% lines and branches | 99.82% lines, 99.30% branches | CI run at 1f69fc8 |
-| mutants | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | CI run at 1f69fc8 |
+| mutants | 26 of 30, 14 of 20 control | pass (survivors listed in the run record) | `make ci-function-top` at 7fbc4df |
 
 ## Layout of the repository
 
@@ -69,6 +68,9 @@ Only the ASAP7 kit is used.
 | `make ci` | the test command: lock, design and bench of both levels with mutants, the model and unit tests, the partition through global placement with its checks, `signoff run --early` on both levels, and the floorplan and scan check |
 | `make place-channel_histogram` | the partition from RTL to detailed placement |
 | `make place-histogram_unit` | the partition's views, then the top placed on them |
+| `make views-final-channel_histogram` | the partition to GDS, with its abstract: LEF, Liberty at each corner, netlist, SPEF, SDC and boundary latency |
+| `make final-histogram_unit` | the top to GDS on the partition's final views |
+| `make signoff` | both levels to GDS, the `signoff` command on each, then the own checks and the two reports (crossing skew, loop latency) |
 | `make` | every result from the committed files |
 
 `.ci/run` installs what the tests import and calls `make ci`. Results go to
@@ -77,19 +79,18 @@ Only the ASAP7 kit is used.
 ## Open items
 
 Each miss of a sign-off run stands in `signoff/pending` with its figure and
-cause. At this point:
+cause, and each own check's miss under a key without a colon. At this point:
 
-- The partition's layout was built from the RTL before commit 19093dc, which
-  moved one status count, so its `rtl` check is expected to fail until the
-  partition is rebuilt (about 1.5 hours on 4 threads).
-- The partition's `div_phase` port is driven by the divider flop on the
-  trunk, 336 ps ahead of the mean port register (limit 44 ps); it needs a
-  register of its own on the leaf tree.
-- A shift-mode hold miss of 1 ps at the fast corner on `ev_pix[1]` in the
-  partition.
-- The top is placed and its tree built; its detailed route, ECO, GDS and
-  whole sign-off run, and the flat timing, crossing-skew and insertion
-  reports across both levels, have not run yet.
-- The partition is about 1.4 times the specification's estimate of 22,000
+- The top's tree was balanced to a partition boundary latency of 327.6 ps
+  (run 004); the frozen partition reads 371.6 ps, so the top needs its tree
+  built again on the final views, then its ECO passes, before its timing
+  means much. Its first sign-off run was on the layout without the ECO.
+- Hold at the fast corner stays short on memory address and mask inputs
+  whose paths are also near setup misses at SS (partition shift mode
+  -6.2 ps after the ECO).
+- The flat timing, crossing-skew, insertion-delay, clock-slew, Vt-mix and
+  scan-shift checks need both levels' sign-off netlists and parasitics, and
+  have not run on the frozen layouts.
+- The partition is about 1.3 times the specification's estimate of 22,000
   instances, because the correction and merge widths follow from the
   accuracy the model shows (run 001).
