@@ -16,7 +16,8 @@ export SCAN_EN = flow
 # result buffers and partitions
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(CHANNEL_VIEWS_DIR)/channel_histogram.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(CHANNEL_VIEWS_DIR)/channel_histogram_slow.lib
-export GDS_ALLOW_EMPTY = fakeram_256x64
+# the result buffers here and the level memories inside the partitions have no layout
+export GDS_ALLOW_EMPTY = fake.*
 CHANNEL_GDS ?= $(CHANNEL_VIEWS_DIR)/channel_histogram.gds
 export ADDITIONAL_GDS = $(CHANNEL_GDS)
 
