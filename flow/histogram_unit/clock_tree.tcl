@@ -46,7 +46,8 @@ proc insert_clock_buffer {net loads name x y {master_name BUFx4_ASAP7_75t_L}} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   $buffer setSourceType TIMING
-  set output [odb::dbNet_create $block $name]
+  # a net named like its buffer stops Yosys and Verilator on the netlist
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
