@@ -59,3 +59,24 @@ cells plus macros.
      - 0
      - 0 router violations; DRC deck not finished
      - 4,651 cells, taps and memories on 8,824 core
+   * - 005 partition at the freeze
+     - c41a36a RTL, flow of the commit that records it
+     - partition
+     - GDS, views, whole sign-off run
+     - -1.1 clk_core routed before the ECO; -58.0 at sign-off (with 38 open nets)
+     - -5,723 at sign-off
+     - SS +6.8 routed; FF -6.2 at sign-off
+     - 0
+     - 38 open nets (ECO route, since mended in the flow)
+     - 3,642 cells, taps and 842.7 memories on 8,824 core
+   * - 006 top routed
+     - c41a36a RTL, flow of the commit that records it
+     - top
+     - GDS, first sign-off run started
+     - +2.3 at global route (SS alone)
+     -
+     - FF -68.5 after the hold passes (mixed corners)
+     - 0
+     - 0 router violations
+     - 2,878 cells and taps + 4 partitions + 2 buffers on 53,342 core
+

@@ -1,0 +1,58 @@
+Run 006: top routed to GDS
+==========================
+
+``make route-histogram_unit`` on 6 and then 7 threads, on the views of the
+partition from run 004 (the same outline and pins), then the finishing stage
+on the routed layout and the views of run 005, then ``signoff run
+signoff/histogram_unit.toml``. The ECO passes did not run on this layout.
+
+.. image:: images/006_histogram_unit_routed.png
+
+The top was synthesized again from the frozen RTL and placed as in run 003.
+Its tree was built at the slow corner alone and balanced to the partition
+boundary latency of run 004 (327.6 ps). In the shift mode the bypass muxes
+now take clk_core from the delay chain of the clk_core tree, where it
+arrives about as late as the dividers' outputs::
+
+   clock_tree: u_clock_reset.u_clk_h_mux.u_mux/B1 on clk_core_delay_2, 121.6 ps against 128.8 ps
+   clock_tree: u_clock_reset.u_clk_q_mux.u_mux/B1 on clk_trunk_west, 151.4 ps against 173.7 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup
+     - Hold
+     - Overflow or DRC
+   * - tree and repair, SS alone
+     - +4.8 ps
+     - SS +9.6 ps
+     -
+   * - global route, SS alone
+     - +2.3 ps
+     - SS +15.1 ps
+     - overflow 0, 9.2% of M2 to M7
+   * - hold passes, both corners loaded
+     - (mixed corners, not a figure)
+     - FF -78.1 ps on 858 endpoints, -68.5 ps after
+     -
+   * - routed (55 minutes on 7 threads)
+     - not judged before sign-off
+     - not judged before sign-off
+     - 0 router violations
+
+With both corners loaded the hold passes mend little here: the clk_h and
+clk_q paths read setup misses that the slow corner alone does not have
+(-158 ps), so the repair keeps off them. The same layout at the fast corner
+alone, shift mode, reads -10.1 ps (placement parasitics). The shift-mode
+constraints bounded ``scan_en`` to the clk_fab flops by the functional
+888.9 ps after its 4 ns input budget (-4,510 ps); every path from
+``scan_en`` now takes the test period.
+
+What is open
+   The frozen partition's boundary latency is 371.6 ps, 44 ps later than the
+   top's tree allows for, so the partition boundary paths are off by that
+   much until the tree is built again on the final views. Then the ECO
+   passes (slow, fast, shift, with one detailed route) and a whole sign-off
+   run. The first sign-off run on this layout was started at the end of the
+   session; see the table of runs for how far it came.
