@@ -49,6 +49,12 @@ constraints bounded ``scan_en`` to the clk_fab flops by the functional
 888.9 ps after its 4 ns input budget (-4,510 ps); every path from
 ``scan_en`` now takes the test period.
 
+The finished database had 23 tree nets named like their buffers, which
+stopped Yosys in the power and ir checks (cannot add cell
+``clk_core_delay_0``). They were renamed on ``6_final.odb`` with the ECO's
+own rename step run alone, and the sign-off run was started again; the tree
+now names them apart.
+
 What is open
    The frozen partition's boundary latency is 371.6 ps, 44 ps later than the
    top's tree allows for, so the partition boundary paths are off by that
