@@ -44,6 +44,11 @@ ports = ["scan_in*", "scan_out*"]
 reason = "scan flops and chains are stitched after synthesis; the RTL declares the ports and ties the outputs low"
 
 [[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[48]", "s_axis_tdata[49]", "s_axis_tdata[50]", "s_axis_tdata[51]"]
+reason = "no request word carries anything in bits 51 to 48 (Interface, request packets), and the port keeps the stream's 64-bit width"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock branch to another, transparent while the branch that it leaves is low"
