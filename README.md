@@ -23,20 +23,20 @@ result buffers) where the plan's four levels had 18.
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| clock at SS with 5% OCV, 3% setup uncertainty | 888.9 ps | partition routed: -1.1 ps clk_core before the ECO, +6.8 ps estimated after it; top routed, not yet judged | 005, 006 |
-| hold at SS and FF, 8 ps uncertainty | 0 ps | partition routed: SS +6.8 ps, FF -26.4 ps before the ECO; shift mode at FF -6.2 ps after it; top not yet judged | 005 |
+| clock at SS with 5% OCV, 3% setup uncertainty | 888.9 ps | partition routed: -1.1 ps clk_core before the ECO; -58.0 ps at sign-off with 38 nets left open by the ECO route; top routed, not yet judged | 005, 006 |
+| hold at SS and FF, 8 ps uncertainty | 0 ps | partition at sign-off: -6.2 ps at FF in both modes (the divider's scan hop); top not yet judged | 005 |
 | power-selection loop | 540 clk_h | 530 clk_h worst over all bench runs, 529 in the workload | `scripts/loop_latency.py` on the bench of 40d0ccb |
 | events counted at one per channel per cycle | 100% | 100% | bench run `workload` at 40d0ccb |
 | skew per domain and at crossings | 100 ps, 80 ps | flat report not yet run on routed views | |
 | insertion delay | 595 ps clk_core, 714 ps divided | partition boundary latency 371.6 ps at SS; flat figure not yet run | 005 |
-| partition utilization | 56% | 50.8% routed (49.3% placed) | 005 |
+| partition utilization | 56% | 50.8% routed (49.3% placed, `make check-floorplan-figures`) | 005 |
 | channels between partitions | 8 um | 7.98, 7.93, 7.98 um | run 003 |
-| SLVT share | 32% | partition 17.6%, top 12.4% (placed, runs 002, 003); routed figure not yet run | |
+| SLVT share | 32% | partition 18.5%, top 11.4%, flat 17.5% (`make check-vt-mix` on the sign-off netlists) | 005, 006 |
 | routing layers | partition M1 to M5, top to M7 | partition routed within M5; top routed with 0 router violations | 005, 006 |
-| static IR drop | 1% partition, 2% top | partition 0.305% (layout of run 004) | 004 |
+| static IR drop | 1% partition, 2% top | partition passes (sign-off ir, run 005); top not yet judged | 005 |
 | instances | about 104,000 | about 138,000: 4 x 29,320 routed partitions and 20,728 at the top | 005, 006 |
 | RTL coverage | 90% lines and branches | 99.82% lines, 99.30% branches | CI run at 1f69fc8 |
-| mutants | 26 of 30, 14 of 20 control | pass (survivors listed in the run record) | `make ci-function-top` at 7fbc4df |
+| mutants | 26 of 30, 14 of 20 control | pass; survivors 9, 20, 23, 25 and 105 (a synchronizer reset, a clock gate test enable, a memory read gate in reset, the clk_h bypass select, a commit register) have no check of their own | `make ci-function-top` at 7fbc4df |
 
 ## Layout of the repository
 
@@ -79,18 +79,25 @@ Only the ASAP7 kit is used.
 ## Open items
 
 Each miss of a sign-off run stands in `signoff/pending` with its figure and
-cause, and each own check's miss under a key without a colon. At this point:
+cause. At this point:
 
+- The partition's whole sign-off run (run 005) passes drc, lvs apart from 38
+  opens, power, ir, gatesim, rtl, equiv, crossings and the rest, and fails
+  on 38 hold buffer outputs that the ECO's last route left open (mended in
+  the flow since, not yet rebuilt), the timing that those nets spoil, a
+  6.2 ps hold miss on the divider's scan hop, and the port skew of
+  `rst_div`, which the divider captures ahead of the tree (an RTL change on
+  both levels).
 - The top's tree was balanced to a partition boundary latency of 327.6 ps
   (run 004); the frozen partition reads 371.6 ps, so the top needs its tree
-  built again on the final views, then its ECO passes, before its timing
-  means much. Its first sign-off run was on the layout without the ECO.
-- Hold at the fast corner stays short on memory address and mask inputs
-  whose paths are also near setup misses at SS (partition shift mode
-  -6.2 ps after the ECO).
-- The flat timing, crossing-skew, insertion-delay, clock-slew, Vt-mix and
-  scan-shift checks need both levels' sign-off netlists and parasitics, and
-  have not run on the frozen layouts.
+  built again on the final views and its ECO passes before its timing means
+  much. Its first sign-off run started on the layout without the ECO and
+  had not finished at the end of the session.
+- The flat timing, crossing-skew, insertion-delay and clock-slew checks need
+  the top's sign-off netlist and parasitics, and have not run on the frozen
+  layouts. The scan shift check passes on the partition's eight chains; the
+  top's nine chains have not been simulated on the frozen layout. The Vt mix
+  passes (17.5% SLVT flat).
 - The partition is about 1.3 times the specification's estimate of 22,000
   instances, because the correction and merge widths follow from the
   accuracy the model shows (run 001).
