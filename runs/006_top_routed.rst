@@ -55,10 +55,25 @@ stopped Yosys in the power and ir checks (cannot add cell
 own rename step run alone, and the sign-off run was started again; the tree
 now names them apart.
 
+Sign-off (``build/signoff/histogram_unit_r006``), as far as it had come when
+this record was written::
+
+   PASS  lock, placement, grid, size, design, crossings (10 of 10)
+   FAIL  structure   s_axis_tdata[51:48] unread; now listed under [[allow]]
+   FAIL  lvs         331 of 19,911 nets open at the partitions' pins, e.g.
+                     u_channel3/cfg_pixel_mask[4] with no placed shape;
+                     1 short, _05561_ to the inside of u_channel2
+
+The opens show that the partition's pins are not where the top was routed:
+the partition's pin placement follows its cell placement, so the pins of
+run 005 are not those of run 004, whose abstract the top was placed and
+routed on (1,108 lines of the two LEFs differ, all pin rectangles). A top
+can only be built on the final views of the partition it merges.
+
 What is open
-   The frozen partition's boundary latency is 371.6 ps, 44 ps later than the
-   top's tree allows for, so the partition boundary paths are off by that
-   much until the tree is built again on the final views. Then the ECO
-   passes (slow, fast, shift, with one detailed route) and a whole sign-off
-   run. The first sign-off run on this layout was started at the end of the
-   session; see the table of runs for how far it came.
+   The partition's pins should be fixed by the floorplan, not by placement,
+   so that the levels can move on apart. Then the top is placed again on
+   the frozen partition's views, its tree balanced to the frozen boundary
+   latency (371.6 ps, 44 ps more than this tree allows for), its ECO passes
+   run (slow, fast, shift, with one detailed route) and a whole sign-off
+   run made. The flat checks follow from that run's netlist and parasitics.

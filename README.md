@@ -88,11 +88,13 @@ cause. At this point:
   6.2 ps hold miss on the divider's scan hop, and the port skew of
   `rst_div`, which the divider captures ahead of the tree (an RTL change on
   both levels).
-- The top's tree was balanced to a partition boundary latency of 327.6 ps
-  (run 004); the frozen partition reads 371.6 ps, so the top needs its tree
-  built again on the final views and its ECO passes before its timing means
-  much. Its first sign-off run started on the layout without the ECO and
-  had not finished at the end of the session.
+- The top of run 006 was placed and routed on the partition's abstract from
+  run 004. The partition's pins follow its cell placement, so the frozen
+  partition's pins lie elsewhere, and the top's first sign-off run finds 331
+  nets open at the partitions' pins. The pins need fixed places in the
+  partition's floorplan; then the top is built again on the frozen views,
+  with its tree balanced to their boundary latency (371.6 ps against the
+  327.6 ps it was built for) and its ECO passes.
 - The flat timing, crossing-skew, insertion-delay and clock-slew checks need
   the top's sign-off netlist and parasitics, and have not run on the frozen
   layouts. The scan shift check passes on the partition's eight chains; the
