@@ -1,6 +1,11 @@
 Runs
 ====
 
+``signoff.csv`` holds the figures that the sign-off ``record`` check compares
+with. It is written by ``signoff run signoff/channel_histogram.toml --record
+--only placement,size,grid,macros,routing`` on the layout of run 005, and has
+the partition's figures only.
+
 One row for each run that decided something. WNS and TNS are setup slack at
 SS with OCV and uncertainty, ideal clocks before the tree; hold is the worst
 hold slack at SS and FF. Overflow is from global routing. Areas are standard
