@@ -60,9 +60,19 @@ this record was written::
 
    PASS  lock, placement, grid, size, design, crossings (10 of 10)
    FAIL  structure   s_axis_tdata[51:48] unread; now listed under [[allow]]
+   PASS  routing, parasitics, corners
    FAIL  lvs         331 of 19,911 nets open at the partitions' pins, e.g.
                      u_channel3/cfg_pixel_mask[4] with no placed shape;
                      1 short, _05561_ to the inside of u_channel2
+   FAIL  macros      277 differences from the LEF the layout was made with
+   FAIL  electrical  slew: 126 pins over 320 ps at SS, worst the clk_h and
+                     clk_q mux select inverters behind test_mode (1,097 ps)
+   FAIL  slack       setup/func/SS -287.6 ps (239 endpoints), from
+                     g_channel[0].u_boundary.stream_rate[5];
+                     hold -117 ps at SS to -110 ps at FF on boundary
+                     registers' scan hops, both modes
+   FAIL  equiv       8 partition scan_in pins differ from the synthesized
+                     netlist (the stitched chains)
 
 The opens show that the partition's pins are not where the top was routed:
 the partition's pin placement follows its cell placement, so the pins of
