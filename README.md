@@ -23,8 +23,8 @@ result buffers) where the plan's four levels had 18.
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| clock at SS with 5% OCV, 3% setup uncertainty | 888.9 ps | partition routed: -1.1 ps clk_core before the ECO; -58.0 ps at sign-off with 38 nets left open by the ECO route; top routed, not yet judged | 005, 006 |
-| hold at SS and FF, 8 ps uncertainty | 0 ps | partition at sign-off: -6.2 ps at FF in both modes (the divider's scan hop); top not yet judged | 005 |
+| clock at SS with 5% OCV, 3% setup uncertainty | 888.9 ps | partition routed: -1.1 ps clk_core before the ECO; -58.0 ps at sign-off with 38 nets left open by the ECO route; top -287.6 ps at sign-off on the abstract and latency of run 004 | 005, 006 |
+| hold at SS and FF, 8 ps uncertainty | 0 ps | partition at sign-off: -6.2 ps at FF in both modes (the divider's scan hop); top -117 ps at SS on the same stale abstract | 005, 006 |
 | power-selection loop | 540 clk_h | 530 clk_h worst over all bench runs, 529 in the workload | `scripts/loop_latency.py` on the bench of 40d0ccb |
 | events counted at one per channel per cycle | 100% | 100% | bench run `workload` at 40d0ccb |
 | skew per domain and at crossings | 100 ps, 80 ps | flat report not yet run on routed views | |
