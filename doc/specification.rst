@@ -293,7 +293,11 @@ exactly as in the table, in both modes.
 
 Divider phases
    Each divider is a flop ``div_q`` on clk_core, which ``rst_div`` resets to
-   0 and which toggles on every clk_core edge after. clk_h is ``div_q``
+   0 and which toggles on every clk_core edge after. A partition captures
+   ``rst_div`` in a register on its leaf tree and resets its divider from
+   that register, one clk_core cycle later, since the divider itself is
+   clocked ahead of the leaf tree; the top's divider takes its reset through
+   a register of the same length. clk_h is ``div_q``
    passed through ``clock_mux``. The enable ``h_phase`` is the inverse of
    ``div_q``, high in the clk_core cycle that ends on a rising edge of clk_h.
    A clk_core register that talks to clk_h logic, or that crosses the

@@ -11,11 +11,24 @@ module channel_clock (
 
   logic div_q;
   logic div_copy;
+  logic rst_div_retimed;
   logic rst_core_retimed;
+
+  // divider reset
+  // The divider is clocked from the clk_core pin ahead of the leaf tree. The
+  // rst_div port is captured on the leaf tree, at the partition's boundary
+  // latency like every other input, and the divider and its copy take the
+  // retimed reset one cycle later: captured by the divider itself, the port
+  // sat 379 ps ahead of the mean port register arrival at the slow corner
+  // (sign-off port skew, limit 44 ps). The top's own divider leaves reset one
+  // cycle later to match.
+  always_ff @(posedge clk_core) begin
+    rst_div_retimed <= rst_div;
+  end
 
   // divider
   always_ff @(posedge clk_core) begin
-    if (rst_div) begin
+    if (rst_div_retimed) begin
       div_q <= 1'b0;
     end else begin
       div_q <= ~div_q;
@@ -40,7 +53,7 @@ module channel_clock (
   // corner (sign-off port skew, limit 44 ps). The copy toggles and resets with
   // the divider, so it always holds the divider's state.
   always_ff @(posedge clk_core) begin
-    if (rst_div) begin
+    if (rst_div_retimed) begin
       div_copy <= 1'b0;
     end else begin
       div_copy <= ~div_copy;

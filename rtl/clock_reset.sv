@@ -44,6 +44,7 @@ module clock_reset
   logic divider_request;
   logic core_request;
   logic divider_reset;
+  logic divider_hold;
   logic divided_reset;
   logic divider_state;
   logic quarter_state;
@@ -90,8 +91,13 @@ module clock_reset
     end
   end
 
+  // The divider request is taken straight from the count, one cycle ahead of
+  // the core request's register, since the dividers take their reset through
+  // one more register (divider_hold here, a leaf-tree register in each
+  // partition) and still start at edge 12 of the release sequence.
+  assign divider_request = sequence_restart | (sequence_count < SEQUENCE_BITS'(DIVIDER_RESET_CYCLES));
+
   always_ff @(posedge clk_core) begin
-    divider_request <= sequence_restart | (sequence_count < SEQUENCE_BITS'(DIVIDER_RESET_CYCLES));
     core_request <= core_reset_sync | sequence_restart | (sequence_count != SEQUENCE_BITS'(SEQUENCE_END));
   end
 
@@ -122,8 +128,15 @@ module clock_reset
   end
 
   // dividers
+  // Each partition retimes its rst_div on its leaf tree before its divider,
+  // so the top's own divider takes the reset one cycle later too, and all
+  // five dividers leave reset on one edge.
   always_ff @(posedge clk_core) begin
-    if (divider_reset) begin
+    divider_hold <= divider_reset;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (divider_hold) begin
       divider_state <= 1'b0;
       quarter_state <= 1'b0;
     end else begin
@@ -136,7 +149,7 @@ module clock_reset
   assign q_phase = h_phase & ~quarter_state;
 
   // q_phase of the next cycle, exact through a divider reset, for the port register
-  assign q_phase_ahead = ~divider_request & (divider_reset | (divider_state & ~quarter_state));
+  assign q_phase_ahead = ~divider_reset & (divider_hold | (divider_state & ~quarter_state));
 
   clock_mux u_clk_h_mux (
     .clk_functional(divider_state),
