@@ -101,6 +101,15 @@ ci-place: $(BUILD)/channel_histogram/fakeregfile_128x64_fast.lib
 			echo "ci-place: $$mode mode failed"; exit 1; fi; \
 	done
 
+# the partition's pin positions (flow/channel_histogram/pin_positions.tcl)
+# written again from its placed layout, a header of the file's own ahead
+.PHONY: pin-positions-channel_histogram
+pin-positions-channel_histogram: place-channel_histogram
+	echo 'read_db $(call results,channel_histogram)/3_place.odb; write_pin_placement $(BUILD)/channel_histogram/pin_positions.tcl' > $(BUILD)/channel_histogram/pin_positions_write.tcl
+	$(OPENROAD) $(BUILD)/channel_histogram/pin_positions_write.tcl
+	{ sed -n '/^#/p' flow/channel_histogram/pin_positions.tcl; grep -v '^#' $(BUILD)/channel_histogram/pin_positions.tcl | sort -t' ' -k3,3V; } > $(BUILD)/channel_histogram/pin_positions.new
+	mv $(BUILD)/channel_histogram/pin_positions.new flow/channel_histogram/pin_positions.tcl
+
 check-floorplan:
 	openroad -python -exit scripts/check_floorplan.py channel_histogram $(call results,channel_histogram)/3_6_place_repair_timing.odb
 

@@ -1,18 +1,19 @@
-set die [ord::get_die_area]
-lassign $die die_left die_bottom die_right die_top
-set middle [expr {($die_left + $die_right) / 2}]
+# Every pin has a fixed place, read from pin_positions.tcl: the events enter
+# from the die edge below and the rest faces the top's logic above, with
+# clk_core at the middle of the north edge beside the divider. Placed pins
+# are left where they are by the flow's pin placement, so the partition's
+# abstract does not move with its cell placement, and the top, placed and
+# routed on one abstract, fits the partition built after it.
+source [file dirname [info script]]/pin_positions.tcl
 
-# events enter from the die edge below; everything else faces the top's logic above
-set event_pins [get_ports {ev_valid ev_ts[*] ev_pix[*]}]
-set north_pins {}
-foreach port [get_ports *] {
-  if {[lsearch -exact $event_pins $port] < 0 && [get_name $port] ne "clk_core"} {
-    lappend north_pins $port
+set unplaced {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    if {[$bpin getPlacementStatus] eq "NONE"} {
+      lappend unplaced [$bterm getName]
+    }
   }
 }
-set_io_pin_constraint -pin_names $event_pins -region bottom:*
-set_io_pin_constraint -pin_names $north_pins -region top:*
-
-# clock pin at the middle of the north edge, next to the divider
-set_io_pin_constraint -pin_names [get_ports clk_core] \
-  -region top:[expr {$middle - 0.5}]-[expr {$middle + 0.5}]
+if {[llength $unplaced]} {
+  error "pins.tcl: no position for [llength $unplaced] pins: [lrange $unplaced 0 9]"
+}

@@ -105,3 +105,63 @@ puts "clock.tcl: [llength $::held_macro_pins] macro clock pins held off the tree
 foreach held $::held_macro_pins {
   puts "clock.tcl: held [join $held { }]"
 }
+
+# test_mode buffers
+# test_mode is held by case analysis in both modes, so the flow's repair
+# leaves its net alone, and unbuffered it reached the clock mux selects and
+# the four partitions over the whole die with a 1,097 ps edge at SS (the
+# sign-off slew limit is 320 ps). A buffer beside each partition's pin and
+# one beside the top's own loads hang on a root buffer at the port.
+set test_port [$block findBTerm test_mode]
+set test_net [$test_port getNet]
+set test_groups [dict create]
+foreach iterm [$test_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    dict lappend test_groups [$inst getName] $iterm
+  } else {
+    dict lappend test_groups top $iterm
+  }
+}
+set core [$block getCoreArea]
+proc inside_core {core x y} {
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [ord::microns_to_dbu 2.0])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [ord::microns_to_dbu 1.0])}]
+  return [list $x $y]
+}
+set port_box [$test_port getBBox]
+lassign [inside_core $core [$port_box xCenter] [$port_box yCenter]] x y
+set test_root [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] test_mode_root]
+$test_root setLocation $x $y
+$test_root setPlacementStatus PLACED
+[$test_root findITerm A] connect $test_net
+set test_root_net [odb::dbNet_create $block test_mode_root_net]
+[$test_root findITerm Y] connect $test_root_net
+dict for {group loads} $test_groups {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    set box [$iterm getBBox]
+    incr sum_x [$box xCenter]
+    incr sum_y [$box yCenter]
+  }
+  set x [expr {$sum_x / [llength $loads]}]
+  set y [expr {$sum_y / [llength $loads]}]
+  if {$group ne "top"} {
+    # above the partition's pin, in the strip over the partitions
+    set y [expr {[[[lindex $loads 0] getBBox] yMax] + 6 * $row_height}]
+  }
+  lassign [inside_core $core $x $y] x y
+  set name test_mode_[string map {. _} $group]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $test_root_net
+  set output [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm Y] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  puts "clock.tcl: $name drives [llength $loads] test_mode loads"
+}

@@ -107,6 +107,13 @@ foreach name $::divider_flops {
   lappend held_loads $pin
   puts "clock_tree: $name/CLK moved from [$old getName] to [$core_root getName]"
 }
+
+# The dividers were on the leaf tree when the chains were stitched; on the
+# port they shift ahead of the next flop of their chains by the leaf tree's
+# delay, so each gets a lockup latch on its own clock.
+foreach name $::divider_flops suffix {h q} {
+  insert_divider_lockup [$block findInst $name] $core_root scan_lockup_divider_$suffix
+}
 set muxes {}
 foreach wrapper {clk_h_mux clk_q_mux} {
   set mux [$block findInst [get_full_name [get_cells -hierarchical *${wrapper}.u_mux]]]

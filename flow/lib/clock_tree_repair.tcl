@@ -92,6 +92,11 @@ set core_root [$core_port getNet]
 $divider_pin disconnect
 $divider_pin connect $core_root
 puts "clock_tree_repair: $::divider_flop/CLK moved from [$divider_clock getName] to [$core_root getName]"
+
+# The chains were stitched with the divider on the leaf tree; on the trunk it
+# shifts about 380 ps (SS) ahead of the next flop in its chain, which missed
+# hold by 6 ps at FF without a lockup latch.
+insert_divider_lockup $divider $core_root scan_lockup_divider
 estimate_parasitics -placement
 
 proc mean_arrival {clock} {

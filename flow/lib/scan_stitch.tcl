@@ -9,8 +9,11 @@
 #
 # SCAN_PORT_CHAINS names a clock port whose flops form chains of their own
 # (at the top, the clk_fab flops on chain 8). Where a scan_in port already
-# feeds a hardened block, the chain's flops go between the port and the
-# block, and the last block of the chain in series drives scan_out.
+# feeds hardened blocks in series, as the RTL joins them, the blocks stay
+# first in the chain, and the chain's flops follow the last block's scan_out.
+# The blocks' scan_in pins are then driven as in the RTL, which the
+# equivalence check compares; before, with the flops ahead of the blocks,
+# the first block's scan_in pins differed from the synthesized netlist.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -158,11 +161,23 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
 
+  # hardened blocks in series from the port, left as the RTL joins them
   set shift_net [net_of_port $block "scan_in\[$chain\]"]
   set blocks [block_loads $shift_net]
-  foreach iterm $blocks {
-    $iterm disconnect
+  while {[llength $blocks]} {
+    if {[llength $blocks] > 1} {
+      error "scan_stitch: chain $chain feeds [llength $blocks] blocks at once"
+    }
+    set iterm [lindex $blocks 0]
+    set output_pin [string map {scan_in scan_out} [[$iterm getMTerm] getName]]
+    set shift_net [[[$iterm getInst] findITerm $output_pin] getNet]
+    if {$shift_net eq "NULL"} {
+      error "scan_stitch: [[$iterm getInst] getName]/$output_pin drives no net"
+    }
+    puts "scan_stitch: chain $chain passes through [[$iterm getInst] getName]"
+    set blocks [block_loads $shift_net]
   }
+
   set previous ""
   set previous_branch ""
   foreach member $members {
@@ -187,22 +202,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set previous $flop
     set previous_branch $branch
-  }
-
-  # hardened blocks in series after the flops
-  while {[llength $blocks]} {
-    if {[llength $blocks] > 1} {
-      error "scan_stitch: chain $chain feeds [llength $blocks] blocks at once"
-    }
-    set iterm [lindex $blocks 0]
-    $iterm connect $shift_net
-    set output_pin [string map {scan_in scan_out} [[$iterm getMTerm] getName]]
-    set shift_net [[[$iterm getInst] findITerm $output_pin] getNet]
-    if {$shift_net eq "NULL"} {
-      error "scan_stitch: [[$iterm getInst] getName]/$output_pin drives no net"
-    }
-    puts "scan_stitch: chain $chain passes through [[$iterm getInst] getName]"
-    set blocks [block_loads $shift_net]
   }
 
   # the chain's end drives scan_out in place of the RTL's constant
