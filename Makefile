@@ -125,8 +125,9 @@ signoff: views-final-channel_histogram
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
 
-signoff-run-%:
-	signoff run signoff/$*.toml --out $(BUILD)/signoff/$* -j 4
+# explicit rules: make skips pattern rules for phony targets
+signoff-run-channel_histogram signoff-run-histogram_unit:
+	signoff run signoff/$(patsubst signoff-run-%,%,$@).toml --out $(BUILD)/signoff/$(patsubst signoff-run-%,%,$@) -j 4
 
 .PHONY: clean
 clean:
