@@ -22,7 +22,7 @@ results = $(abspath $(BUILD)/$(1))/results/asap7/$(1)/base
 # corner, another mode's constraints, further flow variables
 eco_pass = $(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
 	ECO_FROM=$(2) ECO_TO=$(3) RUN_LOG_NAME_STEM=$(4) CORNERS=$(5) ECO_MODE_SDC=$(6) \
-	ECO_GUARD=5_4_eco.guard ECO_GUARD_PS=60 $(7))
+	ECO_GUARD=5_4_eco.guard ECO_GUARD_PS=120 $(7))
 # hold at the fast corner in both modes on the globally routed database,
 # ahead of detailed routing (flow/lib/grt_hold.tcl), away from the nets
 # within 120 ps of a setup miss at SS: level, further variables. The repair

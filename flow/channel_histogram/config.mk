@@ -66,3 +66,5 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/lib/clock_tree_repair.tcl
 
 # reports
 export SKIP_REPORT_METRICS = 1
+# the final extraction with the platform's via resistances
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/lib/via_resistance.tcl

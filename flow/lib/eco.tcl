@@ -36,17 +36,63 @@ foreach net [$block getNets] {
 # routed parasitics
 # Extraction runs in a session of its own on the written database, since it
 # drops the router's patches from the database that it leaves.
-proc read_routed_parasitics {name} {
+proc read_routed_parasitics {name database} {
   set script $::env(RESULTS_DIR)/$name.extract.tcl
   set channel [open $script w]
-  puts $channel "read_db $::env(RESULTS_DIR)/$::to.odb"
+  puts $channel "read_db $::env(RESULTS_DIR)/$database.odb"
+  puts $channel "source [file dirname [info script]]/via_resistance.tcl"
   puts $channel "define_process_corner -ext_model_index 0 X"
   puts $channel "extract_parasitics -ext_model_file $::env(RCX_RULES)"
   puts $channel "write_spef $::env(RESULTS_DIR)/$name.spef"
   close $channel
   exec $::env(OPENROAD_EXE) -no_init -exit $script >@ stdout 2>@ stderr
+  drop_unconnected_nets $::env(RESULTS_DIR)/$name.spef
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+}
+
+# A net whose pins a deferred pass changed keeps wires that reach none of
+# them, and the extraction writes it with an empty *CONN section, which
+# read_spef refuses. Such nets are left out, to be routed by the last pass.
+proc drop_unconnected_nets {spef} {
+  set input [open $spef]
+  set lines [split [read $input] \n]
+  close $input
+  set kept {}
+  set section {}
+  set dropped {}
+  set state outside
+  foreach line $lines {
+    if {[string match {\*D_NET *} $line]} {
+      set state conn
+      set section [list $line]
+      set pins 0
+      continue
+    }
+    if {$state eq "outside"} {
+      lappend kept $line
+      continue
+    }
+    lappend section $line
+    if {$state eq "conn" && [regexp {^\*[IP] } $line]} {
+      incr pins
+    } elseif {$state eq "conn" && $line eq "*CAP"} {
+      set state net
+    } elseif {$line eq "*END"} {
+      if {$pins} {
+        lappend kept {*}$section
+      } else {
+        lappend dropped [lindex $section 0 1]
+      }
+      set state outside
+    }
+  }
+  if {[llength $dropped]} {
+    set output [open $spef w]
+    puts -nonewline $output [join $kept \n]
+    close $output
+    puts "eco: [llength $dropped] nets without a connected pin left out of [file tail $spef]: [lrange $dropped 0 9]"
   }
 }
 
@@ -65,10 +111,11 @@ proc write_constraints {} {
   }
 }
 
-orfs_write_db $::env(RESULTS_DIR)/$to.odb
-write_constraints
-
-read_routed_parasitics ${to}_before
+# the pass's input for extraction; $to.odb is written only once the pass
+# has done its work, so that a failed pass leaves no result that make takes
+# for a finished one
+orfs_write_db $::env(RESULTS_DIR)/${to}_input.odb
+read_routed_parasitics ${to}_before ${to}_input
 if {$::mode_sdc ne ""} {
   set ::clock_tree_built 1
   read_sdc $::mode_sdc
@@ -102,9 +149,13 @@ file delete $::env(RESULTS_DIR)/$to.unrouted
 if {!$setup_miss && !$hold_miss} {
   puts "eco: timing met on the routed layout at $::env(CORNERS), no change"
   if {!$deferred} {
+    orfs_write_db $::env(RESULTS_DIR)/$to.odb
+    write_constraints
     exit
   }
   if {!$route} {
+    orfs_write_db $::env(RESULTS_DIR)/$to.odb
+    write_constraints
     close [open $::env(RESULTS_DIR)/$to.unrouted w]
     exit
   }
@@ -190,5 +241,5 @@ check_placement
 orfs_write_db $::env(RESULTS_DIR)/$to.odb
 write_constraints
 
-read_routed_parasitics ${to}_after
+read_routed_parasitics ${to}_after $to
 report_slack repaired

@@ -1,0 +1,18 @@
+# The technology LEF gives the cut layers no resistance, so extraction took
+# every via as a short: the partition's routed slack at SS read +15.6 ps in
+# the ECO and -36.7 ps at sign-off (run 007). The platform's via resistances
+# (setRC.tcl, in kohm) go onto the cut layers ahead of each extraction.
+set tech [ord::get_db_tech]
+set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+set vias 0
+foreach line [split [read $rc_file] \n] {
+  if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> name kohm]} {
+    [$tech findLayer $name] setResistance [expr {$kohm * 1000.0}]
+    incr vias
+  }
+}
+close $rc_file
+if {!$vias} {
+  error "via_resistance: no via resistance in $::env(PLATFORM_DIR)/setRC.tcl"
+}
+puts "via_resistance: $vias cut layers"
