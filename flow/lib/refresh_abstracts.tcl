@@ -70,7 +70,10 @@ foreach lib [$db getLibs] {
 if {!$stale} {
   file copy -force $results/$from.odb $results/$to.odb
 } else {
-  # net flags that DEF does not carry
+  # block settings and net flags that DEF does not carry
+  set block [ord::get_db_block]
+  set layers [list [$block getMinRoutingLayer] [$block getMaxRoutingLayer] \
+    [$block getMinLayerForClock] [$block getMaxLayerForClock]]
   set kept {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isDoNotTouch]} {
@@ -87,6 +90,11 @@ if {!$stale} {
   }
   puts $channel "read_def $results/${to}_through.def"
   puts $channel "set block \[ord::get_db_block\]"
+  lassign $layers min max clock_min clock_max
+  puts $channel "\$block setMinRoutingLayer $min"
+  puts $channel "\$block setMaxRoutingLayer $max"
+  puts $channel "\$block setMinLayerForClock $clock_min"
+  puts $channel "\$block setMaxLayerForClock $clock_max"
   foreach name $kept {
     puts $channel "\[\$block findNet [list $name]\] setDoNotTouch 1"
   }
