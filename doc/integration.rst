@@ -92,7 +92,7 @@ and the unit's tree is balanced to the partition's boundary latency.
      - Slow corner
      - Fast corner
    * - partition, ``clk_core`` pin to its boundary registers (mean)
-     - 371.6 ps (run 005, ``channel_histogram.latency`` in the views)
+     - 351.8 ps (run 007, ``channel_histogram.latency`` in the views)
      - not yet measured
    * - unit, ``clk_core`` port to its sinks
      - from the routed top's run

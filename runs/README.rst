@@ -3,8 +3,8 @@ Runs
 
 ``signoff.csv`` holds the figures that the sign-off ``record`` check compares
 with. It is written by ``signoff run signoff/channel_histogram.toml --record
---only placement,size,grid,macros,routing`` on the layout of run 005, and has
-the partition's figures only.
+--only placement,size,grid,macros,routing,slack,exceptions,constrained,bench,power``
+on the layout of run 007, and has the partition's figures only.
 
 One row for each run that decided something. WNS and TNS are setup slack at
 SS with OCV and uncertainty, ideal clocks before the tree; hold is the worst
@@ -84,4 +84,13 @@ cells plus macros.
      - 0
      - 0 router violations
      - 2,878 cells and taps + 4 partitions + 2 buffers on 53,342 core
-
+   * - 007 partition with fixed pins
+     - 2299a60 RTL, flow of the commit that records it
+     - partition
+     - GDS, views, whole sign-off run
+     - +15.6 clk_core routed (flow); +17.5 at sign-off
+     - 0
+     - FF -5.3 at sign-off (3 memory write-mask pins), SS +18.8
+     - 0
+     - 0 router violations, drc passes
+     - 3,573 cells and taps and 842.7 memories on 8,824 core (50.6%)

@@ -1,7 +1,7 @@
 # The technology LEF gives the cut layers no resistance, so extraction took
-# every via as a short: the partition's routed slack at SS read +15.6 ps in
-# the ECO and -36.7 ps at sign-off (run 007). The platform's via resistances
-# (setRC.tcl, in kohm) go onto the cut layers ahead of each extraction.
+# every via as a short. The platform's via resistances (setRC.tcl, in kohm)
+# go onto the cut layers ahead of each extraction, as sign-off's extraction
+# has them.
 set tech [ord::get_db_tech]
 set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
 set vias 0
