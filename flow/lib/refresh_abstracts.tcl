@@ -70,10 +70,19 @@ foreach lib [$db getLibs] {
 if {!$stale} {
   file copy -force $results/$from.odb $results/$to.odb
 } else {
-  # block settings and net flags that DEF does not carry
+  # block settings, supply rules and net flags that DEF does not carry
   set block [ord::get_db_block]
   set layers [list [$block getMinRoutingLayer] [$block getMaxRoutingLayer] \
     [$block getMinLayerForClock] [$block getMaxLayerForClock]]
+  set supply_rules {}
+  foreach rule [$block getGlobalConnects] {
+    set net [$rule getNet]
+    set kind [expr {[$net getSigType] eq "GROUND" ? "-ground" : "-power"}]
+    lappend supply_rules [list [$net getName] [$rule getInstPattern] [$rule getPinPattern] $kind]
+  }
+  if {![llength $supply_rules]} {
+    error "refresh_abstracts: $from has no supply connection rules to carry"
+  }
   set kept {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isDoNotTouch]} {
@@ -98,9 +107,13 @@ if {!$stale} {
   foreach name $kept {
     puts $channel "\[\$block findNet [list $name]\] setDoNotTouch 1"
   }
+  foreach rule $supply_rules {
+    lassign $rule net instances pins kind
+    puts $channel "add_global_connection -net $net -inst_pattern [list $instances] -pin_pattern [list $pins] $kind"
+  }
   puts $channel "write_db $results/$to.odb"
   close $channel
   exec $::env(OPENROAD_EXE) -no_init -exit $script >@ stdout 2>@ stderr
-  puts "refresh_abstracts: $stale blocks read again from their current LEFs, [llength $kept] kept nets"
+  puts "refresh_abstracts: $stale blocks read again from their current LEFs, [llength $kept] kept nets, [llength $supply_rules] supply rules"
 }
 file copy -force $results/$from.sdc $results/$to.sdc
