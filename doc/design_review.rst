@@ -104,9 +104,9 @@ gives wrong results in a rare case or leaves a budget short.
      - serious
      - Every partition port is launched or captured by a clk_core flop,
        enabled in the clk_h phase where the data moves at the clk_h rate.
-     - ``signoff run --early`` at the top (run 003: constrained passes
-       on the partition's Liberty); the routed top's run (run 006) is
-       open
+     - ``signoff run --early`` at the top (run 003) and the routed top's
+       whole run (run 008): constrained passes, 19 of 19 items, on the
+       partition's Liberty
    * - DR11
      - Clock trees built to 595 ps on clk_core and 714 ps on clk_h differ by
        119 ps at the read-data crossing, against 80 ps, since a divided
@@ -117,9 +117,10 @@ gives wrong results in a rare case or leaves a budget short.
        padded, and the partition's boundary latency is stated for the top's
        tree.
      - flat crossing-skew and insertion-delay checks (``make check-crossing-skew``,
-       ``make check-insertion-delay``); not yet run on routed views. The
-       partition's boundary latency is written with its views (run 005:
-       371.6 ps at SS)
+       ``make check-insertion-delay``) on run 008: 59.8 ps worst at the
+       crossings at SS, insertion 554.2 ps clk_core and 576.1 ps clk_h. The
+       partition's boundary latency is written with its views (run 007:
+       351.8 ps at SS)
    * - DR12
      - The memories' Liberty charges 1.345 pJ per clock edge (6 mW each when
        running freely), and sign-off adds 4 mW on top, so the IR split was
@@ -128,8 +129,8 @@ gives wrong results in a rare case or leaves a budget short.
      - Memory clocks are gated outside windows, readout and sweep, straps are
        sized from the sign-off power figure, and the integration notes state
        the feed pitch.
-     - sign-off ``power`` and ``ir`` at the partition (layout of run 004:
-       17.0 mW, 0.305% drop); the top's are open
+     - sign-off ``power`` and ``ir`` at the partition (run 007: 16.96 mW,
+       0.305% drop); the top's power passes (run 008) and its ir is open
    * - DR13
      - A configuration change reaches the partition several cycles after the
        frame's first shot, so the first window uses old values.
@@ -164,14 +165,14 @@ gives wrong results in a rare case or leaves a budget short.
        budget.
      - minor
      - The partition's clock and repair budget is 2,000 instances.
-     - run 002 (instances by kind after placement); run 005 (29,320
-       instances routed, 50.8% utilization)
+     - run 002 (instances by kind after placement); run 007 (27,463
+       placed cells at sign-off, 50.6% utilization)
    * - DR18
      - A 44 um top strip leaves 2 um beside the 42 um result buffers.
      - minor
      - The top strip is about 52 um.
      - run 003 (top floorplan picture), the floorplan check in CI and
-       run 006 (routed top)
+       run 008 (routed top)
    * - DR19
      - One invalid level on one channel stops that channel's shot count, so
        the four partitions leave step and stay apart until reset.

@@ -787,7 +787,21 @@ through every chain and a four-state reset simulation.
 The RTL is frozen at commit c41a36a, whose last change drives ``div_phase``
 from a copy of the divider on the leaf tree. From then on an RTL change needs
 a reason from a report, a review or a failing test, and the run records name
-it.
+it. Changes since the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 2299a60
+     - ``rst_div`` captured by a register on the partition's leaf tree, which
+       resets the divider and its copy; the top's divider reset through a
+       register of the same length, and the divider request taken one cycle
+       earlier, so that the dividers still start at edge 12
+     - partition sign-off port skew of run 005: 379 ps at SS against 44 ps,
+       the divider, clocked ahead of the leaf tree, capturing ``rst_div``
 
 .. |rst_core_min| replace:: one clk_core period (888.9 ps)
 .. |rst_fab_min| replace:: one clk_fab period (1.25 ns)

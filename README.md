@@ -11,10 +11,13 @@ chip carries 32 copies of the unit.
 
 ![top level after placement](doc/images/histogram_unit_placed.png)
 
-The design is not signed off. The RTL is frozen at commit c41a36a. Both
-levels are routed to GDS from the frozen RTL (runs 005 and 006); the
-partition's whole sign-off run and the top's first run are recorded in
-`runs/` with every miss in `signoff/pending`. The partition has
+The design is not signed off. The RTL is frozen at commit c41a36a, with one
+change since, for a sign-off report (2299a60, listed in the specification's
+Sign-off section). Both levels are routed to GDS from it: the partition of
+run 007 has its pins fixed by the floorplan and passes its whole sign-off
+run but for 5.3 ps of hold at three memory pins, and the top of run 008 was
+built on it and has its first clean lvs, equivalence and routing. Each miss
+stands in `signoff/pending` with its figure and cause. The partition has
 `NUM_LEVELS` = 3, the nearest of the allowed counts to the specification's
 size estimate, so the unit has 14 memory macros (12 level memories and 2
 result buffers) where the plan's four levels had 18.
@@ -23,17 +26,17 @@ result buffers) where the plan's four levels had 18.
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| clock at SS with 5% OCV, 3% setup uncertainty | 888.9 ps | partition routed: -1.1 ps clk_core before the ECO; -58.0 ps at sign-off with 38 nets left open by the ECO route; top -287.6 ps at sign-off on the abstract and latency of run 004 | 005, 006 |
-| hold at SS and FF, 8 ps uncertainty | 0 ps | partition at sign-off: -6.2 ps at FF in both modes (the divider's scan hop); top -117 ps at SS on the same stale abstract | 005, 006 |
+| clock at SS with 5% OCV, 3% setup uncertainty | 888.9 ps | partition +17.5 ps at sign-off; top -4.9 ps on 19 endpoints at sign-off (timed by the partition's Liberty), -21.5 ps flat | 007, 008 |
+| hold at SS and FF, 8 ps uncertainty | 0 ps | partition -5.3 ps at FF on 3 memory pins; top -2.3 ps at FF, -20.3 ps flat at SS | 007, 008 |
 | power-selection loop | 540 clk_h | 530 clk_h worst over all bench runs, 529 in the workload | `scripts/loop_latency.py` on the bench of 40d0ccb |
 | events counted at one per channel per cycle | 100% | 100% | bench run `workload` at 40d0ccb |
-| skew per domain and at crossings | 100 ps, 80 ps | flat report not yet run on routed views | |
-| insertion delay | 595 ps clk_core, 714 ps divided | partition boundary latency 371.6 ps at SS; flat figure not yet run | 005 |
-| partition utilization | 56% | 50.8% routed (49.3% placed, `make check-floorplan-figures`) | 005 |
+| skew per domain and at crossings | 100 ps, 80 ps | crossings 59.8 ps worst at SS, 39.3 ps at FF (`build/reports/crossing_skew.rpt`); clk_h 74.6 ps, clk_q 10.2 ps; clk_core 547.1 ps, counting the two dividers that sit on the port ahead of the tree | 008 |
+| insertion delay | 595 ps clk_core, 714 ps divided | flat at SS: 554.2 ps clk_core, 576.1 ps clk_h, 515.0 ps clk_q; partition boundary latency 351.8 ps | 007, 008 |
+| partition utilization | 56% | 50.6% at sign-off | 007 |
 | channels between partitions | 8 um | 7.98, 7.93, 7.98 um | run 003 |
 | SLVT share | 32% | partition 18.5%, top 11.4%, flat 17.5% (`make check-vt-mix` on the sign-off netlists) | 005, 006 |
-| routing layers | partition M1 to M5, top to M7 | partition routed within M5; top routed with 0 router violations | 005, 006 |
-| static IR drop | 1% partition, 2% top | partition passes (sign-off ir, run 005); top not yet judged | 005 |
+| routing layers | partition M1 to M5, top to M7 | both routed within their layers with 0 router violations; sign-off routing passes at both levels | 007, 008 |
+| static IR drop | 1% partition, 2% top | partition 0.305%; top not judged, since cells that the ECO added after a pass through DEF joined no supply in the database | 007, 008 |
 | instances | about 104,000 | about 138,000: 4 x 29,320 routed partitions and 20,728 at the top | 005, 006 |
 | RTL coverage | 90% lines and branches | 99.82% lines, 99.30% branches | CI run at 1f69fc8 |
 | mutants | 26 of 30, 14 of 20 control | pass; survivors 9, 20, 23, 25 and 105 (a synchronizer reset, a clock gate test enable, a memory read gate in reset, the clk_h bypass select, a commit register) have no check of their own | `make ci-function-top` at 7fbc4df |
@@ -81,25 +84,25 @@ Only the ASAP7 kit is used.
 Each miss of a sign-off run stands in `signoff/pending` with its figure and
 cause. At this point:
 
-- The partition's whole sign-off run (run 005) passes drc, lvs apart from 38
-  opens, power, ir, gatesim, rtl, equiv, crossings and the rest, and fails
-  on 38 hold buffer outputs that the ECO's last route left open (mended in
-  the flow since, not yet rebuilt), the timing that those nets spoil, a
-  6.2 ps hold miss on the divider's scan hop, and the port skew of
-  `rst_div`, which the divider captures ahead of the tree (an RTL change on
-  both levels).
-- The top of run 006 was placed and routed on the partition's abstract from
-  run 004. The partition's pins follow its cell placement, so the frozen
-  partition's pins lie elsewhere, and the top's first sign-off run finds 331
-  nets open at the partitions' pins. The pins need fixed places in the
-  partition's floorplan; then the top is built again on the frozen views,
-  with its tree balanced to their boundary latency (371.6 ps against the
-  327.6 ps it was built for) and its ECO passes.
-- The flat timing, crossing-skew, insertion-delay and clock-slew checks need
-  the top's sign-off netlist and parasitics, and have not run on the frozen
-  layouts. The scan shift check passes on the partition's eight chains; the
-  top's nine chains have not been simulated on the frozen layout. The Vt mix
-  passes (17.5% SLVT flat).
-- The partition is about 1.3 times the specification's estimate of 22,000
+- The partition (run 007) passes its whole sign-off run but for hold at FF:
+  -5.3 ps on three write-mask pins of one level memory, whose paths lie
+  within the ECO's setup guard. A delay cell at each memory pin is the next
+  ECO.
+- The top (run 008) passes lvs, routing, equivalence, macros, crossings,
+  bench, power and coverage. It misses setup by 4.9 ps on 19 peak-tracker
+  endpoints and hold by 2.3 ps at FF on two scan inputs, the worst
+  `test_mode` slew is 407 ps against 320 ps, and sign-off flags the two
+  dividers on the `clk_core` port ahead of the tree and a clock leaf at
+  80 ps of slew at TT. The cells that the ECO added after the database's
+  pass through DEF joined no supply in the database, so grid fails and ir
+  could not run; the flow now carries the supply rules through that pass,
+  and the top has not been rebuilt with it.
+- Flat timing across the hierarchy misses by up to 21.5 ps of setup and
+  20.3 ps of hold at SS on the partition boundary: the top's tree was
+  balanced to the boundary latency of run 005 (371.6 ps), and the partition
+  of run 007 has 351.8 ps. The flat session also reports 1,000 drivers
+  without full parasitic annotation, which have not been examined yet. The clk_core domain skew reads 547 ps because the two dividers on
+  the port are counted with the leaf registers.
+- The partition is about 1.25 times the specification's estimate of 22,000
   instances, because the correction and merge widths follow from the
   accuracy the model shows (run 001).
