@@ -131,3 +131,48 @@ latency of run 005 (371.6 ps), and the partition of run 007 has 351.8 ps,
 so the partitions' boundary registers launch and capture about 20 ps
 earlier than the top's tree allows for. The top's run on the partition's
 timing model does not show them.
+
+Supply pins mended
+   ``flow/lib/restore_supplies.tcl`` set the two supply rules on the
+   finished ECO's database again and joined every cell's supply pins, and
+   the finishing stage ran again on it::
+
+      restore_supplies: supply rules set again
+      restore_supplies: every supply pin on its net
+
+   ``signoff run --record --only placement,size,grid,macros,routing,lvs,slack,exceptions,constrained,bench,power,ir``
+   on the mended layout (``build/signoff/histogram_unit_record``) then
+   passed grid, and wrote the top's figures into ``runs/signoff.csv``.
+
+Reports
+   The flat crossing-skew report (``make check-crossing-skew``, written to
+   ``build/reports/crossing_skew.rpt``), at SS::
+
+      clk_core to clk_h: 5851 launch and capture pairs, worst difference 57.9
+      clk_h to clk_core: 780 launch and capture pairs, worst difference -59.8
+      clk_q to clk_core: 157 launch and capture pairs, worst difference 45.5
+      clk_q to clk_h: 88 launch and capture pairs, worst difference 25.5
+      clk_h: 8627 clock pins, earliest 501.5, latest 576.1, skew 74.6
+      clk_core: 3674 clock pins, earliest 7.1 at u_clock_reset.quarter_state$_SDFF_PP0_/CLK,
+         latest 554.2, skew 547.1
+
+   and at FF 39.3 ps worst at the crossings. The loop latency report
+   (``make report-loop-latency`` on this run's bench)::
+
+      worst over every run: 530 clk_h cycles (test=config_atomic,seed=3, sub-frame 224)
+      sustained workload figure: 529 clk_h cycles (test=workload)
+      limit: 540 clk_h cycles
+
+   The scan shift check passes on the top's nine chains with the
+   partitions' chains in series, the Vt mix reads 15.7% SLVT in the
+   partition, 11.7% at the top and 15.2% flat, and the floorplan figures
+   49.3% placed utilization and 7.98 um channels. No SDC sets a clock-path
+   slew limit, so the clock slew script measures nothing.
+
+What is open
+   The top's tree needs balancing to the partition's 351.8 ps, with a
+   buffer between the port and the dividers, a split of the boundary
+   registers' heaviest clock leaf, and a test_mode buffer near each pair of
+   partitions; that is a new build from the tree on, followed by the ECO
+   for the last setup and hold paths. The flat session's 1,000 partly
+   annotated drivers have not been examined.

@@ -94,3 +94,13 @@ cells plus macros.
      - 0
      - 0 router violations, drc passes
      - 3,573 cells and taps and 842.7 memories on 8,824 core (50.6%)
+   * - 008 top on fixed pins
+     - 2299a60 RTL, flow of the commit that records it
+     - top
+     - GDS, whole sign-off run, flat checks
+     - -4.9 at sign-off (19 endpoints); -21.5 flat
+     - -37.9 at sign-off
+     - FF -2.3 at sign-off; -20.3 flat at SS
+     - 0
+     - 0 router violations, drc passes
+     - 2,760 cells + 4 partitions + 2 buffers on 53,342 core

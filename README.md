@@ -33,11 +33,11 @@ result buffers) where the plan's four levels had 18.
 | skew per domain and at crossings | 100 ps, 80 ps | crossings 59.8 ps worst at SS, 39.3 ps at FF (`build/reports/crossing_skew.rpt`); clk_h 74.6 ps, clk_q 10.2 ps; clk_core 547.1 ps, counting the two dividers that sit on the port ahead of the tree | 008 |
 | insertion delay | 595 ps clk_core, 714 ps divided | flat at SS: 554.2 ps clk_core, 576.1 ps clk_h, 515.0 ps clk_q; partition boundary latency 351.8 ps | 007, 008 |
 | partition utilization | 56% | 50.6% at sign-off | 007 |
-| channels between partitions | 8 um | 7.98, 7.93, 7.98 um | run 003 |
-| SLVT share | 32% | partition 18.5%, top 11.4%, flat 17.5% (`make check-vt-mix` on the sign-off netlists) | 005, 006 |
+| channels between partitions | 8 um | 7.98 um widest (`make check-floorplan-figures`) | 008 |
+| SLVT share | 32% | partition 15.7%, top 11.7%, flat 15.2% (`make check-vt-mix` on the sign-off netlists) | 007, 008 |
 | routing layers | partition M1 to M5, top to M7 | both routed within their layers with 0 router violations; sign-off routing passes at both levels | 007, 008 |
 | static IR drop | 1% partition, 2% top | partition 0.305%; top not judged, since cells that the ECO added after a pass through DEF joined no supply in the database | 007, 008 |
-| instances | about 104,000 | about 138,000: 4 x 29,320 routed partitions and 20,728 at the top | 005, 006 |
+| instances | about 104,000 | 128,133 placed cells without fill, decap and taps: 4 x 27,463 in the partitions and 18,281 at the top (sign-off placement figures) | 007, 008 |
 | RTL coverage | 90% lines and branches | 99.82% lines, 99.30% branches | CI run at 1f69fc8 |
 | mutants | 26 of 30, 14 of 20 control | pass; survivors 9, 20, 23, 25 and 105 (a synchronizer reset, a clock gate test enable, a memory read gate in reset, the clk_h bypass select, a commit register) have no check of their own | `make ci-function-top` at 7fbc4df |
 
