@@ -130,7 +130,8 @@ gives wrong results in a rare case or leaves a budget short.
        sized from the sign-off power figure, and the integration notes state
        the feed pitch.
      - sign-off ``power`` and ``ir`` at the partition (run 007: 16.96 mW,
-       0.305% drop); the top's power passes (run 008) and its ir is open
+       0.305% drop); at the top (run 008) power passes at 77.65 mW and the
+       drop is 3.58% on VDD against 2%, which stays open
    * - DR13
      - A configuration change reaches the partition several cycles after the
        frame's first shot, so the first window uses old values.

@@ -142,7 +142,15 @@ Supply pins mended
 
    ``signoff run --record --only placement,size,grid,macros,routing,lvs,slack,exceptions,constrained,bench,power,ir``
    on the mended layout (``build/signoff/histogram_unit_record``) then
-   passed grid, and wrote the top's figures into ``runs/signoff.csv``.
+   passed grid, lvs, routing, macros and power, and wrote the top's figures
+   into ``runs/signoff.csv``. The ir check could run, and fails::
+
+      fail drop/VDD: 3.5791 % (at most 2), 25.1 mV at u_channel1 (81.864, 96.88)
+      fail drop/VSS: 3.862 % (at most 2), 27 mV at u_channel1 (81.672, 96.88)
+
+   The drop collects inside a partition's outline, where the top's grid
+   meets the partition's M5 supply pins. Power is 77.65 mW for the unit at
+   the workload.
 
 Reports
    The flat crossing-skew report (``make check-crossing-skew``, written to

@@ -4,7 +4,8 @@ Runs
 ``signoff.csv`` holds the figures that the sign-off ``record`` check compares
 with. It is written by ``signoff run signoff/channel_histogram.toml --record
 --only placement,size,grid,macros,routing,slack,exceptions,constrained,bench,power``
-on the layout of run 007, and has the partition's figures only.
+on the layout of run 007, and the top's by the same command with ``lvs`` and
+``ir`` added, on the layout of run 008 after its supply pins were mended.
 
 One row for each run that decided something. WNS and TNS are setup slack at
 SS with OCV and uncertainty, ideal clocks before the tree; hold is the worst

@@ -36,7 +36,7 @@ result buffers) where the plan's four levels had 18.
 | channels between partitions | 8 um | 7.98 um widest (`make check-floorplan-figures`) | 008 |
 | SLVT share | 32% | partition 15.7%, top 11.7%, flat 15.2% (`make check-vt-mix` on the sign-off netlists) | 007, 008 |
 | routing layers | partition M1 to M5, top to M7 | both routed within their layers with 0 router violations; sign-off routing passes at both levels | 007, 008 |
-| static IR drop | 1% partition, 2% top | partition 0.305%; top not judged, since cells that the ECO added after a pass through DEF joined no supply in the database | 007, 008 |
+| static IR drop | 1% partition, 2% top | partition 0.305%; top 3.58% VDD and 3.86% VSS, worst inside u_channel1 | 007, 008 |
 | instances | about 104,000 | 128,133 placed cells without fill, decap and taps: 4 x 27,463 in the partitions and 18,281 at the top (sign-off placement figures) | 007, 008 |
 | RTL coverage | 90% lines and branches | 99.82% lines, 99.30% branches | CI run at 1f69fc8 |
 | mutants | 26 of 30, 14 of 20 control | pass; survivors 9, 20, 23, 25 and 105 (a synchronizer reset, a clock gate test enable, a memory read gate in reset, the clk_h bypass select, a commit register) have no check of their own | `make ci-function-top` at 7fbc4df |
@@ -93,10 +93,12 @@ cause. At this point:
   endpoints and hold by 2.3 ps at FF on two scan inputs, the worst
   `test_mode` slew is 407 ps against 320 ps, and sign-off flags the two
   dividers on the `clk_core` port ahead of the tree and a clock leaf at
-  80 ps of slew at TT. The cells that the ECO added after the database's
-  pass through DEF joined no supply in the database, so grid fails and ir
-  could not run; the flow now carries the supply rules through that pass,
-  and the top has not been rebuilt with it.
+  80 ps of slew at TT. Static IR drop at the top is 3.58% on VDD and
+  3.86% on VSS against 2%, worst inside a partition's outline where the
+  top's grid meets the partition's supply pins. The cells that the ECO
+  added after the database's pass through DEF had joined no supply in the
+  database; they were joined again on the finished layout (run 008), and
+  the flow now carries the supply rules through that pass.
 - Flat timing across the hierarchy misses by up to 21.5 ps of setup and
   20.3 ps of hold at SS on the partition boundary: the top's tree was
   balanced to the boundary latency of run 005 (371.6 ps), and the partition
