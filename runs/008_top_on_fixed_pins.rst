@@ -182,5 +182,8 @@ What is open
    buffer between the port and the dividers, a split of the boundary
    registers' heaviest clock leaf, and a test_mode buffer near each pair of
    partitions; that is a new build from the tree on, followed by the ECO
-   for the last setup and hold paths. The flat session's 1,000 partly
-   annotated drivers have not been examined.
+   for the last setup and hold paths. The flat session's 1,000
+   unannotated drivers (``report_parasitic_annotation -report_unannotated``)
+   are 953 dummy clock loads (``clkload*``), 41 tie cells, the 4 unread
+   ``s_axis_tdata`` inputs and 2 tree delay buffers, all without loads; the
+   session should leave such drivers out of its count.

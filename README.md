@@ -102,8 +102,10 @@ cause. At this point:
 - Flat timing across the hierarchy misses by up to 21.5 ps of setup and
   20.3 ps of hold at SS on the partition boundary: the top's tree was
   balanced to the boundary latency of run 005 (371.6 ps), and the partition
-  of run 007 has 351.8 ps. The flat session also reports 1,000 drivers
-  without full parasitic annotation, which have not been examined yet. The clk_core domain skew reads 547 ps because the two dividers on
+  of run 007 has 351.8 ps. The flat session also counts 1,000 drivers
+  without parasitics, all of them without loads (dummy clock loads, tie
+  cells, unread inputs), which fails every flat check until the session
+  leaves them out. The clk_core domain skew reads 547 ps because the two dividers on
   the port are counted with the leaf registers.
 - The partition is about 1.25 times the specification's estimate of 22,000
   instances, because the correction and merge widths follow from the
