@@ -9,7 +9,7 @@ one top level with four hardened copies of the partition `channel_histogram`
 in each partition and two result buffers (`fakeram_256x64`) at the top. The
 chip carries 32 copies of the unit.
 
-![top level after placement](doc/images/histogram_unit_placed.png)
+![top level routed, run 008](runs/images/008_histogram_unit_routed.png)
 
 The design is not signed off. The RTL is frozen at commit c41a36a, with one
 change since, for a sign-off report (2299a60, listed in the specification's
@@ -28,8 +28,8 @@ result buffers) where the plan's four levels had 18.
 |---|---|---|---|
 | clock at SS with 5% OCV, 3% setup uncertainty | 888.9 ps | partition +17.5 ps at sign-off; top -4.9 ps on 19 endpoints at sign-off (timed by the partition's Liberty), -21.5 ps flat | 007, 008 |
 | hold at SS and FF, 8 ps uncertainty | 0 ps | partition -5.3 ps at FF on 3 memory pins; top -2.3 ps at FF, -20.3 ps flat at SS | 007, 008 |
-| power-selection loop | 540 clk_h | 530 clk_h worst over all bench runs, 529 in the workload | `scripts/loop_latency.py` on the bench of 40d0ccb |
-| events counted at one per channel per cycle | 100% | 100% | bench run `workload` at 40d0ccb |
+| power-selection loop | 540 clk_h | 530 clk_h worst over all bench runs, 529 in the workload | `make report-loop-latency` on the sign-off bench of run 008 |
+| events counted at one per channel per cycle | 100% | 100% | bench run `workload`, sign-off of run 008 |
 | skew per domain and at crossings | 100 ps, 80 ps | crossings 59.8 ps worst at SS, 39.3 ps at FF (`build/reports/crossing_skew.rpt`); clk_h 74.6 ps, clk_q 10.2 ps; clk_core 547.1 ps, counting the two dividers that sit on the port ahead of the tree | 008 |
 | insertion delay | 595 ps clk_core, 714 ps divided | flat at SS: 554.2 ps clk_core, 576.1 ps clk_h, 515.0 ps clk_q; partition boundary latency 351.8 ps | 007, 008 |
 | partition utilization | 56% | 50.6% at sign-off | 007 |
