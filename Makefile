@@ -89,6 +89,12 @@ place-histogram_unit: synth-histogram_unit
 	$(call top_orfs,place)
 	$(call layout_image,$(call results,histogram_unit)/3_place.odb,$(BUILD)/histogram_unit/placed.png)
 
+# the README's small picture of the routed top
+.PHONY: doc-images
+doc-images: final-histogram_unit
+	DESIGN_ODB=$(call results,histogram_unit)/6_final.odb LAYOUT_IMAGE=$(abspath doc/images/histogram_unit_routed.png) \
+		LAYOUT_PIXELS=480 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/lib/save_layout.tcl
+
 # continuous integration: the partition through global placement
 .PHONY: ci-place check-floorplan
 ci-place: $(BUILD)/channel_histogram/fakeregfile_128x64_fast.lib

@@ -9,7 +9,7 @@ one top level with four hardened copies of the partition `channel_histogram`
 in each partition and two result buffers (`fakeram_256x64`) at the top. The
 chip carries 32 copies of the unit.
 
-![top level routed, run 008](runs/images/008_histogram_unit_routed.png)
+![top level routed, run 008](doc/images/histogram_unit_routed.png)
 
 The design is not signed off. The RTL is frozen at commit c41a36a, with one
 change since, for a sign-off report (2299a60, listed in the specification's
