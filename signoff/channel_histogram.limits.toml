@@ -29,3 +29,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# outline at 56% utilization: 4,415 um2 of cells and level memories (run 007)
+# over a 48.06 um wide core, with the die's 0.54 um and 1.08 um margins
+[[goal]]
+figure = "die_area_um2"
+max = 8170

@@ -77,3 +77,9 @@ max = 540
 [[goal]]
 figure = "bench_event_rate_pct"
 min = 100
+
+# outline of four partitions at 56% in their row, 8 um channels, and the
+# top's strip above them as in run 008
+[[goal]]
+figure = "die_area_um2"
+max = 50000
