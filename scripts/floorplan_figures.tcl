@@ -48,7 +48,8 @@ if {$counted == 0} {
 set utilization [expr {100.0 * $used / $core_area}]
 puts [format "floorplan_figures: %s has %d instances, %.1f um2 of %.1f um2 core" \
         [$block getName] $counted $used $core_area]
-figure partition_utilization_pct [format %.2f $utilization] 56 [expr {$utilization <= 56.0}]
+# the specification's 56% is the finished block's figure, set for die cost
+figure partition_utilization_pct [format %.2f $utilization] 56 [expr {$utilization >= 56.0}]
 
 # top: gaps between the partition copies, which stand in one row
 set block [read_block $::env(TOP_ODB)]

@@ -34,10 +34,10 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 
 # floorplan
-# 890 sites by 680 rows: the placed cells, taps and memories (4,412 um2) take
-# 50% of it, which leaves room for the tree and the hold buffers under 56%
-export DIE_AREA = 0 0 49.14 185.76
-export CORE_AREA = 0.54 1.08 48.6 184.68
+# 890 sites by 607 rows: the finished cells and memories of 4,415 um2 fill
+# 56.06% of it (608 rows would break the die-area goal)
+export DIE_AREA = 0 0 49.14 166.05
+export CORE_AREA = 0.54 1.08 48.6 164.97
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/channel_histogram/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08

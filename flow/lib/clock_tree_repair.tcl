@@ -191,6 +191,52 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# memory write masks on nets of their own
+# A lane select register drives its sixteen write-mask pins on the net that
+# also selects the lane in the bin update loop, so the hold repair, which
+# leaves nets near a setup miss alone, left the nearest mask pins 5 ps short
+# of the memory's 50 ps hold at FF. A buffer beside the memory takes the mask
+# pins of each such net, and the repair can then pad them alone.
+set mask_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+    continue
+  }
+  set mask_nets [dict create]
+  foreach iterm [$inst getITerms] {
+    if {[string match wmask_in* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      dict lappend mask_nets [[$iterm getNet] getName] $iterm
+    }
+  }
+  dict for {net_name pins} $mask_nets {
+    set net [$block findNet $net_name]
+    if {[llength [$net getITerms]] - 1 == [llength $pins]} {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach pin $pins {
+      set box [$pin getBBox]
+      incr x [$box xCenter]
+      incr y [$box yCenter]
+    }
+    set name [string map {. _ [ _ ] _ \\ {}} [$inst getName]]_mask_$mask_buffers
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+    $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $output
+    }
+    incr mask_buffers
+  }
+}
+puts "clock_tree_repair: $mask_buffers write-mask buffers"
+estimate_parasitics -placement
+
 # repair
 # The hold delay cells are barred by the platform's list of cells, which
 # takes in every *xp* name. The memories' 50 ps input hold needs them.
