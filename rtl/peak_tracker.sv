@@ -38,7 +38,13 @@ module peak_tracker
   logic work_clk;
   logic record_clk;
 
-  logic in_first;
+  logic ahead_valid;
+  logic ahead_first;
+  logic ahead_last;
+  logic ahead_sat;
+  logic [NUM_LEVELS-1:0] ahead_level_sat;
+  logic [BIN_BITS-1:0] ahead_bin;
+  logic [RATE_BITS-1:0] ahead_rate;
   logic current_valid;
   logic current_first;
   logic current_last;
@@ -64,7 +70,7 @@ module peak_tracker
   // clocks, running only while a readout passes
   clock_gate u_work_gate (
     .clk        (clk),
-    .enable     (in_valid | current_valid | result_ready | rst),
+    .enable     (in_valid | ahead_valid | current_valid | result_ready | rst),
     .test_enable(scan_en),
     .gated_clk  (work_clk)
   );
@@ -76,24 +82,40 @@ module peak_tracker
     .gated_clk  (record_clk)
   );
 
+  // input register
+  // The boundary registers load where clk_h falls, which left the compare and
+  // the sorted insert half a clk_h period. This stage gives them a whole one.
+  always_ff @(posedge work_clk) begin
+    if (rst) begin
+      ahead_valid <= 1'b0;
+    end else begin
+      ahead_valid <= in_valid;
+    end
+    ahead_first <= in_valid & (in_bin == '0);
+    ahead_last <= in_last;
+    ahead_sat <= in_sat;
+    ahead_level_sat <= in_level_sat;
+    ahead_bin <= in_bin;
+    ahead_rate <= in_rate;
+  end
+
   // neighbour window
   // one compare per cycle gives both the fall after the current bin and the rise into the next one
-  assign in_first = in_valid & (in_bin == '0);
-  assign next_greater = in_rate > current_rate;
+  assign next_greater = ahead_rate > current_rate;
 
   always_ff @(posedge work_clk) begin
     if (rst) begin
       current_valid <= 1'b0;
     end else begin
-      current_valid <= in_valid;
+      current_valid <= ahead_valid;
     end
-    current_first <= in_first;
-    current_last <= in_last;
-    current_sat <= in_sat;
-    current_level_sat <= in_level_sat;
-    current_bin <= in_bin;
-    current_rate <= in_rate;
-    current_rising <= in_first ? (in_rate != '0) : next_greater;
+    current_first <= ahead_first;
+    current_last <= ahead_last;
+    current_sat <= ahead_sat;
+    current_level_sat <= ahead_level_sat;
+    current_bin <= ahead_bin;
+    current_rate <= ahead_rate;
+    current_rising <= ahead_first ? (ahead_rate != '0) : next_greater;
   end
 
   always_comb begin
