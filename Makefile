@@ -132,8 +132,21 @@ signoff: views-final-channel_histogram
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
 
 # explicit rules: make skips pattern rules for phony targets
-signoff-run-channel_histogram signoff-run-histogram_unit:
-	signoff run signoff/$(patsubst signoff-run-%,%,$@).toml --out $(BUILD)/signoff/$(patsubst signoff-run-%,%,$@) -j 4
+signoff-run-channel_histogram:
+	signoff run signoff/channel_histogram.toml --out $(BUILD)/signoff/channel_histogram -j 4
+
+signoff-run-histogram_unit: power-sources-histogram_unit
+	signoff run signoff/histogram_unit.toml --out $(BUILD)/signoff/histogram_unit -j 4
+
+# the chip feed points of the top's drop analysis, from its finished grid and
+# the M8 pitch of the integration notes
+.PHONY: power-sources-histogram_unit
+power-sources-histogram_unit:
+	DESIGN_ODB=$(call results,histogram_unit)/6_final.odb M8_PITCH=21.6 \
+		SOURCES_FILE=$(CURDIR)/signoff/histogram_unit.sources.toml \
+		$(OPENROAD) flow/histogram_unit/power_sources.tcl
+	grep -q '^sources.VDD = \[\["M7"' signoff/histogram_unit.sources.toml
+	grep -q '^sources.VSS = \[\["M7"' signoff/histogram_unit.sources.toml
 
 .PHONY: clean
 clean:

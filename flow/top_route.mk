@@ -2,13 +2,22 @@
 TOP_RESULTS = $(call results,histogram_unit)
 top_views = CHANNEL_VIEWS_DIR=$(abspath $(TOP_VIEWS))
 
-.PHONY: route-histogram_unit final-histogram_unit check-floorplan-histogram_unit signoff-histogram_unit
+.PHONY: route-histogram_unit final-histogram_unit check-floorplan-histogram_unit signoff-histogram_unit ir-estimate-histogram_unit
+
+# the drop on the placed top, from the partition's recorded sign-off power
+PARTITION_POWER_MW ?= $(shell awk -F, '$$1 == "channel_histogram" && $$2 == "power_mw" {print $$3}' runs/signoff.csv)
+ir-estimate-histogram_unit:
+	mkdir -p $(BUILD)/histogram_unit/ir_estimate
+	set -o pipefail; PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DESIGN_ODB=$(TOP_RESULTS)/3_place.odb \
+		PARTITION_POWER_MW=$(PARTITION_POWER_MW) M8_PITCH=21.6 IR_ESTIMATE_DIR=$(abspath $(BUILD)/histogram_unit/ir_estimate) \
+		$(OPENROAD) flow/histogram_unit/ir_estimate.tcl | tee $(BUILD)/histogram_unit/ir_estimate/ir_estimate.log
 
 # The tree is balanced and timing repaired at the slow corner alone: with
 # both corners in one session a divided clock's latency mixes them, which
 # moved clk_h by 48 ps at the slow corner and made false hold misses at the
 # fast one. The ECO repairs the routed layout one corner a session.
 route-histogram_unit: place-histogram_unit
+	$(MAKE) --no-print-directory ir-estimate-histogram_unit
 	$(call top_orfs,cts grt CORNERS=slow CHANNEL_CLOCK_LATENCY=$$(cat $(abspath $(TOP_VIEWS))/channel_histogram.latency))
 	$(call grt_hold,histogram_unit,$(top_views))
 	$(call top_orfs,route)

@@ -110,8 +110,11 @@ foreach held $::held_macro_pins {
 # test_mode is held by case analysis in both modes, so the flow's repair
 # leaves its net alone, and unbuffered it reached the clock mux selects and
 # the four partitions over the whole die with a 1,097 ps edge at SS (the
-# sign-off slew limit is 320 ps). A buffer beside each partition's pin and
-# one beside the top's own loads hang on a root buffer at the port.
+# sign-off slew limit is 320 ps). It is built as a small tree: a root buffer
+# at the port drives one buffer over each pair of partitions and one beside
+# the top's own loads, and each pair buffer drives a buffer above each of
+# its partitions' pins. With the pair level left out, the root's net crossed
+# the die and read 407 ps.
 set test_port [$block findBTerm test_mode]
 set test_net [$test_port getNet]
 set test_groups [dict create]
@@ -123,20 +126,32 @@ foreach iterm [$test_net getITerms] {
     dict lappend test_groups top $iterm
   }
 }
+if {[dict size $test_groups] != 5} {
+  error "clock.tcl: expected test_mode loads in four partitions and the top, found [dict keys $test_groups]"
+}
 set core [$block getCoreArea]
 proc inside_core {core x y} {
   set x [expr {min(max($x, [$core xMin]), [$core xMax] - [ord::microns_to_dbu 2.0])}]
   set y [expr {min(max($y, [$core yMin]), [$core yMax] - [ord::microns_to_dbu 1.0])}]
   return [list $x $y]
 }
-set port_box [$test_port getBBox]
-lassign [inside_core $core [$port_box xCenter] [$port_box yCenter]] x y
-set test_root [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] test_mode_root]
-$test_root setLocation $x $y
-$test_root setPlacementStatus PLACED
-[$test_root findITerm A] connect $test_net
-set test_root_net [odb::dbNet_create $block test_mode_root_net]
-[$test_root findITerm Y] connect $test_root_net
+proc test_buffer {name master x y input loads} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm Y] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return $output
+}
+
+# group places: the top's loads at their mean, a partition's above its pin
+set places [dict create]
 dict for {group loads} $test_groups {
   set sum_x 0
   set sum_y 0
@@ -148,20 +163,33 @@ dict for {group loads} $test_groups {
   set x [expr {$sum_x / [llength $loads]}]
   set y [expr {$sum_y / [llength $loads]}]
   if {$group ne "top"} {
-    # above the partition's pin, in the strip over the partitions
     set y [expr {[[[lindex $loads 0] getBBox] yMax] + 6 * $row_height}]
   }
-  lassign [inside_core $core $x $y] x y
-  set name test_mode_[string map {. _} $group]
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] $name]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $test_root_net
-  set output [odb::dbNet_create $block ${name}_net]
-  [$buffer findITerm Y] connect $output
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $output
+  dict set places $group [inside_core $core $x $y]
+}
+
+set port_box [$test_port getBBox]
+lassign [inside_core $core [$port_box xCenter] [$port_box yCenter]] x y
+set root_net [test_buffer test_mode_root BUFx8_ASAP7_75t_L $x $y $test_net {}]
+lassign [dict get $places top] x y
+test_buffer test_mode_top BUFx4_ASAP7_75t_L $x $y $root_net [dict get $test_groups top]
+puts "clock.tcl: test_mode_top drives [llength [dict get $test_groups top]] test_mode loads"
+
+set partitions {}
+foreach group [lsort [dict keys $test_groups]] {
+  if {$group ne "top"} {
+    lappend partitions [list $group [lindex [dict get $places $group] 0]]
   }
-  puts "clock.tcl: $name drives [llength $loads] test_mode loads"
+}
+set partitions [lmap entry [lsort -integer -index 1 $partitions] {lindex $entry 0}]
+foreach side {west east} pair [list [lrange $partitions 0 1] [lrange $partitions 2 3]] {
+  lassign [dict get $places [lindex $pair 0]] left_x pair_y
+  lassign [dict get $places [lindex $pair 1]] right_x
+  set pair_net [test_buffer test_mode_$side BUFx8_ASAP7_75t_L [expr {($left_x + $right_x) / 2}] $pair_y $root_net {}]
+  foreach group $pair {
+    lassign [dict get $places $group] x y
+    set name test_mode_[string map {. _} $group]
+    test_buffer $name BUFx4_ASAP7_75t_L $x $y $pair_net [dict get $test_groups $group]
+    puts "clock.tcl: $name behind test_mode_$side drives [llength [dict get $test_groups $group]] test_mode loads"
+  }
 }

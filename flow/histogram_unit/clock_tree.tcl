@@ -63,6 +63,60 @@ set core_root [$core_port getNet]
 lassign [ord::get_die_area] die_left die_bottom die_right die_top
 set middle [ord::microns_to_dbu [expr {($die_left + $die_right) / 2}]]
 
+# wide leaves
+# A leaf whose registers spread along a boundary path (a channel's
+# configuration copy reaches from the registers at the middle to its
+# partition's pins) broke the 60 ps clock slew limit at TT with one buffer.
+# Such a leaf is cut into groups at most 40 um across, each behind a buffer
+# of its own.
+set leaf_span [ord::microns_to_dbu 40.0]
+set split 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [is_register [$iterm getInst]]} {
+      set box [$iterm getBBox]
+      lappend sinks [list $iterm [$box xCenter] [$box yCenter]]
+    }
+  }
+  if {[llength $sinks] < 2} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= $leaf_span} {
+    continue
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set groups {}
+  set group {}
+  foreach sink [lsort -integer -index $axis $sinks] {
+    if {[llength $group] && [lindex $sink $axis] - [lindex $group 0 $axis] > $leaf_span} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $sink
+  }
+  lappend groups $group
+  set count 0
+  foreach group $groups {
+    set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]]] / [llength $group])}]
+    set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]]] / [llength $group])}]
+    insert_clock_buffer $net [lmap sink $group {lindex $sink 0}] clk_leaf_split_${split}_$count $x $y
+    incr count
+  }
+  puts [format "clock_tree: %s, %d sinks over %.1f um, split in %d" [$net getName] [llength $sinks] [ord::dbu_to_microns [expr {max($width, $height)}]] $count]
+  incr split
+}
+puts "clock_tree: $split wide leaves split"
+estimate_parasitics -placement
+
 # result buffers on the nearest clk_h register leaf
 set partitions {}
 foreach held $::held_macro_pins {
@@ -97,22 +151,22 @@ foreach held $::held_macro_pins {
   puts [format "clock_tree: %s/%s on %s, %.1f um away" $inst_name $pin_name [$best getName] $best_span]
 }
 
-# dividers and bypass inputs on the port, ahead of the leaf tree
-set held_loads {}
+# dividers on a buffer of their own at the port, ahead of the leaf tree
+set divider_pins {}
 foreach name $::divider_flops {
   set pin [[$block findInst $name] findITerm CLK]
-  set old [$pin getNet]
-  $pin disconnect
-  $pin connect $core_root
-  lappend held_loads $pin
-  puts "clock_tree: $name/CLK moved from [$old getName] to [$core_root getName]"
+  puts "clock_tree: $name/CLK moved from [[$pin getNet] getName] to clk_divider_buffer"
+  lappend divider_pins $pin
 }
+lassign [[$block findInst [lindex $::divider_flops 0]] getLocation] x y
+set divider_clock [insert_clock_buffer $core_root $divider_pins clk_divider_buffer $x [expr {$y - $row_height}]]
+set held_loads [list [[$block findInst clk_divider_buffer] findITerm A]]
 
-# The dividers were on the leaf tree when the chains were stitched; on the
-# port they shift ahead of the next flop of their chains by the leaf tree's
+# The dividers were on the leaf tree when the chains were stitched; ahead of
+# it they shift ahead of the next flop of their chains by the leaf tree's
 # delay, so each gets a lockup latch on its own clock.
 foreach name $::divider_flops suffix {h q} {
-  insert_divider_lockup [$block findInst $name] $core_root scan_lockup_divider_$suffix
+  insert_divider_lockup [$block findInst $name] $divider_clock scan_lockup_divider_$suffix
 }
 set muxes {}
 foreach wrapper {clk_h_mux clk_q_mux} {
@@ -248,6 +302,26 @@ foreach wrapper {clk_h_mux clk_q_mux} {
   $pin connect $best
   puts [format "clock_tree: %s/B1 on %s, %.1f ps against %.1f ps" [$mux getName] [$best getName] [driver_arrival $best] $target]
 }
+estimate_parasitics -placement
+
+# branches left without loads
+# Moving the dividers and the bypass inputs off the leaf tree empties some of
+# its leaves. Their buffers are removed, up to the first net with a load.
+proc remove_empty_branch {root} {
+  foreach net [tree_nets $root] {
+    set driver [$net getFirstOutput]
+    if {$net eq $root || $driver eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] > 1} {
+      continue
+    }
+    set inst [$driver getInst]
+    puts "clock_tree: removed [$inst getName], which drove nothing"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    return 1
+  }
+  return 0
+}
+while {[remove_empty_branch $core_root]} {}
 estimate_parasitics -placement
 
 report_clock_latency

@@ -39,9 +39,9 @@ export ABC_AREA = 0
 
 # floorplan
 # four 49.14 um partitions and three 8 um channels with 2 um either side, and
-# a north strip of 52 um above the 185.76 um partitions standing 4 um up
-export DIE_AREA = 0 0 224.64 241.92
-export CORE_AREA = 1.08 1.08 223.56 240.84
+# a north strip of 52 um above the 166.05 um partitions standing 4 um up
+export DIE_AREA = 0 0 224.64 222.21
+export CORE_AREA = 1.08 1.08 223.56 221.13
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/histogram_unit/floorplan.tcl
 export MACRO_ROWS_HALO_X = 4.0
 export MACRO_ROWS_HALO_Y = 1.08
