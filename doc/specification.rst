@@ -103,9 +103,10 @@ Correction and merge
 
 Returns
    The top registers each partition's stream on clk_h. A ``peak_tracker`` per
-   channel keeps the two previous merged rates to test for a local maximum
-   and inserts each maximum into a four-entry sorted list in one clk_h cycle,
-   so the returns are complete two cycles after bin 511 arrives. Each entry
+   channel registers the stream once more, keeps the two previous merged
+   rates to test for a local maximum and inserts each maximum into a
+   four-entry sorted list in one clk_h cycle, so the returns are complete
+   three cycles after bin 511 arrives. Each entry
    holds a return in the 32-bit format of Interface, Outbound packets,
    including the level saturation bits of its bin. The tracker also sums the
    512 merged rates (25 bits) for the channel's mean rate.
@@ -423,7 +424,7 @@ Pipeline and budgets
      - 2 (one register on each side)
    * - local maximum and sorted insert
      - clk_h
-     - 2
+     - 3 (input register, compare, insert)
    * - power selection and energy command register
      - clk_h, clk_q
      - at most 4 clk_h cycles
@@ -455,16 +456,16 @@ Power-selection loop
       * - top input register
         - 1
       * - local maximum and insert
-        - 2
+        - 3
       * - power selection and clk_q output register
         - 4
       * - total
-        - 534
+        - 535
       * - reserve
-        - 6
+        - 5
 
    Beyond the 512 cycles of the stream with its first read, the latencies
-   take 22 of the 28 cycles. The testbench's sustained workload prints the
+   take 23 of the 28 cycles. The testbench's sustained workload prints the
    worst loop as ``FIGURE max_loop_clk_h``.
 
 Bin-update loop
@@ -543,6 +544,24 @@ Clock skew and insertion delay
    of the 170 ps between SS and FF must also stay within the 80 ps, so the
    crossings are checked at both corners.
 
+   At the top the two dividers hang on a clock buffer of their own under the
+   ``clk_core`` port, ahead of the leaf tree, so that no register sits on the
+   port net. The buffer delays the divided clocks by one buffer, and the
+   top's tree script balances the mean arrivals of the clk_core, clk_h and
+   clk_q registers and the partitions' boundary registers after it is in
+   place, so the crossings keep their margin.
+
+Domain skew
+   A domain's skew is taken over its leaf registers: the registers and macro
+   clock pins that the domain clocks, after its clock gates. The divider
+   registers (``div_q`` in each partition, ``div_q`` and ``q_state`` at the
+   top) are the roots of the divided clocks and are clocked ahead of the
+   clk_core leaf tree on purpose, so that the divided clocks meet their
+   insertion ceiling. The crossing-skew report lists them apart with their
+   clock arrival and leaves them out of the clk_core domain's skew. Every
+   data path into and out of them is still timed by STA, at both levels and
+   flat.
+
 Port budgets at the top
    A budget is the share of the period left outside the unit, counted from
    the mean clock arrival at the port registers. The inside keeps the rest
@@ -603,46 +622,53 @@ Port budgets of the partition
 Floorplan
 ---------
 
-The first outline follows the data flow from the event ports at the south
-edge to the streams at the north. It rests on the instance estimates, and
-the first synthesis corrects it. The run record gives the corrected outline.
+The outline follows the data flow from the event ports at the south edge to
+the streams at the north. The partition's outline is set by 56% utilization
+of its finished cells and level memories, in whole rows of the 0.27 um row
+height over a core of 890 sites (48.06 um), with die margins of 0.54 um east
+and west and 1.08 um north and south.
 
 .. list-table::
    :header-rows: 1
 
-   * - Partition
+   * - Partition (finished cells of run 007)
      - Figure
-   * - cell instances (estimate)
-     - 22,000
-   * - mean cell area (estimate)
-     - 0.12 um2
-   * - cell area
-     - 2,640 um2
-   * - level memories, 4 of 8.36 x 33.6 um
-     - 1,123.6 um2
-   * - cells and macros
-     - 3,763.6 um2
-   * - core area at 56% utilization
-     - 6,720.7 um2
-   * - outline
-     - 48 x 140 um
+   * - placed cells, taps and hold buffers
+     - 3,572.6 um2
+   * - level memories, 3 of 8.36 x 33.6 um
+     - 842.7 um2
+   * - cells and memories
+     - 4,415 um2
+   * - core area at 56%
+     - 7,884 um2
+   * - rows on a 48.06 um core
+     - 607.6, rounded down to 607
+   * - core, 607 rows
+     - 48.06 x 163.89 um, 7,876.6 um2, 56.06%
+   * - die
+     - 49.14 x 166.05 um, 8,159.7 um2
+
+Rounding up to 608 rows would give 55.96% and a die of 8,173 um2, over the
+8,170 um2 goal. The placed partition reads about 1.5 points below its
+finished figure, because the tree, the hold buffers and the ECO come later
+(49.3% placed against 50.6% finished in run 007), so the finished layout is
+judged against 56% and the placed one against the outline and a floor.
 
 .. list-table::
    :header-rows: 1
 
    * - Die
      - Figure
-   * - width: 4 um margin, four partitions of 48 um, three 8 um channels,
-       4 um margin
-     - 224 um
-   * - height: 4 um under the partitions, 140 um partitions, 4 um channel,
-       52 um top strip
-     - 200 um
+   * - width: margins of about 2.1 um, four partitions of 49.14 um, three
+       channels of 7.98 um
+     - 224.64 um
+   * - height: 4 um under the partitions, 166.05 um partitions, 52.16 um top
+       strip
+     - 222.21 um
    * - top strip: 42 um result buffers and 10 um for halo and routing
-     - 52 um
-   * - top strip use: 1,920 um2 of cells (16,000 x 0.12 um2) and 1,404.5 um2
-       of buffers over 224 x 52 um
-     - 28.5%
+     - 52.16 um
+   * - die area (goal 50,000 um2)
+     - 49,917 um2
 
 The partitions stand in a row 4 um above the south edge, 8 um apart, with
 each partition's event ports on the die edge beneath it. The strip is set
@@ -737,6 +763,44 @@ their drops add.
 The logic's own power comes from the sign-off power run on the testbench's
 sustained workload and adds to these currents.
 
+Top grid
+   The top's drop analysis takes each partition as a black box that draws its
+   whole power at the middle of its M5 supply pins. At the 16.96 mW of run 007
+   and 0.7 V that is 24.2 mA, or 2.7 mA in each of the partition's nine pins
+   of a rail. Run 008's pins of 0.12 um (3.9 ohm/um of M5) met the top's M6
+   straps 2.3 um from the middle, and the pin, its via array and the path to
+   the feed points dropped 25.1 mV (3.58%), against 14 mV (2%) for the top.
+   So the grid is sized from that current:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Layer
+        - Use
+        - Width
+        - Pitch per rail
+      * - M5, partition
+        - supply pins, nine a rail
+        - 0.312 um
+        - 5.4 um
+      * - M6, top
+        - straps across the die, a VDD and VSS pair at each partition's
+          middle
+        - 0.288 um
+        - 5.4 um
+      * - M7, top
+        - straps across the die, fed by the chip
+        - 0.544 um
+        - 5.4 um
+
+   Every crossing of a partition's M5 pins with the top's M6 straps has a via
+   array, and the chip feeds every crossing of the top's M7 straps with its
+   own M8 straps at the pitch of Integration notes, Supply. The flow's
+   estimate (``make ir-estimate-histogram_unit``, which loads the black boxes
+   as the sign-off analysis does) read 3.58% on run 008's layout, and 1.21%
+   on the same floorplan with 0.288 um pins and these top straps. The partition keeps its own 1%,
+   which the wider pins only lower.
+
 SLVT cells are at most 32% of the instances at each level, which is about
 7,040 per partition and 5,120 at the top at the estimated counts.
 
@@ -802,6 +866,13 @@ it. Changes since the freeze:
        earlier, so that the dividers still start at edge 12
      - partition sign-off port skew of run 005: 379 ps at SS against 44 ps,
        the divider, clocked ahead of the leaf tree, capturing ``rst_div``
+   * - d53b2ed
+     - the peak tracker registers its input on clk_h ahead of the neighbour
+       compare, which adds one clk_h cycle to the power-selection loop
+     - top setup of run 008 at SS: -41.7 ps before the ECO and -4.9 ps after
+       it, from the boundary register ``stream_rate`` to the sorted list
+       ``kept``. The boundary registers load where clk_h falls, so the path
+       has exactly one core period, and a multicycle would be false there.
 
 .. |rst_core_min| replace:: one clk_core period (888.9 ps)
 .. |rst_fab_min| replace:: one clk_fab period (1.25 ns)
