@@ -215,3 +215,64 @@ gives wrong results in a rare case or leaves a budget short.
        registers move together (Interface, Registers).
      - bench run ``config_atomic``; model test
        ``test_case5_configuration_applied_whole_at_frame_start``
+
+Closure review
+--------------
+
+The closure plan after runs 007 and 008 was reviewed against the budgets
+in the same way. Each finding below changed the plan before the runs that
+cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR1
+     - Run 008 was finished on run 007's views, which hold the partition's
+       351.8 ps boundary latency, and still read about 20 ps worse flat than
+       on the timing model at the boundary (hold -20.3 ps, setup -21.5 ps at
+       SS). Balancing the top's tree moves the model and the flat figures
+       together, so a repair on the model alone leaves about -20 ps flat.
+     - serious
+     - The flat and model reports of the two paths are compared arc by arc,
+       and the gap is closed where it arises (Integration notes, Clock
+       latency, states the boundary latency at SS and FF).
+     - flat timing on runs 009 and 010 (``make check-flat-timing``)
+   * - CR2
+     - The 56% goal comes from finished areas. A placed partition reads
+       about 1.5 points lower (49.3% placed, 50.6% finished in run 007), so
+       a CI check of 56% on the placed block would fail every landing.
+     - serious
+     - The finished layout is judged against 56%
+       (``make check-floorplan-figures``), and CI holds the placed block to
+       the outline and a floor below 56%.
+     - run 009; the floorplan check in CI
+   * - CR3
+     - 4,415 um2 at 56% over a 48.06 um core is 607.6 rows. 608 rows give
+       a die of 8,173 um2, over the 8,170 um2 goal, and 55.96%.
+     - minor
+     - 607 rows: a 163.89 um core, a die of 8,159.7 um2 and 56.06%, with
+       the rounding stated in Specification, Floorplan.
+     - run 009 (``die_area_um2`` goal)
+   * - CR4
+     - The top's feed points were fixed rows in its sign-off configuration,
+       up to y = 233.28 um. On the 222 um die they fall on no strap, and the
+       drop analysis cannot run.
+     - minor
+     - The sign-off target writes the feed points from the built grid
+       (``make power-sources-histogram_unit``), and Integration notes,
+       Supply, states them per rail.
+     - run 010 (``ir`` at sign-off)
+   * - CR5
+     - A buffer between the ``clk_core`` port and the dividers delays the
+       divided clocks by about one buffer, against 20.2 ps of crossing
+       margin at SS (59.8 ps worst against 80 ps).
+     - risk
+     - The top's tree script balances the clock groups after the buffer is
+       in place, and the crossings are checked again at SS and FF.
+     - run 010 (``make check-crossing-skew``)
