@@ -38,12 +38,34 @@ ci-function-top:
 ci-function-partition:
 	signoff run signoff/channel_histogram.toml --only lock,design,bench --out $(CI_OUT)/channel_histogram -j 2
 
-# the partition through global placement with its checks, then placed, its
-# floorplan and scan held to the targets, and both levels' constraints judged early
+# The partition is synthesized once. Its placement with the checks, and the
+# top's synthesis on a Liberty view of the synthesized partition, then run
+# side by side, and the top's constraints are judged early on the placed
+# partition's views. Threads: 6 for the top's function, 2 for the
+# partition's, 7 for the flow.
+CI_FLOW_CORES ?= 7
+VIEWS_SYNTH = $(BUILD)/views_synth
 ci-flow:
-	$(MAKE) --no-print-directory ci-place NUM_CORES=8
-	$(MAKE) --no-print-directory place-channel_histogram NUM_CORES=8
+	$(MAKE) --no-print-directory synth-channel_histogram NUM_CORES=$(CI_FLOW_CORES)
+	mkdir -p $(CI_OUT); status=0; \
+	$(MAKE) --no-print-directory ci-flow-partition > $(CI_OUT)/ci-flow-partition.log 2>&1 & partition=$$!; \
+	$(MAKE) --no-print-directory ci-flow-top-synth > $(CI_OUT)/ci-flow-top-synth.log 2>&1 || status=1; \
+	wait $$partition || status=1; \
+	cat $(CI_OUT)/ci-flow-partition.log $(CI_OUT)/ci-flow-top-synth.log; \
+	exit $$status
+	signoff run signoff/histogram_unit.toml --early $(TOP_SYNTH) -D channel_views=$(VIEWS) --out $(CI_OUT)/early_histogram_unit -j 4
+
+.PHONY: ci-flow-partition ci-flow-top-synth
+ci-flow-partition:
+	$(MAKE) --no-print-directory ci-place NUM_CORES=$(CI_FLOW_CORES)
+	$(MAKE) --no-print-directory views-channel_histogram NUM_CORES=$(CI_FLOW_CORES)
 	openroad -python -exit scripts/check_floorplan.py channel_histogram $(CHANNEL_PLACED)
 	signoff run signoff/channel_histogram.toml --early $(CHANNEL_PLACED) --out $(CI_OUT)/early_channel_histogram -j 4
-	$(MAKE) --no-print-directory synth-histogram_unit NUM_CORES=8 TOP_VIEWS_TARGET=views-channel_histogram TOP_VIEWS=$(VIEWS)
-	signoff run signoff/histogram_unit.toml --early $(TOP_SYNTH) -D channel_views=$(VIEWS) --out $(CI_OUT)/early_histogram_unit -j 4
+
+# the top's netlist alone, which needs no layout view of the partition
+ci-flow-top-synth: $(BUILD)/histogram_unit/fakeram_256x64_fast.lib
+	mkdir -p $(VIEWS_SYNTH)
+	DESIGN_ODB=$(call results,channel_histogram)/1_synth.odb SDC_FUNC=$(CURDIR)/constraints/channel_histogram.func.sdc \
+		VIEW_CORNER=slow VIEWS=$(abspath $(VIEWS_SYNTH)) VIEWS_LIBERTY_ONLY=1 \
+		openroad -no_init -threads 1 -exit flow/lib/write_views.tcl
+	$(call orfs,histogram_unit,$(TOP_SYNTH) CHANNEL_VIEWS_DIR=$(abspath $(VIEWS_SYNTH)) NUM_CORES=1)

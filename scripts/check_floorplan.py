@@ -12,9 +12,11 @@ import tomllib
 import odb
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-# the specification's 56% is a ceiling for the finished block; a placed block
-# below 45% would waste the die
-PARTITION_UTILIZATION = (45.0, 56.0)
+# The specification's 56% is the finished block's figure, which the tree, the
+# hold buffers and the ECO raise by about 1.5 points after placement, so the
+# placed block is held to its outline and to a floor below 56%.
+PARTITION_UTILIZATION = (54.5, 56.0)
+PARTITION_CORE_UM2 = 7884.0
 TOP_STRIP_UM = 52.0
 PARTITION_ROW_UM = (4.0, 8.0)
 
@@ -236,6 +238,8 @@ def partition(block, macros, settings):
     percent = utilization(block, macros)
     low, high = PARTITION_UTILIZATION
     check(low <= percent <= high, f"utilization {percent:.1f}% within {low} to {high}%")
+    core_area = area(block, block.getCoreArea())
+    check(core_area <= PARTITION_CORE_UM2, f"core {core_area:.1f} um2, at most {PARTITION_CORE_UM2:.0f} um2")
     dbu = block.getDbUnitsPerMicron()
     keep_outs(block, macros, float(settings["MACRO_ROWS_HALO_X"]) * dbu, float(settings["MACRO_ROWS_HALO_Y"]) * dbu)
     pin_sides(block, lambda name: "south" if name.startswith("ev_") else "north")

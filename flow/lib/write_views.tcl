@@ -22,6 +22,8 @@ estimate_parasitics -placement
 
 set design [[ord::get_db_block] getName]
 write_timing_model -library_name ${design}_$corner $::env(VIEWS)/${design}_$corner.lib
-if {$corner eq "slow"} {
+# a synthesized netlist has no layout, and its Liberty alone serves the
+# top's synthesis
+if {$corner eq "slow" && ![info exists ::env(VIEWS_LIBERTY_ONLY)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/$design.lef
 }
