@@ -6,68 +6,14 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # divider clock path
-# The flop output reaches the bypass mux through the buffer and inverter that
-# also drive h_phase, behind the nets that placement kept from buffering. A
-# clock inverter of its own drives the mux, so the h_phase nets become plain
-# data nets that repair may buffer, and only the two short clock nets stay kept.
+source [file dirname [info script]]/../lib/clock_tree_procs.tcl
 set divider_mux [get_cells -hierarchical *u_clk_h_mux.u_mux]
 if {[llength $divider_mux] != 1} {
   error "clock.tcl: expected one divider mux, found [llength $divider_mux]"
 }
 set mux_inst [$block findInst [get_full_name $divider_mux]]
-set mux_input [$mux_inst findITerm A1]
-set net [$mux_input getNet]
-set inversions 0
-while {1} {
-  $net setDoNotTouch 0
-  set driver [$net getFirstOutput]
-  set inst [$driver getInst]
-  set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
-    break
-  }
-  if {[string match INV* $master]} {
-    incr inversions
-  } elseif {![string match BUF* $master]} {
-    error "clock.tcl: unexpected $master [$inst getName] on the divider's clock path"
-  }
-  set net [[$inst findITerm A] getNet]
-}
-set divider $inst
-set divider_output $net
+set divider [split_divider_output $mux_inst divider_data_buffer divider_data divider_clock_inverter divider_clock]
 set ::divider_flop [$divider getName]
-if {[[$driver getMTerm] getName] ne "QN" || $inversions % 2 != 1} {
-  error "clock.tcl: the divider's clock path does not invert its QN"
-}
-
-# the data loads of QN move behind a buffer of their own
-set data_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] divider_data_buffer]
-lassign [$divider getLocation] x y
-$data_buffer setLocation $x $y
-$data_buffer setPlacementStatus PLACED
-set h_phase_net [odb::dbNet_create $block divider_data]
-foreach iterm [$divider_output getITerms] {
-  if {[$iterm isOutputSignal]} {
-    continue
-  }
-  $iterm disconnect
-  $iterm connect $h_phase_net
-}
-[$data_buffer findITerm A] connect $divider_output
-[$data_buffer findITerm Y] connect $h_phase_net
-
-set clock_inverter [odb::dbInst_create $block [$db findMaster INVx3_ASAP7_75t_L] divider_clock_inverter]
-lassign [$mux_inst getLocation] x y
-$clock_inverter setLocation $x $y
-$clock_inverter setPlacementStatus PLACED
-[$clock_inverter findITerm A] connect $divider_output
-set divider_clock [odb::dbNet_create $block divider_clock]
-[$clock_inverter findITerm Y] connect $divider_clock
-$mux_input disconnect
-$mux_input connect $divider_clock
-$divider_output setDoNotTouch 1
-$divider_clock setDoNotTouch 1
-puts "clock.tcl: [$divider getName] drives the divider mux through divider_clock_inverter"
 
 # memory clock gates
 # The gates in front of the level memories would sit on the root's macro

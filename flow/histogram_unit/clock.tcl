@@ -6,10 +6,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # divider clock paths
-# Each divider flop reaches its bypass mux through the buffers and inverters
-# that also drive h_phase and q_phase, behind nets that placement kept from
-# buffering. A clock inverter of its own drives the mux, so the phase nets
-# become plain data nets that repair may buffer.
+# The dividers and their muxes sit beside the clock port, which feeds both
+# ahead of the tree.
+source [file dirname [info script]]/../lib/clock_tree_procs.tcl
 set ::divider_flops {}
 set port_box [[$block findBTerm clk_core] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
@@ -22,63 +21,13 @@ foreach wrapper {clk_h_mux clk_q_mux} {
     error "clock.tcl: expected one $wrapper, found [llength $mux]"
   }
   set mux_inst [$block findInst [get_full_name $mux]]
-  set mux_input [$mux_inst findITerm A1]
-  set net [$mux_input getNet]
-  set inversions 0
-  while {1} {
-    $net setDoNotTouch 0
-    set driver [$net getFirstOutput]
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
-      break
-    }
-    if {[string match INV* $master]} {
-      incr inversions
-    } elseif {![string match BUF* $master]} {
-      error "clock.tcl: unexpected $master [$inst getName] on the path to $wrapper"
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  if {[[$driver getMTerm] getName] ne "QN" || $inversions % 2 != 1} {
-    error "clock.tcl: the path to $wrapper does not invert its divider's QN"
-  }
-  set divider $inst
-  set divider_output $net
+  set divider [split_divider_output $mux_inst ${wrapper}_data_buffer ${wrapper}_data ${wrapper}_inverter ${wrapper}_clock]
   lappend ::divider_flops [$divider getName]
-
-  # divider and mux beside the clock port, which feeds both ahead of the tree
   $divider setLocation [expr {$port_x + $offset}] [expr {$top_row - $row_height}]
   $mux_inst setLocation [expr {$port_x + $offset}] [expr {$top_row - 2 * $row_height}]
+  [$block findInst ${wrapper}_data_buffer] setLocation {*}[$divider getLocation]
+  [$block findInst ${wrapper}_inverter] setLocation {*}[$mux_inst getLocation]
   set offset [ord::microns_to_dbu 1.0]
-
-  set data_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] ${wrapper}_data_buffer]
-  lassign [$divider getLocation] x y
-  $data_buffer setLocation $x $y
-  $data_buffer setPlacementStatus PLACED
-  set phase_net [odb::dbNet_create $block ${wrapper}_data]
-  foreach iterm [$divider_output getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    $iterm disconnect
-    $iterm connect $phase_net
-  }
-  [$data_buffer findITerm A] connect $divider_output
-  [$data_buffer findITerm Y] connect $phase_net
-
-  set clock_inverter [odb::dbInst_create $block [$db findMaster INVx3_ASAP7_75t_L] ${wrapper}_inverter]
-  lassign [$mux_inst getLocation] x y
-  $clock_inverter setLocation $x $y
-  $clock_inverter setPlacementStatus PLACED
-  [$clock_inverter findITerm A] connect $divider_output
-  set divider_clock [odb::dbNet_create $block ${wrapper}_clock]
-  [$clock_inverter findITerm Y] connect $divider_clock
-  $mux_input disconnect
-  $mux_input connect $divider_clock
-  $divider_output setDoNotTouch 1
-  $divider_clock setDoNotTouch 1
-  puts "clock.tcl: [$divider getName] drives $wrapper through ${wrapper}_inverter"
 }
 
 # macro clock pins

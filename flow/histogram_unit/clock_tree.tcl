@@ -306,44 +306,11 @@ estimate_parasitics -placement
 
 # branches left without loads
 # Moving the dividers and the bypass inputs off the leaf tree empties some of
-# its leaves. Their buffers are removed, up to the first net with a load.
-proc remove_empty_branch {root} {
-  foreach net [tree_nets $root] {
-    set driver [$net getFirstOutput]
-    if {$net eq $root || $driver eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] > 1} {
-      continue
-    }
-    set inst [$driver getInst]
-    puts "clock_tree: removed [$inst getName], which drove nothing"
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    return 1
-  }
-  return 0
-}
+# its leaves.
 while {[remove_empty_branch $core_root]} {}
 estimate_parasitics -placement
 
 report_clock_latency
 
-# port budgets follow the built tree
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
-# repair
-# The hold delay cells are barred by the platform's list of cells, which
-# takes in every *xp* name. The result buffers' 50 ps input hold needs them.
-unset_dont_use [get_lib_cells */HB*]
-repair_timing_helper -setup
-repair_timing_helper -hold
-detailed_placement
-check_placement -verbose
-global_connect
-estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+# repair against the built tree
+repair_after_tree $::env(SDC_FUNC)

@@ -95,3 +95,106 @@ proc insert_divider_lockup {divider clock_net name} {
   }
   [$lockup findITerm D] connect $input
 }
+
+# A divider flop reaches its bypass mux through the buffers and inverters
+# that also drive its phase enable, behind nets that placement kept from
+# buffering. A clock inverter of its own then drives the mux, so the phase
+# nets become plain data nets that repair may buffer, and only the two short
+# clock nets stay kept. Returns the divider.
+proc split_divider_output {mux_inst data_buffer_name data_net_name inverter_name clock_net_name} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set mux_input [$mux_inst findITerm A1]
+  set net [$mux_input getNet]
+  set inversions 0
+  while {1} {
+    $net setDoNotTouch 0
+    set driver [$net getFirstOutput]
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      break
+    }
+    if {[string match INV* $master]} {
+      incr inversions
+    } elseif {![string match BUF* $master]} {
+      error "split_divider_output: unexpected $master [$inst getName] on the path to [$mux_inst getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  if {[[$driver getMTerm] getName] ne "QN" || $inversions % 2 != 1} {
+    error "split_divider_output: the path to [$mux_inst getName] does not invert its divider's QN"
+  }
+  set divider $inst
+  set divider_output $net
+
+  # the data loads of QN move behind a buffer of their own
+  set data_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] $data_buffer_name]
+  lassign [$divider getLocation] x y
+  $data_buffer setLocation $x $y
+  $data_buffer setPlacementStatus PLACED
+  set data_net [odb::dbNet_create $block $data_net_name]
+  foreach iterm [$divider_output getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $data_net
+  }
+  [$data_buffer findITerm A] connect $divider_output
+  [$data_buffer findITerm Y] connect $data_net
+
+  set clock_inverter [odb::dbInst_create $block [$db findMaster INVx3_ASAP7_75t_L] $inverter_name]
+  lassign [$mux_inst getLocation] x y
+  $clock_inverter setLocation $x $y
+  $clock_inverter setPlacementStatus PLACED
+  [$clock_inverter findITerm A] connect $divider_output
+  set divider_clock [odb::dbNet_create $block $clock_net_name]
+  [$clock_inverter findITerm Y] connect $divider_clock
+  $mux_input disconnect
+  $mux_input connect $divider_clock
+  $divider_output setDoNotTouch 1
+  $divider_clock setDoNotTouch 1
+  puts "split_divider_output: [$divider getName] drives [$mux_inst getName] through $inverter_name"
+  return $divider
+}
+
+# tree buffers whose output net has no load, removed one at a time up to the
+# first net that still has one; returns 1 when one was removed
+proc remove_empty_branch {root} {
+  foreach net [tree_nets $root] {
+    set driver [$net getFirstOutput]
+    if {$net eq $root || $driver eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] > 1} {
+      continue
+    }
+    set inst [$driver getInst]
+    puts "remove_empty_branch: [$inst getName] drives nothing and is removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    return 1
+  }
+  return 0
+}
+
+# timing repair against the built tree, with port budgets that follow it
+# The hold delay cells are barred by the platform's list of cells, which
+# takes in every *xp* name. The macros' 50 ps input hold needs them.
+proc repair_after_tree {sdc} {
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  estimate_parasitics -placement
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+
+  unset_dont_use [get_lib_cells */HB*]
+  repair_timing_helper -setup
+  repair_timing_helper -hold
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  estimate_parasitics -placement
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}

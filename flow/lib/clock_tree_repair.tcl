@@ -163,33 +163,13 @@ $bypass_pin connect $best
 puts "clock_tree_repair: $mux_name/B1 moved from [$bypass_net getName] to [$best getName]"
 
 # buffers left without loads by the moves
-foreach net [list $divider_clock $bypass_net] {
-  while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-    set driver [[$net getFirstOutput] getInst]
-    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
-      break
-    }
-    puts "clock_tree_repair: [$driver getName] drives nothing now and is removed"
-    set input_net [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $input_net
-  }
-}
+while {[remove_empty_branch $core_root]} {}
 
 estimate_parasitics -placement
 foreach clock {clk_core clk_h} {
   puts [format "clock_tree_repair: %s mean register arrival %.1f ps" $clock [mean_arrival $clock]]
 }
 report_clock_latency
-
-# port budgets follow the built tree
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
-report_tns
 
 # memory write masks on nets of their own
 # A lane select register drives its sixteen write-mask pins on the net that
@@ -237,16 +217,5 @@ foreach inst [$block getInsts] {
 puts "clock_tree_repair: $mask_buffers write-mask buffers"
 estimate_parasitics -placement
 
-# repair
-# The hold delay cells are barred by the platform's list of cells, which
-# takes in every *xp* name. The memories' 50 ps input hold needs them.
-unset_dont_use [get_lib_cells */HB*]
-repair_timing_helper -setup
-repair_timing_helper -hold
-detailed_placement
-check_placement -verbose
-global_connect
-estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+# repair against the built tree
+repair_after_tree $::env(SDC_FUNC)
