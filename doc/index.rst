@@ -19,3 +19,8 @@ Integration notes
 
 Design review
    The faults found in the plan, their fixes and the tests that cover them.
+
+Reports
+   The crossing-skew report and the loop-latency report, generated from the
+   last layouts and bench runs that they name (``reports/crossing_skew`` and
+   ``reports/loop_latency``).

@@ -558,9 +558,11 @@ Domain skew
    top) are the roots of the divided clocks and are clocked ahead of the
    clk_core leaf tree on purpose, so that the divided clocks meet their
    insertion ceiling. The crossing-skew report lists them apart with their
-   clock arrival and leaves them out of the clk_core domain's skew. Every
-   data path into and out of them is still timed by STA, at both levels and
-   flat.
+   clock arrival and leaves them out of the clk_core domain's skew, with the
+   scan lockup latch that follows each divider on its chain, which is
+   clocked with the divider so that the next flop on the leaf tree takes the
+   shifted bit. Every data path into and out of them is still timed by STA,
+   at both levels and flat.
 
 Port budgets at the top
    A budget is the share of the period left outside the unit, counted from

@@ -24,18 +24,31 @@ PARTITION_PLACED_ODB ?= $(PARTITION_RESULTS)/3_place.odb
 TOP_PLACED_ODB ?= $(TOP_RESULTS)/3_place.odb
 
 CROSSING_SKEW_REPORT ?= $(BUILD)/reports/crossing_skew.rpt
+CROSSING_SKEW_DATA ?= $(BUILD)/reports/crossing_skew
 LOOP_LATENCY_REPORT ?= $(BUILD)/reports/loop_latency.rpt
+
+# the loop latency's bench and gate-level runs, as signoff leaves them
+LOOP_TOP_OUT ?= $(SIGNOFF_OUT)/$(TOP_NAME)
+LOOP_PARTITION_OUT ?= $(SIGNOFF_OUT)/$(PARTITION_NAME)
+
+# generated summaries for the documents, named after the run they measure
+REPORT_RUN ?= the last make signoff
+CROSSING_SKEW_SUMMARY ?= doc/reports/crossing_skew.rst
+LOOP_LATENCY_SUMMARY ?= doc/reports/loop_latency.rst
+
+# a Tcl test input sourced into each flat session, for showing that a check fails
+FLAT_INJECT ?=
 
 flat_inputs = --top $(TOP_NAME) --partition $(PARTITION_NAME) \
 	--top-netlist $(TOP_FINAL_NETLIST) --partition-netlist $(PARTITION_FINAL_NETLIST) \
 	--top-spef $(TOP_SPEF_DIR)/$(2).spef --partition-spef $(PARTITION_SPEF_DIR)/$(2).spef \
-	--mode $(1) --corner $(2) --sdc constraints/$(TOP_NAME).$(1).sdc
+	--mode $(1) --corner $(2) --sdc constraints/$(TOP_NAME).$(1).sdc $(if $(FLAT_INJECT),--inject $(FLAT_INJECT))
 
-CHECKS = check-four-state-reset check-scan-shift check-flat-timing check-crossing-skew \
+CHECKS = check-four-state-reset check-scan-shift check-flat-timing report-crossing-skew \
 	check-insertion-delay check-floorplan-figures check-vt-mix check-clock-slew \
 	report-loop-latency
 
-.PHONY: $(CHECKS)
+.PHONY: $(CHECKS) check-crossing-skew
 
 check-four-state-reset:
 	python3 scripts/four_state_reset.py --design design.json --work $(BUILD)/scripts/four_state
@@ -55,14 +68,25 @@ check-flat-timing:
 # crossings among the core clocks exist in the functional mode only, and are
 # checked at both corners because the divided branches spread differently
 check-crossing-skew:
-	mkdir -p $(dir $(CROSSING_SKEW_REPORT))
-	rm -f $(CROSSING_SKEW_REPORT)
+	mkdir -p $(dir $(CROSSING_SKEW_REPORT)) $(dir $(CROSSING_SKEW_DATA))
+	rm -f $(CROSSING_SKEW_REPORT) $(foreach corner,$(CHECK_CORNERS),$(CROSSING_SKEW_DATA).$(corner).data)
 	status=0; for corner in $(CHECK_CORNERS); do \
 		python3 scripts/flat_sta.py crossing_skew $(call flat_inputs,func,$$corner) \
-			--report $(CROSSING_SKEW_REPORT).$$corner --work $(BUILD)/scripts/flat || status=1; \
+			--report $(CROSSING_SKEW_REPORT).$$corner --data $(CROSSING_SKEW_DATA).$$corner.data \
+			--work $(BUILD)/scripts/flat || status=1; \
 		if [ -f $(CROSSING_SKEW_REPORT).$$corner ]; then \
 			cat $(CROSSING_SKEW_REPORT).$$corner >> $(CROSSING_SKEW_REPORT); rm $(CROSSING_SKEW_REPORT).$$corner; fi; \
 	done; exit $$status
+
+# the same sessions, then the summary from their figures, which fails on a
+# figure over its limit or a corner that did not finish
+report-crossing-skew:
+	@test -n "$(REPORT_RUN)" || { echo "report-crossing-skew: FAIL: no run name, give REPORT_RUN"; exit 1; }
+	status=0; $(MAKE) --no-print-directory check-crossing-skew || status=1; \
+	python3 scripts/flat_sta.py crossing_report --run "$(REPORT_RUN)" \
+		$(foreach corner,$(CHECK_CORNERS),--data $(CROSSING_SKEW_DATA).$(corner).data) \
+		--full-report $(CROSSING_SKEW_REPORT) --summary $(CROSSING_SKEW_SUMMARY) || status=1; \
+	exit $$status
 
 check-insertion-delay:
 	python3 scripts/flat_sta.py insertion_delay $(call flat_inputs,func,SS) --work $(BUILD)/scripts/flat
@@ -83,7 +107,10 @@ check-clock-slew:
 			--work $(BUILD)/scripts/flat || status=1; \
 	done; done; exit $$status
 
-# the loop latency that the top's sign-off bench measured, run by run
+# the loop latency that the sign-off benches measured, run by run, on RTL
+# and on each level's final netlist
 report-loop-latency:
-	python3 scripts/loop_latency.py --bench $(SIGNOFF_OUT)/$(TOP_NAME)/bench \
-		--limits signoff/$(TOP_NAME).limits.toml --report $(LOOP_LATENCY_REPORT)
+	@test -n "$(REPORT_RUN)" || { echo "report-loop-latency: FAIL: no run name, give REPORT_RUN"; exit 1; }
+	python3 scripts/loop_latency.py --level $(TOP_NAME)=$(LOOP_TOP_OUT) --level $(PARTITION_NAME)=$(LOOP_PARTITION_OUT) \
+		--limits signoff/$(TOP_NAME).limits.toml --run "$(REPORT_RUN)" \
+		--report $(LOOP_LATENCY_REPORT) --summary $(LOOP_LATENCY_SUMMARY)

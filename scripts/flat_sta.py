@@ -59,25 +59,8 @@ def run_sta(check, script, environment, timeout, log):
     return result.stdout
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("check", choices=CHECKS)
-    parser.add_argument("--mode", required=True)
-    parser.add_argument("--corner", required=True)
-    parser.add_argument("--top", default="histogram_unit")
-    parser.add_argument("--partition", default="channel_histogram")
-    parser.add_argument("--top-netlist", required=True)
-    parser.add_argument("--top-spef", required=True)
-    parser.add_argument("--partition-netlist", required=True)
-    parser.add_argument("--partition-spef", required=True)
-    parser.add_argument("--sdc", required=True)
-    parser.add_argument("--report", default="")
-    parser.add_argument("--constraints", default=str(ROOT / "constraints"))
-    parser.add_argument("--work", default=str(ROOT / "build/scripts/flat"))
-    parser.add_argument("--timeout", type=int, default=3600)
-    args = parser.parse_args()
+def session(args):
     check = args.check
-
     if check == "clock_slew":
         limited = [path.name for path in sorted(Path(args.constraints).glob("*.sdc"))
                    if re.search(r"^\s*set_max_transition\b[^\n]*-clock_path", path.read_text(), re.MULTILINE)]
@@ -93,6 +76,8 @@ def main():
         fail(check, "sta not found")
     inputs = {"top netlist": args.top_netlist, "top SPEF": args.top_spef, "partition netlist": args.partition_netlist,
               "partition SPEF": args.partition_spef, "SDC": args.sdc}
+    if args.inject:
+        inputs["test input"] = args.inject
     for kind, path in inputs.items():
         if not Path(path).is_file():
             fail(check, f"no {kind} {path}")
@@ -103,6 +88,13 @@ def main():
     partition_stub(check, Path(args.partition_netlist), args.partition, stub)
     report = Path(args.report).resolve() if args.report else work / f"{check}.rpt"
     report.parent.mkdir(parents=True, exist_ok=True)
+
+    # the session appends its figures to the inputs as given here
+    data = Path(args.data).resolve() if args.data else work / f"{check}.data"
+    data.parent.mkdir(parents=True, exist_ok=True)
+    header = [f"corner\t{args.corner}\t{args.mode}"]
+    header += [f"input\t{kind}\t{path}" for kind, path in inputs.items()]
+    data.write_text("\n".join(header) + "\n")
 
     environment = dict(os.environ)
     environment.update({
@@ -119,6 +111,8 @@ def main():
         "FLAT_MODE_SDC": str(Path(args.sdc).resolve()),
         "FLAT_RESOLVED_SDC": str(work / f"{args.top}.{args.mode}.resolved.sdc"),
         "FLAT_REPORT": str(report),
+        "FLAT_DATA": str(data),
+        "FLAT_INJECT": str(Path(args.inject).resolve()) if args.inject else "",
     })
 
     # the SDC is sourced from the project's root, as sign-off does
@@ -144,6 +138,207 @@ def main():
     if not verdicts and not (check == "clock_slew" and "sets no clock-path slew limit" in output):
         fail(check, "the session printed no figure")
     sys.exit(1 if "FAIL" in verdicts else 0)
+
+
+def read_crossing_data(path):
+    corner = {"inputs": {}, "checks": [], "crossings": [], "none": [], "dividers": [], "domains": [],
+              "unannotated": [], "complete": False}
+    widths = {"corner": 3, "input": 3, "check": 5, "crossing": 9, "nocrossing": 3, "divider": 5,
+              "domain": 8, "unannotated": 3, "end": 1}
+    for line in path.read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] not in widths or len(fields) != widths[fields[0]] or corner["complete"]:
+            fail("crossing_report", f"unparsed line in {path}: {line}")
+        kind = fields[0]
+        if kind == "corner":
+            corner["name"], corner["mode"] = fields[1], fields[2]
+        elif kind == "input":
+            corner["inputs"][fields[1]] = fields[2]
+        elif kind == "check":
+            corner["checks"].append(fields[1:])
+        elif kind == "crossing":
+            corner["crossings"].append(fields[1:])
+        elif kind == "nocrossing":
+            corner["none"].append(fields[1:])
+        elif kind == "divider":
+            corner["dividers"].append(fields[1:])
+        elif kind == "domain":
+            corner["domains"].append(fields[1:])
+        elif kind == "unannotated":
+            corner["unannotated"].append(fields[1:])
+        else:
+            corner["complete"] = True
+    return corner
+
+
+def table(header, rows):
+    lines = [".. list-table::", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines += [f"     - {cell}" for cell in row[1:]]
+    return lines + [""]
+
+
+def literal(name):
+    return f"``{name}``"
+
+
+def crossing_report(args):
+    check = "crossing_report"
+    if not args.run.strip():
+        fail(check, "no run name; give one with REPORT_RUN")
+    try:
+        commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT, capture_output=True,
+                                text=True, check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError) as error:
+        fail(check, f"no git commit: {error}")
+
+    corners = []
+    failures = []
+    for name in args.data:
+        path = Path(name)
+        if not path.is_file():
+            failures.append(f"no figures in {path}: the session did not run")
+            continue
+        corner = read_crossing_data(path)
+        if not corner["complete"]:
+            failures.append(f"the session of {path} ended before its last figure")
+            continue
+        corners.append(corner)
+    if not corners:
+        fail(check, "; ".join(failures))
+
+    for corner in corners:
+        for name, value, limit, verdict in corner["checks"]:
+            print(f"CHECK {name} {value} {limit} {verdict}")
+            if verdict != "PASS":
+                failures.append(f"{name} {value} against {limit}")
+
+    names = " and ".join(corner["name"] for corner in corners)
+    mode = {"func": "functional", "shift": "scan shift"}.get(corners[0]["mode"], corners[0]["mode"])
+    lines = [
+        ".. Generated by scripts/flat_sta.py crossing_report (make report-crossing-skew). Do not edit.",
+        "",
+        "Crossing skew",
+        "=============",
+        "",
+        f"These figures are from run {args.run}. They were measured flat across the hierarchy, on",
+        "the top's netlist with the four partition copies and the parasitics of each level, at",
+        f"{names} in the {mode} mode, with the scripts of commit {commit}. An arrival is the late",
+        "arrival of the rising edge at a clock pin, measured from the edge at the clock's port.",
+        f"Every launch and capture pair is listed in {literal(args.full_report)}.",
+        "",
+    ]
+    kinds = list(dict.fromkeys(kind for corner in corners for kind in corner["inputs"]))
+    lines += table(["Input"] + [corner["name"] for corner in corners],
+                   [[kind[0].upper() + kind[1:]] + [literal(corner["inputs"][kind]) if kind in corner["inputs"] else "none"
+                                                   for corner in corners] for kind in kinds])
+
+    lines += ["Crossings", "---------", "",
+              "Each row gives the pair of registers with the largest difference in clock arrival,",
+              "capture less launch, among the timed paths from one clock to the other. The limit",
+              "is 80 ps either way.", ""]
+    rows = []
+    for corner in corners:
+        for launch, capture, pairs, launch_time, capture_time, worst, launch_pin, capture_pin in corner["crossings"]:
+            result = "PASS" if abs(float(worst)) <= 80.0 else "FAIL"
+            rows.append([launch, capture, corner["name"], pairs, launch_time, capture_time, worst,
+                         literal(launch_pin), literal(capture_pin), result])
+        for launch, capture in corner["none"]:
+            rows.append([launch, capture, corner["name"], "0", "", "", "", "", "", "no timed path"])
+    lines += table(["Launch", "Capture", "Corner", "Pairs", "Launch (ps)", "Capture (ps)", "Difference (ps)",
+                    "Launch pin", "Capture pin", "Result"], rows)
+
+    lines += ["Domain skew and insertion delay", "-------------------------------", "",
+              "Skew and insertion delay are taken over each domain's leaves, the register and",
+              "memory clock pins that the clock reaches, without the divider registers. The skew",
+              "limit is 100 ps, and the insertion delay limit is 595 ps on clk_core and 714 ps on",
+              "clk_h and clk_q.", ""]
+    insertion_limits = {"clk_core": 595.0, "clk_h": 714.0, "clk_q": 714.0}
+    rows = []
+    for corner in corners:
+        for clock, count, earliest, earliest_pin, latest, latest_pin, skew in corner["domains"]:
+            result = "PASS" if float(skew) <= 100.0 and float(latest) <= insertion_limits[clock] else "FAIL"
+            rows.append([clock, corner["name"], count, earliest, latest, skew, literal(earliest_pin),
+                         literal(latest_pin), result])
+    lines += table(["Clock", "Corner", "Leaves", "Earliest (ps)", "Latest, insertion (ps)", "Skew (ps)",
+                    "Earliest pin", "Latest pin", "Result"], rows)
+
+    lines += ["Divider registers", "-----------------", "",
+              "A divider register's output is the source of a generated clock, so it is clocked",
+              "ahead of the tree that it drives. It is listed here apart from the leaves, and the",
+              "paths into and out of it are timed by the flat timing check.", ""]
+    dividers = {}
+    for corner in corners:
+        for clock, time, pin, generated in corner["dividers"]:
+            dividers.setdefault((pin, clock, generated), {})[corner["name"]] = time
+    rows = [[literal(pin), clock, generated.replace(" ", ", ")] + [times.get(corner["name"], "") for corner in corners]
+            for (pin, clock, generated), times in sorted(dividers.items())]
+    if rows:
+        lines += table(["Clock pin", "Clocked by", "Source of"] + [f"{corner['name']} arrival (ps)" for corner in corners],
+                       rows)
+    else:
+        lines += ["No register drives the source of a generated clock.", ""]
+
+    lines += ["Clock annotation", "----------------", ""]
+    for corner in corners:
+        count = len(corner["unannotated"])
+        if count:
+            lines.append(f"At {corner['name']}, {count} clock pins have no annotated clock, for example "
+                         f"{literal(corner['unannotated'][0][0])} ({corner['unannotated'][0][1]}).")
+        else:
+            lines.append(f"At {corner['name']}, every register and memory clock pin has an annotated clock.")
+    lines.append("")
+
+    lines += ["Result", "------", ""]
+    if failures:
+        lines.append("The report fails:")
+        lines.append("")
+        lines += [f"- {failure}" if " against " not in failure else f"- {literal(failure.split()[0])} {' '.join(failure.split()[1:])}"
+                  for failure in failures]
+    else:
+        lines.append("Every figure is within its limit.")
+    lines.append("")
+
+    summary = Path(args.summary)
+    summary.parent.mkdir(parents=True, exist_ok=True)
+    summary.write_text("\n".join(lines))
+    print(f"crossing_report: summary in {summary}")
+    if failures:
+        fail(check, f"{len(failures)} failed: {'; '.join(failures[:5])}")
+    print("crossing_report: PASS")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="check", required=True)
+    for check in CHECKS:
+        command = commands.add_parser(check)
+        command.add_argument("--mode", required=True)
+        command.add_argument("--corner", required=True)
+        command.add_argument("--top", default="histogram_unit")
+        command.add_argument("--partition", default="channel_histogram")
+        command.add_argument("--top-netlist", required=True)
+        command.add_argument("--top-spef", required=True)
+        command.add_argument("--partition-netlist", required=True)
+        command.add_argument("--partition-spef", required=True)
+        command.add_argument("--sdc", required=True)
+        command.add_argument("--report", default="")
+        command.add_argument("--data", default="")
+        command.add_argument("--inject", default="", help="a Tcl test input sourced into the loaded session")
+        command.add_argument("--constraints", default=str(ROOT / "constraints"))
+        command.add_argument("--work", default=str(ROOT / "build/scripts/flat"))
+        command.add_argument("--timeout", type=int, default=3600)
+    command = commands.add_parser("crossing_report")
+    command.add_argument("--data", action="append", required=True, help="a crossing_skew session's figures, one per corner")
+    command.add_argument("--summary", required=True)
+    command.add_argument("--full-report", required=True)
+    command.add_argument("--run", default="")
+    args = parser.parse_args()
+    if args.check == "crossing_report":
+        crossing_report(args)
+    else:
+        session(args)
 
 
 if __name__ == "__main__":

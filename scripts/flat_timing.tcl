@@ -12,9 +12,10 @@ foreach launch [all_clocks] {
       if {[llength $ends] == 0} {
         continue
       }
-      set slack [get_property [lindex $ends 0] slack]
+      set worst [lindex $ends 0]
+      set slack [get_property $worst slack]
       set verdict [expr {$slack >= 0 ? "PASS" : "FAIL"}]
-      puts "flat_timing: $check $from to $to worst at [get_full_name [get_property [lindex $ends 0] endpoint]]"
+      puts "flat_timing: $check $from to $to worst from [get_full_name [get_property $worst startpoint]] to [get_full_name [get_property $worst endpoint]]"
       puts "CHECK flat_${check}_${label}_${from}_to_${to} [format %.1f $slack] 0 $verdict"
     }
   }

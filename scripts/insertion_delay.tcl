@@ -3,7 +3,8 @@ source [file join [file dirname [info script]] flat_session.tcl]
 set label "$::env(FLAT_MODE)_$::env(FLAT_CORNER)"
 set limits {clk_core 595.0 clk_h 714.0 clk_q 714.0}
 
-set sinks [sink_clock_pins]
+# divider registers sit ahead of the tree and are not leaves
+set sinks [leaf_clock_pins]
 set measured 0
 dict for {clock limit} $limits {
   if {[llength [get_clocks -quiet $clock]] != 1} {
@@ -24,10 +25,10 @@ dict for {clock limit} $limits {
     }
   }
   if {$count == 0} {
-    error "$clock reaches no register"
+    error "$clock reaches no leaf register"
   }
   incr measured
-  puts "insertion_delay: $clock over $count clock pins, latest at $latest_pin"
+  puts "insertion_delay: $clock over $count leaf clock pins, latest at $latest_pin"
   puts "CHECK insertion_delay_${label}_${clock} [format %.1f $latest] $limit [expr {$latest <= $limit ? "PASS" : "FAIL"}]"
 }
 if {$measured == 0} {
