@@ -276,3 +276,41 @@ cover it.
      - The top's tree script balances the clock groups after the buffer is
        in place, and the crossings are checked again at SS and FF.
      - run 010 (``make check-crossing-skew``)
+
+Mutants without a failing bench run
+-----------------------------------
+
+The sign-off mutants check of the top leaves four mutants alive. Every top
+output was compared at every clk_core and clk_fab edge against the design in
+all twelve bench runs, and none of the four changes one. Mutant 9 (the first
+stage of the request FIFO's pointer synchronizer without its reset) let
+``s_axis_tready`` rise about 3.5 ns early, and the bench's check of the rise
+after a core reset (Interface, Resets) now kills it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Mutant
+     - Change
+     - Why no port shows it
+   * - 20
+     - test enable of one correction clock gate stuck at 1
+     - the unit clocks all the time, but outside a readout its inputs carry
+       no valid data, its valid flags reset, and the merge samples level
+       data only with level 0 valid, so only power changes
+   * - 23
+     - reset left out of a level memory's read clock-gate enable
+     - the only difference is clock edges during reset with the read enable
+       low, which the macro ignores, so only power changes
+   * - 25
+     - one partition's clk_h bypass select stuck off
+     - nothing differs with ``test_mode`` low; with it high that partition's
+       clk_h stops, which only the scan shift simulation of the netlist
+       (``make check-scan-shift``) can see, since the RTL ties ``scan_out``
+       low
+   * - 105
+     - one boundary ``cfg_commit`` register inverted
+     - the partition samples ``cfg_commit`` only in the clk_h-phase cycle, in
+       which the value is right; the pin changes where clk_h falls, against
+       Interface, Partition boundary, but no top port shows it

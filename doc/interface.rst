@@ -497,8 +497,12 @@ either is low, ``s_axis_tready`` is low, and it stays low until the logic on
 both sides of the inbound crossing is running again: at most 40 ns after
 ``rst_fab_n`` rises after a stream reset, and at most 80 ns after
 ``rst_core_n`` rises after a core reset (measured 32 to 36 ns and 65 ns in the
-testbench's reset runs). ``test_mode`` high acts on the core side as a core
-reset.
+testbench's reset runs). After a core reset alone it does not rise before
+63.5 ns from the first clk_core edge of the release, because the inbound
+crossing's clear handshake runs through the clk_q side's reset and both
+pointer synchronizers first; only the clk_fab phase moves the rise after
+that, by less than one clk_fab period (64.5 to 65.7 ns in the reset runs).
+``test_mode`` high acts on the core side as a core reset.
 
 Core reset alone
    Every clk_core, clk_h and clk_q register returns to its reset value,

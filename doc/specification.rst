@@ -395,6 +395,21 @@ Release sequence
      - 32 clk_core cycles (40 as built)
      - 8 clk_q edges on every clk_q reset
 
+Inbound clear in a four-state netlist simulation
+   After power-up the clk_fab side of the inbound FIFO can leave its reset
+   before clk_q runs, so its clear handshake may first sample the clk_q
+   side's ``read_clear`` and read pointer before they hold their reset
+   values. The handshake does not depend on those samples. Once the reader is
+   seen in its clear with its pointer at zero, the writer's two state flops
+   (``write_clear`` and ``write_release``) reach the release state from any of
+   their four values within two clk_fab cycles, and the reader leaves its
+   clear as after any reset. A four-state simulation of the netlist follows
+   each flop alone and cannot see that every combination converges, so it
+   keeps both flops unknown and ``s_axis_tready`` with them. Forcing the pair
+   to each of its four values gave the same result as the RTL run. The
+   netlist's four-state simulation therefore releases ``rst_fab_n`` at least
+   40 ns after ``rst_core_n``, once the clk_q side has been reset.
+
 Pipeline and budgets
 --------------------
 

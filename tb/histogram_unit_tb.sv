@@ -1395,6 +1395,36 @@ module histogram_unit_tb;
   always @(posedge rst_core_n) core_rise_ns = $realtime;
   always @(posedge rst_fab_n) fab_rise_ns = $realtime;
 
+  // s_axis_tready rise after a core reset alone
+  // The inbound crossing's clear handshake holds s_axis_tready low for about 65 ns (Interface, Resets). From edge 1
+  // of the release only the clk_fab phase moves the rise, by under one clk_fab period, so an earlier rise skipped a step.
+  localparam real READY_CORE_EARLIEST_NS = 63.5;
+  real core_fall_ns = -1000.0;
+  real edge_one_ns = -1000.0;
+  bit core_ready_pending = 0;
+
+  always @(negedge rst_core_n) core_fall_ns = $realtime;
+
+  always @(posedge rst_core_n) begin
+    core_ready_pending = rst_fab_n && !test_mode && fab_rise_ns + READY_AFTER_FAB_NS < core_fall_ns;
+    edge_one_ns = -1000.0;
+  end
+
+  always @(posedge clk_core) if (rst_core_n && edge_one_ns < core_rise_ns) edge_one_ns = $realtime;
+
+  always @(posedge clk_fab) begin
+    if (!rst_fab_n || !rst_core_n || test_mode) begin
+      core_ready_pending = 0;
+    end else if (core_ready_pending && s_axis_tready === 1'b1) begin
+      core_ready_pending = 0;
+      $display("NOTE s_axis_tready rose %0.2f ns after rst_core_n rose, %0.2f ns after edge 1 of the release",
+               $realtime - core_rise_ns, $realtime - edge_one_ns);
+      if ($realtime - edge_one_ns < READY_CORE_EARLIEST_NS)
+        fail($sformatf("s_axis_tready rose %0.2f ns after edge 1 of the core release, before the crossing's clear handshake ends (%0.1f ns)",
+                       $realtime - edge_one_ns, READY_CORE_EARLIEST_NS));
+    end
+  end
+
   // the first word offered after a release, before the bound runs out, is taken by the bound
   function automatic void ready_after_reset(input real offered_ns, input real taken_ns);
     real later;
