@@ -155,3 +155,4 @@ include flow/partition_route.mk
 include scripts/checks.mk
 include ci.mk
 include flow/top_route.mk
+include flow/handoff.mk

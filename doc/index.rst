@@ -15,7 +15,8 @@ Correction arithmetic
 
 Integration notes
    What the chip's top-level owner receives, and the clocks, resets, supply
-   and pins that the unit expects.
+   and pins that the unit expects, with the generated pin map
+   (``pin_map``).
 
 Design review
    The faults found in the plan, their fixes and the tests that cover them.
