@@ -32,13 +32,13 @@ final-channel_histogram: route-channel_histogram
 views-final-channel_histogram: final-channel_histogram
 	mkdir -p $(CHANNEL_VIEWS)
 	sed '/^set_driving_cell/d' constraints/channel_histogram.func.sdc > $(CHANNEL_VIEWS)/channel_histogram.views.sdc
-	for corner in slow fast typical; do \
+	for corner in slow fast typical; do for step in constraints model; do \
 		DESIGN_ODB=$(CHANNEL_RESULTS)/6_final.odb \
 		DESIGN_SPEF=$(CHANNEL_RESULTS)/6_final.spef \
 		SDC_VIEWS=$(abspath $(CHANNEL_VIEWS))/channel_histogram.views.sdc \
-		VIEW_CORNER=$$corner VIEWS=$(abspath $(CHANNEL_VIEWS)) \
+		VIEW_CORNER=$$corner VIEW_STEP=$$step VIEWS=$(abspath $(CHANNEL_VIEWS)) \
 		$(OPENROAD) flow/lib/write_final_views.tcl || exit 1; \
-	done
+	done; done
 	set -o pipefail; DESIGN_ODB=$(CHANNEL_RESULTS)/6_final.odb DESIGN_SPEF=$(CHANNEL_RESULTS)/6_final.spef \
 		SDC_VIEWS=$(abspath $(CHANNEL_VIEWS))/channel_histogram.views.sdc \
 		$(OPENROAD) flow/histogram_unit/partition_latency.tcl | tee $(CHANNEL_VIEWS)/latency.log

@@ -2,12 +2,18 @@
 # clock-to-output. The constraints come without the driving cell, which
 # write_timing_model would count into every arc, and scan_en stays free so
 # that the top's shift mode finds the scan arcs.
+# Each corner takes two sessions. The first writes the constraints with
+# every port budget as a number, and the second writes the model from them:
+# once a session has timed the design, as the budgets' clock arrivals do,
+# write_timing_model keeps stale delays, and run 007's clock-to-output arcs
+# came out 28 ps late at SS and 21 ps at FF.
 
 set corner $::env(VIEW_CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set tag [dict get {slow SS fast FF typical TT} $corner]
+# the platform's releases: the kit also holds a later FF release of SIMPLE_RVT
 foreach library [concat \
-  [glob $platform/lib/NLDM/asap7sc7p5t_*_{R,L,SL}VT_${tag}_nldm_2*.lib*] \
+  [lsearch -all -inline -not [glob $platform/lib/NLDM/asap7sc7p5t_*_{R,L,SL}VT_${tag}_nldm_2*.lib*] *_250407.*] \
   $platform/lib/NLDM/fakeregfile_128x64.lib] {
   read_liberty $library
 }
@@ -17,9 +23,15 @@ read_db $::env(DESIGN_ODB)
 read_spef $::env(DESIGN_SPEF)
 set ::clock_tree_built 1
 set ::env(SCAN_EN) model
-read_sdc $::env(SDC_VIEWS)
-
 set design [[ord::get_db_block] getName]
+set resolved $::env(VIEWS)/${design}_$corner.views.sdc
+if {$::env(VIEW_STEP) eq "constraints"} {
+  read_sdc $::env(SDC_VIEWS)
+  write_sdc -no_timestamp -digits 4 $resolved
+  exit
+}
+
+read_sdc $resolved
 write_timing_model -library_name ${design}_$corner $::env(VIEWS)/${design}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/$design.lef

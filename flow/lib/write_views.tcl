@@ -6,8 +6,9 @@
 set corner $::env(VIEW_CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set tag [dict get {slow SS fast FF typical TT} $corner]
+# the platform's releases: the kit also holds a later FF release of SIMPLE_RVT
 set libraries [concat \
-  [glob $platform/lib/NLDM/asap7sc7p5t_*_{R,L,SL}VT_${tag}_nldm_2*.lib*] \
+  [lsearch -all -inline -not [glob $platform/lib/NLDM/asap7sc7p5t_*_{R,L,SL}VT_${tag}_nldm_2*.lib*] *_250407.*] \
   $platform/lib/NLDM/fakeregfile_128x64.lib]
 foreach library $libraries {
   read_liberty $library
