@@ -44,6 +44,10 @@ views-final-channel_histogram: final-channel_histogram
 		$(OPENROAD) flow/histogram_unit/partition_latency.tcl | tee $(CHANNEL_VIEWS)/latency.log
 	sed -n 's/^partition_latency: .* mean \([0-9.]*\) ps$$/\1/p' $(CHANNEL_VIEWS)/latency.log > $(CHANNEL_VIEWS)/channel_histogram.latency
 	test -s $(CHANNEL_VIEWS)/channel_histogram.latency
+	set -o pipefail; DESIGN_ODB=$(CHANNEL_RESULTS)/6_final.odb DESIGN_SPEF=$(CHANNEL_RESULTS)/6_final.spef \
+		SDC_VIEWS=$(abspath $(CHANNEL_VIEWS))/channel_histogram.views.sdc LATENCY_CORNER=fast \
+		$(OPENROAD) flow/histogram_unit/partition_latency.tcl | tee $(CHANNEL_VIEWS)/latency_fast.log
+	grep -q '^partition_latency: FF .* mean' $(CHANNEL_VIEWS)/latency_fast.log
 	cp $(CHANNEL_RESULTS)/6_final.v $(CHANNEL_VIEWS)/channel_histogram.v
 	cp $(CHANNEL_RESULTS)/6_final.spef $(CHANNEL_VIEWS)/channel_histogram.spef
 	cp $(CHANNEL_RESULTS)/6_final.gds $(CHANNEL_VIEWS)/channel_histogram.gds

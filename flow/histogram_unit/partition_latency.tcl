@@ -1,12 +1,17 @@
 # Prints the partition's boundary latency for CHANNEL_CLOCK_LATENCY: the
 # mean clock arrival, at the slow corner, of the registers that capture its
-# input ports or drive its output ports, from its clk_core pin. Reads the
+# input ports or drive its output ports, from its clk_core pin, at the
+# corner of LATENCY_CORNER (slow unless given). Reads the
 # partition's database with its SPEF (DESIGN_SPEF), or with placement
 # parasitics where there is none yet.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
+set tag SS
+if {[info exists ::env(LATENCY_CORNER)]} {
+  set tag [dict get {slow SS fast FF} $::env(LATENCY_CORNER)]
+}
 foreach library [concat \
-  [glob $platform/lib/NLDM/asap7sc7p5t_*_{R,L,SL}VT_SS_nldm_2*.lib*] \
+  [lsearch -all -inline -not [glob $platform/lib/NLDM/asap7sc7p5t_*_{R,L,SL}VT_${tag}_nldm_2*.lib*] *_250407.*] \
   $platform/lib/NLDM/fakeregfile_128x64.lib] {
   read_liberty $library
 }
@@ -98,5 +103,5 @@ foreach name [lsort -unique $registers] {
 if {![llength $times]} {
   error "partition_latency: no boundary register with a clock arrival"
 }
-puts [format "partition_latency: %d boundary registers, %.1f to %.1f ps, mean %.1f ps" [llength $times] \
+puts [format "partition_latency: $tag %d boundary registers, %.1f to %.1f ps, mean %.1f ps" [llength $times] \
   [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
