@@ -26,6 +26,8 @@ if {[info exists ::env(DESIGN_SPEF)]} {
 set ::clock_tree_built 1
 set ::env(SCAN_EN) model
 read_sdc $::env(SDC_VIEWS)
+source [file join [file dirname [info script]] .. lib partition_clock_slew.tcl]
+set_input_transition [dict get $::clock_pin_slew [dict get {SS slow FF fast} $tag]] [get_ports clk_core]
 set_propagated_clock [all_clocks]
 source /opt/signoff/sdc.tcl
 

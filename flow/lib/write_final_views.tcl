@@ -9,6 +9,7 @@
 # came out 28 ps late at SS and 21 ps at FF.
 
 set corner $::env(VIEW_CORNER)
+source [file join [file dirname [info script]] partition_clock_slew.tcl]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set tag [dict get {slow SS fast FF typical TT} $corner]
 # the platform's releases: the kit also holds a later FF release of SIMPLE_RVT
@@ -27,6 +28,9 @@ set design [[ord::get_db_block] getName]
 set resolved $::env(VIEWS)/${design}_$corner.views.sdc
 if {$::env(VIEW_STEP) eq "constraints"} {
   read_sdc $::env(SDC_VIEWS)
+  # the clock's slew at the pin as the top's trunk delivers it, in place of
+  # an ideal edge that left the partition's tree 12 ps fast at SS
+  set_input_transition [dict get $::clock_pin_slew $corner] [get_ports clk_core]
   write_sdc -no_timestamp -digits 4 $resolved
   exit
 }
