@@ -19,8 +19,9 @@ CHECK_CORNERS ?= SS FF
 SCAN_PARTITION_NETLIST ?= $(PARTITION_FINAL_NETLIST)
 SCAN_TOP_NETLIST ?= $(TOP_FINAL_NETLIST)
 
-# floorplan: the placed databases
-PARTITION_PLACED_ODB ?= $(PARTITION_RESULTS)/3_place.odb
+# floorplan: the finished partition, whose utilization the specification
+# sets, and the placed top, whose channels the floorplan sets
+PARTITION_FINAL_ODB ?= $(PARTITION_RESULTS)/6_final.odb
 TOP_PLACED_ODB ?= $(TOP_RESULTS)/3_place.odb
 
 CROSSING_SKEW_REPORT ?= $(BUILD)/reports/crossing_skew.rpt
@@ -92,7 +93,7 @@ check-insertion-delay:
 	python3 scripts/flat_sta.py insertion_delay $(call flat_inputs,func,SS) --work $(BUILD)/scripts/flat
 
 check-floorplan-figures:
-	PARTITION_ODB=$(PARTITION_PLACED_ODB) TOP_ODB=$(TOP_PLACED_ODB) PARTITION=$(PARTITION_NAME) \
+	PARTITION_ODB=$(PARTITION_FINAL_ODB) TOP_ODB=$(TOP_PLACED_ODB) PARTITION=$(PARTITION_NAME) \
 		timeout 900 openroad -no_init -no_splash -exit scripts/floorplan_figures.tcl; \
 	status=$$?; if [ $$status -eq 124 ]; then echo "floorplan_figures: FAIL: openroad timed out after 900 s"; fi; exit $$status
 
