@@ -5,8 +5,9 @@ The chip places ``histogram_unit`` 32 times, one copy for every four receive
 channels. Each copy is a hardened block with four hardened
 ``channel_histogram`` partitions inside. The plan's outline of about
 224 x 200 um rested on the size estimates. As built, each partition is
-49.14 x 185.76 um (runs 004 and 005) and the unit 224.64 x 241.92 um, with the
-partitions in a row 4 um above the south edge and a 52 um strip above them. The ports, registers and packets are defined in
+49.14 x 166.05 um, at 56% utilization of its finished cells and memories
+(run 009), and the unit 224.64 x 222.21 um, with the partitions in a row
+4 um above the south edge and a 52 um strip above them. The ports, registers and packets are defined in
 Interface, and the clocks, resets and floorplan in Specification.
 
 Hand-over
@@ -22,11 +23,14 @@ Hand-over
      - partition, and the top with the partitions placed
      - final routed database
    * - abstract (LEF)
-     - partition
-     - outline, pins, blockages and the M5 supply pins
+     - partition and top
+     - outline, pins, blockages and the supply pins (M5 for the partition,
+       M7 for the top)
    * - timing model (Liberty)
-     - partition
-     - slow, fast and typical corners
+     - partition and top
+     - slow, fast and typical corners, in the ``func`` and ``shift`` modes;
+       the top's model is written flat from both netlists and their
+       parasitics
    * - netlist (Verilog)
      - partition and top
      - after scan insertion and the final ECO
@@ -91,9 +95,10 @@ and the unit's tree is balanced to the partition's boundary latency.
    * - Latency
      - Slow corner
      - Fast corner
-   * - partition, ``clk_core`` pin to its boundary registers (mean)
-     - 351.8 ps (run 007, ``channel_histogram.latency`` in the views)
-     - not yet measured
+   * - partition, ``clk_core`` pin to its boundary registers (mean), with
+       the clock at 41.2 ps (SS) and 27.2 ps (FF) of slew at the pin
+     - 363.8 ps (run 009, ``channel_histogram.latency`` in the views)
+     - 218.4 ps (run 009)
    * - unit, ``clk_core`` port to its sinks
      - from the routed top's run
      - from the routed top's run
@@ -121,7 +126,12 @@ Supply
 The unit routes on M1 to M7. Its M6 and M7 straps cover the whole outline,
 and the chip feeds them from its M8 straps where these cross the unit's M7
 straps. The unit's sign-off models these crossings as ideal source points,
-and assumes the chip's M8 straps at a pitch of |m8_pitch|. The static
+and assumes the chip's M8 straps at a pitch of |m8_pitch|. The unit's M7
+straps are 0.544 um wide at a pitch of 5.4 um for each rail, so the feed
+points of each rail stand on every M7 strap of that rail, VDD in the rows
+y = 6.48 + 21.6 k um and VSS in the rows y = 17.28 + 21.6 k um of the
+unit's outline. ``make power-sources-histogram_unit`` writes them from the
+finished grid into ``signoff/histogram_unit.sources.toml``. The static
 drop of 3% per rail (18.9 mV at 0.63 V) lies below these points, shared as
 1% in a partition and 2% at the top. The drop in the chip's grid down to M8
 is the chip's own.
