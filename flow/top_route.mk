@@ -25,12 +25,16 @@ route-histogram_unit: place-histogram_unit
 # The ECO on the routed database writes the finishing stage's input, one
 # corner and mode a pass, as for the partition. Ahead of it the partitions'
 # masters are held to their current LEF (flow/lib/refresh_abstracts.tcl).
+# Every pass reads the mode's constraints from constraints/, as sign-off
+# does, and not the copy that the tree stage wrote, so that a change to them
+# reaches the ECO without a rebuild.
+TOP_FUNC_SDC = $(CURDIR)/constraints/histogram_unit.func.sdc
 final-histogram_unit: route-histogram_unit
 	if [ ! $(TOP_RESULTS)/6_1_fill.odb -nt $(TOP_RESULTS)/5_route.odb ]; then \
 		$(call orfs,histogram_unit,run RUN_SCRIPT=$(CURDIR)/flow/lib/refresh_abstracts.tcl \
 			ABSTRACT_FROM=5_route ABSTRACT_TO=5_3_abstract RUN_LOG_NAME_STEM=5_3_abstract $(top_views)) && \
-		$(call eco_pass,histogram_unit,5_3_abstract,5_4_eco_slow,5_4_eco_slow,slow,,$(top_views) ECO_ROUTE=0) && \
-		$(call eco_pass,histogram_unit,5_4_eco_slow,5_5_eco_fast,5_5_eco_fast,fast,,$(top_views) ECO_ROUTE=0) && \
+		$(call eco_pass,histogram_unit,5_3_abstract,5_4_eco_slow,5_4_eco_slow,slow,$(TOP_FUNC_SDC),$(top_views) ECO_ROUTE=0) && \
+		$(call eco_pass,histogram_unit,5_4_eco_slow,5_5_eco_fast,5_5_eco_fast,fast,$(TOP_FUNC_SDC),$(top_views) ECO_ROUTE=0) && \
 		$(call eco_pass,histogram_unit,5_5_eco_fast,6_1_fill,5_6_eco_shift_fast,fast,$(CURDIR)/constraints/histogram_unit.shift.sdc,$(top_views)) && \
 		test $(TOP_RESULTS)/6_1_fill.odb -nt $(TOP_RESULTS)/5_route.odb || exit 1; \
 	fi

@@ -134,7 +134,8 @@ set hold_miss [expr {[sta::worst_slack_cmd min] < 0}]
 source [file dirname [info script]]/setup_guard.tcl
 set guard_file $::env(RESULTS_DIR)/$::env(ECO_GUARD)
 set guarded {}
-if {$::env(CORNERS) eq "slow" && $::mode_sdc eq ""} {
+# the functional mode, named or from the database, gives the guard
+if {$::env(CORNERS) eq "slow" && ($::mode_sdc eq "" || [string match *.func.sdc $::mode_sdc])} {
   write_setup_guard $guard_file $::env(ECO_GUARD_PS)
 } elseif {[file exists $guard_file]} {
   set guarded [read_setup_guard $guard_file]
