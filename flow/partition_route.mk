@@ -17,11 +17,16 @@ route-channel_histogram: place-channel_histogram
 # The ECO on the routed database writes the finishing stage's input, one
 # corner and mode a pass: setup and slow hold first, then fast hold, then
 # fast hold in the shift mode, whose port budgets count from the bypassed
-# tree. The last pass routes the changes of all three.
+# tree. The last pass routes the changes of all three. Every pass reads its
+# mode's constraints from constraints/, so that the port budgets follow the
+# routed tree as at sign-off: the copy that the tree stage wrote put them
+# 97 ps early, and run 009's first ECO saw +21.3 ps where sign-off read
+# -116.5 ps from rst_core.
+CHANNEL_FUNC_SDC = $(CURDIR)/constraints/channel_histogram.func.sdc
 final-channel_histogram: route-channel_histogram
 	if [ ! $(CHANNEL_RESULTS)/6_1_fill.odb -nt $(CHANNEL_RESULTS)/5_route.odb ]; then \
-		$(call eco_pass,channel_histogram,5_route,5_4_eco_slow,5_4_eco_slow,slow,,ECO_ROUTE=0) && \
-		$(call eco_pass,channel_histogram,5_4_eco_slow,5_5_eco_fast,5_5_eco_fast,fast,,ECO_ROUTE=0) && \
+		$(call eco_pass,channel_histogram,5_route,5_4_eco_slow,5_4_eco_slow,slow,$(CHANNEL_FUNC_SDC),ECO_ROUTE=0) && \
+		$(call eco_pass,channel_histogram,5_4_eco_slow,5_5_eco_fast,5_5_eco_fast,fast,$(CHANNEL_FUNC_SDC),ECO_ROUTE=0) && \
 		$(call eco_pass,channel_histogram,5_5_eco_fast,6_1_fill,5_6_eco_shift_fast,fast,$(CURDIR)/constraints/channel_histogram.shift.sdc) && \
 		test $(CHANNEL_RESULTS)/6_1_fill.odb -nt $(CHANNEL_RESULTS)/5_route.odb || exit 1; \
 	fi
