@@ -44,14 +44,15 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 # Where the partition stands as its Liberty model, the model's arcs carry
 # none of the on-chip variation that flat timing applies inside it, and its
 # clock-to-output arcs hold the late path alone. Its early arcs are derated
-# further, and its clock pins carry the missing variation of the partition's
-# own tree and input paths as added uncertainty, sized from the flat and model
-# timing of the boundary paths of run 008 (Specification, Partition
-# boundary). Flat timing reads the partition's netlist and has no such cell.
+# further, and its clock pins carry the missing hold variation of the
+# partition's own tree as added hold uncertainty, sized from the flat and
+# model timing of the boundary paths of run 008 (Specification, Partition
+# boundary). Setup is left to flat timing: an uncertainty on the pins would
+# hold for every clock there, clk_q's 3% among them. Flat timing reads the
+# partition's netlist and has no such cell.
 if {[llength [get_lib_cells -quiet */channel_histogram]]} {
   set_timing_derate -early -cell_delay 0.91 [get_lib_cells */channel_histogram]
   set partition_clock_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == channel_histogram" *] -filter "name == clk_core"]
-  set_clock_uncertainty -setup [expr {300.0 + 28.0}] $partition_clock_pins
   set_clock_uncertainty -hold [expr {8.0 + 28.0}] $partition_clock_pins
 }
 
