@@ -636,6 +636,22 @@ Port budgets of the partition
    extra 5% covering the top's buffer and 4 um of wire. In the shift mode the
    partition uses 40% of the 10 ns test clock, as the top does.
 
+Partition boundary in the top's timing
+   The top is built and signed off on the partition's Liberty model, which
+   holds arcs from the ``clk_core`` pin without the 5% on-chip variation
+   that flat timing applies inside the partition, and whose clock-to-output
+   arcs hold the late path only. The views are written at the clock slew
+   that the top's trunk delivers to the pin (41.2 ps at SS, 27.2 ps at FF),
+   each corner from constraints of plain numbers in a session of its own.
+   The top's SDC derates the model's early arcs to 0.91 and adds 28 ps of
+   hold uncertainty at the partitions' clock pins, which brought the model
+   within 5 ps of flat timing on hold through the partition outputs of run
+   008. The model still reads setup into the partition inputs about 27 ps
+   more optimistic than flat timing, from the variation of the partition's
+   capture tree and input paths. An uncertainty on the pins cannot carry
+   it, because it would hold for every clock there, so flat timing
+   (``make check-flat-timing``) judges those paths.
+
 Floorplan
 ---------
 
