@@ -74,7 +74,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 # further, and its clock pins carry the missing hold variation of the
 # partition's own tree as added hold uncertainty, sized from the flat and
 # model timing of the boundary paths of run 008 (Specification, Partition
-# boundary). Setup is left to flat timing: an uncertainty on the pins would
+# boundary in the top's timing). Setup is left to flat timing: an uncertainty on the pins would
 # hold for every clock there, clk_q's 3% among them. Flat timing reads the
 # partition's netlist and has no such cell.
 if {[llength [get_lib_cells -quiet */channel_histogram]]} {
