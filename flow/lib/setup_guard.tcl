@@ -12,6 +12,19 @@ proc write_setup_guard {file margin} {
       lappend guarded [[$iterm getNet] getName]
     }
   }
+  # nets driven by input ports, which no cell output names: a 126 ps hold
+  # cell went onto rst_core's port net at FF, 25 ps from a setup miss at SS
+  set block [ord::get_db_block]
+  foreach port [all_inputs] {
+    set slack [get_property $port slack_max]
+    if {$slack eq "" || $slack eq "INF" || $slack >= $margin} {
+      continue
+    }
+    set bterm [$block findBTerm [get_full_name $port]]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend guarded [[$bterm getNet] getName]
+    }
+  }
   set guarded [lsort -unique $guarded]
   set channel [open $file w]
   puts $channel [join $guarded "\n"]
