@@ -99,12 +99,15 @@ and the unit's tree is balanced to the partition's boundary latency.
        the clock at 41.2 ps (SS) and 27.2 ps (FF) of slew at the pin
      - 363.8 ps (run 009, ``channel_histogram.latency`` in the views)
      - 218.4 ps (run 009)
-   * - unit, ``clk_core`` port to its sinks
-     - from the routed top's run
-     - from the routed top's run
+   * - unit, ``clk_core`` port to its leaf registers (latest, flat)
+     - 610.1 ps (run 010, over the 595 ps ceiling)
+     - 346.7 ps (run 010)
+   * - unit, clk_h and clk_q (latest, flat)
+     - 560.9 ps and 459.8 ps (run 010)
+     - 331.5 ps and 258.7 ps (run 010)
    * - unit, ``clk_fab`` port to its sinks
-     - from the routed top's run
-     - from the routed top's run
+     - not measured
+     - not measured
 
 Resets
 ------

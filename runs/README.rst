@@ -105,3 +105,23 @@ cells plus macros.
      - 0
      - 0 router violations, drc passes
      - 2,760 cells + 4 partitions + 2 buffers on 53,342 core
+   * - 009 partition at the 56% outline
+     - 2299a60 RTL, flow as the record gives it
+     - partition
+     - GDS, whole sign-off run after the first ECO
+     - -115.4 at sign-off (rst_core to 173 clock-gate enables); +1.1 at global route
+     - -5,702 at sign-off
+     - +3.3 (FF, shift) at sign-off
+     - 0
+     - 0 router violations, drc passes
+     - 3,582 + 843 on 7,877 core (56.7%)
+   * - 010 top at the outline
+     - d53b2ed RTL, flow as the record gives it
+     - top
+     - GDS, whole sign-off run, flat checks
+     - -127.2 at sign-off and flat (reset to 21 clock-gate enables)
+     - -488 at sign-off
+     - FF -2.1, shift SS -3.6 at sign-off; boundary +9.4 flat at SS
+     - 0
+     - 0 router violations
+     - top cells + 4 partitions + 2 buffers on 49,917 die

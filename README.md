@@ -9,37 +9,46 @@ one top level with four hardened copies of the partition `channel_histogram`
 in each partition and two result buffers (`fakeram_256x64`) at the top. The
 chip carries 32 copies of the unit.
 
-![top level routed, run 008](doc/images/histogram_unit_routed.png)
+![top level routed, run 010](doc/images/histogram_unit_routed.png)
 
-The design is not signed off. The RTL is frozen at commit c41a36a, with one
-change since, for a sign-off report (2299a60, listed in the specification's
-Sign-off section). Both levels are routed to GDS from it: the partition of
-run 007 has its pins fixed by the floorplan and passes its whole sign-off
-run but for 5.3 ps of hold at three memory pins, and the top of run 008 was
-built on it and has its first clean lvs, equivalence and routing. Each miss
-stands in `signoff/pending` with its figure and cause. The partition has
-`NUM_LEVELS` = 3, the nearest of the allowed counts to the specification's
-size estimate, so the unit has 14 memory macros (12 level memories and 2
-result buffers) where the plan's four levels had 18.
+The design is not signed off. This round rebuilt both levels at the
+specification's 56% partition outline from the frozen RTL (commit c41a36a),
+with two changes since, each listed with its report in the specification's
+Sign-off section (2299a60, and d53b2ed, a register ahead of the peak
+tracker's compare). The partition of run 009 passes its whole sign-off run
+but for setup at the clock-gate enables behind its `rst_core` port, where
+its ECO put a hold cell on the port's net (a second ECO with the fix is in
+sign-off, see Open items). The top of run 010, built on it, passes lvs,
+routing, equivalence, macros, crossings, bench, power and clocks,
+and misses setup at clock-gate enables behind its own reset register, a few
+picoseconds of hold, and 55 pins of slew. Flat timing now meets the
+partition boundary, and the crossing skew between the clocks has grown.
+Each miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
+Runs 009 (partition) and 010 (top), commits of this round up to the one
+that records them; the partition figures are from the sign-off of its first
+ECO.
+
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| clock at SS with 5% OCV, 3% setup uncertainty | 888.9 ps | partition +17.5 ps at sign-off; top -4.9 ps on 19 endpoints at sign-off (timed by the partition's Liberty), -21.5 ps flat | 007, 008 |
-| hold at SS and FF, 8 ps uncertainty | 0 ps | partition -5.3 ps at FF on 3 memory pins; top -2.3 ps at FF, -20.3 ps flat at SS | 007, 008 |
-| power-selection loop | 540 clk_h | 530 clk_h worst over all bench runs, 529 in the workload | `make report-loop-latency` on the sign-off bench of run 008 |
-| events counted at one per channel per cycle | 100% | 100% | bench run `workload`, sign-off of run 008 |
-| skew per domain and at crossings | 100 ps, 80 ps | crossings 59.8 ps worst at SS, 39.3 ps at FF (`build/reports/crossing_skew.rpt`); clk_h 74.6 ps, clk_q 10.2 ps; clk_core 547.1 ps, counting the two dividers that sit on the port ahead of the tree | 008 |
-| insertion delay | 595 ps clk_core, 714 ps divided | flat at SS: 554.2 ps clk_core, 576.1 ps clk_h, 515.0 ps clk_q; partition boundary latency 351.8 ps | 007, 008 |
-| partition utilization | 56% | 50.6% at sign-off | 007 |
-| channels between partitions | 8 um | 7.98 um widest (`make check-floorplan-figures`) | 008 |
-| SLVT share | 32% | partition 15.7%, top 11.7%, flat 15.2% (`make check-vt-mix` on the sign-off netlists) | 007, 008 |
-| routing layers | partition M1 to M5, top to M7 | both routed within their layers with 0 router violations; sign-off routing passes at both levels | 007, 008 |
-| static IR drop | 1% partition, 2% top | partition 0.305%; top 3.58% VDD and 3.86% VSS, worst inside u_channel1 | 007, 008 |
-| instances | about 104,000 | 128,133 placed cells without fill, decap and taps: 4 x 27,463 in the partitions and 18,281 at the top (sign-off placement figures) | 007, 008 |
-| RTL coverage | 90% lines and branches | 99.82% lines, 99.30% branches | CI run at 1f69fc8 |
-| mutants | 26 of 30, 14 of 20 control | pass; survivors 9, 20, 23, 25 and 105 (a synchronizer reset, a clock gate test enable, a memory read gate in reset, the clk_h bypass select, a commit register) have no check of their own | `make ci-function-top` at 7fbc4df |
+| clock at SS with 5% OCV, 3% setup uncertainty | 888.9 ps | partition -115.4 ps on 173 clock-gate enables behind `rst_core` (+79.3 ps at TT); top -127.2 ps on 21 clock-gate enables behind `u_clock_reset.rst_core`, otherwise met; flat the same two paths | 009, 010 |
+| hold at SS and FF, 8 ps uncertainty | 0 ps | partition +3.3 ps worst (FF, shift); top -2.1 ps at FF, -3.6 ps at SS in the shift mode; flat -4.0 ps worst (shift, SS), and the partition boundary passes flat (+9.4 ps at SS, -20.3 ps in run 008) | 009, 010 |
+| power-selection loop | 540 clk_h | 531 clk_h in every bench run | bench of both sign-off runs |
+| events counted at one per channel per cycle | 100% | 100% | bench run `workload` |
+| skew per domain and at crossings | 100 ps, 80 ps | crossings up to 155.5 ps at SS (clk_q to the boundary's configuration registers), clk_core domain 137.2 ps, clk_h 84.7 ps, clk_q 9.6 ps (`make report-crossing-skew`) | 010 |
+| insertion delay | 595 ps clk_core, 714 ps divided | flat at SS: 610.1 ps clk_core, 560.9 ps clk_h, 459.8 ps clk_q; partition boundary latency 362.8 ps at SS, 217.7 ps at FF | 009, 010 |
+| partition utilization | 56% | 56.74% finished (`make check-floorplan-figures`), 55.2% placed | 009 |
+| die area goals | 8,170 um2, 50,000 um2 | 8,159.7 um2 (49.14 x 166.05 um), 49,917 um2 (224.64 x 222.21 um) | 009, 010 |
+| channels between partitions | 8 um | 7.98 um widest | 010 |
+| SLVT share | 32% | partition 15.8%, top 8.7%, flat 14.7% (`make check-vt-mix`) | 009, 010 |
+| routing layers | partition M1 to M5, top to M7 | both routed within their layers, 0 router violations, sign-off routing passes | 009, 010 |
+| static IR drop | 1% partition, 2% top | partition 0.251%; top TOP_IR (flow estimate on the placed top 1.20% VDD, 1.18% VSS) | 009, 010 |
+| power at the sustained workload | | partition 16.98 mW; top TOP_POWER | 009, 010 |
+| scan and four-state | every chain, no unknown output | 8 partition and 9 top chains shift clean; no control output unknown after reset | 009, 010 |
+| instances | about 104,000 | 27,514 placed cells a partition (sign-off placement figures) | 009 |
+| RTL coverage, mutants | 90% lines and branches; 85%, 70% control | partition 100% lines and branches, mutants 93.3% (control 90%); top mutants 27 of 30, 19 of 20 control | 009, bench of this round |
 
 ## Layout of the repository
 
@@ -74,6 +83,9 @@ Only the ASAP7 kit is used.
 | `make views-final-channel_histogram` | the partition to GDS, with its abstract: LEF, Liberty at each corner, netlist, SPEF, SDC and boundary latency |
 | `make final-histogram_unit` | the top to GDS on the partition's final views |
 | `make signoff` | both levels to GDS, the `signoff` command on each, then the own checks and the two reports (crossing skew, loop latency) |
+| `make handoff` | the hand-off views of both levels from the finished layouts (GDS, LEF, Liberty per corner and mode, netlist, SPEF, SDC and a manifest), each read back; `HANDOFF_RUN` names the run |
+| `make report-crossing-skew`, `make report-loop-latency` | the two reports, written to `build/reports/` and summarized in `doc/reports/` |
+| `make ir-estimate-histogram_unit` | the flow's estimate of the top's static drop on the placed top |
 | `make` | every result from the committed files |
 
 `.ci/run` installs what the tests import and calls `make ci`. Results go to
@@ -84,29 +96,26 @@ Only the ASAP7 kit is used.
 Each miss of a sign-off run stands in `signoff/pending` with its figure and
 cause. At this point:
 
-- The partition (run 007) passes its whole sign-off run but for hold at FF:
-  -5.3 ps on three write-mask pins of one level memory, whose paths lie
-  within the ECO's setup guard. A delay cell at each memory pin is the next
-  ECO.
-- The top (run 008) passes lvs, routing, equivalence, macros, crossings,
-  bench, power and coverage. It misses setup by 4.9 ps on 19 peak-tracker
-  endpoints and hold by 2.3 ps at FF on two scan inputs, the worst
-  `test_mode` slew is 407 ps against 320 ps, and sign-off flags the two
-  dividers on the `clk_core` port ahead of the tree and a clock leaf at
-  80 ps of slew at TT. Static IR drop at the top is 3.58% on VDD and
-  3.86% on VSS against 2%, worst inside a partition's outline where the
-  top's grid meets the partition's supply pins. The cells that the ECO
-  added after the database's pass through DEF had joined no supply in the
-  database; they were joined again on the finished layout (run 008), and
-  the flow now carries the supply rules through that pass.
-- Flat timing across the hierarchy misses by up to 21.5 ps of setup and
-  20.3 ps of hold at SS on the partition boundary: the top's tree was
-  balanced to the boundary latency of run 005 (371.6 ps), and the partition
-  of run 007 has 351.8 ps. The flat session also counts 1,000 drivers
-  without parasitics, all of them without loads (dummy clock loads, tie
-  cells, unread inputs), which fails every flat check until the session
-  leaves them out. The clk_core domain skew reads 547 ps because the two dividers on
-  the port are counted with the leaf registers.
+- Partition (run 009): setup -115.4 ps at SS on the clock-gate enables
+  behind the `rst_core` port. The ECO's shift-mode hold pass put a 126 ps
+  hold cell on the port's own net, which the setup guard did not list,
+  since no cell drives it. The guard now lists input-port nets, and a second
+  ECO from the same routed layout (left the port's net alone) is in its
+  sign-off run.
+- Top (run 010): setup -127.2 ps at SS from `u_clock_reset.rst_core` to the
+  boundary registers' clock-gate enables. Neither level's repair sees a
+  clock-gating check, so both reset-to-enable classes were left to
+  sign-off. 55 pins over 320 ps of slew, worst behind a 64-load buffer,
+  because the ECO runs no design repair on the extracted layout. Hold
+  misses of 2 to 4 ps at FF and in the shift mode.
+- Clocks: the top's tree is balanced on placement parasitics, and the
+  routed gated branches came out up to about 90 ps later (the peak
+  trackers' gates sit at the die's middle), while the split configuration
+  leaves add a buffer; crossings reach 155.5 ps and clk_core's insertion
+  610.1 ps flat. Balancing on the routed database is the next step.
+- The top's functional timing model has no arcs for `ecmd_valid` and
+  `ecmd_level`, which leave on clk_q, a clock made inside
+  (`make handoff`).
 - The partition is about 1.25 times the specification's estimate of 22,000
   instances, because the correction and merge widths follow from the
   accuracy the model shows (run 001).
