@@ -105,8 +105,8 @@ gives wrong results in a rare case or leaves a budget short.
      - Every partition port is launched or captured by a clk_core flop,
        enabled in the clk_h phase where the data moves at the clk_h rate.
      - ``signoff run --early`` at the top (run 003) and the routed top's
-       whole run (run 008): constrained passes, 19 of 19 items, on the
-       partition's Liberty
+       whole runs (runs 008 and 010): constrained passes, 19 of 19 items, on
+       the partition's Liberty
    * - DR11
      - Clock trees built to 595 ps on clk_core and 714 ps on clk_h differ by
        119 ps at the read-data crossing, against 80 ps, since a divided
@@ -119,8 +119,11 @@ gives wrong results in a rare case or leaves a budget short.
      - flat crossing-skew and insertion-delay checks (``make check-crossing-skew``,
        ``make check-insertion-delay``) on run 008: 59.8 ps worst at the
        crossings at SS, insertion 554.2 ps clk_core and 576.1 ps clk_h. The
-       partition's boundary latency is written with its views (run 007:
-       351.8 ps at SS)
+       partition's boundary latency is written with its views (run 009:
+       362.8 ps at SS, 217.7 ps at FF). Run 010 fails: 155.5 ps at SS and
+       610.1 ps of clk_core insertion, since the top's routed gated
+       branches came out up to about 90 ps later than their placement
+       estimate (open)
    * - DR12
      - The memories' Liberty charges 1.345 pJ per clock edge (6 mW each when
        running freely), and sign-off adds 4 mW on top, so the IR split was
@@ -129,9 +132,10 @@ gives wrong results in a rare case or leaves a budget short.
      - Memory clocks are gated outside windows, readout and sweep, straps are
        sized from the sign-off power figure, and the integration notes state
        the feed pitch.
-     - sign-off ``power`` and ``ir`` at the partition (run 007: 16.96 mW,
-       0.305% drop); at the top (run 008) power passes at 77.65 mW and the
-       drop is 3.58% on VDD against 2%, which stays open
+     - sign-off ``power`` and ``ir`` at the partition (run 009: 16.98 mW,
+       0.251% drop); at the top, the grid derived in Specification, Power,
+       took the flow's estimate from 3.58% to 1.20% on VDD (runs 008 and
+       010), and run 010's sign-off power passes
    * - DR13
      - A configuration change reaches the partition several cycles after the
        frame's first shot, so the first window uses old values.
@@ -166,14 +170,15 @@ gives wrong results in a rare case or leaves a budget short.
        budget.
      - minor
      - The partition's clock and repair budget is 2,000 instances.
-     - run 002 (instances by kind after placement); run 007 (27,463
+     - run 002 (instances by kind after placement); run 009 (27,514
+       placed cells at sign-off, 56.7% utilization); run 007 (27,463
        placed cells at sign-off, 50.6% utilization)
    * - DR18
      - A 44 um top strip leaves 2 um beside the 42 um result buffers.
      - minor
      - The top strip is about 52 um.
      - run 003 (top floorplan picture), the floorplan check in CI and
-       run 008 (routed top)
+       runs 008 and 010 (routed top)
    * - DR19
      - One invalid level on one channel stops that channel's shot count, so
        the four partitions leave step and stay apart until reset.
