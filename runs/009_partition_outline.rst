@@ -58,6 +58,18 @@ Sign-off of the first ECO (``signoff run signoff/channel_histogram.toml``)
    ``record`` fails because the outline and slack changed from the recorded
    run 007.
 
+Second ECO
+   The ECO was run again from the same routed layout with the guard that
+   lists input-port nets (in a copy of the build, so that the top's
+   sign-off kept the layout it was built on). Its slow pass guarded 1,395
+   nets, ``rst_core`` among them, and its shift-mode pass put its six hold
+   cells elsewhere. Routing took about 80 minutes beside the top's, with 0
+   violations. Sign-off of the second ECO: ``slack`` passes every corner
+   and mode, and only the stale pending row for the setup miss failed.
+   The copy's first GDS had lost its cells, because the flow's
+   ``klayout.lyt`` finds the LEFs by a path relative to the original build,
+   and sign-off's ``lvs`` caught it; the GDS was merged again in place.
+
 .. list-table::
    :header-rows: 1
 
@@ -88,3 +100,6 @@ Sign-off of the first ECO (``signoff run signoff/channel_histogram.toml``)
    * - wire length
      - 107,931 um
      - 106,580 um
+   * - setup at SS, second ECO
+     -
+     - passes (sign-off ``slack``, every corner and mode)

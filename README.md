@@ -17,8 +17,9 @@ with two changes since, each listed with its report in the specification's
 Sign-off section (2299a60, and d53b2ed, a register ahead of the peak
 tracker's compare). The partition of run 009 passes its whole sign-off run
 but for setup at the clock-gate enables behind its `rst_core` port, where
-its ECO put a hold cell on the port's net (a second ECO with the fix is in
-sign-off, see Open items). The top of run 010, built on it, passes lvs,
+its first ECO put a hold cell on the port's net; a second ECO with the fix
+passes sign-off's timing (`slack`), and its whole run had not finished at
+the end of the round. The top of run 010, built on it, passes lvs,
 routing, equivalence, macros, crossings, bench, power and clocks,
 and misses setup at clock-gate enables behind its own reset register, a few
 picoseconds of hold, and 55 pins of slew. Flat timing now meets the
@@ -33,7 +34,7 @@ ECO.
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| clock at SS with 5% OCV, 3% setup uncertainty | 888.9 ps | partition -115.4 ps on 173 clock-gate enables behind `rst_core` (+79.3 ps at TT); top -127.2 ps on 21 clock-gate enables behind `u_clock_reset.rst_core`, otherwise met; flat the same two paths | 009, 010 |
+| clock at SS with 5% OCV, 3% setup uncertainty | 888.9 ps | partition -115.4 ps on 173 clock-gate enables behind `rst_core` after the first ECO, met after the second; top -127.2 ps on 21 clock-gate enables behind `u_clock_reset.rst_core`, otherwise met; flat the same two paths | 009, 010 |
 | hold at SS and FF, 8 ps uncertainty | 0 ps | partition +3.3 ps worst (FF, shift); top -2.1 ps at FF, -3.6 ps at SS in the shift mode; flat -4.0 ps worst (shift, SS), and the partition boundary passes flat (+9.4 ps at SS, -20.3 ps in run 008) | 009, 010 |
 | power-selection loop | 540 clk_h | 531 clk_h in every bench run | bench of both sign-off runs |
 | events counted at one per channel per cycle | 100% | 100% | bench run `workload` |
@@ -96,12 +97,12 @@ Only the ASAP7 kit is used.
 Each miss of a sign-off run stands in `signoff/pending` with its figure and
 cause. At this point:
 
-- Partition (run 009): setup -115.4 ps at SS on the clock-gate enables
-  behind the `rst_core` port. The ECO's shift-mode hold pass put a 126 ps
-  hold cell on the port's own net, which the setup guard did not list,
-  since no cell drives it. The guard now lists input-port nets, and a second
-  ECO from the same routed layout (left the port's net alone) is in its
-  sign-off run.
+- Partition (run 009): the first ECO's shift-mode hold pass put a 126 ps
+  hold cell on the `rst_core` port's own net, which the setup guard did not
+  list, since no cell drives it (setup -115.4 ps at SS on 173 clock-gate
+  enables). The guard now lists input-port nets; the second ECO from the
+  same routed layout left that net alone and passes sign-off's `slack`,
+  and its whole run (with `record`) is still to finish.
 - Top (run 010): setup -127.2 ps at SS from `u_clock_reset.rst_core` to the
   boundary registers' clock-gate enables. Neither level's repair sees a
   clock-gating check, so both reset-to-enable classes were left to
