@@ -100,6 +100,6 @@ Second ECO
    * - wire length
      - 107,931 um
      - 106,580 um
-   * - setup at SS, second ECO
+   * - second ECO at sign-off
      -
-     - passes (sign-off ``slack``, every corner and mode)
+     - setup +22.9 ps at SS, hold +5.4 ps (FF) and +3.7 ps (FF, shift)

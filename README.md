@@ -34,8 +34,8 @@ ECO.
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| clock at SS with 5% OCV, 3% setup uncertainty | 888.9 ps | partition -115.4 ps on 173 clock-gate enables behind `rst_core` after the first ECO, met after the second; top -127.2 ps on 21 clock-gate enables behind `u_clock_reset.rst_core`, otherwise met; flat the same two paths | 009, 010 |
-| hold at SS and FF, 8 ps uncertainty | 0 ps | partition +3.3 ps worst (FF, shift); top -2.1 ps at FF, -3.6 ps at SS in the shift mode; flat -4.0 ps worst (shift, SS), and the partition boundary passes flat (+9.4 ps at SS, -20.3 ps in run 008) | 009, 010 |
+| clock at SS with 5% OCV, 3% setup uncertainty | 888.9 ps | partition +22.9 ps after its second ECO (-115.4 ps on 173 clock-gate enables behind `rst_core` after the first); top -127.2 ps on 21 clock-gate enables behind `u_clock_reset.rst_core`, otherwise met; flat the same two paths | 009, 010 |
+| hold at SS and FF, 8 ps uncertainty | 0 ps | partition +3.7 ps worst (FF, shift, second ECO); top -2.1 ps at FF, -3.6 ps at SS in the shift mode; flat -4.0 ps worst (shift, SS), and the partition boundary passes flat (+9.4 ps at SS, -20.3 ps in run 008) | 009, 010 |
 | power-selection loop | 540 clk_h | 531 clk_h in every bench run | bench of both sign-off runs |
 | events counted at one per channel per cycle | 100% | 100% | bench run `workload` |
 | skew per domain and at crossings | 100 ps, 80 ps | crossings up to 155.5 ps at SS (clk_q to the boundary's configuration registers), clk_core domain 137.2 ps, clk_h 84.7 ps, clk_q 9.6 ps (`make report-crossing-skew`) | 010 |
