@@ -47,9 +47,13 @@ Routing and ECO
 
 Sign-off (``signoff run signoff/histogram_unit.toml``)
    lock, design, bench (531 clk_h cycles, 100% of events), coverage,
-   placement, grid, size, structure, macros, crossings, parasitics,
-   corners, routing, equiv, lvs, constrained, exceptions, sdc and power
-   pass. ``clocks`` passes every item: the dividers' own buffer cleared
+   mutants (90%, control 95%), gatesim, rtl, equiv, placement, grid, size,
+   structure, macros, crossings, parasitics, corners, routing, lvs, drc (0
+   violations), constrained, exceptions, sdc, goals (die 49,917 um2),
+   power (77.63 mW at TT) and ir pass. The static drop is 1.205% (8.4 mV)
+   against 2%, at the 410 VDD and 420 VSS feed points written from the
+   grid (run 008: 3.58%), and ``ir`` fails only on run 008's stale pending
+   row. ``clocks`` passes every item: the dividers' own buffer cleared
    ``tree`` and the split leaves cleared the 80 ps slew at TT, and only the
    two stale pending rows fail. Open::
 
@@ -107,3 +111,9 @@ Own checks on the signed-off netlists
    * - worst crossing skew at SS
      - 59.8 ps
      - 155.5 ps
+   * - static IR drop at sign-off
+     - 3.58% VDD, 3.86% VSS
+     - 1.205%
+   * - power at TT, workload
+     - 77.65 mW
+     - 77.63 mW

@@ -20,8 +20,9 @@ but for setup at the clock-gate enables behind its `rst_core` port, where
 its first ECO put a hold cell on the port's net; a second ECO with the fix
 passes sign-off's timing (`slack`), and its whole run had not finished at
 the end of the round. The top of run 010, built on it, passes lvs,
-routing, equivalence, macros, crossings, bench, power and clocks,
-and misses setup at clock-gate enables behind its own reset register, a few
+drc, routing, equivalence, macros, crossings, bench, gatesim, coverage,
+mutants, power, static IR drop (1.205% against 2%), clocks and its die-area
+goal, and misses setup at clock-gate enables behind its own reset register, a few
 picoseconds of hold, and 55 pins of slew. Flat timing now meets the
 partition boundary, and the crossing skew between the clocks has grown.
 Each miss stands in `signoff/pending` with its figure and cause.
@@ -45,11 +46,11 @@ ECO.
 | channels between partitions | 8 um | 7.98 um widest | 010 |
 | SLVT share | 32% | partition 15.8%, top 8.7%, flat 14.7% (`make check-vt-mix`) | 009, 010 |
 | routing layers | partition M1 to M5, top to M7 | both routed within their layers, 0 router violations, sign-off routing passes | 009, 010 |
-| static IR drop | 1% partition, 2% top | partition 0.251%; top TOP_IR (flow estimate on the placed top 1.20% VDD, 1.18% VSS) | 009, 010 |
-| power at the sustained workload | | partition 16.98 mW; top TOP_POWER | 009, 010 |
+| static IR drop | 1% partition, 2% top | partition 0.251%; top 1.205% at sign-off (8.4 mV; 3.58% in run 008), flow estimate on the placed top 1.20% VDD, 1.18% VSS | 009, 010 |
+| power at the sustained workload | | partition 16.98 mW; unit 77.63 mW at TT (sign-off `power`) | 009, 010 |
 | scan and four-state | every chain, no unknown output | 8 partition and 9 top chains shift clean; no control output unknown after reset | 009, 010 |
 | instances | about 104,000 | 27,514 placed cells a partition (sign-off placement figures) | 009 |
-| RTL coverage, mutants | 90% lines and branches; 85%, 70% control | partition 100% lines and branches, mutants 93.3% (control 90%); top mutants 27 of 30, 19 of 20 control | 009, bench of this round |
+| RTL coverage, mutants | 90% lines and branches; 85%, 70% control | partition 100% lines and branches, mutants 93.3% (control 90%); top mutants 90% (control 95%) | 009, 010 |
 
 ## Layout of the repository
 
