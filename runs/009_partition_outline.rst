@@ -70,6 +70,20 @@ Second ECO
    ``klayout.lyt`` finds the LEFs by a path relative to the original build,
    and sign-off's ``lvs`` caught it; the GDS was merged again in place.
 
+Whole sign-off of the second ECO
+   ``signoff run signoff/channel_histogram.toml --record`` on the second
+   ECO's layout passed every check but ``record``, and wrote its figures to
+   ``runs/signoff.csv``; ``record`` failed only on the stale pending row for
+   the recorded figures. With that row removed, the next whole run gave::
+
+      SIGNOFF PASS channel_histogram: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   Its figures: setup +21.7 ps at SS, hold +3.7 ps (FF, shift mode), power
+   16.98 mW, IR drop 0.251%, 531 clk_h cycles of loop latency, 100% of
+   events counted, 27,172 synthesized cells, 3,582.1 um2 of cells on a
+   7,876.6 um2 core, 106,601 um of wire, 0 DRC violations. The top of
+   run 011 is built on this layout's views.
+
 .. list-table::
    :header-rows: 1
 
@@ -102,4 +116,5 @@ Second ECO
      - 106,580 um
    * - second ECO at sign-off
      -
-     - setup +22.9 ps at SS, hold +5.4 ps (FF) and +3.7 ps (FF, shift)
+     - setup +21.7 ps at SS, hold +5.4 ps (FF) and +3.7 ps (FF, shift),
+       SIGNOFF PASS

@@ -2,10 +2,11 @@ Runs
 ====
 
 ``signoff.csv`` holds the figures that the sign-off ``record`` check compares
-with. It is written by ``signoff run signoff/channel_histogram.toml --record
---only placement,size,grid,macros,routing,slack,exceptions,constrained,bench,power``
-on the layout of run 007, and the top's by the same command with ``lvs`` and
-``ir`` added, on the layout of run 008 after its supply pins were mended.
+with. The partition's are written by a whole ``signoff run
+signoff/channel_histogram.toml --record`` on the layout of run 009's second
+ECO. The top's are still those of ``signoff run signoff/histogram_unit.toml
+--record --only placement,size,grid,macros,routing,slack,exceptions,constrained,bench,power,lvs,ir``
+on the layout of run 008 after its supply pins were mended.
 
 One row for each run that decided something. WNS and TNS are setup slack at
 SS with OCV and uncertainty, ideal clocks before the tree; hold is the worst
@@ -112,6 +113,16 @@ cells plus macros.
      - -115.4 at sign-off (rst_core to 173 clock-gate enables); +1.1 at global route
      - -5,702 at sign-off
      - +3.3 (FF, shift) at sign-off
+     - 0
+     - 0 router violations, drc passes
+     - 3,582 + 843 on 7,877 core (56.7%)
+   * - 009 partition, second ECO
+     - 51e2f80 flow, on the same routed layout
+     - partition
+     - GDS, whole sign-off run: SIGNOFF PASS
+     - +21.7 at sign-off
+     - 0
+     - +3.7 (FF, shift) at sign-off
      - 0
      - 0 router violations, drc passes
      - 3,582 + 843 on 7,877 core (56.7%)
