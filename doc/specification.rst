@@ -566,6 +566,22 @@ Clock skew and insertion delay
    clk_q registers and the partitions' boundary registers after it is in
    place, so the crossings keep their margin.
 
+Balance on the routed top
+   The tree stage balances on placement estimates, and routing moves the
+   gated branches by tens of picoseconds, not evenly. The ECO's last pass
+   also routes every signal net again from new guides, which moved the
+   clock arrivals of run 010 by 26 to 54 ps from the first route's. The
+   top's ECO therefore runs two rounds, and the second round's slow pass
+   balances the leaves on the first round's routed layout, at SS. Its
+   target is the median arrival of the top's clk_core leaves, where most
+   crossing registers are. It adds buffers at the root of clk_h or clk_q
+   where that clock's mean leaf arrival is a buffer's delay or more early,
+   moves a load of a balancing buffer of the tree ahead of it where every
+   leaf below that load is at least 10 ps late, upsizes a BUFx4 leaf driver
+   whose leaves reach 25 ps late, and delays a clock gate whose leaves are
+   all at least 45 ps early. Each step moves whole branches, and the ECO's
+   repairs follow on the data paths.
+
 Domain skew
    A domain's skew is taken over its leaf registers: the registers and macro
    clock pins that the domain clocks, after its clock gates. The divider

@@ -136,3 +136,13 @@ cells plus macros.
      - 0
      - 0 router violations
      - top cells + 4 partitions + 2 buffers on 49,917 die
+   * - 011 top, second ECO round
+     - flow of this record, on run 010's layout and run 009's second ECO
+     - top
+     - detailed route stopped at 51 violations (not converging)
+     - +73.3 at the slow pass (reset to clock-gate enables, -127.2 in 010)
+     -
+     - 10 ps margin, 267 hold cells added at FF
+     - 0
+     - 44 to 51 router violations from the 10th iteration
+     - run 010's plus 274 cells

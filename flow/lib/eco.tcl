@@ -125,8 +125,31 @@ report_slack routed
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end
 
+# leaf balance of the clock trees, in the slow functional pass of a level
+# that names a script for it
+set functional [expr {$::mode_sdc eq "" || [string match *.func.sdc $::mode_sdc]}]
+if {$::env(CORNERS) eq "slow" && $functional && [info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
+  source $::env(ECO_CLOCK_TCL)
+  report_slack balanced
+}
+
 set setup_miss [expr {[sta::worst_slack_cmd max] < 0}]
 set hold_miss [expr {[sta::worst_slack_cmd min] < 0}]
+set design_repair [expr {$::env(CORNERS) eq "slow" && $functional && [info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+
+# hold cells on clock-gate enable paths that missed setup at SS, which the
+# slow pass lists and the fast functional pass takes out where hold allows
+set gating_file $::env(RESULTS_DIR)/[file rootname $::env(ECO_GUARD)].gating
+if {$::env(CORNERS) eq "slow" && $functional} {
+  file delete $gating_file
+}
+set gating_cells {}
+if {$::env(CORNERS) eq "fast" && $functional && [file exists $gating_file]} {
+  set channel [open $gating_file]
+  set gating_cells [string trim [read $channel]]
+  close $channel
+}
 
 # setup guard
 # The slow pass lists the nets within ECO_GUARD_PS of a setup miss, and the
@@ -135,7 +158,7 @@ source [file dirname [info script]]/setup_guard.tcl
 set guard_file $::env(RESULTS_DIR)/$::env(ECO_GUARD)
 set guarded {}
 # the functional mode, named or from the database, gives the guard
-if {$::env(CORNERS) eq "slow" && ($::mode_sdc eq "" || [string match *.func.sdc $::mode_sdc])} {
+if {$::env(CORNERS) eq "slow" && $functional} {
   write_setup_guard $guard_file $::env(ECO_GUARD_PS)
 } elseif {[file exists $guard_file]} {
   set guarded [read_setup_guard $guard_file]
@@ -147,7 +170,7 @@ if {$::env(CORNERS) eq "slow" && ($::mode_sdc eq "" || [string match *.func.sdc 
 set route [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE)}]
 set deferred [file exists $::env(RESULTS_DIR)/$from.unrouted]
 file delete $::env(RESULTS_DIR)/$to.unrouted
-if {!$setup_miss && !$hold_miss} {
+if {!$setup_miss && !$hold_miss && !$design_repair && ![llength $gating_cells]} {
   puts "eco: timing met on the routed layout at $::env(CORNERS), no change"
   if {!$deferred} {
     orfs_write_db $::env(RESULTS_DIR)/$to.odb
@@ -175,13 +198,60 @@ global_route -start_incremental
 # the memories' 50 ps input hold needs the delay cells that the platform's
 # list of cells bars with every *xp* name
 unset_dont_use [get_lib_cells */HB*]
+# slew and capacitance from the routed parasitics: the placement estimate
+# kept a 64-load net of the top under the limit, and routed it read 418 ps
+if {$design_repair} {
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+}
+
 if {$setup_miss} {
   # buffer removal crashed in stitchTrees on the routed partition (signal 11)
   repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
 }
+# Hold cells on clock-gate enable paths that missed setup at SS, listed by
+# the slow pass, go where the worst hold slack through each, less its own
+# delay, stays above the margin, since the setup repair removes no buffers
+# here. In run 010 the fast pass put three such cells where the top's reset
+# joins a divider's phase ahead of the boundary clock gates, which cost the
+# reset 127 ps at SS.
+foreach name $gating_cells {
+  set cell [get_cells -quiet $name]
+  if {![llength $cell]} continue
+  set input [get_pins $name/A]
+  set output [get_pins $name/Y]
+  set delay [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise], \
+                       [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+  set slack [get_property $output slack_min]
+  if {$slack - $delay < $hold_margin} {
+    puts [format "eco: %s kept, hold slack %.1f ps through its %.1f ps" $name $slack $delay]
+    continue
+  }
+  remove_buffers $name
+  sta::worst_slack_cmd min
+  puts [format "eco: %s removed from a clock-gate enable path, hold slack %.1f ps through its %.1f ps" $name $slack $delay]
+}
+
 set_setup_guard $guarded 1
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 set_setup_guard $guarded 0
+
+if {$::env(CORNERS) eq "slow" && $functional} {
+  set names {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+    if {![string match ICG* [get_property [get_cells -of_objects [get_property $path endpoint]] ref_name]]} continue
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {[string match hold* $name] && [get_property $pin direction] eq "output"} {
+        lappend names $name
+      }
+    }
+  }
+  set channel [open $gating_file w]
+  puts $channel [join [lsort -unique $names] "\n"]
+  close $channel
+  puts "eco: [llength [lsort -unique $names]] hold cells on clock-gate enable paths that miss setup"
+}
 detailed_placement
 check_placement -verbose
 if {!$route} {

@@ -11,32 +11,32 @@ chip carries 32 copies of the unit.
 
 ![top level routed, run 010](doc/images/histogram_unit_routed.png)
 
-The design is not signed off. This round rebuilt both levels at the
-specification's 56% partition outline from the frozen RTL (commit c41a36a),
-with two changes since, each listed with its report in the specification's
-Sign-off section (2299a60, and d53b2ed, a register ahead of the peak
-tracker's compare). The partition of run 009 passes its whole sign-off run
-but for setup at the clock-gate enables behind its `rst_core` port, where
-its first ECO put a hold cell on the port's net; a second ECO with the fix
-passes sign-off's timing (`slack`), and its whole run had not finished at
-the end of the round. The top of run 010, built on it, passes lvs,
-drc, routing, equivalence, macros, crossings, bench, gatesim, coverage,
-mutants, power, static IR drop (1.205% against 2%), clocks and its die-area
-goal, and misses setup at clock-gate enables behind its own reset register, a few
-picoseconds of hold, and 55 pins of slew. Flat timing now meets the
-partition boundary, and the crossing skew between the clocks has grown.
+The design is not signed off. The partition is: run 009's second ECO, from
+the frozen RTL (commit c41a36a) with the two changes listed with their
+reports in the specification's Sign-off section (2299a60, and d53b2ed, a
+register ahead of the peak tracker's compare), gives SIGNOFF PASS in a whole
+sign-off run. The top of run 010 was built and signed off on the partition's
+first ECO. It passes lvs, drc, routing, equivalence, macros, crossings,
+bench, gatesim, coverage, mutants, power, static IR drop (1.205% against
+2%), clocks and its die-area goal, and misses setup at clock-gate enables
+behind its own reset register, a few picoseconds of hold, and 55 pins of
+slew, and the flat crossing skew between its clocks is over the
+specification's 80 ps. A second ECO round on the top (run 011), which
+balances the clock leaves on the routed layout and repairs slew, did not
+finish routing: its detailed route stalled between 44 and 51 violations.
 Each miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
-Runs 009 (partition) and 010 (top), commits of this round up to the one
-that records them; the partition figures are from the sign-off of its first
-ECO.
+Runs 009 (partition, the whole sign-off run of its second ECO, which
+passes) and 010 (top, on the partition's first ECO); the commits are those
+of the run records.
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| clock at SS with 5% OCV, 3% setup uncertainty | 888.9 ps | partition +22.9 ps after its second ECO (-115.4 ps on 173 clock-gate enables behind `rst_core` after the first); top -127.2 ps on 21 clock-gate enables behind `u_clock_reset.rst_core`, otherwise met; flat the same two paths | 009, 010 |
-| hold at SS and FF, 8 ps uncertainty | 0 ps | partition +3.7 ps worst (FF, shift, second ECO); top -2.1 ps at FF, -3.6 ps at SS in the shift mode; flat -4.0 ps worst (shift, SS), and the partition boundary passes flat (+9.4 ps at SS, -20.3 ps in run 008) | 009, 010 |
+| sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS (29 checks); top not signed off | 009, 010 |
+| clock at SS with 5% OCV, 3% setup uncertainty | 888.9 ps | partition +21.7 ps; top -127.2 ps on 21 clock-gate enables behind `u_clock_reset.rst_core`, otherwise met; flat the same two paths | 009, 010 |
+| hold at SS and FF, 8 ps uncertainty | 0 ps | partition +3.7 ps worst (FF, shift); top -2.1 ps at FF, -3.6 ps at SS in the shift mode; flat -4.0 ps worst (shift, SS), and the partition boundary passes flat (+9.4 ps at SS, -20.3 ps in run 008) | 009, 010 |
 | power-selection loop | 540 clk_h | 531 clk_h in every bench run | bench of both sign-off runs |
 | events counted at one per channel per cycle | 100% | 100% | bench run `workload` |
 | skew per domain and at crossings | 100 ps, 80 ps | crossings up to 155.5 ps at SS (clk_q to the boundary's configuration registers), clk_core domain 137.2 ps, clk_h 84.7 ps, clk_q 9.6 ps (`make report-crossing-skew`) | 010 |
@@ -98,23 +98,26 @@ Only the ASAP7 kit is used.
 Each miss of a sign-off run stands in `signoff/pending` with its figure and
 cause. At this point:
 
-- Partition (run 009): the first ECO's shift-mode hold pass put a 126 ps
-  hold cell on the `rst_core` port's own net, which the setup guard did not
-  list, since no cell drives it (setup -115.4 ps at SS on 173 clock-gate
-  enables). The guard now lists input-port nets; the second ECO from the
-  same routed layout left that net alone and passes sign-off's `slack`,
-  and its whole run (with `record`) is still to finish.
 - Top (run 010): setup -127.2 ps at SS from `u_clock_reset.rst_core` to the
-  boundary registers' clock-gate enables. Neither level's repair sees a
-  clock-gating check, so both reset-to-enable classes were left to
-  sign-off. 55 pins over 320 ps of slew, worst behind a 64-load buffer,
-  because the ECO runs no design repair on the extracted layout. Hold
-  misses of 2 to 4 ps at FF and in the shift mode.
-- Clocks: the top's tree is balanced on placement parasitics, and the
-  routed gated branches came out up to about 90 ps later (the peak
-  trackers' gates sit at the die's middle), while the split configuration
-  leaves add a buffer; crossings reach 155.5 ps and clk_core's insertion
-  610.1 ps flat. Balancing on the routed database is the next step.
+  boundary registers' clock-gate enables, where the ECO's fast pass put
+  hold cells on the net that the reset shares with the clk_q divider's
+  phase; 55 pins over 320 ps of slew behind a 64-load buffer, since the
+  ECO ran no design repair; hold misses of 2 to 4 ps at FF and in the shift
+  mode; `levels`, since it was built on the partition's first ECO.
+- Clocks (run 010): the routed gated branches came out up to about 90 ps
+  from the partitions' leaves; crossings reach 155.5 ps and clk_core's
+  insertion 610.1 ps flat at SS.
+- Run 011, a second ECO round on the top's finished layout with the
+  partition's passing views, balanced the clock leaves (top clk_core up to
+  564.5 ps, clk_q 527.6 to 537.2 ps, clk_h 501.4 to 589.6 ps at SS before
+  its route), took the reset path to +73.3 ps and repaired slew, but its
+  detailed route stalled between 44 and 51 violations and was stopped, so
+  it has no sign-off figure. It added 267 hold cells at a 10 ps margin,
+  against 46 in run 010 at 5 ps, which is the likely cause.
+- No clean `make signoff` from an empty `build/` has been run on the
+  current flow, and no release is tagged. The partition's hand-off views
+  (`make handoff-channel_histogram`) were built from its signed-off layout
+  and read back.
 - The top's functional timing model has no arcs for `ecmd_valid` and
   `ecmd_level`, which leave on clk_q, a clock made inside
   (`make handoff`).
