@@ -96,7 +96,14 @@ Routing
    of the boundary registers in the top's strip) and inserted 260 and 269
    hold cells, against 42 in run 010's fast pass at 5 ps. That is the
    likely cause, not shown, since the stopped router wrote no violation
-   report. The next run keeps the second round and lowers the fast passes'
+   report. Global routing of the two ECO inputs, wires cleared as the last
+   pass does, reads no overflow in either (6.61% of M2 to M7 in run 011
+   against 6.54% in run 010), so the cause is local. The densest 5 um bins
+   are the same in both, a column at x = 110 to 115 um and y = 195 to
+   220 um in the top's strip, at 78 to 87% of cell area with 48 to 63 hold
+   cells each, and run 011 adds a few cells there (83% against 80% at
+   y = 205 um) and in a second column at x = 145 um (70% against 68%).
+   The next run keeps the second round and lowers the fast passes'
    margin, or spreads those cells, and judges the count at global route
    first.
 
