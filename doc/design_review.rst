@@ -119,11 +119,14 @@ gives wrong results in a rare case or leaves a budget short.
      - flat crossing-skew and insertion-delay checks (``make check-crossing-skew``,
        ``make check-insertion-delay``) on run 008: 59.8 ps worst at the
        crossings at SS, insertion 554.2 ps clk_core and 576.1 ps clk_h. The
-       partition's boundary latency is written with its views (run 009:
-       362.8 ps at SS, 217.7 ps at FF). Run 010 fails: 155.5 ps at SS and
-       610.1 ps of clk_core insertion, since the top's routed gated
-       branches came out up to about 90 ps later than their placement
-       estimate (open)
+       partition's boundary latency is written with its views (run 009's
+       second ECO: 362.5 ps at SS, 217.5 ps at FF). Run 010 fails: 155.5 ps
+       at SS and 610.1 ps of clk_core insertion, since the top's routed
+       gated branches came out up to about 90 ps later than their placement
+       estimate. Run 011 balanced the leaves on the routed layout (top
+       clk_core up to 564.5 ps, clk_q 527.6 to 537.2 ps, clk_h 501.4 to
+       589.6 ps at SS before its route), and its route did not converge
+       (open)
    * - DR12
      - The memories' Liberty charges 1.345 pJ per clock edge (6 mW each when
        running freely), and sign-off adds 4 mW on top, so the IR split was

@@ -97,8 +97,9 @@ and the unit's tree is balanced to the partition's boundary latency.
      - Fast corner
    * - partition, ``clk_core`` pin to its boundary registers (mean), with
        the clock at 41.2 ps (SS) and 27.2 ps (FF) of slew at the pin
-     - 363.8 ps (run 009, ``channel_histogram.latency`` in the views)
-     - 218.4 ps (run 009)
+     - 362.5 ps, 349.7 to 370.3 ps over its 288 boundary registers (run
+       009's second ECO, ``channel_histogram.latency`` in the views)
+     - 217.5 ps, 209.3 to 224.3 ps (run 009's second ECO)
    * - unit, ``clk_core`` port to its leaf registers (latest, flat)
      - 610.1 ps (run 010, over the 595 ps ceiling)
      - 346.7 ps (run 010)

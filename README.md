@@ -40,7 +40,7 @@ of the run records.
 | power-selection loop | 540 clk_h | 531 clk_h in every bench run | bench of both sign-off runs |
 | events counted at one per channel per cycle | 100% | 100% | bench run `workload` |
 | skew per domain and at crossings | 100 ps, 80 ps | crossings up to 155.5 ps at SS (clk_q to the boundary's configuration registers), clk_core domain 137.2 ps, clk_h 84.7 ps, clk_q 9.6 ps (`make report-crossing-skew`) | 010 |
-| insertion delay | 595 ps clk_core, 714 ps divided | flat at SS: 610.1 ps clk_core, 560.9 ps clk_h, 459.8 ps clk_q; partition boundary latency 362.8 ps at SS, 217.7 ps at FF | 009, 010 |
+| insertion delay | 595 ps clk_core, 714 ps divided | flat at SS: 610.1 ps clk_core, 560.9 ps clk_h, 459.8 ps clk_q; partition boundary latency 362.5 ps at SS, 217.5 ps at FF | 009, 010 |
 | partition utilization | 56% | 56.74% finished (`make check-floorplan-figures`), 55.2% placed | 009 |
 | die area goals | 8,170 um2, 50,000 um2 | 8,159.7 um2 (49.14 x 166.05 um), 49,917 um2 (224.64 x 222.21 um) | 009, 010 |
 | channels between partitions | 8 um | 7.98 um widest | 010 |
