@@ -103,6 +103,11 @@ Routing
    220 um in the top's strip, at 78 to 87% of cell area with 48 to 63 hold
    cells each, and run 011 adds a few cells there (83% against 80% at
    y = 205 um) and in a second column at x = 145 um (70% against 68%).
+   The functional fast pass, run again on the same input with other
+   margins (no route), inserts 29 hold cells at 5 ps and 100 at 7 ps,
+   against 260 at 10 ps, so most of the added cells buy the last 3 ps of
+   margin.
+
    The next run keeps the second round and lowers the fast passes'
    margin, or spreads those cells, and judges the count at global route
    first.
