@@ -27,9 +27,10 @@ route-histogram_unit: place-histogram_unit
 # masters are held to their current LEF (flow/lib/refresh_abstracts.tcl).
 # Every pass reads the mode's constraints from constraints/, as sign-off
 # does, and not the copy that the tree stage wrote, so that a change to them
-# reaches the ECO without a rebuild. Hold is repaired to 10 ps, since run 010
-# lost up to 7 ps between the last repair and sign-off, and at SS in the
-# shift mode too.
+# reaches the ECO without a rebuild. The slow passes repair hold to 10 ps,
+# in the shift mode too, since run 010 lost up to 7 ps between the last
+# repair and sign-off. The fast passes keep 5 ps: at 10 ps they added 267
+# cells in the top's strip, and that route did not converge (run 011).
 #
 # The ECO's last pass routes every signal net again from new guides, and in
 # run 010 that moved the clock arrivals by 26 to 54 ps from the first
@@ -40,23 +41,23 @@ route-histogram_unit: place-histogram_unit
 TOP_FUNC_SDC = $(CURDIR)/constraints/histogram_unit.func.sdc
 TOP_SHIFT_SDC = $(CURDIR)/constraints/histogram_unit.shift.sdc
 TOP_CLOCK_BALANCE ?= $(CURDIR)/flow/histogram_unit/clock_balance.tcl
-top_eco = $(top_views) ECO_HOLD_MARGIN=10 CHANNEL_CLOCK_LATENCY=$$(cat $(abspath $(TOP_VIEWS))/channel_histogram.latency)
+top_eco = $(top_views) ECO_HOLD_MARGIN=$(1) CHANNEL_CLOCK_LATENCY=$$(cat $(abspath $(TOP_VIEWS))/channel_histogram.latency)
 final-histogram_unit: route-histogram_unit
 	if [ ! $(TOP_RESULTS)/5_6_eco.odb -nt $(TOP_RESULTS)/5_route.odb ]; then \
 		$(call orfs,histogram_unit,run RUN_SCRIPT=$(CURDIR)/flow/lib/refresh_abstracts.tcl \
 			ABSTRACT_FROM=5_route ABSTRACT_TO=5_3_abstract RUN_LOG_NAME_STEM=5_3_abstract $(top_views)) && \
-		$(call eco_pass,histogram_unit,5_3_abstract,5_4_eco_slow,5_4_eco_slow,slow,$(TOP_FUNC_SDC),$(top_eco) ECO_ROUTE=0 ECO_REPAIR_DESIGN=1) && \
-		$(call eco_pass,histogram_unit,5_4_eco_slow,5_4_eco_shift_slow,5_4_eco_shift_slow,slow,$(TOP_SHIFT_SDC),$(top_eco) ECO_ROUTE=0) && \
-		$(call eco_pass,histogram_unit,5_4_eco_shift_slow,5_5_eco_fast,5_5_eco_fast,fast,$(TOP_FUNC_SDC),$(top_eco) ECO_ROUTE=0) && \
-		$(call eco_pass,histogram_unit,5_5_eco_fast,5_6_eco,5_6_eco_shift_fast,fast,$(TOP_SHIFT_SDC),$(top_eco)) && \
+		$(call eco_pass,histogram_unit,5_3_abstract,5_4_eco_slow,5_4_eco_slow,slow,$(TOP_FUNC_SDC),$(call top_eco,10) ECO_ROUTE=0 ECO_REPAIR_DESIGN=1) && \
+		$(call eco_pass,histogram_unit,5_4_eco_slow,5_4_eco_shift_slow,5_4_eco_shift_slow,slow,$(TOP_SHIFT_SDC),$(call top_eco,10) ECO_ROUTE=0) && \
+		$(call eco_pass,histogram_unit,5_4_eco_shift_slow,5_5_eco_fast,5_5_eco_fast,fast,$(TOP_FUNC_SDC),$(call top_eco,5) ECO_ROUTE=0) && \
+		$(call eco_pass,histogram_unit,5_5_eco_fast,5_6_eco,5_6_eco_shift_fast,fast,$(TOP_SHIFT_SDC),$(call top_eco,5)) && \
 		test $(TOP_RESULTS)/5_6_eco.odb -nt $(TOP_RESULTS)/5_route.odb || exit 1; \
 	fi
 	if [ ! $(TOP_RESULTS)/6_1_fill.odb -nt $(TOP_RESULTS)/5_6_eco.odb ]; then \
-		$(call eco_pass,histogram_unit,5_6_eco,5_7_eco_slow,5_7_eco_slow,slow,$(TOP_FUNC_SDC),$(top_eco) ECO_ROUTE=0 \
+		$(call eco_pass,histogram_unit,5_6_eco,5_7_eco_slow,5_7_eco_slow,slow,$(TOP_FUNC_SDC),$(call top_eco,10) ECO_ROUTE=0 \
 			ECO_CLOCK_TCL=$(TOP_CLOCK_BALANCE) ECO_REPAIR_DESIGN=1) && \
-		$(call eco_pass,histogram_unit,5_7_eco_slow,5_8_eco_shift_slow,5_8_eco_shift_slow,slow,$(TOP_SHIFT_SDC),$(top_eco) ECO_ROUTE=0) && \
-		$(call eco_pass,histogram_unit,5_8_eco_shift_slow,5_9_eco_fast,5_9_eco_fast,fast,$(TOP_FUNC_SDC),$(top_eco) ECO_ROUTE=0) && \
-		$(call eco_pass,histogram_unit,5_9_eco_fast,6_1_fill,5_9_eco_shift_fast,fast,$(TOP_SHIFT_SDC),$(top_eco)) && \
+		$(call eco_pass,histogram_unit,5_7_eco_slow,5_8_eco_shift_slow,5_8_eco_shift_slow,slow,$(TOP_SHIFT_SDC),$(call top_eco,10) ECO_ROUTE=0) && \
+		$(call eco_pass,histogram_unit,5_8_eco_shift_slow,5_9_eco_fast,5_9_eco_fast,fast,$(TOP_FUNC_SDC),$(call top_eco,5) ECO_ROUTE=0) && \
+		$(call eco_pass,histogram_unit,5_9_eco_fast,6_1_fill,5_9_eco_shift_fast,fast,$(TOP_SHIFT_SDC),$(call top_eco,5)) && \
 		test $(TOP_RESULTS)/6_1_fill.odb -nt $(TOP_RESULTS)/5_6_eco.odb || exit 1; \
 	fi
 	$(call top_orfs,finish)
