@@ -108,9 +108,16 @@ Routing
    against 260 at 10 ps, so most of the added cells buy the last 3 ps of
    margin.
 
-   The next run keeps the second round and lowers the fast passes'
-   margin, or spreads those cells, and judges the count at global route
-   first.
+   The flow now keeps 5 ps in the fast passes and 10 ps in the slow ones.
+   The same round was routed again that way (in ``r012``, 14 threads, from
+   this run's slow passes and the 5 ps fast pass, 30 hold cells in all).
+   Its violations after each iteration::
+
+      10293 2120 1476 243 70
+
+   against 201 at the same iteration in this run, but the sixth iteration
+   again ran on one thread for over 20 minutes, and the run was stopped
+   at the end of the session with no routed layout.
 
 .. list-table::
    :header-rows: 1

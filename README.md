@@ -113,7 +113,10 @@ cause. At this point:
   its route), took the reset path to +73.3 ps and repaired slew, but its
   detailed route stalled between 44 and 51 violations and was stopped, so
   it has no sign-off figure. It added 267 hold cells at a 10 ps margin,
-  against 46 in run 010 at 5 ps, which is the likely cause.
+  against 46 in run 010 at 5 ps, which is the likely cause. The same round
+  with the fast passes at 5 ps (30 cells) reached 70 violations at the
+  fifth iteration, against 201, and was stopped at the end of the session
+  in a slow sixth iteration.
 - No clean `make signoff` from an empty `build/` has been run on the
   current flow, and no release is tagged. The partition's hand-off views
   (`make handoff-channel_histogram`) were built from its signed-off layout
