@@ -116,7 +116,7 @@ Routing
       10293 2120 1476 243 70
 
    against 201 at the same iteration in this run, but the sixth iteration
-   again ran on one thread for over 20 minutes, and the run was stopped
+   again ran on one thread, 15 minutes without an end, and the run was stopped
    at the end of the session with no routed layout.
 
 .. list-table::
