@@ -1,17 +1,29 @@
 Integration notes
 =================
 
-The chip places ``histogram_unit`` 32 times, one copy for every four receive
-channels. Each copy is a hardened block with four hardened
-``channel_histogram`` partitions inside. The plan's outline of about
-224 x 200 um rested on the size estimates. As built, each partition is
-49.14 x 166.05 um, at 56% utilization of its finished cells and memories
-(run 009), and the unit 224.64 x 222.21 um, with the partitions in a row
-4 um above the south edge and a 52 um strip above them. The ports, registers and packets are defined in
-Interface, and the clocks, resets and floorplan in Specification.
+``histogram_unit`` is a hardened block that serves four receive channels,
+and the chip places 32 copies of it for its 128 channels. Each copy contains
+four hardened ``channel_histogram`` partitions (``u_channel0`` to
+``u_channel3``) with three level memories (``fakeregfile_128x64``) each, and
+two result buffers (``fakeram_256x64``) at the top. A partition is
+49.14 x 166.05 um (run 009) and the unit 224.64 x 222.21 um (run 010). The
+partitions stand in a row 4 um above the south edge, 7.98 um apart, under a
+52.16 um strip that holds the top's logic. The ports, registers and
+packets are defined in Interface, and the clocks, resets and floorplan in
+Specification.
+
+The partition is signed off (run 009, second ECO). The top is not. Its
+figures below are those of run 010, and its misses are listed under Open
+items.
 
 Hand-over
 ---------
+
+``make handoff`` writes every view from the finished layout of each level
+and reads each one back in a fresh session. The partition's views were
+written from run 009's second ECO and read back. The top's views have been
+written once, as a trial on the layout of run 008, and will be written again
+from a signed-off top.
 
 .. list-table::
    :header-rows: 1
@@ -21,33 +33,78 @@ Hand-over
      - Views
    * - layout (GDS)
      - partition, and the top with the partitions placed
-     - final routed database
+     - final routed database. The kit has no layout for the level memories
+       and result buffers, and the GDS holds none for them.
    * - abstract (LEF)
      - partition and top
-     - outline, pins, blockages and the supply pins (M5 for the partition,
-       M7 for the top)
+     - outline, signal pins and supply pins (M5 for the partition, M7 for
+       the top), with every layer that the layout occupies blocked across
+       the whole outline
    * - timing model (Liberty)
      - partition and top
-     - slow, fast and typical corners, in the ``func`` and ``shift`` modes;
-       the top's model is written flat from both netlists and their
-       parasitics
+     - slow, typical and fast corners, in the ``func`` and ``shift`` modes.
+       The top's model is written flat from both netlists and their
+       parasitics.
    * - netlist (Verilog)
      - partition and top
      - after scan insertion and the final ECO
    * - parasitics (SPEF)
      - partition and top
-     - each corner
+     - one extraction, which serves every corner, because the kit's
+       extraction rules hold one process model
    * - constraints (SDC)
      - partition and top
      - ``func`` and ``shift`` modes
+   * - manifest
+     - partition and top
+     - every file with its run, commit and checksum
    * - crossing-skew report
      - flat across both levels
-     - skew at every crossing among clk_core, clk_h and clk_q, in both modes
-       and at both corners
+     - skew at every crossing among clk_core, clk_h and clk_q, in the
+       functional mode at SS and FF (run 010)
    * - power-selection loop report
      - top testbench
      - worst loop from the close of a sub-frame's last window to
-       ``ecmd_valid``, in clk_h cycles
+       ``ecmd_valid``, 531 clk_h cycles against 540 (runs 009 and 010)
+
+Pins
+----
+
+The unit has 249 signal pins on its north, south and west edges, and none
+on the east edge. The position and layer of every pin, as placed in the
+routed layout of run 010, are listed in Pin map, which ``make doc-pin-map``
+generates with ``scripts/pin_map.py`` from the finished top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+   * - south
+     - M5
+     - ``ev0_*`` to ``ev3_*``, each channel's 16 pins beneath its partition
+     - 64
+   * - west
+     - M4
+     - ``shot_start``, ``shot_level``, ``ecmd_valid``, ``ecmd_level`` and
+       ``ecmd_phase``, beside the top strip (y = 172.0 to 191.9 um)
+     - 27
+   * - north
+     - M5
+     - ``s_axis_*``, ``m_axis_*``, ``clk_core``, ``clk_fab``,
+       ``rst_core_n``, ``rst_fab_n``, ``test_mode``, ``scan_en``,
+       ``scan_in`` and ``scan_out``
+     - 158
+   * - east
+     -
+     - none
+     - 0
+
+``clk_core`` is placed at the middle of the north edge (x = 112.8 um), above
+the unit's clock and reset logic. The supply pins are the unit's M7 straps
+(see Supply).
 
 Clocks
 ------
@@ -70,8 +127,9 @@ Clocks
 
 clk_h (``clk_core`` divided by 2) and clk_q (divided by 4) are made inside
 the unit and are synchronous and in phase with ``clk_core``. The SDC defines
-them as generated clocks at the outputs of the unit's clock multiplexers, so
-a chip-level run that reads it times them from ``clk_core``. In the shift
+them as generated clocks at the outputs of the top's clock multiplexers
+(``u_clock_reset.u_clk_h_mux.u_mux/Y`` and ``u_clock_reset.u_clk_q_mux.u_mux/Y``),
+so a chip-level run that reads it times them from ``clk_core``. In the shift
 mode ``test_mode`` is 1 and the multiplexers pass the test clock in their
 place.
 
@@ -81,6 +139,301 @@ high, and hold for four ``clk_core`` cycles. A receiver on ``clk_core``
 captures them at the end of a cycle in which ``ecmd_phase`` is high, one
 clk_q period after their launch. The unit drives them within 55% of that
 period, which leaves the outside 45% (1600 ps) up to the capturing edge.
+
+Divider phases
+   Five dividers make clk_h, one in each partition and one at the top, and
+   a second flop beside the top's divider makes clk_q. All five must stay in phase,
+   because read data launched on clk_core inside a partition is captured
+   on clk_h one core period later, and the boundary registers move at the
+   clk_h rate. The reset sequencer in ``clock_reset`` releases ``rst_div``
+   on one clk_core edge through register chains of equal length, and every
+   divider starts on the same edge (edge 12 of the release sequence under
+   Resets). Each partition drives a copy of its divider out on
+   ``div_phase``. The top compares the four copies with the top's divider in
+   every clk_core cycle and sets the phase error bit (``STATUS`` bit 0,
+   address 0x0010) on any mismatch. The bit is sticky until the next core
+   reset. No pin shows it, and the chip reads it with a read packet on the
+   inbound stream.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_fab_n`` are active low and asynchronous at the
+ports, and each may be asserted and released alone. The unit synchronizes
+both on the clocks that they reset, and every flop past the synchronizers
+resets synchronously. ``clk_core`` must therefore run while ``rst_core_n``
+is low and through the sequence after its release, and ``clk_fab`` likewise
+for ``rst_fab_n``. The stream port refuses transfers while either reset is
+active. The minimum lengths are those of Specification, Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Counted in
+     - Set by
+   * - ``rst_core_n`` low
+     - one period (888.9 ps)
+     - clk_core
+     - the reset synchronizer. The divider reset, the 8 clk_q edges and the
+       FIFO clear follow by themselves.
+   * - ``rst_fab_n`` low
+     - one period (1.25 ns)
+     - clk_fab
+     - the reset synchronizer. The FIFO clear waits for both sides by
+       itself.
+   * - ``rst_div`` high at assertion, inside the unit
+     - 5 cycles
+     - clk_core
+     - the reset sequencer
+   * - ``rst_div`` release to ``rst_core`` release, inside the unit
+     - 32 cycles (40 as built)
+     - clk_core
+     - 8 clk_q edges on every clk_q reset
+
+The sequence around a core reset is that of Interface, Release sequence,
+with edge 1 the first ``clk_core`` edge after ``rst_core_n`` rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - When
+   * - internal core reset asserted after ``rst_core_n`` falls
+     - within 4 clk_core cycles
+   * - reset of the five dividers held
+     - 5 cycles from edge 6
+   * - all five dividers start, clk_h and clk_q first rise
+     - edge 12
+   * - clk_core logic of the partitions and the top leaves reset
+     - after edge 51
+   * - clk_h and clk_q logic leaves reset
+     - after edge 52
+   * - histogram sweep in every partition
+     - 128 clk_core cycles
+   * - events count and shots are accepted
+     - from 200 clk_core cycles after ``rst_core_n`` rises
+   * - ``s_axis_tready`` rises
+     - at most 80 ns after ``rst_core_n`` rises, at most 40 ns after
+       ``rst_fab_n`` rises
+
+``test_mode`` must stay static outside scan, because ``test_mode`` high
+acts on the core side as a core reset. Leaving the shift mode therefore
+runs the release sequence, and the five dividers restart together and in
+phase.
+
+In a four-state simulation of the netlist, the inbound FIFO's clear
+handshake can stay unknown when ``rst_fab_n`` is released before clk_q
+runs (Specification, Resets). A chip-level netlist simulation should release
+``rst_fab_n`` at least 40 ns after ``rst_core_n``, as the unit's netlist
+simulation does.
+
+Constraints
+-----------
+
+Both levels are constrained in the ``func`` and ``shift`` modes, one SDC
+file for each mode. A port budget is the share of the period left outside
+the unit, counted from the mean clock arrival at the port registers
+(Specification, Port budgets at the top), and every minimum delay is 0.
+Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs carry 10 fF. Cells
+and nets are derated by 5% early and late for on-chip variation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``func``
+     - ``clk_core``
+     - 888.889 ps
+     - 26.7 ps
+     - 8 ps
+   * - ``func``
+     - clk_h, generated, divided by 2
+     - 1777.778 ps
+     - 53.4 ps
+     - 8 ps
+   * - ``func``
+     - clk_q, generated, divided by 4
+     - 3555.556 ps
+     - 106.7 ps
+     - 8 ps
+   * - ``func``
+     - ``clk_fab``
+     - 1250 ps
+     - 37.5 ps
+     - 8 ps
+   * - ``shift``
+     - ``clk_core`` and ``clk_fab``, the test clock
+     - 10 ns
+     - 300 ps
+     - 8 ps
+
+The setup uncertainty is 3% of each period. In the shift mode clk_h and
+clk_q are not defined, since the multiplexers pass ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock and budget outside the unit, ``func``
+     - Clock and budget outside the unit, ``shift``
+   * - ``ev0_*`` to ``ev3_*``
+     - clk_core, input 50% (444.4 ps)
+     - clk_core, 40% (4 ns)
+   * - ``shot_start``, ``shot_level``
+     - clk_core, input 40% (355.6 ps)
+     - clk_core, 40% (4 ns)
+   * - ``ecmd_valid``, ``ecmd_level``
+     - clk_q, output 45% (1600.0 ps)
+     - clk_core, 40% (4 ns)
+   * - ``ecmd_phase``
+     - clk_core, output 45% (400.0 ps)
+     - clk_core, 40% (4 ns)
+   * - ``s_axis_*``, ``m_axis_*``
+     - clk_fab, input and output 40% (500 ps)
+     - clk_fab, 40% (4 ns)
+   * - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - clk_core, 40% (355.6 ps)
+     - clk_core, 40% (4 ns), with ``test_mode`` held at 1
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - clk_fab, 40% (500 ps)
+     - clk_fab, 40% (4 ns)
+   * - ``rst_core_n``, ``rst_fab_n``
+     - bounded by exceptions, as below
+     - bounded by exceptions, as below
+
+Inside the unit the partition's SDC leaves the top 40% of the core
+period outside each partition port, and 55% outside the event ports, which
+come straight from the top's pins. In the shift mode it leaves 40% of the
+test period, as the top does.
+
+Every timing exception of both levels follows, with its reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Mode and level
+     - From
+     - To
+     - Reason
+   * - ``set_case_analysis 0``
+     - ``func``, both levels
+     - ``test_mode``
+     - its loads, the select of every ``clock_mux`` among them
+     - In functional operation the multiplexers pass the dividers.
+   * - ``set_case_analysis 1``
+     - ``shift``, both levels
+     - ``test_mode``
+     - its loads, the select of every ``clock_mux`` among them
+     - The multiplexers pass the test clock in place of the dividers.
+   * - ``set_case_analysis 0``
+     - ``func``, both levels, at sign-off and in the hand-off models
+     - ``scan_en``
+     - scan enables of the flops and clock gates
+     - Scan shift is off in the functional mode, and its timing belongs to
+       the shift mode.
+   * - ``set_false_path -setup``
+     - ``func``, both levels, in the flow only
+     - ``scan_en``
+     - every endpoint
+     - It takes the place of the case analysis while the layout is built,
+       so that hold repair still covers the shift paths.
+   * - ``set_max_delay 888.889 -ignore_clock_latency``
+     - ``func``, top
+     - ``clk_fab``
+     - clk_core, clk_h, clk_q
+     - The clocks are asynchronous, and every path ends in a two-flop
+       synchronizer or a FIFO word selected by a synchronized Gray pointer.
+       One core period keeps the pointer bits within one capture edge of
+       each other.
+   * - ``set_max_delay 888.889 -ignore_clock_latency``
+     - ``func``, top
+     - clk_core, clk_h, clk_q
+     - ``clk_fab``
+     - as above
+   * - ``set_false_path -hold``
+     - ``func``, top
+     - ``clk_fab``
+     - clk_core, clk_h, clk_q
+     - A hold check has no meaning between asynchronous clocks.
+   * - ``set_false_path -hold``
+     - ``func``, top
+     - clk_core, clk_h, clk_q
+     - ``clk_fab``
+     - as above
+   * - ``set_max_delay 888.889 -ignore_clock_latency``
+     - ``func``, top
+     - ``rst_core_n``
+     - every endpoint
+     - An asynchronous reset enters through reset synchronizers, whose
+       assertion is bounded to one period of their clock.
+   * - ``set_max_delay 1250 -ignore_clock_latency``
+     - ``func``, top
+     - ``rst_fab_n``
+     - every endpoint
+     - as above, for one clk_fab period
+   * - ``set_false_path -hold``
+     - ``func``, top
+     - ``rst_core_n``, ``rst_fab_n``
+     - every endpoint
+     - The resets are asynchronous and are released through synchronizers.
+   * - ``set_max_delay 888.889 -ignore_clock_latency``
+     - ``shift``, top
+     - ``clk_fab``
+     - ``clk_core``
+     - Both ports carry the test clock, but the two trees are not balanced
+       against each other. The functional paths between them still end in
+       synchronizers or behind synchronized Gray pointers, and keep the
+       functional bound.
+   * - ``set_max_delay 888.889 -ignore_clock_latency``
+     - ``shift``, top
+     - ``clk_core``
+     - ``clk_fab``
+     - as above
+   * - ``set_false_path -hold``
+     - ``shift``, top
+     - ``clk_fab``
+     - ``clk_core``
+     - as in the ``func`` mode
+   * - ``set_false_path -hold``
+     - ``shift``, top
+     - ``clk_core``
+     - ``clk_fab``
+     - as in the ``func`` mode
+   * - ``set_max_delay 10000``
+     - ``shift``, top
+     - ``scan_en``
+     - every endpoint
+     - ``scan_en`` is timed on clk_core but also switches the clk_fab chain.
+       It settles a whole test period ahead of the capture, and the
+       functional bound between the clocks, which it missed by 4.5 ns at
+       the clk_fab flops, does not apply to it.
+   * - ``set_max_delay 10000 -ignore_clock_latency``
+     - ``shift``, top
+     - ``rst_core_n``, ``rst_fab_n``
+     - every endpoint
+     - The resets enter through reset synchronizers.
+   * - ``set_false_path -hold``
+     - ``shift``, top
+     - ``rst_core_n``, ``rst_fab_n``
+     - every endpoint
+     - as in the ``func`` mode
+
+The SDC also derates the typical-only macros and the partition's timing
+model, as described under Estimates. There is no multicycle path.
+
+A chip-level run that reads the unit's netlist flat, in place of its timing
+model, must add the four partitions' divider multiplexers
+(``u_channelN/u_clock.u_clk_h_mux.u_mux/Y``) as further source pins of
+clk_h, and must derate the level memories by 0.90 early and 1.10 late. The
+top's SDC names neither, and the unit's flat checks and hand-off model
+add both.
 
 Clock latency
 -------------
@@ -110,72 +463,340 @@ and the unit's tree is balanced to the partition's boundary latency.
      - not measured
      - not measured
 
-Resets
-------
+The typical corner was not measured.
 
-``rst_core_n`` and ``rst_fab_n`` are active low and asynchronous, and each
-may be asserted and released alone. The unit synchronizes both. A core
-reset restarts all five clock dividers in phase, holds every other core
-reset until the dividers have run for at least 8 clk_q edges, and then
-clears the histogram memories with a sweep before events count. The stream
-port refuses transfers while either reset is active. The chip must hold each
-reset low for at least the minimum length given in Specification, Resets,
-and must hold ``test_mode`` static outside scan. Leaving the shift mode
-releases the dividers together, so they restart in phase without a core
-reset.
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - Run
+   * - partition
+     - 16.98 mW
+     - run 009, sign-off power of the second ECO
+   * - unit, with each partition counted at 16.98 mW
+     - 77.63 mW
+     - run 010, sign-off power
+   * - 32 copies
+     - 2.48 W
+     - 32 times the figure of run 010
+
+Both figures come from the sign-off power check at TT in the functional
+mode, with the activity of the testbench's sustained workload
+(``workload``), clk_core at 1.125 GHz and clk_fab at 800 MHz. Glitch power
+is left out, because that simulation has no cell delays. Power at SS and
+FF was not measured.
+
+The memory macros have typical-only Liberty views, and sign-off counts each
+macro at its Liberty power plus a stated figure: 4 mW for each level memory
+and 2 mW for each result buffer. At three levels a copy holds 12 level
+memories and 2 result buffers, which adds 52 mW to each copy, already
+included above. The drop budget of Specification, Power counts four
+memories a partition, the planned level count, and thus 68 mW a copy.
+Because the memory clocks are gated outside their work, a memory's Liberty
+power stays well below the 6.05 mW that free-running clocks would draw.
 
 Supply
 ------
 
 The unit routes on M1 to M7. Its M6 and M7 straps cover the whole outline,
-and the chip feeds them from its M8 straps where these cross the unit's M7
-straps. The unit's sign-off models these crossings as ideal source points,
-and assumes the chip's M8 straps at a pitch of |m8_pitch|. The unit's M7
-straps are 0.544 um wide at a pitch of 5.4 um for each rail, so the feed
-points of each rail stand on every M7 strap of that rail, VDD in the rows
-y = 6.48 + 21.6 k um and VSS in the rows y = 17.28 + 21.6 k um of the
-unit's outline. ``make power-sources-histogram_unit`` writes them from the
-finished grid into ``signoff/histogram_unit.sources.toml``. The static
-drop of 3% per rail (18.9 mV at 0.63 V) lies below these points, shared as
-1% in a partition and 2% at the top. The drop in the chip's grid down to M8
-is the chip's own.
+and the M7 straps are its supply pins, 0.544 um wide at a pitch of 5.4 um
+for each rail. The widths of the M5 and M6 straps beneath are given in
+Specification, Power. The chip feeds the unit from its M8 straps, which
+must run east to west across every copy at a pitch of |m8_pitch|. In the
+unit's outline the VDD straps lie at y = 6.48 + 21.6 k um and the VSS
+straps at y = 17.28 + 21.6 k um (k = 0 to 9). Every crossing of such a
+strap with an M7 strap of its rail is a feed point, 410 for VDD and 420 for
+VSS (run 010). ``make power-sources-histogram_unit`` writes them from the
+finished grid into ``signoff/histogram_unit.sources.toml``, and the unit's
+sign-off models them as ideal source points. The drop in the chip's grid
+down to M8 is the chip's own.
+
+The static drop limit of 3% per rail lies below these points. It is divided
+between the levels, because their drops add.
 
 .. list-table::
    :header-rows: 1
 
-   * - Load per copy
-     - Power
-   * - 16 level memories at 4 mW
-     - 64 mW
-   * - 2 result buffers at 2 mW
-     - 4 mW
-   * - cells and the memories' Liberty power, sustained workload
-     - from the sign-off power run
-   * - total per copy
-     - 68 mW and the sign-off power figure
+   * - Level
+     - Share
+     - Limit at 0.63 V
+     - Static drop, worst rail
+     - Run
+   * - partition
+     - 1%
+     - 6.3 mV
+     - 0.251%
+     - run 009
+   * - top
+     - 2%
+     - 12.6 mV
+     - 1.205%
+     - run 010
+   * - unit
+     - 3%
+     - 18.9 mV
+     - 1.456%, the sum of the two
+     - runs 009 and 010
 
-The 32 copies carry 2,176 mW in memory power alone. The memory clocks are
-gated outside their work, so the memories' Liberty power stays well below
-the 6 mW each that free-running clocks would draw.
+The drop figures assume the following:
 
-Pins
+- ideal sources at the feed points above, with the chip's M8 straps on
+  those rows in every copy
+- each partition, in the top's analysis, as a black box that draws its
+  16.98 mW at the middle of its M5 supply pins
+- the memories' power as counted under Power
+
+Only the static drop was analysed.
+
+Floorplan and layers
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal routing
+     - Clock routing
+     - Supply
+   * - partition
+     - M2 to M5
+     - M4 and M5
+     - M1 and M2 rails, M5 straps, which are its supply pins
+   * - top
+     - M2 to M7
+     - M4 to M7
+     - M1 and M2 rails, M5, M6 and M7 straps
+
+Both levels routed within their layers (runs 009 and 010), and the unit's
+abstract blocks M1 to M7 across its whole outline. Chip routes can cross a
+copy only on M8 and above, where the feed straps also run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Keep-out or spacing
+     - Size
+   * - partition
+     - placement halo around each level memory
+     - 1.08 um on every side
+   * - partition
+     - gap between the memories stacked in one column
+     - 4.32 um
+   * - top
+     - placement halo around each partition and result buffer
+     - 4.0 um east and west, 1.08 um north and south
+   * - top
+     - channels between the partitions
+     - 7.98 um (run 010), against 8 um in Specification, Floorplan
+   * - top
+     - result buffers at the north edge
+     - 8 um either side of the middle
+
+The level memories stand in two facing columns at mid-height, the lower
+levels on the west edge, and the partitions in a row with channel 0 to the
+west. The CI's floorplan check holds the placed layout of each level to
+these keep-outs, its pin sides and its routing layers.
+
+Scan
 ----
 
+Every flop is a scan flop except the first stage of each synchronizer. The
+scan ports are ``test_mode``, ``scan_en``, ``scan_in[8:0]`` and
+``scan_out[8:0]``. Each of the chains 0 to 7 enters at ``scan_in[n]``,
+passes chain n of ``u_channel0`` to ``u_channel3`` in that order, then the
+top's clk_core, clk_h and clk_q flops, and leaves at ``scan_out[n]``.
+Chain 8 holds the top's clk_fab flops alone. The chains begin and end on
+flops that take their clock from a clock port through buffers and gates
+only, not through a divider, so that the timing models have arcs on the
+scan ports.
+
+The lengths below are those of the scan shift check of run 010, on the
+partition of run 009. The unit's count includes the four partitions'.
+
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Ports
-   * - south
-     - ``ev0_*`` to ``ev3_*``, each channel's 16 pins beneath its partition
-   * - west
-     - ``shot_start``, ``shot_level``, ``ecmd_valid``, ``ecmd_level``,
-       ``ecmd_phase``
-   * - north
-     - ``s_axis_*``, ``m_axis_*``, ``clk_core``, ``clk_fab``, ``rst_core_n``,
-       ``rst_fab_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - Chain
+     - Clock
+     - Partition flops
+     - Partition lockup latches
+     - Unit flops
+     - Unit lockup latches
+     - Inverting at ``scan_out``
+   * - 0
+     - clk_core
+     - 300
+     - 2
+     - 1,612
+     - 11
+     - no
+   * - 1
+     - clk_core
+     - 301
+     - 3
+     - 1,618
+     - 15
+     - no
+   * - 2
+     - clk_core
+     - 301
+     - 2
+     - 1,617
+     - 13
+     - yes
+   * - 3
+     - clk_core
+     - 302
+     - 2
+     - 1,622
+     - 11
+     - no
+   * - 4
+     - clk_core
+     - 300
+     - 2
+     - 1,613
+     - 11
+     - yes
+   * - 5
+     - clk_core
+     - 301
+     - 2
+     - 1,617
+     - 11
+     - yes
+   * - 6
+     - clk_core
+     - 301
+     - 2
+     - 1,618
+     - 11
+     - no
+   * - 7
+     - clk_core
+     - 302
+     - 2
+     - 1,623
+     - 11
+     - yes
+   * - 8
+     - clk_fab
+     -
+     -
+     - 290
+     - 0
+     - no
 
-The clock ports sit at the middle of the north edge, above the unit's clock
-and reset logic.
+The longest chain takes 1,623 test clock cycles, or 16.2 us at 100 MHz, to
+load. A chain inverts where its flops and inverters invert an odd number
+of times, because each scan flop passes its inverted output (QN) on.
+
+A lockup latch (``DLLx1_ASAP7_75t_R``) stands wherever a chain passes from
+one clock branch to another. It is clocked by the branch that the chain
+leaves and is open while that clock is low, and holds the bit for half a
+cycle against the skew between the branches. Each divider also has a lockup
+latch on its own clock behind it (``scan_lockup_divider`` in each
+partition, ``scan_lockup_divider_h`` and ``scan_lockup_divider_q`` at the
+top), because the dividers are clocked ahead of the leaf tree. The counts
+above include them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - During shift
+   * - ``test_mode``
+     - 1, static for the whole test
+   * - ``clk_core``, ``clk_fab``
+     - the same 100 MHz test clock
+   * - ``scan_en``
+     - 1
+   * - ``rst_core_n``, ``rst_fab_n``
+     - high
+   * - ``scan_in[8:0]``
+     - changed after the falling edge, taken at the rising edge
+   * - ``scan_out[8:0]``
+     - the bit shifted in at ``scan_in`` one chain length of rising edges
+       earlier, inverted where the chain inverts
+
+The scan shift check (``make check-scan-shift``) simulates the netlists of
+both levels in this way, shifts random data through every chain and
+compares ``scan_out`` with ``scan_in``. It passed on all 17 chains in run
+010. Because ``test_mode`` high acts on the core side as a core reset, a
+capture with ``test_mode`` at 1 sees the core resets asserted. Capture was
+not simulated, and no test patterns have been generated for the unit.
+
+Estimates
+---------
+
+The following figures rest on an estimate:
+
+- The level memories and result buffers have a typical Liberty view only,
+  which is read at every corner. Their timing carries a 10% derate (0.90
+  early, 1.10 late) in the SDC of their level, in the flat checks and in
+  the hand-off model. Every timing figure on a path through a memory (the
+  bin update loop, the readout crossing and the result buffers) is
+  therefore an estimate, and so are the power and drop figures of both
+  levels, which count the memories as under Power.
+- The top of run 010 was built and signed off on the partition's Liberty
+  model, from the views of run 009's first ECO. The model carries no
+  on-chip variation inside the partition, and its clock-to-output arcs hold
+  the late path only. The top's SDC derates its early arcs to 0.91 and adds
+  28 ps of hold uncertainty at the partitions' ``clk_core`` pins, which
+  brought hold through the partition outputs within 5 ps of flat timing in
+  run 008. Setup into the partition inputs reads about 27 ps more
+  optimistic on the model than flat, so flat timing
+  (``make check-flat-timing``) judges those paths. In run 010 it read
+  +9.4 ps of hold at SS from the partition outputs and +4.2 ps of clk_core
+  to clk_h setup at the boundary.
+- The top's drop analysis takes each partition as a black box, as under
+  Supply.
+- One extraction serves every corner, as under Hand-over.
+
+The top's hand-off timing model is written flat from both netlists and
+their parasitics, and does not rest on the partition's model.
+
+Open items
+----------
+
+The top is not signed off. Each miss stands in ``signoff/pending`` with its
+figure and cause. At run 010 they are:
+
+- setup -127.2 ps at SS on 21 clock-gate enables behind
+  ``u_clock_reset.rst_core``, where the ECO put hold cells on the net that
+  the reset shares with the clk_q divider's phase
+- hold -2.1 ps at FF in the functional mode, and -3.6 ps at SS and -2.6 ps
+  at FF in the shift mode
+- 55 pins over the 320 ps slew limit at SS, behind one buffer with 64 loads
+- flat crossing skew up to 155.5 ps at SS against 80 ps, and clk_core
+  insertion of 610.1 ps against 595 ps
+- flat setup of -7.8 ps from clk_q to clk_core (``cfg_commit`` to a
+  boundary clock-gate enable)
+- the top was built on the partition's first ECO, not on the signed-off
+  second ECO
+
+A second ECO round on the routed top (run 011) balanced the clock leaves,
+took the reset path to +73.3 ps at SS before its route and repaired slew,
+but its detailed route stalled between 44 and 51 violations and was
+stopped. It has no sign-off figure. The same round with 5 ps of hold margin
+in its fast passes reached 70 violations at the fifth iteration and was
+stopped too. No clean ``make signoff`` has been run on the current flow, and
+the top's hand-off views have not been written from a signed-off layout.
+
+The top's functional timing model has no arcs for ``ecmd_valid`` and
+``ecmd_level``. They leave on clk_q, a clock made inside the unit, and the
+model keeps arcs only for pins timed by a clock that enters at a port. The
+trial hand-off of run 008 showed this in its read-back. Until the model
+carries them, the chip times these two ports from the budget above (launch
+on clk_q, 1600 ps outside) or from a flat run on the unit's netlist and
+parasitics. The other ports without arcs in that read-back are expected:
+the unread inputs (``ev0_ts[2:0]`` to ``ev3_ts[2:0]`` and
+``s_axis_tdata[51:48]``), and ``test_mode`` and ``scan_en``, which are held
+by case analysis.
 
 .. |m8_pitch| replace:: 21.6 um for each rail, VDD and VSS alternating every 10.8 um
