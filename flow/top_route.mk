@@ -37,7 +37,10 @@ route-histogram_unit: place-histogram_unit
 # route's. A second round therefore starts from the first round's routed
 # layout: its slow pass balances the trees' leaves there
 # (flow/histogram_unit/clock_balance.tcl), and its fast pass takes hold
-# cells off clock-gate enable paths that miss setup, where hold allows.
+# cells off clock-gate enable paths that miss setup, where hold allows. Its
+# last pass routes again only the nets that differ from the first round's
+# layout and keeps every other wire, so that the balanced arrivals hold: two
+# full reroutes of this round stalled in the detailed router (run 011).
 TOP_FUNC_SDC = $(CURDIR)/constraints/histogram_unit.func.sdc
 TOP_SHIFT_SDC = $(CURDIR)/constraints/histogram_unit.shift.sdc
 TOP_CLOCK_BALANCE ?= $(CURDIR)/flow/histogram_unit/clock_balance.tcl
@@ -57,7 +60,7 @@ final-histogram_unit: route-histogram_unit
 			ECO_CLOCK_TCL=$(TOP_CLOCK_BALANCE) ECO_REPAIR_DESIGN=1) && \
 		$(call eco_pass,histogram_unit,5_7_eco_slow,5_8_eco_shift_slow,5_8_eco_shift_slow,slow,$(TOP_SHIFT_SDC),$(call top_eco,10) ECO_ROUTE=0) && \
 		$(call eco_pass,histogram_unit,5_8_eco_shift_slow,5_9_eco_fast,5_9_eco_fast,fast,$(TOP_FUNC_SDC),$(call top_eco,5) ECO_ROUTE=0) && \
-		$(call eco_pass,histogram_unit,5_9_eco_fast,6_1_fill,5_9_eco_shift_fast,fast,$(TOP_SHIFT_SDC),$(call top_eco,5)) && \
+		$(call eco_pass,histogram_unit,5_9_eco_fast,6_1_fill,5_9_eco_shift_fast,fast,$(TOP_SHIFT_SDC),$(call top_eco,5) ECO_ROUTE_BASE=5_6_eco) && \
 		test $(TOP_RESULTS)/6_1_fill.odb -nt $(TOP_RESULTS)/5_6_eco.odb || exit 1; \
 	fi
 	$(call top_orfs,finish)

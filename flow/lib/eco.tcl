@@ -262,47 +262,115 @@ if {!$route} {
   exit
 }
 
-# wires of every net whose pins were added, resized or moved
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
+# nets that differ from a routed database: pins, or a cell on them added,
+# removed, resized or moved
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc nets_changed_since {block file} {
+  set base_db [odb::dbDatabase_create]
+  odb::read_db $base_db $file
+  set base [[$base_db getChip] getBlock]
+  set changed {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set base_net [$base findNet [$net getName]]
+    if {$base_net eq "NULL" || [net_pins $base_net] ne [net_pins $net]} {
+      dict set changed [$net getName] $net
     }
   }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  foreach inst [$block getInsts] {
+    set base_inst [$base findInst [$inst getName]]
+    if {$base_inst ne "NULL"
+        && [[$base_inst getMaster] getName] eq [[$inst getMaster] getName]
+        && [$base_inst getLocation] eq [$inst getLocation]
+        && [$base_inst getOrient] eq [$inst getOrient]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
   }
+  odb::dbDatabase_destroy $base_db
+  return $changed
 }
-puts "eco: [dict size $touched] nets changed"
-global_route -end_incremental
 
-# every signal wire goes, and the router starts again from the guides: on
-# the routed layouts it rerouted every net anyway, and with the old wires
-# kept it stopped on untouched pins (DRT-1231 on the partition, a
-# segmentation fault after checkConnectivity breaks on the top)
-set cleared 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
+# ECO_ROUTE_BASE names the routed database that a round of passes started
+# from. Only the nets that differ from it are routed again, and every other
+# wire stays, so that the clock arrivals which the round balanced keep their
+# routed parasitics. A full reroute from new guides moved them by up to
+# 54 ps in run 010.
+if {[info exists ::env(ECO_ROUTE_BASE)] && $::env(ECO_ROUTE_BASE) ne ""} {
+  set changed [nets_changed_since $block $::env(RESULTS_DIR)/$::env(ECO_ROUTE_BASE).odb]
+  # a net is routed again by the incremental global route once a pin of it
+  # is connected again
+  dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
   }
-}
-puts "eco: wires of $cleared nets cleared"
+  puts "eco: [dict size $changed] nets differ from $::env(ECO_ROUTE_BASE), routed again"
+  global_route -end_incremental
+} else {
+  # wires of every net whose pins were added, resized or moved
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets changed"
+  global_route -end_incremental
 
-# guides for every net: the incremental route leaves out the nets that a
-# deferred pass added, which the router then left open (38 hold buffers'
-# outputs on the partition)
-global_route -congestion_iterations 30
+  # every signal wire goes, and the router starts again from the guides: on
+  # the routed layouts it rerouted every net anyway, and with the old wires
+  # kept it stopped on untouched pins (DRT-1231 on the partition, a
+  # segmentation fault after checkConnectivity breaks on the top)
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "eco: wires of $cleared nets cleared"
+
+  # guides for every net: the incremental route leaves out the nets that a
+  # deferred pass added, which the router then left open (38 hold buffers'
+  # outputs on the partition)
+  global_route -congestion_iterations 30
+}
 
 # the routing layers are the database's, set at the floorplan
 detailed_route -output_drc $::env(REPORTS_DIR)/${to}_drc.rpt -verbose 1
