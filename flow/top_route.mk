@@ -41,6 +41,11 @@ route-histogram_unit: place-histogram_unit
 # last pass routes again only the nets that differ from the first round's
 # layout and keeps every other wire, so that the balanced arrivals hold: two
 # full reroutes of this round stalled in the detailed router (run 011).
+# The second round also takes out or shrinks hold cells on the paths into
+# the partitions' inputs where the partition's model reads less setup slack
+# at SS than its measured gap to flat timing (63 ps on the event inputs in
+# run 013), and hold at FF allows.
+TOP_INPUT_SETUP_PS = 70
 TOP_FUNC_SDC = $(CURDIR)/constraints/histogram_unit.func.sdc
 TOP_SHIFT_SDC = $(CURDIR)/constraints/histogram_unit.shift.sdc
 TOP_CLOCK_BALANCE ?= $(CURDIR)/flow/histogram_unit/clock_balance.tcl
@@ -57,7 +62,7 @@ final-histogram_unit: route-histogram_unit
 	fi
 	if [ ! $(TOP_RESULTS)/6_1_fill.odb -nt $(TOP_RESULTS)/5_6_eco.odb ]; then \
 		$(call eco_pass,histogram_unit,5_6_eco,5_7_eco_slow,5_7_eco_slow,slow,$(TOP_FUNC_SDC),$(call top_eco,10) ECO_ROUTE=0 \
-			ECO_CLOCK_TCL=$(TOP_CLOCK_BALANCE) ECO_REPAIR_DESIGN=1) && \
+			ECO_CLOCK_TCL=$(TOP_CLOCK_BALANCE) ECO_REPAIR_DESIGN=1 ECO_INPUT_SETUP_PS=$(TOP_INPUT_SETUP_PS)) && \
 		$(call eco_pass,histogram_unit,5_7_eco_slow,5_8_eco_shift_slow,5_8_eco_shift_slow,slow,$(TOP_SHIFT_SDC),$(call top_eco,10) ECO_ROUTE=0) && \
 		$(call eco_pass,histogram_unit,5_8_eco_shift_slow,5_9_eco_fast,5_9_eco_fast,fast,$(TOP_FUNC_SDC),$(call top_eco,5) ECO_ROUTE=0) && \
 		$(call eco_pass,histogram_unit,5_9_eco_fast,6_1_fill,5_9_eco_shift_fast,fast,$(TOP_SHIFT_SDC),$(call top_eco,5) ECO_ROUTE_BASE=5_6_eco) && \

@@ -151,6 +151,25 @@ if {$::env(CORNERS) eq "fast" && $functional && [file exists $gating_file]} {
   close $channel
 }
 
+# Hold cells on paths into a partition's input pins that have less than
+# ECO_INPUT_SETUP_PS of setup slack at SS on the partition's timing model,
+# which the slow pass lists and the fast functional pass takes out, or
+# shrinks, where hold allows. Flat timing of run 013 read the event inputs
+# 63 ps worse in setup than the model (-59.4 ps against +3.7 ps at SS) and
+# 15 ps better in hold at FF (87.9 ps against 73.3 ps), behind top hold
+# cells from the global-route stage that the routed layout no longer needs.
+set input_file $::env(RESULTS_DIR)/[file rootname $::env(ECO_GUARD)].inputs
+set input_trim [expr {[info exists ::env(ECO_INPUT_SETUP_PS)] && $::env(ECO_INPUT_SETUP_PS) ne ""}]
+if {$::env(CORNERS) eq "slow" && $functional} {
+  file delete $input_file
+}
+set input_cells {}
+if {$::env(CORNERS) eq "fast" && $functional && [file exists $input_file]} {
+  set channel [open $input_file]
+  set input_cells [string trim [read $channel]]
+  close $channel
+}
+
 # setup guard
 # The slow pass lists the nets within ECO_GUARD_PS of a setup miss, and the
 # fast passes leave them alone, as on the global route.
@@ -170,7 +189,8 @@ if {$::env(CORNERS) eq "slow" && $functional} {
 set route [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE)}]
 set deferred [file exists $::env(RESULTS_DIR)/$from.unrouted]
 file delete $::env(RESULTS_DIR)/$to.unrouted
-if {!$setup_miss && !$hold_miss && !$design_repair && ![llength $gating_cells]} {
+if {!$setup_miss && !$hold_miss && !$design_repair && ![llength $gating_cells] && ![llength $input_cells]
+    && !($input_trim && $::env(CORNERS) eq "slow" && $functional)} {
   puts "eco: timing met on the routed layout at $::env(CORNERS), no change"
   if {!$deferred} {
     orfs_write_db $::env(RESULTS_DIR)/$to.odb
@@ -185,6 +205,51 @@ if {!$setup_miss && !$hold_miss && !$design_repair && ![llength $gating_cells]} 
   }
 }
 
+# Listed hold cells go where the worst hold slack through each, less its own
+# delay, stays above the margin, since the setup repair removes no buffers
+# here. In run 010 the fast pass put three such cells where the top's reset
+# joins a divider's phase ahead of the boundary clock gates, which cost the
+# reset 127 ps at SS. They go ahead of the incremental global route, which
+# stopped with GRT-0703 on a net that a removal had merged.
+proc remove_hold_cells {names margin path_kind} {
+  global swap_cell
+  foreach name $names {
+    set cell [get_cells -quiet $name]
+    if {![llength $cell]} continue
+    set input [get_pins $name/A]
+    set output [get_pins $name/Y]
+    set delay [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise], \
+                         [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+    set slack [get_property $output slack_min]
+    if {$slack - $delay >= $margin} {
+      remove_buffers $name
+      sta::worst_slack_cmd min
+      puts [format "eco: %s removed from %s, hold slack %.1f ps through its %.1f ps" $name $path_kind $slack $delay]
+      continue
+    }
+    # a delay cell that cannot go takes the smallest buffer where hold allows
+    set master [get_property $cell ref_name]
+    if {[string match HB* $master]} {
+      replace_cell $cell $swap_cell
+      sta::worst_slack_cmd min
+      set swapped_slack [get_property $output slack_min]
+      if {$swapped_slack >= $margin} {
+        puts [format "eco: %s from %s to %s on %s, hold slack %.1f ps, then %.1f ps" $name $master $swap_cell $path_kind $slack $swapped_slack]
+        continue
+      }
+      replace_cell $cell $master
+      sta::worst_slack_cmd min
+    }
+    puts [format "eco: %s kept, hold slack %.1f ps through its %.1f ps" $name $slack $delay]
+  }
+}
+set swap_cell BUFx2_ASAP7_75t_R
+# the memories' 50 ps input hold needs the delay cells that the platform's
+# list of cells bars with every *xp* name
+unset_dont_use [get_lib_cells */HB*]
+remove_hold_cells $gating_cells $hold_margin "a clock-gate enable path"
+remove_hold_cells $input_cells $hold_margin "a path into a partition input"
+
 # cells and their places before the repair
 set before {}
 foreach inst [$block getInsts] {
@@ -195,9 +260,6 @@ remove_fillers
 # the repair's rebuffering reads the global router, also in a pass that
 # defers routing (a segmentation fault without it)
 global_route -start_incremental
-# the memories' 50 ps input hold needs the delay cells that the platform's
-# list of cells bars with every *xp* name
-unset_dont_use [get_lib_cells */HB*]
 # slew and capacitance from the routed parasitics: the placement estimate
 # kept a 64-load net of the top under the limit, and routed it read 418 ps
 if {$design_repair} {
@@ -208,29 +270,6 @@ if {$setup_miss} {
   # buffer removal crashed in stitchTrees on the routed partition (signal 11)
   repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
 }
-# Hold cells on clock-gate enable paths that missed setup at SS, listed by
-# the slow pass, go where the worst hold slack through each, less its own
-# delay, stays above the margin, since the setup repair removes no buffers
-# here. In run 010 the fast pass put three such cells where the top's reset
-# joins a divider's phase ahead of the boundary clock gates, which cost the
-# reset 127 ps at SS.
-foreach name $gating_cells {
-  set cell [get_cells -quiet $name]
-  if {![llength $cell]} continue
-  set input [get_pins $name/A]
-  set output [get_pins $name/Y]
-  set delay [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise], \
-                       [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
-  set slack [get_property $output slack_min]
-  if {$slack - $delay < $hold_margin} {
-    puts [format "eco: %s kept, hold slack %.1f ps through its %.1f ps" $name $slack $delay]
-    continue
-  }
-  remove_buffers $name
-  sta::worst_slack_cmd min
-  puts [format "eco: %s removed from a clock-gate enable path, hold slack %.1f ps through its %.1f ps" $name $slack $delay]
-}
-
 set_setup_guard $guarded 1
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_setup_guard $guarded 0
@@ -251,6 +290,26 @@ if {$::env(CORNERS) eq "slow" && $functional} {
   puts $channel [join [lsort -unique $names] "\n"]
   close $channel
   puts "eco: [llength [lsort -unique $names]] hold cells on clock-gate enable paths that miss setup"
+
+  if {$input_trim} {
+    set names {}
+    foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_INPUT_SETUP_PS) -group_path_count 10000 -endpoint_path_count 1] {
+      # an output port has no cell
+      if {[catch {get_cells -of_objects [get_property $path endpoint]} cell] || ![llength $cell]} continue
+      if {[get_property $cell ref_name] ne "channel_histogram"} continue
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {[string match hold* $name] && [get_property $pin direction] eq "output"} {
+          lappend names $name
+        }
+      }
+    }
+    set channel [open $input_file w]
+    puts $channel [join [lsort -unique $names] "\n"]
+    close $channel
+    puts "eco: [llength [lsort -unique $names]] hold cells on paths into partition inputs within $::env(ECO_INPUT_SETUP_PS) ps of setup"
+  }
 }
 detailed_placement
 check_placement -verbose
@@ -328,6 +387,47 @@ if {[info exists ::env(ECO_ROUTE_BASE)] && $::env(ECO_ROUTE_BASE) ne ""} {
   }
   puts "eco: [dict size $changed] nets differ from $::env(ECO_ROUTE_BASE), routed again"
   global_route -end_incremental
+
+  # The incremental global route gives no guide to a net whose pins share a
+  # gcell, and the detailed router leaves a net without guides open, as it
+  # did 37 nets of new hold and balance cells in run 012. Each such net gets
+  # the gcells around its pins on M1 to M3.
+  set grid [$block getGCellGrid]
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
+  set tech [ord::get_db_tech]
+  set guide_layers [list [$tech findLayer M1] [$tech findLayer M2] [$tech findLayer M3]]
+  set guided 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getGuides]]} continue
+    if {[llength [$net getITerms]] < 1 || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lassign [lindex $boxes 0] x_min y_min x_max y_max
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      set x_min [expr {min($x_min, $x0)}]
+      set y_min [expr {min($y_min, $y0)}]
+      set x_max [expr {max($x_max, $x1)}]
+      set y_max [expr {max($y_max, $y1)}]
+    }
+    set x_low [lindex $grid_x [expr {max(0, [lsearch -integer -bisect $grid_x $x_min] - 1)}]]
+    set y_low [lindex $grid_y [expr {max(0, [lsearch -integer -bisect $grid_y $y_min] - 1)}]]
+    set x_high [lindex $grid_x [expr {min([llength $grid_x] - 1, [lsearch -integer -bisect $grid_x $x_max] + 2)}]]
+    set y_high [lindex $grid_y [expr {min([llength $grid_y] - 1, [lsearch -integer -bisect $grid_y $y_max] + 2)}]]
+    set rect [odb::new_Rect $x_low $y_low $x_high $y_high]
+    foreach layer $guide_layers via_layer [lrange $guide_layers 1 end] {
+      if {$via_layer eq ""} {
+        set via_layer [lindex $guide_layers 1]
+      }
+      odb::dbGuide_create $net $layer $via_layer $rect 0
+    }
+    incr guided
+  }
+  puts "eco: $guided nets without a global route given guides around their pins"
 } else {
   # wires of every net whose pins were added, resized or moved
   set touched {}
@@ -377,6 +477,17 @@ detailed_route -output_drc $::env(REPORTS_DIR)/${to}_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+
+set open_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend open_nets [$net getName]
+  }
+}
+if {[llength $open_nets]} {
+  utl::error FLW 1 "eco: [llength $open_nets] nets left without wires: [lrange $open_nets 0 9]"
+}
 orfs_write_db $::env(RESULTS_DIR)/$to.odb
 write_constraints
 
