@@ -274,10 +274,14 @@ set_setup_guard $guarded 1
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_setup_guard $guarded 0
 
-if {$::env(CORNERS) eq "slow" && $functional} {
+# hold cells on the setup paths within a slack whose endpoint cell matches,
+# written to a file for the fast pass
+proc list_hold_cells {slack endpoint_pattern file} {
   set names {}
-  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
-    if {![string match ICG* [get_property [get_cells -of_objects [get_property $path endpoint]] ref_name]]} continue
+  foreach path [find_timing_paths -path_delay max -slack_max $slack -group_path_count 10000 -endpoint_path_count 1] {
+    # an output port has no cell
+    if {[catch {get_cells -of_objects [get_property $path endpoint]} cell] || ![llength $cell]} continue
+    if {![string match $endpoint_pattern [get_property $cell ref_name]]} continue
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       set name [get_full_name [get_cells -of_objects $pin]]
@@ -286,29 +290,19 @@ if {$::env(CORNERS) eq "slow" && $functional} {
       }
     }
   }
-  set channel [open $gating_file w]
-  puts $channel [join [lsort -unique $names] "\n"]
+  set names [lsort -unique $names]
+  set channel [open $file w]
+  puts $channel [join $names "\n"]
   close $channel
-  puts "eco: [llength [lsort -unique $names]] hold cells on clock-gate enable paths that miss setup"
+  return [llength $names]
+}
 
+if {$::env(CORNERS) eq "slow" && $functional} {
+  set count [list_hold_cells 0 ICG* $gating_file]
+  puts "eco: $count hold cells on clock-gate enable paths that miss setup"
   if {$input_trim} {
-    set names {}
-    foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_INPUT_SETUP_PS) -group_path_count 10000 -endpoint_path_count 1] {
-      # an output port has no cell
-      if {[catch {get_cells -of_objects [get_property $path endpoint]} cell] || ![llength $cell]} continue
-      if {[get_property $cell ref_name] ne "channel_histogram"} continue
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        set name [get_full_name [get_cells -of_objects $pin]]
-        if {[string match hold* $name] && [get_property $pin direction] eq "output"} {
-          lappend names $name
-        }
-      }
-    }
-    set channel [open $input_file w]
-    puts $channel [join [lsort -unique $names] "\n"]
-    close $channel
-    puts "eco: [llength [lsort -unique $names]] hold cells on paths into partition inputs within $::env(ECO_INPUT_SETUP_PS) ps of setup"
+    set count [list_hold_cells $::env(ECO_INPUT_SETUP_PS) channel_histogram $input_file]
+    puts "eco: $count hold cells on paths into partition inputs within $::env(ECO_INPUT_SETUP_PS) ps of setup"
   }
 }
 detailed_placement
