@@ -105,8 +105,8 @@ gives wrong results in a rare case or leaves a budget short.
      - Every partition port is launched or captured by a clk_core flop,
        enabled in the clk_h phase where the data moves at the clk_h rate.
      - ``signoff run --early`` at the top (run 003) and the routed top's
-       whole runs (runs 008 and 010): constrained passes, 19 of 19 items, on
-       the partition's Liberty
+       whole runs (runs 008, 010 and 015): constrained passes, 19 of 19
+       items, on the partition's Liberty
    * - DR11
      - Clock trees built to 595 ps on clk_core and 714 ps on clk_h differ by
        119 ps at the read-data crossing, against 80 ps, since a divided
@@ -125,8 +125,10 @@ gives wrong results in a rare case or leaves a budget short.
        gated branches came out up to about 90 ps later than their placement
        estimate. Run 011 balanced the leaves on the routed layout (top
        clk_core up to 564.5 ps, clk_q 527.6 to 537.2 ps, clk_h 501.4 to
-       589.6 ps at SS before its route), and its route did not converge
-       (open)
+       589.6 ps at SS before its route), and its route did not converge.
+       Run 015 routed the same round incrementally and passes: 63.1 ps
+       worst at the crossings at SS, clk_core domain 99.97 ps, insertion
+       573.7 ps clk_core and 587.1 ps clk_h
    * - DR12
      - The memories' Liberty charges 1.345 pJ per clock edge (6 mW each when
        running freely), and sign-off adds 4 mW on top, so the IR split was
@@ -138,7 +140,8 @@ gives wrong results in a rare case or leaves a budget short.
      - sign-off ``power`` and ``ir`` at the partition (run 009: 16.98 mW,
        0.251% drop); at the top, the grid derived in Specification, Power,
        took the flow's estimate from 3.58% to 1.20% on VDD (runs 008 and
-       010), and run 010's sign-off power passes
+       010), and run 015's sign-off power (77.63 mW) and ``ir`` (1.205%)
+       pass
    * - DR13
      - A configuration change reaches the partition several cycles after the
        frame's first shot, so the first window uses old values.
@@ -181,7 +184,7 @@ gives wrong results in a rare case or leaves a budget short.
      - minor
      - The top strip is about 52 um.
      - run 003 (top floorplan picture), the floorplan check in CI and
-       runs 008 and 010 (routed top)
+       runs 008, 010 and 015 (routed top)
    * - DR19
      - One invalid level on one channel stops that channel's shot count, so
        the four partitions leave step and stay apart until reset.
@@ -275,7 +278,7 @@ cover it.
      - The sign-off target writes the feed points from the built grid
        (``make power-sources-histogram_unit``), and Integration notes,
        Supply, states them per rail.
-     - run 010 (``ir`` at sign-off)
+     - runs 010 and 015 (``ir`` at sign-off)
    * - CR5
      - A buffer between the ``clk_core`` port and the dividers delays the
        divided clocks by about one buffer, against 20.2 ps of crossing
@@ -283,7 +286,8 @@ cover it.
      - risk
      - The top's tree script balances the clock groups after the buffer is
        in place, and the crossings are checked again at SS and FF.
-     - run 010 (``make check-crossing-skew``)
+     - run 010 (``make check-crossing-skew``) fails at 155.5 ps; run 015
+       passes at 63.1 ps
 
 Mutants without a failing bench run
 -----------------------------------

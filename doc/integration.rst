@@ -12,18 +12,18 @@ partitions stand in a row 4 um above the south edge, 7.98 um apart, under a
 packets are defined in Interface, and the clocks, resets and floorplan in
 Specification.
 
-The partition is signed off (run 009, second ECO). The top is not. Its
-figures below are those of run 010, and its misses are listed under Open
-items.
+Both levels give SIGNOFF PASS in whole sign-off runs of their layouts (the
+partition in run 009's second ECO, the top in run 015), and the top's
+figures below are those of run 015. No single clean ``make signoff`` has yet
+rebuilt both, and no release is tagged (see Open items).
 
 Hand-over
 ---------
 
 ``make handoff`` writes every view from the finished layout of each level
 and reads each one back in a fresh session. The partition's views were
-written from run 009's second ECO and read back. The top's views have been
-written once, as a trial on the layout of run 008, and will be written again
-from a signed-off top.
+written from run 009's second ECO and the top's from run 015, and read
+back (``make handoff``, ``build/handoff/``).
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +61,7 @@ from a signed-off top.
    * - crossing-skew report
      - flat across both levels
      - skew at every crossing among clk_core, clk_h and clk_q, in the
-       functional mode at SS and FF (run 010)
+       functional mode at SS and FF (run 015)
    * - power-selection loop report
      - top testbench
      - worst loop from the close of a sub-frame's last window to
@@ -454,11 +454,11 @@ and the unit's tree is balanced to the partition's boundary latency.
        009's second ECO, ``channel_histogram.latency`` in the views)
      - 217.5 ps, 209.3 to 224.3 ps (run 009's second ECO)
    * - unit, ``clk_core`` port to its leaf registers (latest, flat)
-     - 610.1 ps (run 010, over the 595 ps ceiling)
-     - 346.7 ps (run 010)
+     - 573.7 ps (run 015)
+     - 326.8 ps (run 015)
    * - unit, clk_h and clk_q (latest, flat)
-     - 560.9 ps and 459.8 ps (run 010)
-     - 331.5 ps and 258.7 ps (run 010)
+     - 587.1 ps and 537.6 ps (run 015)
+     - 346.6 ps and 303.8 ps (run 015)
    * - unit, ``clk_fab`` port to its sinks
      - not measured
      - not measured
@@ -479,10 +479,10 @@ Power
      - run 009, sign-off power of the second ECO
    * - unit, with each partition counted at 16.98 mW
      - 77.63 mW
-     - run 010, sign-off power
+     - run 015, sign-off power
    * - 32 copies
      - 2.48 W
-     - 32 times the figure of run 010
+     - 32 times the figure of run 015
 
 Both figures come from the sign-off power check at TT in the functional
 mode, with the activity of the testbench's sustained workload
@@ -510,7 +510,7 @@ must run east to west across every copy at a pitch of |m8_pitch|. In the
 unit's outline the VDD straps lie at y = 6.48 + 21.6 k um and the VSS
 straps at y = 17.28 + 21.6 k um (k = 0 to 9). Every crossing of such a
 strap with an M7 strap of its rail is a feed point, 410 for VDD and 420 for
-VSS (run 010). ``make power-sources-histogram_unit`` writes them from the
+VSS (run 015). ``make power-sources-histogram_unit`` writes them from the
 finished grid into ``signoff/histogram_unit.sources.toml``, and the unit's
 sign-off models them as ideal source points. The drop in the chip's grid
 down to M8 is the chip's own.
@@ -535,7 +535,7 @@ between the levels, because their drops add.
      - 2%
      - 12.6 mV
      - 1.205%
-     - run 010
+     - run 015
    * - unit
      - 3%
      - 18.9 mV
@@ -743,17 +743,18 @@ The following figures rest on an estimate:
   bin update loop, the readout crossing and the result buffers) is
   therefore an estimate, and so are the power and drop figures of both
   levels, which count the memories as under Power.
-- The top of run 010 was built and signed off on the partition's Liberty
-  model, from the views of run 009's first ECO. The model carries no
+- The top of run 015 was built and signed off on the partition's Liberty
+  model, from the views of run 009's second ECO. The model carries no
   on-chip variation inside the partition, and its clock-to-output arcs hold
   the late path only. The top's SDC derates its early arcs to 0.91 and adds
   28 ps of hold uncertainty at the partitions' ``clk_core`` pins, which
   brought hold through the partition outputs within 5 ps of flat timing in
   run 008. Setup into the partition inputs reads about 27 ps more
   optimistic on the model than flat, so flat timing
-  (``make check-flat-timing``) judges those paths. In run 010 it read
-  +9.4 ps of hold at SS from the partition outputs and +4.2 ps of clk_core
-  to clk_h setup at the boundary.
+  (``make check-flat-timing``) judges those paths. On the event inputs the
+  gap was 63 ps in run 013 (Specification, Partition boundary in the top's
+  timing). In run 015 flat timing read +9.9 ps of setup at SS and +3.9 ps
+  of hold at FF over both levels.
 - The top's drop analysis takes each partition as a black box, as under
   Supply.
 - One extraction serves every corner, as under Hand-over.
@@ -764,29 +765,12 @@ their parasitics, and does not rest on the partition's model.
 Open items
 ----------
 
-The top is not signed off. Each miss stands in ``signoff/pending`` with its
-figure and cause. At run 010 they are:
-
-- setup -127.2 ps at SS on 21 clock-gate enables behind
-  ``u_clock_reset.rst_core``, where the ECO put hold cells on the net that
-  the reset shares with the clk_q divider's phase
-- hold -2.1 ps at FF in the functional mode, and -3.6 ps at SS and -2.6 ps
-  at FF in the shift mode
-- 55 pins over the 320 ps slew limit at SS, behind one buffer with 64 loads
-- flat crossing skew up to 155.5 ps at SS against 80 ps, and clk_core
-  insertion of 610.1 ps against 595 ps
-- flat setup of -7.8 ps from clk_q to clk_core (``cfg_commit`` to a
-  boundary clock-gate enable)
-- the top was built on the partition's first ECO, not on the signed-off
-  second ECO
-
-A second ECO round on the routed top (run 011) balanced the clock leaves,
-took the reset path to +73.3 ps at SS before its route and repaired slew,
-but its detailed route stalled between 44 and 51 violations and was
-stopped. It has no sign-off figure. The same round with 5 ps of hold margin
-in its fast passes reached 70 violations at the fifth iteration and was
-stopped too. No clean ``make signoff`` has been run on the current flow, and
-the top's hand-off views have not been written from a signed-off layout.
+``signoff/pending`` holds no row. The partition (run 009, second ECO) and
+the top (run 015) each give SIGNOFF PASS, and every own check passes on
+run 015's sign-off netlists and parasitics. The clk_core domain skew passes
+by 0.03 ps at SS (99.97 ps against 100 ps). The two layouts were built in
+steps over several runs, and no single clean ``make signoff`` from an empty
+build has rebuilt them, so no release is tagged.
 
 The top's functional timing model has no arcs for ``ecmd_valid`` and
 ``ecmd_level``. They leave on clk_q, a clock made inside the unit, and the

@@ -580,7 +580,11 @@ Balance on the routed top
    leaf below that load is at least 10 ps late, upsizes a BUFx4 leaf driver
    whose leaves reach 25 ps late, and delays a clock gate whose leaves are
    all at least 45 ps early. Each step moves whole branches, and the ECO's
-   repairs follow on the data paths.
+   repairs follow on the data paths. The second round's last pass routes
+   again only the nets that differ from the first round's layout and keeps
+   every other wire, so the balanced arrivals hold through its route. In
+   run 015 the top's clk_core leaves end at 573.7 ps and the worst crossing
+   is 63.1 ps at SS.
 
 Domain skew
    A domain's skew is taken over its leaf registers: the registers and macro
@@ -667,6 +671,17 @@ Partition boundary in the top's timing
    capture tree and input paths. An uncertainty on the pins cannot carry
    it, because it would hold for every clock there, so flat timing
    (``make check-flat-timing``) judges those paths.
+
+   On the event inputs the gap is larger. In run 013 the path from
+   ``ev2_pix[2]`` read +3.7 ps of setup at SS on the model and -59.4 ps
+   flat, and 73.3 ps of hold at FF on the model against 87.9 ps flat. Its
+   top hold cell (an HB4 of 104 ps at SS) came from the hold passes on the
+   global route. The top's second ECO round therefore lists the top's hold
+   cells on every path into a partition input with less than 70 ps of setup
+   slack at SS on the model, and its fast pass removes each one whose hold
+   slack at FF, less its delay, stays at 5 ps or more, or else swaps a delay
+   cell for the smallest buffer where hold allows. Hold repair leaves these
+   nets alone, since they lie inside the setup guard.
 
 Floorplan
 ---------

@@ -4,9 +4,9 @@ Runs
 ``signoff.csv`` holds the figures that the sign-off ``record`` check compares
 with. The partition's are written by a whole ``signoff run
 signoff/channel_histogram.toml --record`` on the layout of run 009's second
-ECO. The top's are still those of ``signoff run signoff/histogram_unit.toml
---record --only placement,size,grid,macros,routing,slack,exceptions,constrained,bench,power,lvs,ir``
-on the layout of run 008 after its supply pins were mended.
+ECO. The top's are written by a whole ``signoff run
+signoff/histogram_unit.toml --record`` on the layout of run 015, which gives
+SIGNOFF PASS.
 
 One row for each run that decided something. WNS and TNS are setup slack at
 SS with OCV and uncertainty, ideal clocks before the tree; hold is the worst
@@ -146,3 +146,43 @@ cells plus macros.
      - 0
      - 44 to 51 router violations from the 10th iteration
      - run 010's plus 274 cells
+   * - 012 top, full reroute of the second round
+     - 69b046b
+     - top
+     - detailed route stopped at 70 violations (fifth iteration)
+     -
+     -
+     -
+     - 0
+     - 70 router violations
+     - run 011's
+   * - 013 top, incremental route
+     - 07f8afa
+     - top
+     - GDS, flat checks on the flow's SPEF
+     - flat -59.4 at SS (event inputs)
+     -
+     - flat +3.8 (shift, FF)
+     - 0
+     - 0 router violations, 37 nets left without wires
+     - run 011's
+   * - 014 top, guides for local nets
+     - the guides of cb5f768
+     - top
+     - detailed route (0 violations), stopped before writing
+     -
+     -
+     -
+     - 0
+     - 0 router violations
+     - run 011's
+   * - 015 top, second round with the input trim
+     - cb5f768 (4542c24 writes the same lists)
+     - top
+     - GDS, whole sign-off run, flat checks
+     - +24.2 at sign-off, flat +9.9
+     - 0
+     - +3.9 (shift, FF) at sign-off, flat +3.9
+     - 0
+     - 0 router violations, drc passes
+     - top cells 2,989 + 4 partitions + 2 buffers on 49,917 die

@@ -9,48 +9,47 @@ one top level with four hardened copies of the partition `channel_histogram`
 in each partition and two result buffers (`fakeram_256x64`) at the top. The
 chip carries 32 copies of the unit.
 
-![top level routed, run 010](doc/images/histogram_unit_routed.png)
+![top level routed, run 015](doc/images/histogram_unit_routed.png)
 
-The design is not signed off. The partition is: run 009's second ECO, from
-the frozen RTL (commit c41a36a) with the two changes listed with their
-reports in the specification's Sign-off section (2299a60, and d53b2ed, a
-register ahead of the peak tracker's compare), gives SIGNOFF PASS in a whole
-sign-off run. The top of run 010 was built and signed off on the partition's
-first ECO. It passes lvs, drc, routing, equivalence, macros, crossings,
-bench, gatesim, coverage, mutants, power, static IR drop (1.205% against
-2%), clocks and its die-area goal, and misses setup at clock-gate enables
-behind its own reset register, a few picoseconds of hold, and 55 pins of
-slew, and the flat crossing skew between its clocks is over the
-specification's 80 ps. A second ECO round on the top (run 011), which
-balances the clock leaves on the routed layout and repairs slew, did not
-finish routing: its detailed route stalled between 44 and 51 violations.
-Each miss stands in `signoff/pending` with its figure and cause.
+Both levels give SIGNOFF PASS in whole sign-off runs of their layouts, and
+every own check passes on them, but the design is not released: these
+layouts were built step by step over several sessions, and no single clean
+`make signoff` from an empty `build/` has been run on the current flow. The
+partition is run 009's second ECO, from the frozen RTL (commit c41a36a) with
+the two changes listed with their reports in the specification's Sign-off
+section (2299a60, and d53b2ed, a register ahead of the peak tracker's
+compare). The top is run 015: run 010's layout taken through a second ECO
+round that balances the clock leaves on the routed layout, repairs slew,
+trims hold cells on the paths into the partitions' inputs and routes only
+the nets that changed, on the views of run 009's second ECO.
 
 ## Targets and results
 
-Runs 009 (partition, the whole sign-off run of its second ECO, which
-passes) and 010 (top, on the partition's first ECO); the commits are those
-of the run records.
+Run 009 (partition, the whole sign-off run of its second ECO, flow of commit
+51e2f80) and run 015 (top, the whole sign-off run with `--record` of the
+layout built with commit cb5f768; the own checks ran on its sign-off
+netlists and parasitics).
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS (29 checks); top not signed off | 009, 010 |
-| clock at SS with 5% OCV, 3% setup uncertainty | 888.9 ps | partition +21.7 ps; top -127.2 ps on 21 clock-gate enables behind `u_clock_reset.rst_core`, otherwise met; flat the same two paths | 009, 010 |
-| hold at SS and FF, 8 ps uncertainty | 0 ps | partition +3.7 ps worst (FF, shift); top -2.1 ps at FF, -3.6 ps at SS in the shift mode; flat -4.0 ps worst (shift, SS), and the partition boundary passes flat (+9.4 ps at SS, -20.3 ps in run 008) | 009, 010 |
-| power-selection loop | 540 clk_h | 531 clk_h in every bench run | bench of both sign-off runs |
+| sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS (29 checks); top SIGNOFF PASS | 009, 015 |
+| clock at SS with 5% OCV, 3% setup uncertainty | 888.9 ps | partition +21.7 ps; top +24.2 ps; flat across both levels +9.9 ps | 009, 015 |
+| hold at SS and FF, 8 ps uncertainty | 0 ps | partition +3.7 ps worst (FF, shift); top +3.9 ps (FF, both modes); flat +3.9 ps (FF) | 009, 015 |
+| power-selection loop | 540 clk_h | 531 clk_h in every bench run (`make report-loop-latency`) | bench of both sign-off runs |
 | events counted at one per channel per cycle | 100% | 100% | bench run `workload` |
-| skew per domain and at crossings | 100 ps, 80 ps | crossings up to 155.5 ps at SS (clk_q to the boundary's configuration registers), clk_core domain 137.2 ps, clk_h 84.7 ps, clk_q 9.6 ps (`make report-crossing-skew`) | 010 |
-| insertion delay | 595 ps clk_core, 714 ps divided | flat at SS: 610.1 ps clk_core, 560.9 ps clk_h, 459.8 ps clk_q; partition boundary latency 362.5 ps at SS, 217.5 ps at FF | 009, 010 |
+| skew at crossings | 80 ps | 63.1 ps worst (clk_core to clk_h at SS), 45.2 ps at FF (`make report-crossing-skew`) | 015 |
+| skew per domain | 100 ps | clk_core 100.0 ps at SS (99.97 ps, a level memory's read clock against a top lockup latch), clk_h 88.5 ps, clk_q 9.6 ps | 015 |
+| insertion delay | 595 ps clk_core, 714 ps divided | flat at SS: 573.7 ps clk_core, 587.1 ps clk_h, 537.6 ps clk_q; partition boundary latency 362.5 ps at SS, 217.5 ps at FF | 009, 015 |
 | partition utilization | 56% | 56.74% finished (`make check-floorplan-figures`), 55.2% placed | 009 |
-| die area goals | 8,170 um2, 50,000 um2 | 8,159.7 um2 (49.14 x 166.05 um), 49,917 um2 (224.64 x 222.21 um) | 009, 010 |
-| channels between partitions | 8 um | 7.98 um widest | 010 |
-| SLVT share | 32% | partition 15.8%, top 8.7%, flat 14.7% (`make check-vt-mix`) | 009, 010 |
-| routing layers | partition M1 to M5, top to M7 | both routed within their layers, 0 router violations, sign-off routing passes | 009, 010 |
-| static IR drop | 1% partition, 2% top | partition 0.251%; top 1.205% at sign-off (8.4 mV; 3.58% in run 008), flow estimate on the placed top 1.20% VDD, 1.18% VSS | 009, 010 |
-| power at the sustained workload | | partition 16.98 mW; unit 77.63 mW at TT (sign-off `power`) | 009, 010 |
-| scan and four-state | every chain, no unknown output | 8 partition and 9 top chains shift clean; no control output unknown after reset | 009, 010 |
-| instances | about 104,000 | 27,514 placed cells a partition (sign-off placement figures) | 009 |
-| RTL coverage, mutants | 90% lines and branches; 85%, 70% control | partition 100% lines and branches, mutants 93.3% (control 90%); top mutants 90% (control 95%) | 009, 010 |
+| die area goals | 8,170 um2, 50,000 um2 | 8,159.7 um2 (49.14 x 166.05 um), 49,917 um2 (224.64 x 222.21 um) | 009, 015 |
+| channels between partitions | 8 um | 7.98 um widest | 015 |
+| SLVT share | 32% | partition 15.8%, top 8.8%, flat 14.7% (`make check-vt-mix`) | 009, 015 |
+| routing layers | partition M1 to M5, top to M7 | both routed within their layers, 0 router violations, sign-off routing passes | 009, 015 |
+| static IR drop | 1% partition, 2% top | partition 0.251%; top 1.205% VDD, 1.185% VSS at sign-off (8.4 mV) | 009, 015 |
+| power at the sustained workload | | partition 16.98 mW; unit 77.63 mW at TT (sign-off `power`) | 009, 015 |
+| scan and four-state | every chain, no unknown output | 8 partition and 9 top chains shift clean; no control output unknown after reset | 015 |
+| instances | about 104,000 | 118,090 cells over both levels, 27,514 placed cells a partition (sign-off figures) | 009, 015 |
+| RTL coverage, mutants | 90% lines and branches; 85%, 70% control | partition 100% lines and branches, mutants 93.3% (control 90%); top 99.8% lines, 99.3% branches, mutants 90% (control 95%) | 009, 015 |
 
 ## Layout of the repository
 
@@ -95,32 +94,21 @@ Only the ASAP7 kit is used.
 
 ## Open items
 
-Each miss of a sign-off run stands in `signoff/pending` with its figure and
-cause. At this point:
+`signoff/pending` holds no row. At this point:
 
-- Top (run 010): setup -127.2 ps at SS from `u_clock_reset.rst_core` to the
-  boundary registers' clock-gate enables, where the ECO's fast pass put
-  hold cells on the net that the reset shares with the clk_q divider's
-  phase; 55 pins over 320 ps of slew behind a 64-load buffer, since the
-  ECO ran no design repair; hold misses of 2 to 4 ps at FF and in the shift
-  mode; `levels`, since it was built on the partition's first ECO.
-- Clocks (run 010): the routed gated branches came out up to about 90 ps
-  from the partitions' leaves; crossings reach 155.5 ps and clk_core's
-  insertion 610.1 ps flat at SS.
-- Run 011, a second ECO round on the top's finished layout with the
-  partition's passing views, balanced the clock leaves (top clk_core up to
-  564.5 ps, clk_q 527.6 to 537.2 ps, clk_h 501.4 to 589.6 ps at SS before
-  its route), took the reset path to +73.3 ps and repaired slew, but its
-  detailed route stalled between 44 and 51 violations and was stopped, so
-  it has no sign-off figure. It added 267 hold cells at a 10 ps margin,
-  against 46 in run 010 at 5 ps, which is the likely cause. The same round
-  with the fast passes at 5 ps (30 cells) reached 70 violations at the
-  fifth iteration, against 201, and was stopped at the end of the session
-  in a slow sixth iteration.
 - No clean `make signoff` from an empty `build/` has been run on the
-  current flow, and no release is tagged. The partition's hand-off views
-  (`make handoff-channel_histogram`) were built from its signed-off layout
-  and read back.
+  current flow, and no release is tagged. Run 015's top came from run
+  010's routed layout through the second ECO round, and the partition from
+  run 009's second ECO, each built in steps by the same make targets and
+  scripts, but not in one run. Such a run takes about seven hours on this
+  machine.
+- The clk_core domain skew passes by 0.03 ps at SS (run 015). Its earliest
+  leaf is a level memory's gated read clock inside a partition, its latest
+  a scan lockup latch at the top.
+- The partition's Liberty model reads setup into the event inputs about
+  63 ps more optimistic than flat timing (run 013). The top's ECO removes
+  top hold cells there on the model's figures, and flat timing judges the
+  result (+9.9 ps in run 015).
 - The top's functional timing model has no arcs for `ecmd_valid` and
   `ecmd_level`, which leave on clk_q, a clock made inside
   (`make handoff`).
