@@ -121,22 +121,34 @@ check-floorplan:
 
 # both levels to GDS, the signoff command on each, then the own checks and
 # reports; every step runs, and any failure fails the target
-SIGNOFF_STEPS = signoff-run-channel_histogram signoff-run-histogram_unit $(CHECKS)
-
+# The partition's sign-off run goes beside the top's build, which reads
+# only the partition's views, on 4 jobs beside the flow's 8 threads. The
+# own checks read both runs' netlists and parasitics, so they wait for both.
 .PHONY: signoff signoff-run-channel_histogram signoff-run-histogram_unit
 signoff: views-final-channel_histogram
-	$(MAKE) --no-print-directory final-histogram_unit
-	failed=""; for step in $(SIGNOFF_STEPS); do \
-		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
+	mkdir -p $(BUILD)/signoff
+	$(MAKE) --no-print-directory signoff-run-channel_histogram > $(BUILD)/signoff/channel_histogram.log 2>&1 & partition=$$!; \
+	failed=""; built=1; \
+	$(MAKE) --no-print-directory final-histogram_unit || { failed=" final-histogram_unit"; built=0; }; \
+	if [ $$built = 1 ]; then \
+		$(MAKE) --no-print-directory signoff-run-histogram_unit SIGNOFF_JOBS=8 || failed="$$failed signoff-run-histogram_unit"; \
+	fi; \
+	wait $$partition || failed="$$failed signoff-run-channel_histogram"; \
+	tail -n 40 $(BUILD)/signoff/channel_histogram.log; \
+	if [ $$built = 1 ]; then \
+		for step in $(CHECKS); do \
+			$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+		done; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
 
 # explicit rules: make skips pattern rules for phony targets
+SIGNOFF_JOBS ?= 4
 signoff-run-channel_histogram:
-	signoff run signoff/channel_histogram.toml --out $(BUILD)/signoff/channel_histogram -j 4
+	signoff run signoff/channel_histogram.toml --out $(BUILD)/signoff/channel_histogram -j $(SIGNOFF_JOBS)
 
 signoff-run-histogram_unit: power-sources-histogram_unit
-	signoff run signoff/histogram_unit.toml --out $(BUILD)/signoff/histogram_unit -j 4
+	signoff run signoff/histogram_unit.toml --out $(BUILD)/signoff/histogram_unit -j $(SIGNOFF_JOBS)
 
 # the chip feed points of the top's drop analysis, from its finished grid and
 # the M8 pitch of the integration notes
