@@ -34,7 +34,13 @@ final-channel_histogram: route-channel_histogram
 	$(call layout_image,$(CHANNEL_RESULTS)/6_final.odb,$(BUILD)/channel_histogram/routed.png)
 
 # one corner a session, from constraints without the driving cell
+# The GDS is copied last and stands for the set, so that views of an
+# unchanged layout keep their dates and the top is not built again.
 views-final-channel_histogram: final-channel_histogram
+	$(MAKE) --no-print-directory $(CHANNEL_VIEWS)/channel_histogram.gds
+
+$(CHANNEL_VIEWS)/channel_histogram.gds: $(CHANNEL_RESULTS)/6_final.odb constraints/channel_histogram.func.sdc \
+		flow/lib/write_final_views.tcl flow/lib/partition_clock_slew.tcl flow/histogram_unit/partition_latency.tcl
 	mkdir -p $(CHANNEL_VIEWS)
 	sed '/^set_driving_cell/d' constraints/channel_histogram.func.sdc > $(CHANNEL_VIEWS)/channel_histogram.views.sdc
 	for corner in slow fast typical; do for step in constraints model; do \
