@@ -45,10 +45,18 @@ route-histogram_unit: place-histogram_unit
 # the partitions' inputs where the partition's model reads less setup slack
 # at SS than its measured gap to flat timing (63 ps on the event inputs in
 # run 013), and hold at FF allows.
+#
+# The second round repairs with the balanced clock nets still unrouted, and
+# its route then moved hold at FF from -1.8 to -11.8 ps in run 017. A third
+# round of the same passes repairs from the second round's routed layout
+# and routes only what it changes. Its slow pass first takes leaf drivers
+# whose registers see a slow edge to the middle of their loads
+# (flow/histogram_unit/clock_leaf_slew.tcl).
 TOP_INPUT_SETUP_PS = 70
 TOP_FUNC_SDC = $(CURDIR)/constraints/histogram_unit.func.sdc
 TOP_SHIFT_SDC = $(CURDIR)/constraints/histogram_unit.shift.sdc
 TOP_CLOCK_BALANCE ?= $(CURDIR)/flow/histogram_unit/clock_balance.tcl
+TOP_CLOCK_LEAF_SLEW ?= $(CURDIR)/flow/histogram_unit/clock_leaf_slew.tcl
 top_eco = $(top_views) ECO_HOLD_MARGIN=$(1) CHANNEL_CLOCK_LATENCY=$$(cat $(abspath $(TOP_VIEWS))/channel_histogram.latency)
 final-histogram_unit: route-histogram_unit
 	if [ ! $(TOP_RESULTS)/5_6_eco.odb -nt $(TOP_RESULTS)/5_route.odb ]; then \
@@ -60,13 +68,21 @@ final-histogram_unit: route-histogram_unit
 		$(call eco_pass,histogram_unit,5_5_eco_fast,5_6_eco,5_6_eco_shift_fast,fast,$(TOP_SHIFT_SDC),$(call top_eco,5)) && \
 		test $(TOP_RESULTS)/5_6_eco.odb -nt $(TOP_RESULTS)/5_route.odb || exit 1; \
 	fi
-	if [ ! $(TOP_RESULTS)/6_1_fill.odb -nt $(TOP_RESULTS)/5_6_eco.odb ]; then \
+	if [ ! $(TOP_RESULTS)/5_10_eco.odb -nt $(TOP_RESULTS)/5_6_eco.odb ]; then \
 		$(call eco_pass,histogram_unit,5_6_eco,5_7_eco_slow,5_7_eco_slow,slow,$(TOP_FUNC_SDC),$(call top_eco,10) ECO_ROUTE=0 \
 			ECO_CLOCK_TCL=$(TOP_CLOCK_BALANCE) ECO_REPAIR_DESIGN=1 ECO_INPUT_SETUP_PS=$(TOP_INPUT_SETUP_PS)) && \
 		$(call eco_pass,histogram_unit,5_7_eco_slow,5_8_eco_shift_slow,5_8_eco_shift_slow,slow,$(TOP_SHIFT_SDC),$(call top_eco,10) ECO_ROUTE=0) && \
 		$(call eco_pass,histogram_unit,5_8_eco_shift_slow,5_9_eco_fast,5_9_eco_fast,fast,$(TOP_FUNC_SDC),$(call top_eco,5) ECO_ROUTE=0) && \
-		$(call eco_pass,histogram_unit,5_9_eco_fast,6_1_fill,5_9_eco_shift_fast,fast,$(TOP_SHIFT_SDC),$(call top_eco,5) ECO_ROUTE_BASE=5_6_eco) && \
-		test $(TOP_RESULTS)/6_1_fill.odb -nt $(TOP_RESULTS)/5_6_eco.odb || exit 1; \
+		$(call eco_pass,histogram_unit,5_9_eco_fast,5_10_eco,5_9_eco_shift_fast,fast,$(TOP_SHIFT_SDC),$(call top_eco,5) ECO_ROUTE_BASE=5_6_eco) && \
+		test $(TOP_RESULTS)/5_10_eco.odb -nt $(TOP_RESULTS)/5_6_eco.odb || exit 1; \
+	fi
+	if [ ! $(TOP_RESULTS)/6_1_fill.odb -nt $(TOP_RESULTS)/5_10_eco.odb ]; then \
+		$(call eco_pass,histogram_unit,5_10_eco,5_11_eco_slow,5_11_eco_slow,slow,$(TOP_FUNC_SDC),$(call top_eco,10) ECO_ROUTE=0 \
+			ECO_CLOCK_TCL=$(TOP_CLOCK_LEAF_SLEW) ECO_REPAIR_DESIGN=1) && \
+		$(call eco_pass,histogram_unit,5_11_eco_slow,5_12_eco_shift_slow,5_12_eco_shift_slow,slow,$(TOP_SHIFT_SDC),$(call top_eco,10) ECO_ROUTE=0) && \
+		$(call eco_pass,histogram_unit,5_12_eco_shift_slow,5_13_eco_fast,5_13_eco_fast,fast,$(TOP_FUNC_SDC),$(call top_eco,5) ECO_ROUTE=0) && \
+		$(call eco_pass,histogram_unit,5_13_eco_fast,6_1_fill,5_13_eco_shift_fast,fast,$(TOP_SHIFT_SDC),$(call top_eco,5) ECO_ROUTE_BASE=5_10_eco) && \
+		test $(TOP_RESULTS)/6_1_fill.odb -nt $(TOP_RESULTS)/5_10_eco.odb || exit 1; \
 	fi
 	$(call top_orfs,finish)
 	$(call layout_image,$(TOP_RESULTS)/6_final.odb,$(BUILD)/histogram_unit/routed.png)

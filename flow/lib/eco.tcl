@@ -262,8 +262,12 @@ remove_fillers
 global_route -start_incremental
 # slew and capacitance from the routed parasitics: the placement estimate
 # kept a 64-load net of the top under the limit, and routed it read 418 ps
+# The delay cells are barred again here: in run 018 the repair drove a
+# 105 um scan wire from an HB1xp67 (552 ps at SS).
 if {$design_repair} {
+  set_dont_use [get_lib_cells */HB*]
   repair_design -slew_margin 10 -cap_margin 10 -verbose
+  unset_dont_use [get_lib_cells */HB*]
 }
 
 if {$setup_miss} {
