@@ -186,3 +186,43 @@ cells plus macros.
      - 0
      - 0 router violations, drc passes
      - top cells 2,989 + 4 partitions + 2 buffers on 49,917 die
+   * - 016 clean build, partition
+     - 6cb2aba, 438aa02 (sign-off order only)
+     - partition
+     - GDS, views, whole sign-off run
+     - +21.7 at sign-off
+     - 0
+     - +3.7 (shift, FF) at sign-off
+     - 0
+     - 0 router violations, drc passes
+     - equal to run 009 (3,582.1 cells + 842.7 memories on 8,159.7 die)
+   * - 016 clean build, top
+     - 6cb2aba, 438aa02
+     - top
+     - first ECO round (stopped there)
+     - -109.0 routed, before the ECO
+     - not read
+     - +8.4 SS, -13.2 FF routed, before the ECO
+     - 0
+     - not read
+     - equal to run 017 to this stage
+   * - 017 top from scratch, 7 threads
+     - 6cb2aba
+     - top
+     - GDS, partial sign-off run
+     - +21.7 at sign-off
+     - 0
+     - -11.8 (shift, FF), 5 endpoints
+     - 0
+     - 0 router violations, drc not run
+     - top cells on 49,917 die
+   * - 018 third ECO round on run 017
+     - 6cb2aba with the third round of 8df4c12, before its bar on delay cells in the slew repair
+     - top
+     - GDS, partial sign-off run
+     - +21.8 at sign-off
+     - 0
+     - +3.1 (shift, FF)
+     - 0
+     - 0 router violations, drc not run
+     - top cells on 49,917 die

@@ -14,8 +14,10 @@ chip carries 32 copies of the unit.
 Both levels give SIGNOFF PASS in whole sign-off runs of their layouts, and
 every own check passes on them, but the design is not released: these
 layouts were built step by step over several sessions, and no single clean
-`make signoff` from an empty `build/` has been run on the current flow. The
-partition is run 009's second ECO, from the frozen RTL (commit c41a36a) with
+`make signoff` from an empty `build/` has yet finished on the current flow.
+The first such build (run 016) rebuilt the partition exactly and it passes
+again, but the top built from scratch does not reproduce run 015 (run 017,
+below). The partition is run 009's second ECO, from the frozen RTL (commit c41a36a) with
 the two changes listed with their reports in the specification's Sign-off
 section (2299a60, and d53b2ed, a register ahead of the peak tracker's
 compare). The top is run 015: run 010's layout taken through a second ECO
@@ -94,14 +96,25 @@ Only the ASAP7 kit is used.
 
 ## Open items
 
-`signoff/pending` holds no row. At this point:
+`signoff/pending` holds no row, since it lists the misses of the signed
+layouts of the table above. At this point:
 
-- No clean `make signoff` from an empty `build/` has been run on the
-  current flow, and no release is tagged. Run 015's top came from run
-  010's routed layout through the second ECO round, and the partition from
-  run 009's second ECO, each built in steps by the same make targets and
-  scripts, but not in one run. Such a run takes about seven hours on this
-  machine.
+- No clean `make signoff` from an empty `build/` has finished, and no
+  release is tagged. Run 016 (`runs/016_clean_build.rst`) rebuilt the
+  partition from an empty `build/` equal to run 009 byte for byte, and its
+  whole sign-off run passes. The top of the same commit, built from scratch
+  (run 017, which matched run 016's top stage for stage through the first
+  ECO round), fails a partial sign-off run: hold at FF -11.8 ps in both
+  modes (5 endpoints), 3 pins over the 320 ps slew limit at SS, and 18
+  clock pins over 60 ps at TT (128.6 ps, a clk_q leaf buffer 30 um from
+  its registers). A third ECO round (run 018) repairs from the second
+  round's routed layout. On run 017's layout it met hold (+3.1 ps) and left
+  3 clock pins over 60 ps at TT (105.6 ps, one leaf net of the channel 0
+  peak tracker whose registers lie in two groups 30 um apart), and its
+  slew repair drove a long scan wire from a delay cell (552 ps at SS,
+  26.2 fF against 23.0 fF). The ECO's slew repair now has the delay cells
+  barred; that change and the split leaf net are not yet shown on a
+  layout. A whole build takes about seven hours on this machine.
 - The clk_core domain skew passes by 0.03 ps at SS (run 015). Its earliest
   leaf is a level memory's gated read clock inside a partition, its latest
   a scan lockup latch at the top.
