@@ -586,6 +586,17 @@ Balance on the routed top
    run 015 the top's clk_core leaves end at 573.7 ps and the worst crossing
    is 63.1 ps at SS.
 
+   The second round repairs hold while the clock nets that it changed are
+   still unrouted, and its route then moved hold at FF by 10 ps in run 017.
+   A third round of the same passes therefore repairs from the second
+   round's routed layout and again routes only what it changes. Its slow
+   pass first mends leaf nets whose registers see more than 60 ps of slew
+   at SS. Sign-off's clock-slew bar of 60 ps applies at TT, but on such
+   nets a long leaf wire sets the edge, and TT reads nearly what SS reads.
+   A driver whose loads all lie more than 15 um off moves to their middle,
+   a group of loads more than 15 um off beside near ones gets a BUFx4 of
+   its own, and a driver near all its loads becomes a BUFx12.
+
 Domain skew
    A domain's skew is taken over its leaf registers: the registers and macro
    clock pins that the domain clocks, after its clock gates. The divider

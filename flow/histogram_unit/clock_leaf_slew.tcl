@@ -6,7 +6,6 @@
 # the limit is applied at SS.
 
 set leaf_slew_ps 60.0
-set leaf_move_um 5.0
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -30,39 +29,61 @@ foreach pin [concat [get_pins -quiet -hierarchical */CLK] [get_pins -quiet -hier
   }
 }
 
-# each such driver goes to the middle of its loads, and one that stands
-# there already is sized up
+# A driver whose loads all stand far off goes to their middle. One with a
+# far group beside near loads gets a buffer at that group, since the middle
+# can fall on a macro (in run 018 the result buffer stood between the two
+# groups of a peak tracker's leaf, and legalizing put the buffer back). One
+# near its loads is sized up.
+set leaf_split_um 15.0
 dict for {name inst} $drivers {
-  set net [[$inst findITerm Y] getNet]
-  set x_sum 0
-  set y_sum 0
-  set count 0
-  foreach iterm [$net getITerms] {
+  set box [$inst getBBox]
+  set x_driver [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y_driver [expr {([$box yMin] + [$box yMax]) / 2}]
+  set near {}
+  set far {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
     if {[$iterm isOutputSignal]} continue
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
-      set box [[$iterm getInst] getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set load_box [[$iterm getInst] getBBox]
+      set x [expr {([$load_box xMin] + [$load_box xMax]) / 2}]
+      set y [expr {([$load_box yMin] + [$load_box yMax]) / 2}]
     }
+    set entry [list $iterm $x $y]
+    if {hypot($x - $x_driver, $y - $y_driver) / $dbu > $leaf_split_um} {
+      lappend far $entry
+    } else {
+      lappend near $entry
+    }
+  }
+  if {![llength $far]} {
+    if {![string match BUFx12* [[$inst getMaster] getName]]} {
+      replace_cell [get_cells $name] BUFx12_ASAP7_75t_L
+      puts "clock_leaf_slew: $name to BUFx12, [llength $near] loads"
+    }
+    continue
+  }
+  set x_sum 0
+  set y_sum 0
+  set pins {}
+  foreach entry $far {
+    lassign $entry iterm x y
     incr x_sum $x
     incr y_sum $y
-    incr count
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  if {!$count} continue
-  set box [$inst getBBox]
-  set x_now [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y_now [expr {([$box yMin] + [$box yMax]) / 2}]
-  set x_new [expr {$x_sum / $count}]
-  set y_new [expr {$y_sum / $count}]
-  set distance [expr {hypot($x_new - $x_now, $y_new - $y_now) / $dbu}]
-  if {$distance > $leaf_move_um} {
+  set x_new [expr {$x_sum / [llength $far]}]
+  set y_new [expr {$y_sum / [llength $far]}]
+  set distance [expr {hypot($x_new - $x_driver, $y_new - $y_driver) / $dbu}]
+  if {![llength $near]} {
     $inst setLocation [expr {$x_new - [$box getDX] / 2}] [expr {$y_new - [$box getDY] / 2}]
     $inst setPlacementStatus PLACED
-    puts [format "clock_leaf_slew: %s moved %.1f um to the middle of its %d loads" $name $distance $count]
-  } elseif {![string match BUFx12* [[$inst getMaster] getName]]} {
-    replace_cell [get_cells $name] BUFx12_ASAP7_75t_L
-    puts "clock_leaf_slew: $name to BUFx12, $count loads"
+    puts [format "clock_leaf_slew: %s moved %.1f um to the middle of its %d loads" $name $distance [llength $far]]
+    continue
   }
+  insert_buffer -load_pins [get_pins $pins] -buffer_cell BUFx4_ASAP7_75t_L \
+    -location [list [expr {double($x_new) / $dbu}] [expr {double($y_new) / $dbu}]] \
+    -buffer_name clock_leaf_split -net_name clock_leaf_split_net
+  puts [format "clock_leaf_slew: %s split, %d of its loads %.1f um off behind a buffer of their own" $name [llength $far] $distance]
 }
 puts "clock_leaf_slew: [dict size $drivers] leaf drivers repaired"
