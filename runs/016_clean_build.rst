@@ -98,12 +98,17 @@ Run 018, a third ECO round
      apart, with its BUFx12 at the eastern group. The script's move to the
      middle of the loads (9.4 um) did not stand in the finished layout,
      where the buffer is at its old place, and a move would not shorten the
-     wire to the far group much anyway. Splitting such a net with a buffer
-     at the far group is the fix in view; it is not written yet.
+     wire to the far group much anyway. Such a net is now split instead
+     (commit 7c16523): the loads more than 15 um from the driver, beside
+     near ones, get a BUFx4 of their own. On run 017's layout the slow pass
+     split this leaf (3 loads 28.7 um off) and the clock pins of both result
+     buffers (41.0 and 46.8 um off), and moved the clk_q leaf buffer as
+     before. The routed result of that pass has not been read.
    * The round's slew repair inserted ``wire4822``, an HB1xp67 delay cell,
      to drive a 105 um scan wire, because the ECO frees the HB cells for
      the memories' input hold before it repairs. The repair now runs with
-     them barred again. That change is not yet shown on a layout.
+     them barred again (commit 8df4c12). That change is not yet shown on a
+     finished layout either.
 
 .. image:: images/018_histogram_unit_routed.png
 

@@ -113,8 +113,9 @@ layouts of the table above. At this point:
   peak tracker whose registers lie in two groups 30 um apart), and its
   slew repair drove a long scan wire from a delay cell (552 ps at SS,
   26.2 fF against 23.0 fF). The ECO's slew repair now has the delay cells
-  barred; that change and the split leaf net are not yet shown on a
-  layout. A whole build takes about seven hours on this machine.
+  barred, and a leaf net with a far group of loads is split with a buffer
+  of its own; neither change is yet shown on a finished layout. A whole
+  build takes about seven hours on this machine.
 - The clk_core domain skew passes by 0.03 ps at SS (run 015). Its earliest
   leaf is a level memory's gated read clock inside a partition, its latest
   a scan lockup latch at the top.
