@@ -1,4 +1,4 @@
-Runs 016 to 018: the first whole build from an empty build folder
+Runs 016 to 020: the first whole build from an empty build folder
 =================================================================
 
 Run 016 is ``make signoff`` in a clean checkout of commit 6cb2aba with an
@@ -103,12 +103,18 @@ Run 018, a third ECO round
      near ones, get a BUFx4 of their own. On run 017's layout the slow pass
      split this leaf (3 loads 28.7 um off) and the clock pins of both result
      buffers (41.0 and 46.8 um off), and moved the clk_q leaf buffer as
-     before. The routed result of that pass has not been read.
+     before. Routed and read the same way (run 020), the three pins still
+     read 105.59 ps at TT, so the split did not mend this net, and why was
+     not traced.
    * The round's slew repair inserted ``wire4822``, an HB1xp67 delay cell,
      to drive a 105 um scan wire, because the ECO frees the HB cells for
      the memories' input hold before it repairs. The repair now runs with
-     them barred again (commit 8df4c12). That change is not yet shown on a
-     finished layout either.
+     them barred again (commit 8df4c12). With the bar (run 019, and run
+     020 with the split as well) the delay-cell wire and the capacitance
+     miss are gone, hold and setup still pass (+3.1 ps, +21.8 ps), and the
+     two slew misses of run 017 stay (339.0 and 328.1 ps at SS): the flow's
+     repair at SS does not flag these nets, although sign-off reads them
+     over 320 ps. The cause was not traced.
 
 .. image:: images/018_histogram_unit_routed.png
 

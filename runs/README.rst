@@ -226,3 +226,13 @@ cells plus macros.
      - 0
      - 0 router violations, drc not run
      - top cells on 49,917 die
+   * - 019, 020 third round with the delay-cell bar, and with the split
+     - 8df4c12, 7c16523
+     - top
+     - GDS, partial sign-off run
+     - +21.8 at sign-off
+     - 0
+     - +3.1 (shift, FF)
+     - 0
+     - 0 router violations, drc not run
+     - top cells on 49,917 die

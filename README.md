@@ -112,10 +112,11 @@ layouts of the table above. At this point:
   3 clock pins over 60 ps at TT (105.6 ps, one leaf net of the channel 0
   peak tracker whose registers lie in two groups 30 um apart), and its
   slew repair drove a long scan wire from a delay cell (552 ps at SS,
-  26.2 fF against 23.0 fF). The ECO's slew repair now has the delay cells
-  barred, and a leaf net with a far group of loads is split with a buffer
-  of its own; neither change is yet shown on a finished layout. A whole
-  build takes about seven hours on this machine.
+  26.2 fF against 23.0 fF). With the delay cells barred in that repair and
+  far leaf groups split (runs 019 and 020), hold and setup still pass, the
+  delay-cell wire is gone, and two pins stay over the slew limit (339 ps)
+  and three clock pins over 60 ps at TT (105.6 ps). A whole build takes
+  about seven hours on this machine.
 - The clk_core domain skew passes by 0.03 ps at SS (run 015). Its earliest
   leaf is a level memory's gated read clock inside a partition, its latest
   a scan lockup latch at the top.
