@@ -12,11 +12,15 @@ set dbu [$block getDbUnitsPerMicron]
 sta::worst_slack_cmd max
 
 # buffers and inverters of the trees whose loads see an edge over the limit
+# The timer's pins are kept by database pin, since database names carry the
+# escapes of the netlist's bus brackets and find no pin by name (run 020).
 set drivers {}
+set clock_pins {}
 foreach pin [concat [get_pins -quiet -hierarchical */CLK] [get_pins -quiet -hierarchical */clk]] {
-  if {[get_property $pin slew_max] <= $leaf_slew_ps} continue
   set iterm [sta::sta_to_db_pin $pin]
   if {$iterm eq "NULL"} continue
+  dict set clock_pins $iterm $pin
+  if {[get_property $pin slew_max] <= $leaf_slew_ps} continue
   set net [$iterm getNet]
   foreach driver [$net getITerms] {
     if {![$driver isOutputSignal]} continue
@@ -58,7 +62,7 @@ dict for {name inst} $drivers {
   }
   if {![llength $far]} {
     if {![string match BUFx12* [[$inst getMaster] getName]]} {
-      replace_cell [get_cells $name] BUFx12_ASAP7_75t_L
+      $inst swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
       puts "clock_leaf_slew: $name to BUFx12, [llength $near] loads"
     }
     continue
@@ -70,7 +74,7 @@ dict for {name inst} $drivers {
     lassign $entry iterm x y
     incr x_sum $x
     incr y_sum $y
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lappend pins [dict get $clock_pins $iterm]
   }
   set x_new [expr {$x_sum / [llength $far]}]
   set y_new [expr {$y_sum / [llength $far]}]
@@ -81,9 +85,12 @@ dict for {name inst} $drivers {
     puts [format "clock_leaf_slew: %s moved %.1f um to the middle of its %d loads" $name $distance [llength $far]]
     continue
   }
-  insert_buffer -load_pins [get_pins $pins] -buffer_cell BUFx4_ASAP7_75t_L \
+  insert_buffer -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L \
     -location [list [expr {double($x_new) / $dbu}] [expr {double($y_new) / $dbu}]] \
     -buffer_name clock_leaf_split -net_name clock_leaf_split_net
+  if {[[lindex $far 0 0] getNet] eq [[$inst findITerm Y] getNet]} {
+    error "clock_leaf_slew: no buffer went into the leaf of $name"
+  }
   puts [format "clock_leaf_slew: %s split, %d of its loads %.1f um off behind a buffer of their own" $name [llength $far] $distance]
 }
 puts "clock_leaf_slew: [dict size $drivers] leaf drivers repaired"

@@ -129,7 +129,9 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -forma
 # that names a script for it
 set functional [expr {$::mode_sdc eq "" || [string match *.func.sdc $::mode_sdc]}]
 if {$::env(CORNERS) eq "slow" && $functional && [info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
-  source $::env(ECO_CLOCK_TCL)
+  foreach script [split $::env(ECO_CLOCK_TCL) ,] {
+    source $script
+  }
   report_slack balanced
 }
 
@@ -268,6 +270,9 @@ if {$design_repair} {
   set_dont_use [get_lib_cells */HB*]
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   unset_dont_use [get_lib_cells */HB*]
+  if {[info exists ::env(ECO_SLEW_TCL)] && $::env(ECO_SLEW_TCL) ne ""} {
+    source $::env(ECO_SLEW_TCL)
+  }
 }
 
 if {$setup_miss} {

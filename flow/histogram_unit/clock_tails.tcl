@@ -1,0 +1,203 @@
+# Late tails of the top's trees on the routed layout, sourced by the last
+# ECO round's slow pass ahead of the leaf slew repair. In run 020 the flat
+# clk_core insertion read 656.9 ps against 595 and the clk_h domain 139.5 ps
+# against 100, from a few branches: a peak tracker's gated net of 58 fF
+# that reached leaf buffers 30 to 37 um off behind 88 ps of wire, and gated
+# branches of clk_core one or two stages deeper than their neighbours.
+# Arrivals are late at SS, with the routed parasitics of the pass.
+
+source [file join [file dirname [info script]] clock_arrivals.tcl]
+
+set tail_wire_ps 45.0
+set tail_late_ps {clk_core 590.0 clk_h 600.0 clk_q 600.0}
+set tail_group_ps 25.0
+set tail_floor_ps 520.0
+set tail_gain_ps 15.0
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+sta::worst_slack_cmd max
+
+# the trees' buffers, inverters and gates with their timer cells
+# Database names carry the escapes of the netlist's bus brackets, so the
+# timer's objects are kept by database instance.
+set tree_cells {}
+foreach cell [get_cells -quiet -filter "ref_name =~ BUF* || ref_name =~ INV* || ref_name =~ ICG*"] {
+  set inst [sta::sta_to_db_inst $cell]
+  dict set tree_cells [$inst getName] [list $inst $cell]
+}
+
+proc tail_output {inst} {
+  expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm GCLK] : [$inst findITerm Y]}
+}
+proc tail_input {inst} {
+  expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}
+}
+
+# late arrival of any of the core clocks at a cell's clock input or output
+proc tail_pin_arrival {name direction} {
+  set cell [lindex [dict get $::tree_cells $name] 1]
+  foreach pin [get_pins -of_objects $cell -filter "direction == $direction"] {
+    if {[get_property $pin lib_pin_name] ni {A CLK Y GCLK}} continue
+    foreach clock {clk_core clk_h clk_q} {
+      set time [balance_arrival $pin $clock]
+      if {$time ne ""} {
+        return $time
+      }
+    }
+  }
+  return ""
+}
+
+# The root chains, the dividers' feed and the trunk to the partitions are
+# left, since the balance and the partitions' latency set them.
+proc tail_movable {name} {
+  expr {![regexp {^(clk_core_delay_|clk_h_delay_|clk_q_delay_|clk_trunk|clk_divider_buffer)} $name]
+        && ![string match *_balance* $name]}
+}
+
+set leaves [balance_leaves]
+
+# far groups
+# A buffer whose loads see more than tail_wire_ps of wire gets a copy of
+# itself at each side's far loads, fed from its own input, so that the long
+# wire carries one pin and the far loads a short net.
+set cloned {}
+set clone_index 0
+dict for {name entry} $tree_cells {
+  lassign $entry inst cell
+  set master [[$inst getMaster] getName]
+  if {![string match BUF* $master] || ![tail_movable $name]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+  set driven [tail_pin_arrival $name output]
+  if {$driven eq ""} continue
+  set box [$inst getBBox]
+  set x_driver [expr {([$box xMin] + [$box xMax]) / 2}]
+  set groups {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [[$iterm getInst] getName]
+    if {![dict exists $tree_cells $load]} continue
+    set reached [tail_pin_arrival $load input]
+    if {$reached eq "" || $reached - $driven <= $tail_wire_ps} continue
+    set load_box [[$iterm getInst] getBBox]
+    set x [expr {([$load_box xMin] + [$load_box xMax]) / 2}]
+    set y [expr {([$load_box yMin] + [$load_box yMax]) / 2}]
+    set side [expr {$x < $x_driver ? "west" : "east"}]
+    dict lappend groups $side [list $iterm $x $y [expr {$reached - $driven}]]
+  }
+  dict for {side group} $groups {
+    set x_sum 0
+    set y_sum 0
+    foreach entry $group {
+      incr x_sum [lindex $entry 1]
+      incr y_sum [lindex $entry 2]
+    }
+    set x_new [expr {$x_sum / [llength $group]}]
+    set y_new [expr {$y_sum / [llength $group]}]
+    set copy [odb::dbInst_create $block [$inst getMaster] clock_far_copy_$clone_index]
+    set copy_net [odb::dbNet_create $block clock_far_copy_net_$clone_index]
+    incr clone_index
+    $copy_net setSigType [$output getSigType]
+    $copy setLocation [expr {$x_new - [$box getDX] / 2}] [expr {$y_new - [$box getDY] / 2}]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    set worst 0.0
+    foreach entry $group {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+      set worst [expr {max($worst, [lindex $entry 3])}]
+    }
+    dict set cloned $name 1
+    puts [format "clock_tails: %s copied to the %s, %d loads behind up to %.1f ps of wire, %.1f um off" \
+      $name $side [llength $group] $worst [expr {hypot($x_new - $x_driver, $y_new - ([$box yMin] + [$box yMax]) / 2) / $dbu}]]
+  }
+}
+
+# the tree cells from a leaf's driver up to the root, nearest first
+proc tail_ancestors {leaf_name} {
+  set chain {}
+  set inst [[ord::get_db_block] findInst [lindex [split $leaf_name /] 0]]
+  set iterm [$inst findITerm [lindex [split $leaf_name /] end]]
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![dict exists $::tree_cells [$inst getName]]} break
+    lappend chain $inst
+    set net [[tail_input $inst] getNet]
+  }
+  return $chain
+}
+
+# Branches below a copied buffer are left to the copy. The rest are lifted:
+# the highest cell on a late leaf's way to the root whose leaves all come
+# within tail_group_ps of the limit is fed from its driver's input instead,
+# which takes one stage off every leaf below it. The gain is the driver's
+# delay on the routed layout, and the leaves' new times are estimated from
+# it, since the moved pin has no routed wire yet.
+set estimate {}
+dict for {name entry} $leaves {
+  dict set estimate $name [lindex $entry 1]
+}
+set skipped {}
+set lifted 0
+while {$lifted < 40} {
+  set latest ""
+  dict for {name time} $estimate {
+    set clock [lindex [dict get $leaves $name] 0]
+    if {$time <= [dict get $tail_late_ps $clock] || [dict exists $skipped $name]} continue
+    if {$latest eq "" || $time > [dict get $estimate $latest]} {
+      set latest $name
+    }
+  }
+  if {$latest eq ""} break
+  set clock [lindex [dict get $leaves $latest] 0]
+  set chain [tail_ancestors $latest]
+  set chosen ""
+  foreach inst $chain {
+    if {[dict exists $cloned [$inst getName]]} {
+      set chosen ""
+      break
+    }
+    set times [lmap name [balance_below_names [[tail_output $inst] getNet] $leaves] { dict get $estimate $name }]
+    if {[lindex [lsort -real $times] 0] < [dict get $tail_late_ps $clock] - $tail_group_ps} break
+    set driver [[[tail_input $inst] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_inst [$driver getInst]
+    set driver_name [$driver_inst getName]
+    if {![dict exists $tree_cells $driver_name] || ![regexp {^BUF} [[$driver_inst getMaster] getName]]
+        || ![tail_movable $driver_name]} continue
+    set gain [expr {[tail_pin_arrival $driver_name output] - [tail_pin_arrival $driver_name input]}]
+    if {$gain < $tail_gain_ps || [lindex [lsort -real $times] 0] - $gain < $tail_floor_ps} continue
+    set chosen [list $inst $driver_inst $gain]
+  }
+  if {$chosen eq ""} {
+    dict set skipped $latest 1
+    continue
+  }
+  lassign $chosen inst driver_inst gain
+  set moved_leaves [balance_below_names [[tail_output $inst] getNet] $leaves]
+  set below [lmap name $moved_leaves { dict get $estimate $name }]
+  set input [tail_input $inst]
+  set output [[$driver_inst findITerm Y] getNet]
+  $input disconnect
+  $input connect [[$driver_inst findITerm A] getNet]
+  foreach name $moved_leaves {
+    dict set estimate $name [expr {[dict get $estimate $name] - $gain}]
+  }
+  incr lifted
+  puts [format "clock_tails: %s fed ahead of %s, its leaves up to %.1f ps less %.1f ps" \
+    [$inst getName] [$driver_inst getName] [lindex [lsort -real $below] end] $gain]
+  if {[llength [$output getITerms]] == 1} {
+    puts "clock_tails: [$driver_inst getName] removed"
+    dict unset tree_cells [$driver_inst getName]
+    odb::dbInst_destroy $driver_inst
+    odb::dbNet_destroy $output
+  }
+}
+puts "clock_tails: [dict size $cloned] buffers copied, $lifted branches lifted"
