@@ -83,7 +83,7 @@ final-histogram_unit: route-histogram_unit
 	fi
 	if [ ! $(TOP_RESULTS)/6_1_fill.odb -nt $(TOP_RESULTS)/5_10_eco.odb ]; then \
 		$(call eco_pass,histogram_unit,5_10_eco,5_11_eco_slow,5_11_eco_slow,slow,$(TOP_FUNC_SDC),$(call top_eco,10) ECO_ROUTE=0 \
-			ECO_CLOCK_TCL=$(TOP_CLOCK_TAILS),$(TOP_CLOCK_LEAF_SLEW) ECO_REPAIR_DESIGN=1 ECO_SLEW_TCL=$(TOP_LONG_WIRE_SLEW)) && \
+			ECO_CLOCK_TCL=$(TOP_CLOCK_TAILS):$(TOP_CLOCK_LEAF_SLEW) ECO_REPAIR_DESIGN=1 ECO_SLEW_TCL=$(TOP_LONG_WIRE_SLEW)) && \
 		$(call eco_pass,histogram_unit,5_11_eco_slow,5_12_eco_shift_slow,5_12_eco_shift_slow,slow,$(TOP_SHIFT_SDC),$(call top_eco,10) ECO_ROUTE=0) && \
 		$(call eco_pass,histogram_unit,5_12_eco_shift_slow,5_13_eco_fast,5_13_eco_fast,fast,$(TOP_FUNC_SDC),$(call top_eco,5) ECO_ROUTE=0) && \
 		$(call eco_pass,histogram_unit,5_13_eco_fast,6_1_fill,5_13_eco_shift_fast,fast,$(TOP_SHIFT_SDC),$(call top_eco,5) ECO_ROUTE_BASE=5_10_eco) && \

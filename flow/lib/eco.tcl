@@ -129,7 +129,7 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -forma
 # that names a script for it
 set functional [expr {$::mode_sdc eq "" || [string match *.func.sdc $::mode_sdc]}]
 if {$::env(CORNERS) eq "slow" && $functional && [info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
-  foreach script [split $::env(ECO_CLOCK_TCL) ,] {
+  foreach script [split $::env(ECO_CLOCK_TCL) :] {
     source $script
   }
   report_slack balanced
