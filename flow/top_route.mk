@@ -49,12 +49,13 @@ route-histogram_unit: place-histogram_unit
 # The second round repairs with the balanced clock nets still unrouted, and
 # its route then moved hold at FF from -1.8 to -11.8 ps in run 017. A third
 # round of the same passes repairs from the second round's routed layout
-# and routes only what it changes. Its slow pass first shortens the trees'
-# late branches (flow/histogram_unit/clock_tails.tcl), then takes leaf
+# and routes only what it changes. A clock pass ahead of it shortens the
+# trees' late branches (flow/histogram_unit/clock_tails.tcl), takes leaf
 # drivers whose registers see a slow edge to the middle of their loads
-# (flow/histogram_unit/clock_leaf_slew.tcl), and after the slew repair puts
-# a buffer ahead of each long wire whose far loads still see a slow edge
-# (flow/histogram_unit/long_wire_slew.tcl).
+# (flow/histogram_unit/clock_leaf_slew.tcl) and routes those changes alone,
+# so that the repairs read routed clock wires. The slow pass puts a buffer
+# ahead of each long wire whose far loads still see a slow edge after the
+# slew repair (flow/histogram_unit/long_wire_slew.tcl).
 TOP_INPUT_SETUP_PS = 70
 TOP_FUNC_SDC = $(CURDIR)/constraints/histogram_unit.func.sdc
 TOP_SHIFT_SDC = $(CURDIR)/constraints/histogram_unit.shift.sdc
@@ -82,11 +83,13 @@ final-histogram_unit: route-histogram_unit
 		test $(TOP_RESULTS)/5_10_eco.odb -nt $(TOP_RESULTS)/5_6_eco.odb || exit 1; \
 	fi
 	if [ ! $(TOP_RESULTS)/6_1_fill.odb -nt $(TOP_RESULTS)/5_10_eco.odb ]; then \
-		$(call eco_pass,histogram_unit,5_10_eco,5_11_eco_slow,5_11_eco_slow,slow,$(TOP_FUNC_SDC),$(call top_eco,10) ECO_ROUTE=0 \
-			ECO_CLOCK_TCL=$(TOP_CLOCK_TAILS):$(TOP_CLOCK_LEAF_SLEW) ECO_REPAIR_DESIGN=1 ECO_SLEW_TCL=$(TOP_LONG_WIRE_SLEW)) && \
-		$(call eco_pass,histogram_unit,5_11_eco_slow,5_12_eco_shift_slow,5_12_eco_shift_slow,slow,$(TOP_SHIFT_SDC),$(call top_eco,10) ECO_ROUTE=0) && \
+		$(call eco_pass,histogram_unit,5_10_eco,5_11_eco_clock,5_11_eco_clock,slow,$(TOP_FUNC_SDC),$(call top_eco,10) \
+			ECO_CLOCK_ONLY=1 ECO_CLOCK_TCL=$(TOP_CLOCK_TAILS):$(TOP_CLOCK_LEAF_SLEW) ECO_ROUTE_BASE=5_10_eco) && \
+		$(call eco_pass,histogram_unit,5_11_eco_clock,5_12_eco_slow,5_12_eco_slow,slow,$(TOP_FUNC_SDC),$(call top_eco,10) ECO_ROUTE=0 \
+			ECO_REPAIR_DESIGN=1 ECO_SLEW_TCL=$(TOP_LONG_WIRE_SLEW)) && \
+		$(call eco_pass,histogram_unit,5_12_eco_slow,5_12_eco_shift_slow,5_12_eco_shift_slow,slow,$(TOP_SHIFT_SDC),$(call top_eco,10) ECO_ROUTE=0) && \
 		$(call eco_pass,histogram_unit,5_12_eco_shift_slow,5_13_eco_fast,5_13_eco_fast,fast,$(TOP_FUNC_SDC),$(call top_eco,5) ECO_ROUTE=0) && \
-		$(call eco_pass,histogram_unit,5_13_eco_fast,6_1_fill,5_13_eco_shift_fast,fast,$(TOP_SHIFT_SDC),$(call top_eco,5) ECO_ROUTE_BASE=5_10_eco) && \
+		$(call eco_pass,histogram_unit,5_13_eco_fast,6_1_fill,5_13_eco_shift_fast,fast,$(TOP_SHIFT_SDC),$(call top_eco,5) ECO_ROUTE_BASE=5_11_eco_clock) && \
 		test $(TOP_RESULTS)/6_1_fill.odb -nt $(TOP_RESULTS)/5_10_eco.odb || exit 1; \
 	fi
 	$(call top_orfs,finish)

@@ -11,8 +11,11 @@ source [file join [file dirname [info script]] clock_arrivals.tcl]
 set tail_wire_ps 45.0
 set tail_late_ps {clk_core 590.0 clk_h 600.0 clk_q 600.0}
 set tail_group_ps 25.0
-set tail_floor_ps 520.0
+set tail_floor_ps 500.0
 set tail_gain_ps 15.0
+set tail_wire_ps_per_um 0.5
+set tail_early_ps 550.0
+set tail_step_ps 26.0
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -137,14 +140,18 @@ proc tail_ancestors {leaf_name} {
 # Branches below a copied buffer are left to the copy. The rest are lifted:
 # the highest cell on a late leaf's way to the root whose leaves all come
 # within tail_group_ps of the limit is fed from its driver's input instead,
-# which takes one stage off every leaf below it. The gain is the driver's
-# delay on the routed layout, and the leaves' new times are estimated from
-# it, since the moved pin has no routed wire yet.
+# which takes one stage off every leaf below it. The new driver must be a
+# buffer, since a lift onto a clock gate's output in run 021 slowed the
+# gate by 31 ps. The gain is the cell's routed input arrival less the new
+# driver's output arrival and tail_wire_ps_per_um of new wire, and the
+# leaves' new times are estimated from it, since the moved pin has no
+# routed wire yet. Run 021 read 57 ps where this gives 50.
 set estimate {}
 dict for {name entry} $leaves {
   dict set estimate $name [lindex $entry 1]
 }
 set skipped {}
+set lifted_leaves {}
 set lifted 0
 while {$lifted < 40} {
   set latest ""
@@ -172,7 +179,14 @@ while {$lifted < 40} {
     set driver_name [$driver_inst getName]
     if {![dict exists $tree_cells $driver_name] || ![regexp {^BUF} [[$driver_inst getMaster] getName]]
         || ![tail_movable $driver_name]} continue
-    set gain [expr {[tail_pin_arrival $driver_name output] - [tail_pin_arrival $driver_name input]}]
+    set feed [[[$driver_inst findITerm A] getNet] getFirstOutput]
+    if {$feed eq "NULL"} continue
+    set feed_inst [$feed getInst]
+    if {![dict exists $tree_cells [$feed_inst getName]] || ![regexp {^BUF} [[$feed_inst getMaster] getName]]} continue
+    lassign [$feed_inst getLocation] x_feed y_feed
+    lassign [$inst getLocation] x_cell y_cell
+    set wire [expr {$tail_wire_ps_per_um * (abs($x_feed - $x_cell) + abs($y_feed - $y_cell)) / $dbu}]
+    set gain [expr {[tail_pin_arrival [$inst getName] input] - [tail_pin_arrival [$feed_inst getName] output] - $wire}]
     if {$gain < $tail_gain_ps || [lindex [lsort -real $times] 0] - $gain < $tail_floor_ps} continue
     set chosen [list $inst $driver_inst $gain]
   }
@@ -189,6 +203,7 @@ while {$lifted < 40} {
   $input connect [[$driver_inst findITerm A] getNet]
   foreach name $moved_leaves {
     dict set estimate $name [expr {[dict get $estimate $name] - $gain}]
+    dict set lifted_leaves $name 1
   }
   incr lifted
   puts [format "clock_tails: %s fed ahead of %s, its leaves up to %.1f ps less %.1f ps" \
@@ -200,4 +215,37 @@ while {$lifted < 40} {
     odb::dbNet_destroy $output
   }
 }
-puts "clock_tails: [dict size $cloned] buffers copied, $lifted branches lifted"
+
+# A lift moves every branch below the cell, and a gated branch that it
+# takes under tail_early_ps gets BUFx4 delay cells ahead of its gate again.
+# In run 021 a lift took one channel's stream gate from 571 to 502 ps.
+set delayed 0
+dict for {name entry} $tree_cells {
+  lassign $entry inst cell
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set names [balance_below_names [[$inst findITerm GCLK] getNet] $leaves]
+  if {![llength $names]} continue
+  set moved 0
+  foreach leaf $names {
+    if {[dict exists $lifted_leaves $leaf]} {
+      set moved 1
+    }
+  }
+  if {!$moved} continue
+  set latest [lindex [lsort -real [lmap leaf $names { dict get $estimate $leaf }]] end]
+  set count [expr {int(floor(($tail_early_ps - $latest) / $tail_step_ps + 0.5))}]
+  if {$count <= 0} continue
+  set clock_pin ""
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      set clock_pin $pin
+    }
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -load_pins $clock_pin -buffer_cell BUFx4_ASAP7_75t_L \
+      -buffer_name clock_tail_delay -net_name clock_tail_delay_net
+  }
+  incr delayed
+  puts [format "clock_tails: %s delayed by %d buffers, its leaves estimated up to %.1f ps" $name $count $latest]
+}
+puts "clock_tails: [dict size $cloned] buffers copied, $lifted branches lifted, $delayed gates delayed"

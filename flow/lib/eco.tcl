@@ -140,6 +140,17 @@ set hold_miss [expr {[sta::worst_slack_cmd min] < 0}]
 set design_repair [expr {$::env(CORNERS) eq "slow" && $functional && [info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 
+# A clock pass changes the trees alone and routes them, so that the passes
+# after it repair against routed clock wires. In run 021 the third round's
+# repairs ran against lifted branches still unrouted, and their route then
+# read -16 ps of setup and -30 ps of hold.
+set clock_only [expr {[info exists ::env(ECO_CLOCK_ONLY)] && $::env(ECO_CLOCK_ONLY)}]
+if {$clock_only} {
+  set setup_miss 0
+  set hold_miss 0
+  set design_repair 0
+}
+
 # hold cells on clock-gate enable paths that missed setup at SS, which the
 # slow pass lists and the fast functional pass takes out where hold allows
 set gating_file $::env(RESULTS_DIR)/[file rootname $::env(ECO_GUARD)].gating
@@ -192,7 +203,7 @@ set route [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE)}]
 set deferred [file exists $::env(RESULTS_DIR)/$from.unrouted]
 file delete $::env(RESULTS_DIR)/$to.unrouted
 if {!$setup_miss && !$hold_miss && !$design_repair && ![llength $gating_cells] && ![llength $input_cells]
-    && !($input_trim && $::env(CORNERS) eq "slow" && $functional)} {
+    && !($input_trim && $::env(CORNERS) eq "slow" && $functional) && !$clock_only} {
   puts "eco: timing met on the routed layout at $::env(CORNERS), no change"
   if {!$deferred} {
     orfs_write_db $::env(RESULTS_DIR)/$to.odb
@@ -279,9 +290,11 @@ if {$setup_miss} {
   # buffer removal crashed in stitchTrees on the routed partition (signal 11)
   repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
 }
-set_setup_guard $guarded 1
-repair_timing -hold -hold_margin $hold_margin -verbose
-set_setup_guard $guarded 0
+if {!$clock_only} {
+  set_setup_guard $guarded 1
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  set_setup_guard $guarded 0
+}
 
 # hold cells on the setup paths within a slack whose endpoint cell matches,
 # written to a file for the fast pass
