@@ -14,7 +14,7 @@ set tail_group_ps 25.0
 set tail_floor_ps 500.0
 set tail_gain_ps 15.0
 set tail_wire_ps_per_um 0.5
-set tail_early_ps 550.0
+set tail_early_ps 560.0
 set tail_step_ps 26.0
 
 set block [ord::get_db_block]
@@ -218,7 +218,10 @@ while {$lifted < 40} {
 
 # A lift moves every branch below the cell, and a gated branch that it
 # takes under tail_early_ps gets BUFx4 delay cells ahead of its gate again.
-# In run 021 a lift took one channel's stream gate from 571 to 502 ps.
+# In run 021 a lift took one channel's stream gate from 571 to 502 ps. The
+# bar stands 10 ps over the 550 ps first tried, since the estimate reads
+# low: in run 022 a status gate estimated at 546 ps came out at 523 ps,
+# and its registers met a clk_h register at 604 ps (81.2 ps against 80).
 set delayed 0
 dict for {name entry} $tree_cells {
   lassign $entry inst cell
