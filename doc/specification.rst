@@ -589,27 +589,34 @@ Balance on the routed top
    The second round repairs hold while the clock nets that it changed are
    still unrouted, and its route then moved hold at FF by 10 ps in run 017.
    A third round of the same passes therefore repairs from the second
-   round's routed layout and again routes only what it changes. Its slow
-   pass first shortens the late branches of the top's trees, since the
-   balance moves whole branches and leaves their tails. A tree buffer
-   whose loads see more than 45 ps of wire gets a copy at each side's far
-   loads, fed from its own input, so that the long wire carries a single
-   pin. Then, from the latest leaf over 590 ps (clk_core) or 600 ps (clk_h
-   and clk_q) at SS, the highest cell on its way to the root whose leaves
-   all lie within 25 ps of that bar is fed from its driver's input, which
-   takes one buffer stage off every leaf below it. The driver's routed
-   delay is the gain, no leaf may come below 520 ps, and the root chains,
-   the dividers' feed and the trunk to the partitions stay as they are.
+   round's routed layout and again routes only what it changes. Ahead of
+   it a clock pass changes the trees alone and routes those changes, so
+   that the repairs read routed clock wires. It first shortens the late
+   branches of the top's trees, since the balance moves whole branches and
+   leaves their tails. A tree buffer whose loads see more than 45 ps of
+   wire gets a copy at each side's far loads, fed from its own input, so
+   that the long wire carries a single pin. Then, from the latest leaf over
+   590 ps (clk_core) or 600 ps (clk_h and clk_q) at SS, the highest cell on
+   its way to the root whose leaves all lie within 25 ps of that bar is fed
+   from its driver's input, which takes one buffer stage off every leaf
+   below it. The new driver must be a buffer, since a clock gate slows
+   under the added load. The gain is estimated as the cell's routed input
+   arrival less the new driver's output arrival and 0.5 ps for each
+   micrometre of new wire, and no leaf may come below 500 ps. The root
+   chains, the dividers' feed and the trunk to the partitions stay as they
+   are. The estimate reads low (50 ps for a lift that gave 68 ps), so a
+   clock gate whose leaves a lift takes under 560 ps gets BUFx4 delay
+   cells ahead of it, one for each 26 ps.
 
-   The same pass then mends leaf nets whose registers see more than 60 ps
+   The clock pass then mends leaf nets whose registers see more than 60 ps
    of slew at SS. Sign-off's clock-slew bar of 60 ps applies at TT, but on
    such nets a long leaf wire sets the edge, and TT reads nearly what SS
    reads. A driver whose loads all lie more than 15 um off moves to their
    middle, a group of loads more than 15 um off beside near ones gets a
    BUFx4 of its own, and a driver near all its loads becomes a BUFx12.
-   After the slew repair, a data net whose far loads still see more than
-   288 ps (90% of the library's 320 ps) gets a BUFx4 at its driver for the
-   loads more than 15 um off.
+   In the slow pass that follows, after the slew repair, a data net whose
+   far loads still see more than 288 ps (90% of the library's 320 ps) gets
+   a BUFx4 at its driver for the loads more than 15 um off.
 
 Domain skew
    A domain's skew is taken over its leaf registers: the registers and macro
