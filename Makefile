@@ -123,18 +123,21 @@ check-floorplan:
 # reports; every step runs, and any failure fails the target
 # The partition's sign-off run goes beside the top's build, which reads
 # only the partition's views, on 4 jobs beside the flow's 8 threads. The
-# own checks read both runs' netlists and parasitics, so they wait for both.
+# top's sign-off run waits for it, since its levels check and its power
+# read the partition's run (run 022 started the top's while the partition's
+# folder stood empty), and so do the own checks, which read both runs'
+# netlists and parasitics.
 .PHONY: signoff signoff-run-channel_histogram signoff-run-histogram_unit
 signoff: views-final-channel_histogram
 	mkdir -p $(BUILD)/signoff
 	$(MAKE) --no-print-directory signoff-run-channel_histogram > $(BUILD)/signoff/channel_histogram.log 2>&1 & partition=$$!; \
 	failed=""; built=1; \
 	$(MAKE) --no-print-directory final-histogram_unit || { failed=" final-histogram_unit"; built=0; }; \
+	wait $$partition || failed="$$failed signoff-run-channel_histogram"; \
+	tail -n 40 $(BUILD)/signoff/channel_histogram.log; \
 	if [ $$built = 1 ]; then \
 		$(MAKE) --no-print-directory signoff-run-histogram_unit SIGNOFF_JOBS=8 || failed="$$failed signoff-run-histogram_unit"; \
 	fi; \
-	wait $$partition || failed="$$failed signoff-run-channel_histogram"; \
-	tail -n 40 $(BUILD)/signoff/channel_histogram.log; \
 	if [ $$built = 1 ]; then \
 		for step in $(CHECKS); do \
 			$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
