@@ -236,3 +236,33 @@ cells plus macros.
      - 0
      - 0 router violations, drc not run
      - top cells on 49,917 die
+   * - 021 tail step of the third round, first try
+     - ff3c582 on run 017's second-round layout
+     - top
+     - GDS, partial sign-off run
+     - -16.0 at sign-off
+     - -136.9
+     - -30.2 (func, SS), 6 endpoints
+     - 0
+     - 0 router violations, drc not run
+     - top cells on 49,917 die
+   * - 022 clean build, third round with its clock pass
+     - 6cb2aba (run 016), 8274dde (second round), 9136799 (third round)
+     - top
+     - GDS, whole sign-off run (SIGNOFF FAIL)
+     - +8.9 at sign-off
+     - 0
+     - -7.5 (func, FF), 11 endpoints
+     - 0
+     - drc passes
+     - 2,967.8 + 4 partitions + 2 buffers on 49,917 die
+   * - 023 over-lifted gates delayed up to 560 ps
+     - d99474f on run 022's second-round layout
+     - top
+     - GDS, partial sign-off run
+     - +17.1 at sign-off
+     - 0
+     - -6.3 (func, FF), 11 endpoints
+     - 0
+     - 0 router violations, drc not run
+     - top cells on 49,917 die

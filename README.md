@@ -14,10 +14,13 @@ chip carries 32 copies of the unit.
 Both levels give SIGNOFF PASS in whole sign-off runs of their layouts, and
 every own check passes on them, but the design is not released: these
 layouts were built step by step over several sessions, and no single clean
-`make signoff` from an empty `build/` has yet finished on the current flow.
-The first such build (run 016) rebuilt the partition exactly and it passes
-again, but the top built from scratch does not reproduce run 015 (run 017,
-below). The partition is run 009's second ECO, from the frozen RTL (commit c41a36a) with
+`make signoff` from an empty `build/` has yet passed on the current flow.
+The clean build of runs 016 and 022 rebuilds the partition exactly, and it
+passes again, also with `--release`. Its top, built by the current flow
+from scratch, fails sign-off on hold at the event inputs (-7.5 ps at FF)
+and on the shot port registers' clock skew (51.7 ps against 44.4 ps), and
+two own checks (flat setup at the event inputs, -45.5 ps, and a clk_core to
+clk_h crossing, 82.2 ps against 80 ps); see Open items. The partition is run 009's second ECO, from the frozen RTL (commit c41a36a) with
 the two changes listed with their reports in the specification's Sign-off
 section (2299a60, and d53b2ed, a register ahead of the peak tracker's
 compare). The top is run 015: run 010's layout taken through a second ECO
@@ -96,27 +99,42 @@ Only the ASAP7 kit is used.
 
 ## Open items
 
-`signoff/pending` holds no row, since it lists the misses of the signed
-layouts of the table above. At this point:
+`signoff/pending` lists the misses of the clean build's top (run 022);
+the signed layouts of the table above pass. At this point:
 
-- No clean `make signoff` from an empty `build/` has finished, and no
+- No clean `make signoff` from an empty `build/` has passed, and no
   release is tagged. Run 016 (`runs/016_clean_build.rst`) rebuilt the
   partition from an empty `build/` equal to run 009 byte for byte, and its
-  whole sign-off run passes. The top of the same commit, built from scratch
-  (run 017, which matched run 016's top stage for stage through the first
-  ECO round), fails a partial sign-off run: hold at FF -11.8 ps in both
-  modes (5 endpoints), 3 pins over the 320 ps slew limit at SS, and 18
-  clock pins over 60 ps at TT (128.6 ps, a clk_q leaf buffer 30 um from
-  its registers). A third ECO round (run 018) repairs from the second
-  round's routed layout. On run 017's layout it met hold (+3.1 ps) and left
-  3 clock pins over 60 ps at TT (105.6 ps, one leaf net of the channel 0
-  peak tracker whose registers lie in two groups 30 um apart), and its
-  slew repair drove a long scan wire from a delay cell (552 ps at SS,
-  26.2 fF against 23.0 fF). With the delay cells barred in that repair and
-  far leaf groups split (runs 019 and 020), hold and setup still pass, the
-  delay-cell wire is gone, and two pins stay over the slew limit (339 ps)
-  and three clock pins over 60 ps at TT (105.6 ps). A whole build takes
-  about seven hours on this machine.
+  whole sign-off run passes, as does its `signoff run --release` (run 022).
+  The top of that build (runs 016 and 022, `runs/021_top_clock_tails.rst`)
+  went through three ECO rounds. The third round's clock pass mends the
+  tree's late tails on the routed layout (copies of a buffer at far load
+  groups, lifts of late branches, delay cells ahead of over-lifted gates)
+  and routes them before the repairs. It took the flat clk_core insertion
+  from 656.9 to 592.0 ps and the clk_core and clk_h domains from 150.5 and
+  139.5 ps to 86.3 and 98.8 ps, and fixed the slew misses, but the whole
+  sign-off run of run 022 fails:
+  - hold at FF -7.5 ps on 11 event inputs (`ev2_ts[11]` to
+    `u_channel2/ev_ts[11]`): the ports' delays are taken from the mean
+    clk_core arrival of the top's registers, which the lifts moved earlier,
+    and the event inputs stand in the fast passes' setup guard;
+  - clk_core port skew at SS 51.7 ps against 44.4 ps: the lifts moved one
+    half of the clk_core register tree, and the shot port registers hang on
+    both halves;
+  - flat setup at SS -45.5 ps on the event inputs, where the partition's
+    model reads setup about 63 ps more optimistic than flat timing (run 015
+    read +9.9 ps; the cause of the difference was not traced);
+  - the own crossing check, clk_core to clk_h 82.2 ps against 80 ps, from a
+    gate that a lift took further than its estimate (commit d99474f delays
+    such gates further, and run 023, on a copy of run 022's second-round
+    layout, reads 75.0 ps with every crossing, domain and insertion figure
+    passing; its hold and port-skew misses stay, -6.3 ps and 48.6 ps);
+  - `levels` and the recorded power, from the partition's repeated run
+    emptying its folder while the top's ran (fixed in the Makefile,
+    e8f393c), and the wire length, 5.7% over the record after the round's
+    changes.
+  A clean build takes about seven hours on this machine, and the third
+  round about 80 minutes.
 - The clk_core domain skew passes by 0.03 ps at SS (run 015). Its earliest
   leaf is a level memory's gated read clock inside a partition, its latest
   a scan lockup latch at the top.
