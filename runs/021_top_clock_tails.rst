@@ -157,7 +157,11 @@ Run 022, the clean build's third round
      partition's run beside the top's build, and the top's run started
      while the partition's folder stood empty, so it found no run of the
      partition and counted the partitions' power as nothing. Commit e8f393c
-     makes the top's run wait for the partition's.
+     makes the top's run wait for the partition's. A second whole run of
+     the top on the same layout, after the partition's had finished, reads
+     ``levels`` passing and 77.66 mW against 77.63 mW recorded::
+
+        SIGNOFF FAIL histogram_unit (not signed off): 26 passed; failed: slack, clocks, record; not applicable: lock, frozen, antenna, rebuilt, faults
    * The wire length is 5.7% over the record, from the round's changes; it
      is recorded again once the top passes.
 

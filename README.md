@@ -131,8 +131,9 @@ the signed layouts of the table above pass. At this point:
     passing; its hold and port-skew misses stay, -6.3 ps and 48.6 ps);
   - `levels` and the recorded power, from the partition's repeated run
     emptying its folder while the top's ran (fixed in the Makefile,
-    e8f393c), and the wire length, 5.7% over the record after the round's
-    changes.
+    e8f393c; a second run of the top on the same layout passes `levels`
+    and reads 77.66 mW), and the wire length, 5.7% over the record after
+    the round's changes.
   A clean build takes about seven hours on this machine, and the third
   round about 80 minutes.
 - The clk_core domain skew passes by 0.03 ps at SS (run 015). Its earliest
