@@ -56,7 +56,17 @@ route-histogram_unit: place-histogram_unit
 # so that the repairs read routed clock wires. The slow pass puts a buffer
 # ahead of each long wire whose far loads still see a slow edge after the
 # slew repair (flow/histogram_unit/long_wire_slew.tcl).
+#
+# The third round trims the hold cells into the partitions' inputs again,
+# and its fast passes guard only the nets within TOP_LAST_GUARD_PS of setup
+# at SS. In run 022 the clock pass moved the top's mean clk_core arrival,
+# to which the port delays refer, 28 ps earlier. The event inputs of the two
+# east partitions then missed hold at FF by up to 7.5 ps with 108 to 120 ps
+# of setup slack on the model, inside the 120 ps guard, while the west
+# ones read 9 ps of setup on the model and -45.5 ps flat behind two top
+# hold cells, with 35 ps of hold at FF.
 TOP_INPUT_SETUP_PS = 70
+TOP_LAST_GUARD_PS = 100
 TOP_FUNC_SDC = $(CURDIR)/constraints/histogram_unit.func.sdc
 TOP_SHIFT_SDC = $(CURDIR)/constraints/histogram_unit.shift.sdc
 TOP_CLOCK_BALANCE ?= $(CURDIR)/flow/histogram_unit/clock_balance.tcl
@@ -86,7 +96,7 @@ final-histogram_unit: route-histogram_unit
 		$(call eco_pass,histogram_unit,5_10_eco,5_11_eco_clock,5_11_eco_clock,slow,$(TOP_FUNC_SDC),$(call top_eco,10) \
 			ECO_CLOCK_ONLY=1 ECO_CLOCK_TCL=$(TOP_CLOCK_TAILS):$(TOP_CLOCK_LEAF_SLEW) ECO_ROUTE_BASE=5_10_eco) && \
 		$(call eco_pass,histogram_unit,5_11_eco_clock,5_12_eco_slow,5_12_eco_slow,slow,$(TOP_FUNC_SDC),$(call top_eco,10) ECO_ROUTE=0 \
-			ECO_REPAIR_DESIGN=1 ECO_SLEW_TCL=$(TOP_LONG_WIRE_SLEW)) && \
+			ECO_REPAIR_DESIGN=1 ECO_SLEW_TCL=$(TOP_LONG_WIRE_SLEW) ECO_INPUT_SETUP_PS=$(TOP_INPUT_SETUP_PS) ECO_GUARD_PS=$(TOP_LAST_GUARD_PS)) && \
 		$(call eco_pass,histogram_unit,5_12_eco_slow,5_12_eco_shift_slow,5_12_eco_shift_slow,slow,$(TOP_SHIFT_SDC),$(call top_eco,10) ECO_ROUTE=0) && \
 		$(call eco_pass,histogram_unit,5_12_eco_shift_slow,5_13_eco_fast,5_13_eco_fast,fast,$(TOP_FUNC_SDC),$(call top_eco,5) ECO_ROUTE=0) && \
 		$(call eco_pass,histogram_unit,5_13_eco_fast,6_1_fill,5_13_eco_shift_fast,fast,$(TOP_SHIFT_SDC),$(call top_eco,5) ECO_ROUTE_BASE=5_11_eco_clock) && \

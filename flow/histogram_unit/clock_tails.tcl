@@ -61,6 +61,25 @@ proc tail_movable {name} {
 
 set leaves [balance_leaves]
 
+# registers at the ports, each clock's kept together after the lifts
+set port_registers {}
+set port_cells {}
+foreach port [all_inputs] {
+  if {[regexp {^(clk_|rst_|scan_en$|test_mode$)} [get_full_name $port]]} continue
+  lappend port_cells {*}[get_fanout -from $port -endpoints_only -flat -only_cells]
+}
+foreach port [all_outputs] {
+  lappend port_cells {*}[get_fanin -to $port -startpoints_only -flat -only_cells]
+}
+foreach cell $port_cells {
+  if {[sta::sta_to_db_inst $cell] eq "NULL"} continue
+  set name "[[sta::sta_to_db_inst $cell] getName]/CLK"
+  if {[dict exists $leaves $name]} {
+    dict set port_registers $name 1
+  }
+}
+puts "clock_tails: [dict size $port_registers] port registers"
+
 # far groups
 # A buffer whose loads see more than tail_wire_ps of wire gets a copy of
 # itself at each side's far loads, fed from its own input, so that the long
@@ -216,6 +235,67 @@ while {$lifted < 40} {
   }
 }
 
+# Sign-off holds each clock's port registers within 5% of the period of
+# their mean. In run 022 two lifts took three shot port registers 50 ps
+# ahead of the rest, and the late ones read 51.7 ps over the mean against
+# 44.4. A port register more than tail_port_ps over its clock's port mean
+# moves to the leaf net of a register of that clock below the same clock
+# gate, within tail_port_um, whose time with tail_wire_ps_per_um of new
+# wire comes nearest the mean.
+set tail_port_ps 15.0
+set tail_port_um 50.0
+set gathered 0
+proc tail_gate {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    if {![regexp {^(BUF|INV)} $master]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+proc tail_leaf_inst {name} {
+  [ord::get_db_block] findInst [join [lrange [split $name /] 0 end-1] /]
+}
+foreach clock {clk_core clk_h clk_q} {
+  set names [lmap name [dict keys $port_registers] { expr {[lindex [dict get $leaves $name] 0] eq $clock ? $name : [continue]} }]
+  if {[llength $names] < 2} continue
+  set mean [balance_mean [lmap name $names { dict get $estimate $name }]]
+  foreach name $names {
+    if {[dict get $estimate $name] <= $mean + $tail_port_ps} continue
+    set inst [tail_leaf_inst $name]
+    set clock_iterm [$inst findITerm CLK]
+    set gate [tail_gate [$clock_iterm getNet]]
+    lassign [$inst getLocation] x y
+    set nearest ""
+    set best 0.0
+    dict for {other entry} $leaves {
+      if {[lindex $entry 0] ne $clock || ![string match */CLK $other] || [dict get $estimate $other] > $mean} continue
+      lassign [[tail_leaf_inst $other] getLocation] x_other y_other
+      set span [expr {(abs($x - $x_other) + abs($y - $y_other)) / double($dbu)}]
+      if {$span > $tail_port_um} continue
+      set time [expr {[dict get $estimate $other] + $tail_wire_ps_per_um * $span}]
+      if {$time > $mean + $tail_port_ps || ($nearest ne "" && abs($time - $mean) >= abs($best - $mean))} continue
+      if {[tail_gate [[[tail_leaf_inst $other] findITerm CLK] getNet]] ne $gate} continue
+      set nearest $other
+      set best $time
+    }
+    if {$nearest eq ""} continue
+    set target [[[tail_leaf_inst $nearest] findITerm CLK] getNet]
+    puts [format "clock_tails: port register %s from %.1f ps to the net of %s, estimated %.1f ps, %s port mean %.1f ps" \
+      $name [dict get $estimate $name] $nearest $best $clock $mean]
+    $clock_iterm disconnect
+    $clock_iterm connect $target
+    dict set estimate $name $best
+    incr gathered
+  }
+}
+
 # A lift moves every branch below the cell, and a gated branch that it
 # takes under tail_early_ps gets BUFx4 delay cells ahead of its gate again.
 # In run 021 a lift took one channel's stream gate from 571 to 502 ps. The
@@ -251,4 +331,4 @@ dict for {name entry} $tree_cells {
   incr delayed
   puts [format "clock_tails: %s delayed by %d buffers, its leaves estimated up to %.1f ps" $name $count $latest]
 }
-puts "clock_tails: [dict size $cloned] buffers copied, $lifted branches lifted, $delayed gates delayed"
+puts "clock_tails: [dict size $cloned] buffers copied, $lifted branches lifted, $gathered port registers moved, $delayed gates delayed"
