@@ -146,12 +146,14 @@ signoff: views-final-channel_histogram
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
 
 # explicit rules: make skips pattern rules for phony targets
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 signoff-run-channel_histogram:
-	signoff run signoff/channel_histogram.toml --out $(BUILD)/signoff/channel_histogram -j $(SIGNOFF_JOBS)
+	signoff run signoff/channel_histogram.toml --out $(BUILD)/signoff/channel_histogram -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-run-histogram_unit: power-sources-histogram_unit
-	signoff run signoff/histogram_unit.toml --out $(BUILD)/signoff/histogram_unit -j $(SIGNOFF_JOBS)
+	signoff run signoff/histogram_unit.toml --out $(BUILD)/signoff/histogram_unit -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # the chip feed points of the top's drop analysis, from its finished grid and
 # the M8 pitch of the integration notes
