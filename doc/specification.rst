@@ -608,6 +608,16 @@ Balance on the routed top
    clock gate whose leaves a lift takes under 560 ps gets BUFx4 delay
    cells ahead of it, one for each 26 ps.
 
+   The lifts move some registers at the ports and not others, and sign-off
+   holds each clock's port registers within 5% of the period of their mean
+   (44.4 ps on clk_core). A port register whose estimated arrival then lies
+   more than 15 ps over its clock's port mean moves to the leaf net of a
+   register of the same clock under the same clock gate, within 50 um,
+   whose arrival with 0.5 ps for each micrometre of new wire comes nearest
+   that mean. The port registers are the registers that an input port
+   reaches or that reach an output port, leaving out the clocks, resets,
+   ``scan_en`` and ``test_mode``.
+
    The clock pass then mends leaf nets whose registers see more than 60 ps
    of slew at SS. Sign-off's clock-slew bar of 60 ps applies at TT, but on
    such nets a long leaf wire sets the edge, and TT reads nearly what SS
@@ -617,6 +627,16 @@ Balance on the routed top
    In the slow pass that follows, after the slew repair, a data net whose
    far loads still see more than 288 ps (90% of the library's 320 ps) gets
    a BUFx4 at its driver for the loads more than 15 um off.
+
+   The lifts also move the top's mean clk_core arrival, to which the port
+   delays refer (28 ps earlier in run 022). The third round therefore
+   lists again the hold cells on paths into the partitions' inputs with
+   less than 70 ps of setup slack on the partition's model at SS, which its
+   fast functional pass takes out or shrinks where hold at FF allows, and
+   its fast passes keep off only the nets within 100 ps of setup at SS, not
+   120 ps as in the earlier rounds. The model reads about 54 ps more setup
+   slack at the event inputs than flat timing does (run 022), and a hold
+   cell that mends 10 ps at FF costs about 30 ps at SS.
 
 Domain skew
    A domain's skew is taken over its leaf registers: the registers and macro
