@@ -65,6 +65,14 @@ route-histogram_unit: place-histogram_unit
 # of setup slack on the model, inside the 120 ps guard, while the west
 # ones read 9 ps of setup on the model and -45.5 ps flat behind two top
 # hold cells, with 35 ps of hold at FF.
+#
+# With the narrower guard, the third round's fast pass put HB4xp67 cells
+# (34 ps at FF, 106 ps at SS) on east event inputs that missed hold by a
+# few picoseconds, and flat setup there read -63.0 ps (run 024). A last
+# pair of passes therefore lists the hold cells on the paths into the
+# partitions' inputs within TOP_INPUT_SETUP_PS of setup at SS once more,
+# takes them out or shrinks them where hold at FF allows, and routes what
+# changed, under the 120 ps guard.
 TOP_INPUT_SETUP_PS = 70
 TOP_LAST_GUARD_PS = 100
 TOP_FUNC_SDC = $(CURDIR)/constraints/histogram_unit.func.sdc
@@ -99,8 +107,15 @@ final-histogram_unit: route-histogram_unit
 			ECO_REPAIR_DESIGN=1 ECO_SLEW_TCL=$(TOP_LONG_WIRE_SLEW) ECO_INPUT_SETUP_PS=$(TOP_INPUT_SETUP_PS) ECO_GUARD_PS=$(TOP_LAST_GUARD_PS)) && \
 		$(call eco_pass,histogram_unit,5_12_eco_slow,5_12_eco_shift_slow,5_12_eco_shift_slow,slow,$(TOP_SHIFT_SDC),$(call top_eco,10) ECO_ROUTE=0) && \
 		$(call eco_pass,histogram_unit,5_12_eco_shift_slow,5_13_eco_fast,5_13_eco_fast,fast,$(TOP_FUNC_SDC),$(call top_eco,5) ECO_ROUTE=0) && \
-		$(call eco_pass,histogram_unit,5_13_eco_fast,6_1_fill,5_13_eco_shift_fast,fast,$(TOP_SHIFT_SDC),$(call top_eco,5) ECO_ROUTE_BASE=5_11_eco_clock) && \
-		test $(TOP_RESULTS)/6_1_fill.odb -nt $(TOP_RESULTS)/5_10_eco.odb || exit 1; \
+		$(call eco_pass,histogram_unit,5_13_eco_fast,5_13_eco,5_13_eco_shift_fast,fast,$(TOP_SHIFT_SDC),$(call top_eco,5) ECO_ROUTE_BASE=5_11_eco_clock) && \
+		test $(TOP_RESULTS)/5_13_eco.odb -nt $(TOP_RESULTS)/5_10_eco.odb || exit 1; \
+	fi
+	if [ ! $(TOP_RESULTS)/6_1_fill.odb -nt $(TOP_RESULTS)/5_13_eco.odb ]; then \
+		$(call eco_pass,histogram_unit,5_13_eco,5_14_eco_slow,5_14_eco_slow,slow,$(TOP_FUNC_SDC),$(call top_eco,10) ECO_ROUTE=0 \
+			ECO_INPUT_SETUP_PS=$(TOP_INPUT_SETUP_PS)) && \
+		$(call eco_pass,histogram_unit,5_14_eco_slow,5_14_eco_fast,5_14_eco_fast,fast,$(TOP_FUNC_SDC),$(call top_eco,5) ECO_ROUTE=0) && \
+		$(call eco_pass,histogram_unit,5_14_eco_fast,6_1_fill,5_14_eco_shift_fast,fast,$(TOP_SHIFT_SDC),$(call top_eco,5) ECO_ROUTE_BASE=5_13_eco) && \
+		test $(TOP_RESULTS)/6_1_fill.odb -nt $(TOP_RESULTS)/5_13_eco.odb || exit 1; \
 	fi
 	$(call top_orfs,finish)
 	$(call layout_image,$(TOP_RESULTS)/6_final.odb,$(BUILD)/histogram_unit/routed.png)
