@@ -100,7 +100,7 @@ final-histogram_unit: route-histogram_unit
 		$(call eco_pass,histogram_unit,5_9_eco_fast,5_10_eco,5_9_eco_shift_fast,fast,$(TOP_SHIFT_SDC),$(call top_eco,5) ECO_ROUTE_BASE=5_6_eco) && \
 		test $(TOP_RESULTS)/5_10_eco.odb -nt $(TOP_RESULTS)/5_6_eco.odb || exit 1; \
 	fi
-	if [ ! $(TOP_RESULTS)/6_1_fill.odb -nt $(TOP_RESULTS)/5_10_eco.odb ]; then \
+	if [ ! $(TOP_RESULTS)/5_13_eco.odb -nt $(TOP_RESULTS)/5_10_eco.odb ]; then \
 		$(call eco_pass,histogram_unit,5_10_eco,5_11_eco_clock,5_11_eco_clock,slow,$(TOP_FUNC_SDC),$(call top_eco,10) \
 			ECO_CLOCK_ONLY=1 ECO_CLOCK_TCL=$(TOP_CLOCK_TAILS):$(TOP_CLOCK_LEAF_SLEW) ECO_ROUTE_BASE=5_10_eco) && \
 		$(call eco_pass,histogram_unit,5_11_eco_clock,5_12_eco_slow,5_12_eco_slow,slow,$(TOP_FUNC_SDC),$(call top_eco,10) ECO_ROUTE=0 \
