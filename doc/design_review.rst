@@ -105,8 +105,8 @@ gives wrong results in a rare case or leaves a budget short.
      - Every partition port is launched or captured by a clk_core flop,
        enabled in the clk_h phase where the data moves at the clk_h rate.
      - ``signoff run --early`` at the top (run 003) and the routed top's
-       whole runs (runs 008, 010 and 015): constrained passes, 19 of 19
-       items, on the partition's Liberty
+       whole runs (runs 008, 010, 015 and 025): constrained passes, 19 of
+       19 items, on the partition's Liberty
    * - DR11
      - Clock trees built to 595 ps on clk_core and 714 ps on clk_h differ by
        119 ps at the read-data crossing, against 80 ps, since a divided
@@ -128,7 +128,10 @@ gives wrong results in a rare case or leaves a budget short.
        589.6 ps at SS before its route), and its route did not converge.
        Run 015 routed the same round incrementally and passes: 63.1 ps
        worst at the crossings at SS, clk_core domain 99.97 ps, insertion
-       573.7 ps clk_core and 587.1 ps clk_h
+       573.7 ps clk_core and 587.1 ps clk_h. The clean build's closing run
+       025 passes: 78.4 ps worst at the crossings at SS (clk_q to
+       clk_core), domains 83.8 ps clk_core and 99.0 ps clk_h, insertion
+       587.9 ps clk_core and 629.5 ps clk_h
    * - DR12
      - The memories' Liberty charges 1.345 pJ per clock edge (6 mW each when
        running freely), and sign-off adds 4 mW on top, so the IR split was
@@ -140,8 +143,8 @@ gives wrong results in a rare case or leaves a budget short.
      - sign-off ``power`` and ``ir`` at the partition (run 009: 16.98 mW,
        0.251% drop); at the top, the grid derived in Specification, Power,
        took the flow's estimate from 3.58% to 1.20% on VDD (runs 008 and
-       010), and run 015's sign-off power (77.63 mW) and ``ir`` (1.205%)
-       pass
+       010), and the sign-off power and ``ir`` of runs 015 (77.63 mW,
+       1.205%) and 025 (77.69 mW, 1.205%) pass
    * - DR13
      - A configuration change reaches the partition several cycles after the
        frame's first shot, so the first window uses old values.
@@ -177,14 +180,15 @@ gives wrong results in a rare case or leaves a budget short.
      - minor
      - The partition's clock and repair budget is 2,000 instances.
      - run 002 (instances by kind after placement); run 009 (27,514
-       placed cells at sign-off, 56.7% utilization); run 007 (27,463
-       placed cells at sign-off, 50.6% utilization)
+       placed cells at sign-off, 56.7% utilization), rebuilt byte for byte
+       in the clean build of run 025; run 007 (27,463 placed cells at
+       sign-off, 50.6% utilization)
    * - DR18
      - A 44 um top strip leaves 2 um beside the 42 um result buffers.
      - minor
      - The top strip is about 52 um.
      - run 003 (top floorplan picture), the floorplan check in CI and
-       runs 008, 010 and 015 (routed top)
+       runs 008, 010, 015 and 025 (routed top)
    * - DR19
      - One invalid level on one channel stops that channel's shot count, so
        the four partitions leave step and stay apart until reset.
@@ -253,7 +257,9 @@ cover it.
      - The flat and model reports of the two paths are compared arc by arc,
        and the gap is closed where it arises (Integration notes, Clock
        latency, states the boundary latency at SS and FF).
-     - flat timing on runs 009 and 010 (``make check-flat-timing``)
+     - flat timing on runs 009 and 010 (``make check-flat-timing``); in
+       run 022 the event inputs read 54 ps worse flat than on the model,
+       and run 025 passes flat at +2.4 ps of setup and +5.4 ps of hold
    * - CR2
      - The 56% goal comes from finished areas. A placed partition reads
        about 1.5 points lower (49.3% placed, 50.6% finished in run 007), so
@@ -278,7 +284,7 @@ cover it.
      - The sign-off target writes the feed points from the built grid
        (``make power-sources-histogram_unit``), and Integration notes,
        Supply, states them per rail.
-     - runs 010 and 015 (``ir`` at sign-off)
+     - runs 010, 015 and 025 (``ir`` at sign-off)
    * - CR5
      - A buffer between the ``clk_core`` port and the dividers delays the
        divided clocks by about one buffer, against 20.2 ps of crossing
@@ -286,8 +292,8 @@ cover it.
      - risk
      - The top's tree script balances the clock groups after the buffer is
        in place, and the crossings are checked again at SS and FF.
-     - run 010 (``make check-crossing-skew``) fails at 155.5 ps; run 015
-       passes at 63.1 ps
+     - run 010 (``make check-crossing-skew``) fails at 155.5 ps; runs 015
+       and 025 pass at 63.1 ps and 78.4 ps
 
 Mutants without a failing bench run
 -----------------------------------

@@ -12,18 +12,18 @@ partitions stand in a row 4 um above the south edge, 7.98 um apart, under a
 packets are defined in Interface, and the clocks, resets and floorplan in
 Specification.
 
-Both levels give SIGNOFF PASS in whole sign-off runs of their layouts (the
-partition in run 009's second ECO, the top in run 015), and the top's
-figures below are those of run 015. No single clean ``make signoff`` has yet
-rebuilt both, and no release is tagged (see Open items).
+Both levels give SIGNOFF PASS in run 025, the closing ``make signoff`` of
+the clean build, and the top's figures below are those of run 025. The
+partition is run 009's second ECO, which the clean build rebuilt byte for
+byte. No release is tagged yet (see Open items).
 
 Hand-over
 ---------
 
 ``make handoff`` writes every view from the finished layout of each level
-and reads each one back in a fresh session. The partition's views were
-written from run 009's second ECO and the top's from run 015, and read
-back (``make handoff``, ``build/handoff/``).
+and reads each one back in a fresh session. The views of both levels were
+written from run 025's layouts at commit cf337dd and read back
+(``make handoff HANDOFF_RUN=025``, ``build/handoff/``).
 
 .. list-table::
    :header-rows: 1
@@ -61,11 +61,11 @@ back (``make handoff``, ``build/handoff/``).
    * - crossing-skew report
      - flat across both levels
      - skew at every crossing among clk_core, clk_h and clk_q, in the
-       functional mode at SS and FF (run 015)
+       functional mode at SS and FF (run 025)
    * - power-selection loop report
      - top testbench
      - worst loop from the close of a sub-frame's last window to
-       ``ecmd_valid``, 531 clk_h cycles against 540 (runs 009 and 010)
+       ``ecmd_valid``, 531 clk_h cycles against 540 (run 025)
 
 Pins
 ----
@@ -454,11 +454,11 @@ and the unit's tree is balanced to the partition's boundary latency.
        009's second ECO, ``channel_histogram.latency`` in the views)
      - 217.5 ps, 209.3 to 224.3 ps (run 009's second ECO)
    * - unit, ``clk_core`` port to its leaf registers (latest, flat)
-     - 573.7 ps (run 015)
-     - 326.8 ps (run 015)
+     - 587.9 ps (run 025)
+     - 364.5 ps (run 025)
    * - unit, clk_h and clk_q (latest, flat)
-     - 587.1 ps and 537.6 ps (run 015)
-     - 346.6 ps and 303.8 ps (run 015)
+     - 629.5 ps and 583.1 ps (run 025)
+     - 356.6 ps and 332.5 ps (run 025)
    * - unit, ``clk_fab`` port to its sinks
      - not measured
      - not measured
@@ -478,11 +478,11 @@ Power
      - 16.98 mW
      - run 009, sign-off power of the second ECO
    * - unit, with each partition counted at 16.98 mW
-     - 77.63 mW
-     - run 015, sign-off power
+     - 77.69 mW
+     - run 025, sign-off power
    * - 32 copies
-     - 2.48 W
-     - 32 times the figure of run 015
+     - 2.49 W
+     - 32 times the figure of run 025
 
 Both figures come from the sign-off power check at TT in the functional
 mode, with the activity of the testbench's sustained workload
@@ -510,7 +510,7 @@ must run east to west across every copy at a pitch of |m8_pitch|. In the
 unit's outline the VDD straps lie at y = 6.48 + 21.6 k um and the VSS
 straps at y = 17.28 + 21.6 k um (k = 0 to 9). Every crossing of such a
 strap with an M7 strap of its rail is a feed point, 410 for VDD and 420 for
-VSS (run 015). ``make power-sources-histogram_unit`` writes them from the
+VSS (run 025). ``make power-sources-histogram_unit`` writes them from the
 finished grid into ``signoff/histogram_unit.sources.toml``, and the unit's
 sign-off models them as ideal source points. The drop in the chip's grid
 down to M8 is the chip's own.
@@ -534,13 +534,13 @@ between the levels, because their drops add.
    * - top
      - 2%
      - 12.6 mV
-     - 1.205%
-     - run 015
+     - 1.205% (VDD), 1.185% (VSS)
+     - run 025
    * - unit
      - 3%
      - 18.9 mV
      - 1.456%, the sum of the two
-     - runs 009 and 010
+     - runs 009 and 025
 
 The drop figures assume the following:
 
@@ -743,7 +743,7 @@ The following figures rest on an estimate:
   bin update loop, the readout crossing and the result buffers) is
   therefore an estimate, and so are the power and drop figures of both
   levels, which count the memories as under Power.
-- The top of run 015 was built and signed off on the partition's Liberty
+- The top of run 025 was built and signed off on the partition's Liberty
   model, from the views of run 009's second ECO. The model carries no
   on-chip variation inside the partition, and its clock-to-output arcs hold
   the late path only. The top's SDC derates its early arcs to 0.91 and adds
@@ -752,9 +752,9 @@ The following figures rest on an estimate:
   run 008. Setup into the partition inputs reads about 27 ps more
   optimistic on the model than flat, so flat timing
   (``make check-flat-timing``) judges those paths. On the event inputs the
-  gap was 63 ps in run 013 (Specification, Partition boundary in the top's
-  timing). In run 015 flat timing read +9.9 ps of setup at SS and +3.9 ps
-  of hold at FF over both levels.
+  gap was 63 ps in run 013 and 54 ps in run 022 (Specification, Partition
+  boundary in the top's timing). In run 025 flat timing read +2.4 ps of
+  setup at SS and +5.4 ps of hold at FF over both levels.
 - The top's drop analysis takes each partition as a black box, as under
   Supply.
 - One extraction serves every corner, as under Hand-over.
@@ -765,12 +765,11 @@ their parasitics, and does not rest on the partition's model.
 Open items
 ----------
 
-``signoff/pending`` holds no row. The partition (run 009, second ECO) and
-the top (run 015) each give SIGNOFF PASS, and every own check passes on
-run 015's sign-off netlists and parasitics. The clk_core domain skew passes
-by 0.03 ps at SS (99.97 ps against 100 ps). The two layouts were built in
-steps over several runs, and no single clean ``make signoff`` from an empty
-build has rebuilt them, so no release is tagged.
+``signoff/pending`` holds no row. Both levels give SIGNOFF PASS in run 025,
+and every own check passes on its sign-off netlists and parasitics. The
+clean build of run 025 started from an empty build folder and was taken
+through its stages over several sessions. Version 1.0 is tagged only once
+``signoff run --release`` passes at both levels on the committed record.
 
 The top's functional timing model has no arcs for ``ecmd_valid`` and
 ``ecmd_level``. They leave on clk_q, a clock made inside the unit, and the

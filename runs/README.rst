@@ -2,11 +2,10 @@ Runs
 ====
 
 ``signoff.csv`` holds the figures that the sign-off ``record`` check compares
-with. The partition's are written by a whole ``signoff run
-signoff/channel_histogram.toml --record`` on the layout of run 009's second
-ECO. The top's are written by a whole ``signoff run
-signoff/histogram_unit.toml --record`` on the layout of run 015, which gives
-SIGNOFF PASS.
+with. They are written by ``make signoff SIGNOFF_FLAGS=--record`` in run
+025, whose whole sign-off runs give SIGNOFF PASS at both levels. The
+partition's figures are unchanged from run 009's second ECO, which the clean
+build rebuilt byte for byte.
 
 One row for each run that decided something. WNS and TNS are setup slack at
 SS with OCV and uncertainty, ideal clocks before the tree; hold is the worst
@@ -266,3 +265,23 @@ cells plus macros.
      - 0
      - 0 router violations, drc not run
      - top cells on 49,917 die
+   * - 024 port registers kept together, 100 ps guard in the third round
+     - e420e53 on run 022's second-round layout (clean build)
+     - top
+     - GDS, partial sign-off run
+     - -8.9 at sign-off
+     - -33.6
+     - +3.5 (func, FF)
+     - 0
+     - 0 router violations, drc not run
+     - top cells on 49,917 die
+   * - 025 last trim pair after the third round (clean build)
+     - cf337dd on run 024's layout; sign-off at d61eb37
+     - top
+     - GDS, whole sign-off runs of both levels (SIGNOFF PASS), own checks
+     - +32.4 at sign-off, flat +2.4
+     - 0
+     - +3.5 (func, FF), flat +5.4
+     - 0
+     - drc passes
+     - 2,969.1 + 4 partitions + 2 buffers on 49,917 die

@@ -15,16 +15,16 @@ channel_histogram,timed_endpoints,13413
 channel_histogram,wire_length_um,106601
 histogram_unit,bench_event_rate_pct,100
 histogram_unit,bench_max_loop_clk_h,531
-histogram_unit,cell_area_um2,2989.03
+histogram_unit,cell_area_um2,2969.09
 histogram_unit,core_area_um2,48956.7
 histogram_unit,die_area_um2,49917.3
 histogram_unit,excepted_endpoints,6625
 histogram_unit,exceptions,17
-histogram_unit,hold_slack_ns,0.003923
+histogram_unit,hold_slack_ns,0.003546
 histogram_unit,max_delays_ns,12.1389
 histogram_unit,period_ns,0.888889
-histogram_unit,power_mw,77.6288
-histogram_unit,setup_slack_ns,0.024221
+histogram_unit,power_mw,77.6861
+histogram_unit,setup_slack_ns,0.032365
 histogram_unit,synth_cells,17175
 histogram_unit,timed_endpoints,19172
-histogram_unit,wire_length_um,166467
+histogram_unit,wire_length_um,176019

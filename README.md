@@ -9,52 +9,49 @@ one top level with four hardened copies of the partition `channel_histogram`
 in each partition and two result buffers (`fakeram_256x64`) at the top. The
 chip carries 32 copies of the unit.
 
-![top level routed, run 015](doc/images/histogram_unit_routed.png)
+![top level routed, run 025](doc/images/histogram_unit_routed.png)
 
-Both levels give SIGNOFF PASS in whole sign-off runs of their layouts, and
-every own check passes on them, but the design is not released: these
-layouts were built step by step over several sessions, and no single clean
-`make signoff` from an empty `build/` has yet passed on the current flow.
-The clean build of runs 016 and 022 rebuilds the partition exactly, and it
-passes again, also with `--release`. Its top, built by the current flow
-from scratch, fails sign-off on hold at the event inputs (-7.5 ps at FF)
-and on the shot port registers' clock skew (51.7 ps against 44.4 ps), and
-two own checks (flat setup at the event inputs, -45.5 ps, and a clk_core to
-clk_h crossing, 82.2 ps against 80 ps); see Open items. The partition is run 009's second ECO, from the frozen RTL (commit c41a36a) with
-the two changes listed with their reports in the specification's Sign-off
-section (2299a60, and d53b2ed, a register ahead of the peak tracker's
-compare). The top is run 015: run 010's layout taken through a second ECO
-round that balances the clock leaves on the routed layout, repairs slew,
-trims hold cells on the paths into the partitions' inputs and routes only
-the nets that changed, on the views of run 009's second ECO.
+Both levels give SIGNOFF PASS in run 025, the clean build: `build/` started
+empty in run 016, and `make` took it stage by stage through the top's
+three ECO rounds and the last trim pair, each stage redone where its
+scripts had changed (`runs/016_clean_build.rst`,
+`runs/021_top_clock_tails.rst`, `runs/024_top_port_registers.rst`). Its
+closing `make signoff SIGNOFF_FLAGS=--record` ran both levels' whole
+sign-off runs and every own check on them, and renewed `runs/signoff.csv`.
+The partition is run 009's second ECO, rebuilt byte for byte, from the
+frozen RTL (commit c41a36a) with the two changes listed with their reports
+in the specification's Sign-off section (2299a60, and d53b2ed, a register
+ahead of the peak tracker's compare). The release of version 1.0 is not
+yet made (see Open items).
 
 ## Targets and results
 
-Run 009 (partition, the whole sign-off run of its second ECO, flow of commit
-51e2f80) and run 015 (top, the whole sign-off run with `--record` of the
-layout built with commit cb5f768; the own checks ran on its sign-off
-netlists and parasitics).
+Run 025: the whole sign-off runs of `make signoff` at commit d61eb37 on the
+layouts built with commit cf337dd, the own checks on their sign-off
+netlists and parasitics, and the hand-off views of `make handoff` at
+cf337dd.
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS (29 checks); top SIGNOFF PASS | 009, 015 |
-| clock at SS with 5% OCV, 3% setup uncertainty | 888.9 ps | partition +21.7 ps; top +24.2 ps; flat across both levels +9.9 ps | 009, 015 |
-| hold at SS and FF, 8 ps uncertainty | 0 ps | partition +3.7 ps worst (FF, shift); top +3.9 ps (FF, both modes); flat +3.9 ps (FF) | 009, 015 |
-| power-selection loop | 540 clk_h | 531 clk_h in every bench run (`make report-loop-latency`) | bench of both sign-off runs |
-| events counted at one per channel per cycle | 100% | 100% | bench run `workload` |
-| skew at crossings | 80 ps | 63.1 ps worst (clk_core to clk_h at SS), 45.2 ps at FF (`make report-crossing-skew`) | 015 |
-| skew per domain | 100 ps | clk_core 100.0 ps at SS (99.97 ps, a level memory's read clock against a top lockup latch), clk_h 88.5 ps, clk_q 9.6 ps | 015 |
-| insertion delay | 595 ps clk_core, 714 ps divided | flat at SS: 573.7 ps clk_core, 587.1 ps clk_h, 537.6 ps clk_q; partition boundary latency 362.5 ps at SS, 217.5 ps at FF | 009, 015 |
-| partition utilization | 56% | 56.74% finished (`make check-floorplan-figures`), 55.2% placed | 009 |
-| die area goals | 8,170 um2, 50,000 um2 | 8,159.7 um2 (49.14 x 166.05 um), 49,917 um2 (224.64 x 222.21 um) | 009, 015 |
-| channels between partitions | 8 um | 7.98 um widest | 015 |
-| SLVT share | 32% | partition 15.8%, top 8.8%, flat 14.7% (`make check-vt-mix`) | 009, 015 |
-| routing layers | partition M1 to M5, top to M7 | both routed within their layers, 0 router violations, sign-off routing passes | 009, 015 |
-| static IR drop | 1% partition, 2% top | partition 0.251%; top 1.205% VDD, 1.185% VSS at sign-off (8.4 mV) | 009, 015 |
-| power at the sustained workload | | partition 16.98 mW; unit 77.63 mW at TT (sign-off `power`) | 009, 015 |
-| scan and four-state | every chain, no unknown output | 8 partition and 9 top chains shift clean; no control output unknown after reset | 015 |
-| instances | about 104,000 | 118,090 cells over both levels, 27,514 placed cells a partition (sign-off figures) | 009, 015 |
-| RTL coverage, mutants | 90% lines and branches; 85%, 70% control | partition 100% lines and branches, mutants 93.3% (control 90%); top 99.8% lines, 99.3% branches, mutants 90% (control 95%) | 009, 015 |
+| sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS (27 checks); top SIGNOFF PASS (28 checks) | 025 |
+| clock at SS with 5% OCV, 3% setup uncertainty | 888.9 ps | partition +21.7 ps; top +32.4 ps; flat across both levels +2.4 ps | 025 |
+| hold at SS and FF, 8 ps uncertainty | 0 ps | partition +3.7 ps worst (FF, shift); top +3.5 ps (FF, func), +5.1 ps (FF, shift); flat +5.4 ps (FF, func), +5.1 ps (FF, shift) | 025 |
+| power-selection loop | 540 clk_h | 531 clk_h in every bench run (`make report-loop-latency`) | 025 |
+| events counted at one per channel per cycle | 100% | 100% | 025, bench run `workload` |
+| skew at crossings | 80 ps | 78.4 ps worst (clk_q to clk_core at SS), 75.2 ps clk_core to clk_h (`make report-crossing-skew`) | 025 |
+| skew per domain | 100 ps | clk_core 83.8 ps, clk_h 99.0 ps, clk_q 5.4 ps at SS | 025 |
+| port skew at the port registers | 5% of the period | clk_core 30.6 ps against 44.4 ps | 025 |
+| insertion delay | 595 ps clk_core, 714 ps divided | flat at SS: 587.9 ps clk_core, 629.5 ps clk_h, 583.1 ps clk_q; partition boundary latency 362.5 ps at SS, 217.5 ps at FF | 025 |
+| partition utilization | 56% | 56.74% finished (`make check-floorplan-figures`), 55.2% placed | 025 |
+| die area goals | 8,170 um2, 50,000 um2 | 8,159.7 um2 (49.14 x 166.05 um), 49,917 um2 (224.64 x 222.21 um) | 025 |
+| channels between partitions | 8 um | 7.98 um widest | 025 |
+| SLVT share | 32% | partition 15.8%, top 8.9%, flat 14.7% (`make check-vt-mix`) | 025 |
+| routing layers | partition M1 to M5, top to M7 | both routed within their layers, 0 router violations, sign-off routing passes | 025 |
+| static IR drop | 1% partition, 2% top | partition 0.251%; top 1.205% VDD, 1.185% VSS (8.4 mV) | 025 |
+| power at the sustained workload | | partition 16.98 mW; unit 77.69 mW at TT (sign-off `power`) | 025 |
+| scan and four-state | every chain, no unknown output | 8 partition and 9 top chains shift clean; no control output unknown after reset | 025 |
+| instances | about 104,000 | 118,090 cells over both levels, 27,514 placed cells a partition (sign-off figures) | 025 |
+| RTL coverage, mutants | 90% lines and branches; 85%, 70% control | partition 100% lines and branches, mutants 93.3% (control 90%); top 99.8% lines, 99.3% branches, mutants 90% (control 95%) | 025 |
 
 ## Layout of the repository
 
@@ -99,50 +96,24 @@ Only the ASAP7 kit is used.
 
 ## Open items
 
-`signoff/pending` lists the misses of the clean build's top (run 022);
-the signed layouts of the table above pass. At this point:
+`signoff/pending` holds no row. At this point:
 
-- No clean `make signoff` from an empty `build/` has passed, and no
-  release is tagged. Run 016 (`runs/016_clean_build.rst`) rebuilt the
-  partition from an empty `build/` equal to run 009 byte for byte, and its
-  whole sign-off run passes, as does its `signoff run --release` (run 022).
-  The top of that build (runs 016 and 022, `runs/021_top_clock_tails.rst`)
-  went through three ECO rounds. The third round's clock pass mends the
-  tree's late tails on the routed layout (copies of a buffer at far load
-  groups, lifts of late branches, delay cells ahead of over-lifted gates)
-  and routes them before the repairs. It took the flat clk_core insertion
-  from 656.9 to 592.0 ps and the clk_core and clk_h domains from 150.5 and
-  139.5 ps to 86.3 and 98.8 ps, and fixed the slew misses, but the whole
-  sign-off run of run 022 fails:
-  - hold at FF -7.5 ps on 11 event inputs (`ev2_ts[11]` to
-    `u_channel2/ev_ts[11]`): the ports' delays are taken from the mean
-    clk_core arrival of the top's registers, which the lifts moved earlier,
-    and the event inputs stand in the fast passes' setup guard;
-  - clk_core port skew at SS 51.7 ps against 44.4 ps: the lifts moved one
-    half of the clk_core register tree, and the shot port registers hang on
-    both halves;
-  - flat setup at SS -45.5 ps on the event inputs, where the partition's
-    model reads setup about 63 ps more optimistic than flat timing (run 015
-    read +9.9 ps; the cause of the difference was not traced);
-  - the own crossing check, clk_core to clk_h 82.2 ps against 80 ps, from a
-    gate that a lift took further than its estimate (commit d99474f delays
-    such gates further, and run 023, on a copy of run 022's second-round
-    layout, reads 75.0 ps with every crossing, domain and insertion figure
-    passing; its hold and port-skew misses stay, -6.3 ps and 48.6 ps);
-  - `levels` and the recorded power, from the partition's repeated run
-    emptying its folder while the top's ran (fixed in the Makefile,
-    e8f393c; a second run of the top on the same layout passes `levels`
-    and reads 77.66 mW), and the wire length, 5.7% over the record after
-    the round's changes.
-  A clean build takes about seven hours on this machine, and the third
-  round about 80 minutes.
-- The clk_core domain skew passes by 0.03 ps at SS (run 015). Its earliest
-  leaf is a level memory's gated read clock inside a partition, its latest
-  a scan lockup latch at the top.
+- Version 1.0 is not tagged. The partition's `signoff run --release` of
+  run 025 and the top's are listed in `runs/024_top_port_registers.rst`
+  with their verdicts, and the tag follows once both give SIGNOFF PASS on
+  the committed record.
+- The clean build spans several sessions, since it takes about seven hours
+  on this machine and a session ends all runs. No single uninterrupted
+  `make signoff` from an empty `build/` at one commit has been run.
+- Three margins are small on run 025: flat setup at the event inputs
+  (+2.4 ps), the clk_h domain (99.0 ps against 100) and the clk_q to
+  clk_core crossing (78.4 ps against 80).
 - The partition's Liberty model reads setup into the event inputs about
-  63 ps more optimistic than flat timing (run 013). The top's ECO removes
-  top hold cells there on the model's figures, and flat timing judges the
-  result (+9.9 ps in run 015).
+  54 ps more optimistic than flat timing (run 022), because the pins'
+  hold uncertainty replaces the clock's and the model carries none of the
+  variation inside the partition. The top's ECO trims its hold cells
+  there by the model's figures with a 70 ps bar, and flat timing judges
+  the result.
 - The top's functional timing model has no arcs for `ecmd_valid` and
   `ecmd_level`, which leave on clk_q, a clock made inside
   (`make handoff`).
