@@ -15,7 +15,7 @@ Specification.
 Both levels give SIGNOFF PASS in run 025, the closing ``make signoff`` of
 the clean build, and the top's figures below are those of run 025. The
 partition is run 009's second ECO, which the clean build rebuilt byte for
-byte. No release is tagged yet (see Open items).
+byte. The release is tagged ``v1.0``.
 
 Hand-over
 ---------
@@ -768,8 +768,9 @@ Open items
 ``signoff/pending`` holds no row. Both levels give SIGNOFF PASS in run 025,
 and every own check passes on its sign-off netlists and parasitics. The
 clean build of run 025 started from an empty build folder and was taken
-through its stages over several sessions. Version 1.0 is tagged only once
-``signoff run --release`` passes at both levels on the committed record.
+through its stages over several sessions. ``signoff run --release`` passes
+at both levels on run 025's layouts and record, and the release is tagged
+``v1.0``.
 
 The top's functional timing model has no arcs for ``ecmd_valid`` and
 ``ecmd_level``. They leave on clk_q, a clock made inside the unit, and the

@@ -151,6 +151,19 @@ Run 025
      - 588.0 ps
      - 587.9 ps
 
+Release
+   ``signoff run --release`` on each level, on the same layouts and the
+   renewed record::
+
+      SIGNOFF PASS channel_histogram: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+      SIGNOFF PASS histogram_unit: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+   ``make handoff HANDOFF_RUN=025`` wrote every view of both levels at
+   cf337dd and read each back. Its first try failed its own manifest
+   check (``channel_histogram.gds no longer equals ... 6_final.gds``),
+   because the ``make signoff`` beside it merged the partition's GDS again,
+   which changes its bytes. The second try, after the merge, passed.
+
 Not checked
    * Run 024's flat figures come from an export of its routed database
      with the sign-off's cut resistances, not from sign-off's netlist and

@@ -275,6 +275,16 @@ cells plus macros.
      - 0
      - 0 router violations, drc not run
      - top cells on 49,917 die
+   * - 025 closing run of the clean build
+     - run 016's rebuild of run 009's second ECO; sign-off at d61eb37
+     - partition
+     - GDS, whole sign-off run (SIGNOFF PASS)
+     - +21.7 at sign-off
+     - 0
+     - +3.7 (shift, FF)
+     - 0
+     - drc passes
+     - 3,582.1 + 842.7 on 8,159.7 die
    * - 025 last trim pair after the third round (clean build)
      - cf337dd on run 024's layout; sign-off at d61eb37
      - top

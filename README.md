@@ -21,8 +21,9 @@ sign-off runs and every own check on them, and renewed `runs/signoff.csv`.
 The partition is run 009's second ECO, rebuilt byte for byte, from the
 frozen RTL (commit c41a36a) with the two changes listed with their reports
 in the specification's Sign-off section (2299a60, and d53b2ed, a register
-ahead of the peak tracker's compare). The release of version 1.0 is not
-yet made (see Open items).
+ahead of the peak tracker's compare). `signoff run --release` gives
+SIGNOFF PASS at both levels on the same layouts and record (28 checks at the
+partition, 29 at the top), and the release is tagged `v1.0`.
 
 ## Targets and results
 
@@ -98,10 +99,9 @@ Only the ASAP7 kit is used.
 
 `signoff/pending` holds no row. At this point:
 
-- Version 1.0 is not tagged. The partition's `signoff run --release` of
-  run 025 and the top's are listed in `runs/024_top_port_registers.rst`
-  with their verdicts, and the tag follows once both give SIGNOFF PASS on
-  the committed record.
+- The release runs were made in a worktree without the locked limits beside
+  it, where `lock` is not applicable. `signoff run --only lock` passes at
+  both levels in the project's own checkout.
 - The clean build spans several sessions, since it takes about seven hours
   on this machine and a session ends all runs. No single uninterrupted
   `make signoff` from an empty `build/` at one commit has been run.
