@@ -14,7 +14,8 @@ chip carries 32 copies of the unit.
 Both levels give SIGNOFF PASS in run 025, the clean build: `build/` started
 empty in run 016, and `make` took it stage by stage through the top's
 three ECO rounds and the last trim pair, each stage redone where its
-scripts had changed (`runs/016_clean_build.rst`,
+scripts had changed, by deleting its results where make's file dates could
+not tell (`runs/016_clean_build.rst`,
 `runs/021_top_clock_tails.rst`, `runs/024_top_port_registers.rst`). Its
 closing `make signoff SIGNOFF_FLAGS=--record` ran both levels' whole
 sign-off runs and every own check on them, and renewed `runs/signoff.csv`.
