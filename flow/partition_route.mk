@@ -40,13 +40,15 @@ views-final-channel_histogram: final-channel_histogram
 	$(MAKE) --no-print-directory $(CHANNEL_VIEWS)/channel_histogram.gds
 
 $(CHANNEL_VIEWS)/channel_histogram.gds: $(CHANNEL_RESULTS)/6_final.odb constraints/channel_histogram.func.sdc \
-		flow/lib/write_final_views.tcl flow/lib/partition_clock_slew.tcl flow/histogram_unit/partition_latency.tcl
+		constraints/channel_histogram.shift.sdc flow/lib/write_final_views.tcl flow/lib/partition_clock_slew.tcl flow/histogram_unit/partition_latency.tcl
 	mkdir -p $(CHANNEL_VIEWS)
 	sed '/^set_driving_cell/d' constraints/channel_histogram.func.sdc > $(CHANNEL_VIEWS)/channel_histogram.views.sdc
-	for corner in slow fast typical; do for step in constraints model; do \
+	sed '/^set_driving_cell/d' constraints/channel_histogram.shift.sdc > $(CHANNEL_VIEWS)/channel_histogram.views_shift.sdc
+	for corner in slow fast typical; do for step in constraints shift model; do \
 		DESIGN_ODB=$(CHANNEL_RESULTS)/6_final.odb \
 		DESIGN_SPEF=$(CHANNEL_RESULTS)/6_final.spef \
 		SDC_VIEWS=$(abspath $(CHANNEL_VIEWS))/channel_histogram.views.sdc \
+		SDC_SHIFT=$(abspath $(CHANNEL_VIEWS))/channel_histogram.views_shift.sdc \
 		VIEW_CORNER=$$corner VIEW_STEP=$$step VIEWS=$(abspath $(CHANNEL_VIEWS)) \
 		$(OPENROAD) flow/lib/write_final_views.tcl || exit 1; \
 	done; done

@@ -2,10 +2,11 @@
 # clock-to-output. The constraints come without the driving cell, which
 # write_timing_model would count into every arc, and scan_en stays free so
 # that the top's shift mode finds the scan arcs.
-# Each corner takes two sessions. The first writes the constraints with
-# every port budget as a number, and the second writes the model from them,
-# since once a session has timed the design, as the budgets' clock arrivals
-# do, write_timing_model keeps stale delays.
+# Each corner takes three sessions. The first writes the constraints with
+# every port budget as a number, the second times each input in the shift
+# mode, and the third writes the model from the first's constraints, since
+# once a session has timed the design, as the budgets' clock arrivals do,
+# write_timing_model keeps stale delays.
 
 set corner $::env(VIEW_CORNER)
 set input_slew_limit 60.0
@@ -26,6 +27,51 @@ set ::clock_tree_built 1
 set ::env(SCAN_EN) model
 set design [[ord::get_db_block] getName]
 set resolved $::env(VIEWS)/${design}_$corner.views.sdc
+# worst check from an input over every capture clock, as the arc that
+# would cover it: data, setup and capture latency, or the reverse for hold
+proc input_check {port check} {
+  set worst ""
+  foreach path [find_timing_paths -from $port -path_delay [expr {$check eq "setup" ? "max" : "min"}] -group_path_count 1] {
+    set points [get_property $path points]
+    set data [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+    set clock [sta::time_sta_ui [$path target_clk_delay]]
+    set library [sta::time_sta_ui [$path margin]]
+    set arc [expr {$check eq "setup" ? $data + $library - $clock : $clock + $library - $data}]
+    if {$worst eq "" || $arc > $worst} {
+      set worst $arc
+    }
+  }
+  return $worst
+}
+
+# The model serves both modes, and in the shift mode the bypass mux clocks
+# the clk_h registers without the divider's delay, which leaves them earlier
+# than the functional constraints time them. Each input's checks are timed
+# here in the shift mode too, and the model takes the worse of the two.
+# Only the slow view is timed so. At FF the shift session's first search
+# did not end in 20 minutes, and there the bypass only makes the clk_h
+# registers' hold easier than the functional constraints time it.
+if {$::env(VIEW_STEP) eq "shift"} {
+  set channel [open $::env(VIEWS)/${design}_$corner.shift_checks w]
+  if {$corner ne "slow"} {
+    close $channel
+    exit
+  }
+  read_sdc $::env(SDC_SHIFT)
+  set_input_transition [dict get $::clock_pin_slew $corner] [get_ports clk_core]
+  set_input_transition $input_slew_limit [all_inputs -no_clocks]
+  foreach port [all_inputs -no_clocks] {
+    foreach check {setup hold} {
+      set arc [input_check $port $check]
+      if {$arc ne ""} {
+        puts $channel [format "%s %s %.2f" [get_full_name $port] $check $arc]
+      }
+    }
+  }
+  close $channel
+  exit
+}
+
 if {$::env(VIEW_STEP) eq "constraints"} {
   read_sdc $::env(SDC_VIEWS)
   # the clock's slew at the pin as the top's trunk delivers it, in place of
@@ -50,8 +96,8 @@ write_timing_model -library_name ${design}_$corner $model
 # The model's setup and hold arcs are nominal, while flat timing applies the
 # 5% variation inside the partition to the capture tree and to the path from
 # the pin to its register. Each pin's arcs are raised to the worst check from
-# that pin timed here with the partition's own derates, at the view's corner
-# and input slew, once the model is written.
+# that pin over every capture clock, timed with the partition's own derates
+# at the view's corner and input slew, here and in the shift session.
 set channel [open $model]
 set lines [split [read $channel] \n]
 close $channel
@@ -68,19 +114,31 @@ foreach line $lines {
     }
   }
 }
+set shift_checks {}
+set channel [open $::env(VIEWS)/${design}_$corner.shift_checks]
+foreach line [split [string trim [read $channel]] \n] {
+  if {[llength $line] != 3} {
+    error "unparsed line in ${design}_$corner.shift_checks: $line"
+  }
+  lassign $line pin check arc
+  dict set shift_checks [list $pin $check] $arc
+}
+close $channel
 set variation {}
 dict for {key value} $model_arcs {
   lassign $key pin check
-  set path [lindex [find_timing_paths -from [get_ports $pin] -path_delay [expr {$check eq "setup" ? "max" : "min"}] -group_path_count 1] 0]
-  if {$path eq ""} {
+  set derated [input_check [get_ports $pin] $check]
+  if {$derated eq ""} {
     error "model pin $pin has a $check arc and no timed path"
   }
-  set data [expr {[sta::time_sta_ui [$path data_arrival_time]] - [get_property [lindex [get_property $path points] 0] arrival]}]
-  set clock [sta::time_sta_ui [$path target_clk_delay]]
-  set library [sta::time_sta_ui [$path margin]]
-  set derated [expr {$check eq "setup" ? $data + $library - $clock : $clock + $library - $data}]
+  set shift ""
+  if {[dict exists $shift_checks $key]} {
+    set shift [dict get $shift_checks $key]
+    set derated [expr {max($derated, $shift)}]
+  }
   dict set variation $key [expr {max(0.0, $derated - $value)}]
-  puts [format "write_final_views: %s %s %s arc %.1f ps, derated %.1f ps" $corner $pin $check $value $derated]
+  puts [format "write_final_views: %s %s %s arc %.1f ps, derated %.1f ps%s" $corner $pin $check $value $derated \
+    [expr {$shift eq "" ? ", not timed in shift" : [format ", %.1f ps in shift" $shift]}]]
 }
 set widest [lindex [lsort -real -decreasing [dict values $variation]] 0]
 puts [format "write_final_views: %s input arcs raised by up to %.1f ps" $corner $widest]
