@@ -385,6 +385,17 @@ the flow, the constraints or the documents.
      - Unit benches at the partition boundary and for the readout, and the
        equivalence reasoning in the table below.
      - ``make ci-unit``
+   * - RR9
+     - The views writer raised each input's arcs from the first path group
+       that the search returned, not the worst over every capture clock.
+       ``scan_en`` took its setup arc from a clk_core register, 565 ps under
+       the clk_h registers' check, and the model read the shift mode's
+       control setup 564.7 ps better than flat on run 025's layout.
+     - serious
+     - Each input's arcs take the worst check over every capture clock, and
+       the slow view the worse of the functional and shift modes.
+     - correlation on run 025's layout with f510fd3's model: 45.3 ps, the
+       rest from the top's 198 ps slew at the pin; run 029
 
 Mutants without a failing bench run
 -----------------------------------

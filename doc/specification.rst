@@ -736,12 +736,15 @@ Partition boundary in the top's timing
    of the 5% on-chip variation that flat timing applies inside the
    partition to the capture tree and to the path from the pin to its
    register. The views writer therefore times each input again with the
-   partition's own derates, at the view's corner, and raises the pin's
-   setup and hold arcs to the worst check it finds. On the partition of
-   run 009 the setup arcs rise at SS by 16.8 ps (``cfg_commit``) to 31.9 ps
-   (``ev_valid``), and by 111.1 ps on ``scan_en``, which is timed in the
-   shift mode only, and the hold arcs rise at FF by 9.7 ps to 17.4 ps. The
-   slow
+   partition's own derates, at the view's corner and over every capture
+   clock, and raises the pin's setup and hold arcs to the worst check it
+   finds. The slow view also takes the check in the shift mode where that
+   is worse, since the model serves both modes and the bypass mux clocks
+   the clk_h registers there. On the partition of run 009 the setup arcs
+   rise at SS by 16.8 ps (``cfg_commit``) to 31.9 ps (``ev_valid``), and
+   by 630.4 ps on ``scan_en``, whose worst check ends at a clk_h register
+   behind 2.5 ns of enable buffering, and the hold arcs rise at FF by
+   9.7 ps to 17.4 ps. The slow
    view is written with its data inputs at 60 ps, the slew limit that the
    model sets on every data input, so that no slew the top may deliver
    reads faster on the model than it is. The fast view keeps ideal inputs,
