@@ -125,12 +125,14 @@ foreach line [split [string trim [read $channel]] \n] {
 }
 close $channel
 set variation {}
+set functional {}
 dict for {key value} $model_arcs {
   lassign $key pin check
   set derated [input_check [get_ports $pin] $check]
   if {$derated eq ""} {
     error "model pin $pin has a $check arc and no timed path"
   }
+  dict set functional $key $derated
   set shift ""
   if {[dict exists $shift_checks $key]} {
     set shift [dict get $shift_checks $key]
@@ -143,14 +145,43 @@ dict for {key value} $model_arcs {
 set widest [lindex [lsort -real -decreasing [dict values $variation]] 0]
 puts [format "write_final_views: %s input arcs raised by up to %.1f ps" $corner $widest]
 
-# slew limit on every data input, not on its clock or supplies, and the
-# variation on every setup and hold arc
+# arcs against the input slew
+# A single value holds at the slew the view is written at, which left the
+# event inputs 15 ps pessimistic where the top drives them at 13 ps. Each arc
+# becomes a table over the pin's slew up to the limit, each entry moved from
+# the written value by the change of the functional check at that slew.
+set slews {1 15 30 60}
+set slew_offsets {}
+foreach slew $slews {
+  set_input_transition $slew [all_inputs -no_clocks]
+  dict for {key value} $model_arcs {
+    lassign $key pin check
+    dict lappend slew_offsets $key [expr {[input_check [get_ports $pin] $check] - [dict get $functional $key]}]
+  }
+}
+dict for {key offsets} $slew_offsets {
+  puts [format "write_final_views: %s %s %s against slew %s: %s ps" $corner {*}$key [join $slews /] \
+    [join [lmap offset $offsets {format %+.1f $offset}] /]]
+}
+
+# slew limit on every data input, not on its clock or supplies, and every
+# setup and hold arc as its table over the pin's slew
 set limited 0
 set adjusted 0
 set kind ""
 set pin ""
 set output {}
+set slew_index [join [lmap slew $slews {format %.5f $slew}] ", "]
 foreach line $lines {
+  if {[regexp {^(\s*)lu_table_template\(template_1\)} $line -> indent]} {
+    lappend output "${indent}lu_table_template(constraint_slew) \{" \
+      "$indent  variable_1 : constrained_pin_transition;" "$indent  index_1(\"$slew_index\");" "$indent\}"
+  }
+  regexp {timing_type : (\w+);} $line -> kind
+  if {[regexp {^(\s*)(rise|fall)_constraint\(scalar\) \{$} $line -> indent edge] && [regexp {^(setup|hold)_} $kind]} {
+    lappend output "${indent}${edge}_constraint(constraint_slew) \{" "$indent  index_1(\"$slew_index\");"
+    continue
+  }
   if {[regexp {^(\s*)direction : input;} $line -> indent] && [regexp {pin\("([^"]+)"\)} [lindex $output end] -> name]
       && $name ni {clk_core VDD VSS}} {
     lappend output $line "$indent[format {max_transition : %.1f;} $input_slew_limit]"
@@ -158,9 +189,11 @@ foreach line $lines {
     continue
   }
   regexp {^\s*pin\("([^"]+)"\)} $line -> pin
-  regexp {timing_type : (\w+);} $line -> kind
   if {[regexp {^(\s*)values\("([-0-9.eE+]+)"\);$} $line -> indent value] && [regexp {^(setup|hold)_} $kind -> check]} {
-    lappend output [format {%svalues("%.5f");} $indent [expr {$value + [dict get $variation [list $pin $check]]}]]
+    set key [list $pin $check]
+    set base [expr {$value + [dict get $variation $key]}]
+    set row [join [lmap offset [dict get $slew_offsets $key] {format %.5f [expr {$base + $offset}]}] ", "]
+    lappend output "${indent}values(\"$row\");"
     incr adjusted
     continue
   }
