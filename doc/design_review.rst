@@ -394,8 +394,28 @@ the flow, the constraints or the documents.
      - serious
      - Each input's arcs take the worst check over every capture clock, and
        the slow view the worse of the functional and shift modes.
-     - correlation on run 025's layout with f510fd3's model: 45.3 ps, the
-       rest from the top's 198 ps slew at the pin; run 029
+     - correlation on run 028's layout with f510fd3's model: -10.3 ps
+       (Integration notes, Partition model against flat timing)
+   * - RR10
+     - The model's single-valued arcs, written at the 60 ps slew limit,
+       read the event inputs 15.3 ps worse than flat where the top drives
+       them at 13 ps, and run 028's top failed sign-off by 2.2 ps at
+       ``ev3_valid`` while flat timing passed it at +13.7 ps.
+     - serious
+     - Every setup and hold arc is a table over the pin's slew up to the
+       limit.
+     - correlation on run 028's layout with bd68a55's model: every class
+       within 3.9 ps, the event inputs at +14.2 ps on the model; no top
+       built on it yet (``signoff/pending``)
+   * - RR11
+     - The clock pass balances the top's clk_h registers to the clk_core
+       target without counting the partitions' clk_h registers or the
+       result buffers' clock pins, and run 028's clk_h domain spans
+       131.0 ps against 100 ps (515.1 ps in a partition to 646.1 ps at a
+       result buffer).
+     - serious
+     - none yet; the balance must bound the whole domain
+     - ``make report-crossing-skew`` on run 028 (``signoff/pending``)
 
 Mutants without a failing bench run
 -----------------------------------

@@ -767,8 +767,9 @@ The following figures rest on an estimate:
   54 ps worse than the model (run 022), and passed run 025 at +2.4 ps of
   setup at SS and +5.4 ps of hold at FF over both levels. From commit
   f19a588 the model carries the partition's variation in its input arcs
-  and a 60 ps slew limit on its data inputs (Specification, Partition
-  boundary in the top's timing), and no top has yet been signed off on it.
+  and a 60 ps slew limit on its data inputs, and from bd68a55 its arcs are
+  tables over the input slew (Specification, Partition boundary in the
+  top's timing). No top has yet been signed off on either.
 - The top's drop analysis takes each partition as a black box, as under
   Supply.
 - One extraction serves every corner, as under Hand-over.
@@ -776,16 +777,71 @@ The following figures rest on an estimate:
 The top's hand-off timing model is written flat from both netlists and
 their parasitics, and does not rest on the partition's model.
 
+Partition model against flat timing
+-----------------------------------
+
+The top is signed off on the partition's Liberty model, and ``make
+check-flat-timing`` times every boundary class both on the model, as
+sign-off does, and flat across both levels. It fails where the model reads
+more than 3 ps better than flat. The table below is its comparison on the
+sign-off netlists and parasitics of run 028's top (built at f94541e) and
+run 027's partition, with the model that commit bd68a55 writes from that
+partition. A positive difference means that the model is optimistic.
+
+   ========  =====  ======  =====  ================  ===============  ===============  ======
+   Class     Mode   Corner  Check  Model slack (ps)  Flat slack (ps)  Difference (ps)  Result
+   ========  =====  ======  =====  ================  ===============  ===============  ======
+   event     func   SS      setup  14.2              13.7             0.5              PASS
+   shot      func   SS      setup  298.5             297.5            1.0              PASS
+   config    func   SS      setup  114.3             114.5            -0.2             PASS
+   control   func   SS      setup  76.0              75.1             0.9              PASS
+   stream    func   SS      setup  422.7             422.9            -0.2             PASS
+   result    func   SS      setup  422.2             421.4            0.8              PASS
+   event     func   FF      hold   3.2               4.1              -0.9             PASS
+   shot      func   FF      hold   43.2              42.1             1.1              PASS
+   config    func   FF      hold   40.0              39.2             0.8              PASS
+   control   func   FF      hold   75.8              75.7             0.1              PASS
+   stream    func   FF      hold   27.8              29.4             -1.6             PASS
+   result    func   FF      hold   65.4              68.4             -3.0             PASS
+   event     shift  SS      setup  5287.9            5287.6           0.3              PASS
+   shot      shift  SS      setup  9136.3            9135.3           1.0              PASS
+   config    shift  SS      setup  8952.1            8952.3           -0.2             PASS
+   control   shift  SS      setup  1088.8            1092.7           -3.9             PASS
+   scan_in   shift  SS      setup  5250.1            5248.5           1.6              PASS
+   stream    shift  SS      setup  9260.5            9260.7           -0.2             PASS
+   result    shift  SS      setup  9260.0            9259.2           0.8              PASS
+   scan_out  shift  SS      setup  9100.5            9098.6           1.9              PASS
+   event     shift  FF      hold   11.0              9.9              1.1              PASS
+   shot      shift  FF      hold   43.2              42.1             1.1              PASS
+   config    shift  FF      hold   40.0              39.2             0.8              PASS
+   control   shift  FF      hold   75.8              75.7             0.1              PASS
+   scan_in   shift  FF      hold   26.1              25.1             1.0              PASS
+   stream    shift  FF      hold   27.8              29.4             -1.6             PASS
+   result    shift  FF      hold   65.4              68.4             -3.0             PASS
+   scan_out  shift  FF      hold   54.6              55.9             -1.3             PASS
+   ========  =====  ======  =====  ================  ===============  ===============  ======
+
+The same layout with the model of f94541e, on which run 028's top was
+built, read the event inputs 15.3 ps pessimistic at SS (model -1.6 ps, flat
++13.7 ps), and the shift mode's control inputs 509.0 ps optimistic. No top
+has yet been built and signed off on bd68a55's model.
+
 Open items
 ----------
 
-``signoff/pending`` holds no row. Both levels give SIGNOFF PASS in run 025,
-and every own check passes on its sign-off netlists and parasitics. The
-build of run 025 started from an empty build folder and was resumed stage
-by stage, with results of earlier commits kept, so the unit is not signed
-off by the rule of Specification, Sign-off. ``signoff run --release``
-passes at both levels on run 025's layouts and record (release 1.0, tag
-``v1.0``).
+The unit is not signed off. Both levels give SIGNOFF PASS in run 025, and
+every own check passes on its sign-off netlists and parasitics, but the
+build of run 025 was resumed stage by stage with results of earlier
+commits kept, so it does not meet the rule of Specification, Sign-off.
+``signoff run --release`` passes at both levels on run 025's layouts and
+record (release 1.0, tag ``v1.0``).
+
+Run 028 took a top of the present flow through layout, its sign-off run and
+the own checks, on run 027's partition (``runs/028_routed_top_closure.rst``).
+``signoff/pending`` lists its two misses: setup at SS on the event inputs
+(-2.2 ps on the model, +13.7 ps flat), which the slew tables of bd68a55 turn
+into +14.2 ps on the same layout, and the clk_h domain's skew (131.0 ps
+against 100 ps), which the clock pass's balance does not yet bound.
 
 The read-back of ``make handoff`` reports, as expected, no arc on the
 unread inputs (``ev0_ts[2:0]`` to ``ev3_ts[2:0]`` and

@@ -744,11 +744,15 @@ Partition boundary in the top's timing
    rise at SS by 16.8 ps (``cfg_commit``) to 31.9 ps (``ev_valid``), and
    by 630.4 ps on ``scan_en``, whose worst check ends at a clk_h register
    behind 2.5 ns of enable buffering, and the hold arcs rise at FF by
-   9.7 ps to 17.4 ps. The slow
-   view is written with its data inputs at 60 ps, the slew limit that the
-   model sets on every data input, so that no slew the top may deliver
-   reads faster on the model than it is. The fast view keeps ideal inputs,
-   which bound hold the same way. The partitions' clock pins then take the
+   9.7 ps to 17.4 ps. The model limits every data input to 60 ps of
+   slew. The slow view is written with its data inputs at that limit and
+   the fast view with ideal inputs, and each setup and hold arc is then
+   written as a table over the pin's slew (1, 15, 30 and 60 ps). Each entry
+   is the written value moved by the change of the pin's functional check
+   at that slew, so the top reads each boundary path at the slew it
+   delivers. A single value at the limit read the event inputs 15.3 ps
+   pessimistic on run 028, where the top drives them at 13 ps, and failed
+   the top's sign-off by 2.2 ps. The partitions' clock pins then take the
    clock's own uncertainty like any register (3% of 888.9 ps for setup,
    8 ps for hold). A setup uncertainty set on the pins would replace the
    clock's for every path that ends there, clk_q's among them, and would

@@ -315,3 +315,23 @@ cells plus macros.
      - 0 (top: 3 extra iterations)
      - top: 6 Rect Only (M4, M5) from the seventh iteration
      - partition equal to run 009
+   * - 028 top of the present closure on run 027's partition
+     - f94541e, resumed on run 027's build
+     - top
+     - GDS, top sign-off run (fails setup by 2.2 ps), own checks
+     - -2.2 at sign-off on the model, flat +13.7
+     - -3.7
+     - +2.6 (func, FF), flat +4.1
+     - 0 (4 extra iterations)
+     - 0 router violations; sign-off routing and lvs pass
+     - top cells on 49,917 die
+   * - 029 one build from an empty build folder
+     - f510fd3
+     - both
+     - see the run record
+     -
+     -
+     -
+     -
+     -
+     - partition as run 027

@@ -26,7 +26,7 @@ those of run 025.
 | Release | Commit | Clean run | Partition | Top |
 |---|---|---|---|---|
 | 1.0 (tag `v1.0`) | 525f29e | none: run 025 resumed the top from earlier commits' results; a clean `make signoff` at 525f29e failed in the top's first ECO round | SIGNOFF PASS (run 025) | SIGNOFF PASS on run 025's resumed layout, not signed off |
-| 1.1 | not made | run 027 from an empty `build/` at dee3017, resumed at d34c1f6 after the partition, stopped in the top's detailed route | rebuilt equal to run 009, SIGNOFF PASS (27 checks) | stopped with 6 router violations, no sign-off run |
+| 1.1 | not made | none yet: run 029 from an empty `build/` at f510fd3 did not reach the top's sign-off; run 028 (the top of f94541e on run 027's partition) is the newest top | run 027: rebuilt equal to run 009, SIGNOFF PASS (27 checks) | run 028: fails setup by 2.2 ps on the model at the event inputs (flat +13.7 ps) |
 
 ## Targets and results
 
@@ -114,36 +114,36 @@ made before the keys existed have none, so the first `make` deletes them.
 
 ## Open items
 
-`signoff/pending` holds no row, and the design is not signed off: no
-`make signoff` at the present commit has run to its end. At this point:
+The design is not signed off, and `signoff/pending` lists the two misses of
+run 028, the newest top (`runs/028_routed_top_closure.rst`). Run 028 built
+the top of commit f94541e on run 027's partition and took it through one
+clock pass, one repair round and one finishing round on the routed top,
+with 0 router violations. At this point:
 
-- Release 1.1 is not made. Run 027 (`runs/026_one_run_build.rst`) started
-  `make signoff` from an empty `build/` at commit dee3017. It rebuilt the
-  partition equal to run 009's netlist and DEF, was stopped before the
-  top to take the clock trunk fix of d34c1f6, and resumed with the
-  partition's 12 stages kept by their keys. Its top's detailed route kept
-  6 Rect Only violations on M4 and M5, where only the trunk's double-width
-  rule widened wires, and it was stopped there. Its partition passed
-  sign-off (27 checks) with run 025's figures. That top was built on a model with the variation as pin
-  uncertainty, which sign-off's `sdc` check fails for clk_q. The present
-  flow (trunk rule taken off, bb6e071) and the model and constraints of
-  f19a588 have not yet carried a top through layout, so the post-route
-  closure in one clock pass and one repair round is untried on a routed
-  top.
-- The build is not yet within four hours. In run 027 the partition took
-  2 h 34 min and the top 1 h 59 min to its detailed route, both sharing
-  the cores with other runs. The partition's last ECO pass routes every
-  net again (56 min).
-- On run 025's layout the model reads setup into the shot, configuration
-  and control inputs 25 to 98 ps more optimistic than flat timing, because
-  that top drives them with edges up to 229 ps, beyond the 60 ps limit
-  that the model now sets. In the shift mode the model reads `scan_en`
-  and `scan_out` 565 and 60 ps optimistic, since it is written in the
-  functional mode only. `make check-flat-timing` fails on both.
-- Three margins were small on run 025: flat setup at the event inputs
-  (+2.4 ps), the clk_h domain (99.0 ps against 100) and the clk_q to
-  clk_core crossing (78.4 ps against 80). They are not yet measured on a
-  top built with the present flow.
+- Setup at SS fails the top's sign-off by 2.2 ps at `ev3_valid`, which
+  flat timing passes at +13.7 ps. The model's single-valued arcs were
+  written at the 60 ps slew limit, where the top drives the event inputs
+  at 13 ps. Commit bd68a55 writes the arcs as tables over the input slew.
+  On run 028's layout its model reads every boundary class within 3.9 ps of
+  flat timing and the event inputs at +14.2 ps, but no top has been built
+  and signed off on it.
+- The clk_h domain's skew is 131.0 ps against 100 ps in run 028. The clock
+  pass balances the top's clk_h registers to the clk_core target without
+  counting the partitions' clk_h registers or the result buffers' clock
+  pins. Every crossing passes with margin (38.7 ps worst against 80 ps),
+  and clk_core's domain skew is 95.1 ps, under 5 ps from its limit.
+- Release 1.1 is not made. Run 029, one `make signoff` from an empty
+  `build/` at f510fd3, had built the partition and its views and was in
+  the top's placement when this state was committed, and did not run to
+  its end.
+- The build does not fit in four hours. Run 028's top took 3 h 51 min with
+  7 threads beside another run, of which 186 minutes went to the detailed
+  route and the three rounds that each end in one, since each ECO route
+  searches the whole die in its first iterations however few nets
+  changed. The partition took about 2 h 40 min to its layout in run 029,
+  beside run 028.
+- Run 028's top got no `drc` result, scan-shift, four-state or
+  loop-latency run, and no hand-off.
 - Four mutant survivors are killed only by the unit benches of
   `tests/unit`, which the sign-off mutants check does not run, and two are
   equivalent (Design review, Mutants without a failing bench run).
