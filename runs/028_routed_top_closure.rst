@@ -105,14 +105,21 @@ Closure on the routed top
 
 Sign-off of the top
    ``signoff run`` on run 028's top (the partition's sign-off run of run
-   027 beside it) failed one item::
+   027 beside it) failed two checks::
 
       FAIL  slack        41 of 42 items passed, 332 s
               fail setup/func/SS: -0.002233 ns (at least 0), ev3_valid to u_channel3/ev_valid; 2 of 7679 endpoints miss, by 0.003656 ns in all
+      FAIL  record       15 of 17 items passed, 0 s
+              fail setup_slack_ns: -0.002233, recorded as 0.032365 (within 0.0178)
+              fail wire_length_um: 1.6386e+05, recorded as 1.7602e+05 (within 3.52e+03)
+      SIGNOFF FAIL histogram_unit (not signed off): 27 passed; failed: slack, record; not applicable: lock, frozen, antenna, rebuilt, faults
 
-   Hold passed at +2.6 ps (FF, func) and +5.1 ps (FF, shift). ``routing``,
-   ``lvs``, ``equiv``, ``crossings``, ``sdc``, ``electrical``,
-   ``parasitics`` and ``corners`` passed.
+   Hold passed at +2.6 ps (FF, func) and +5.1 ps (FF, shift). Every other
+   check passed, ``drc`` and ``mutants`` among them (survivors 20, 23, 25
+   and 105, as in Design review). The wire length is 7% under run 025's
+   recorded figure, since no pass routed the top again from scratch. The
+   bench's worst power-selection loop is 531 clk_h cycles, and power at
+   the sustained workload 77.6 mW.
 
 Model against flat timing
    ``make check-flat-timing`` on run 028's sign-off netlists and parasitics
@@ -277,6 +284,5 @@ Run 029
    beside run 028, and was writing the partition's views.
 
 Not run
-   Run 028's top got no ``drc`` result before this record, no scan-shift,
-   four-state or loop-latency run, and no hand-off. Its partition's
+   Run 028's top got no scan-shift or four-state run, and no hand-off. Its partition's
    sign-off run is run 027's. Run 029 did not reach the top.

@@ -318,12 +318,12 @@ cells plus macros.
    * - 028 top of the present closure on run 027's partition
      - f94541e, resumed on run 027's build
      - top
-     - GDS, top sign-off run (fails setup by 2.2 ps), own checks
+     - GDS, top sign-off run (SIGNOFF FAIL: slack, record), own checks
      - -2.2 at sign-off on the model, flat +13.7
      - -3.7
      - +2.6 (func, FF), flat +4.1
      - 0 (4 extra iterations)
-     - 0 router violations; sign-off routing and lvs pass
+     - 0 router violations; sign-off drc, routing and lvs pass
      - top cells on 49,917 die
    * - 029 one build from an empty build folder
      - f510fd3
