@@ -283,6 +283,10 @@ Run 029
    (detailed route 02:39 to about 03:31, last ECO pass 03:50 to 04:23)
    beside run 028, and was writing the partition's views.
 
+   ``make check-scan-shift`` shifted every chain of run 028's netlists
+   without a mismatch (8 in the partition, 9 at the top), and
+   ``make check-four-state-reset`` left no control output unknown.
+
 Not run
-   Run 028's top got no scan-shift or four-state run, and no hand-off. Its partition's
+   Run 028's top got no hand-off, and no ``signoff run --release``. Its partition's
    sign-off run is run 027's. Run 029 did not reach the top.

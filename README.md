@@ -143,8 +143,8 @@ with 0 router violations. At this point:
   changed. The partition took about 2 h 40 min to its layout in run 029,
   beside run 028.
 - Run 028's top also fails sign-off's `record` check, with a wire length
-  7% under run 025's recorded figure. It got no scan-shift or four-state
-  run and no hand-off.
+  7% under run 025's recorded figure. Its chains shift clean and no
+  control output is unknown after reset. It got no hand-off.
 - Four mutant survivors are killed only by the unit benches of
   `tests/unit`, which the sign-off mutants check does not run, and two are
   equivalent (Design review, Mutants without a failing bench run).
