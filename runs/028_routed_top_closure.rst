@@ -245,6 +245,11 @@ Clocks
    stand about 40 ps after the top's latest clk_h register. The clock
    slew, Vt mix (flat 14.8% SLVT) and floorplan checks passed.
 
+Scan and reset
+   ``make check-scan-shift`` shifted every chain of run 028's netlists
+   without a mismatch (8 in the partition, 9 at the top), and
+   ``make check-four-state-reset`` left no control output unknown.
+
 Cause of the setup miss
    Flat timing passes the same path at +13.7 ps. The model reads it 15.3 ps
    worse, because its setup arc on ``ev_valid`` (-35.0 ps) is written at the
@@ -283,10 +288,7 @@ Run 029
    (detailed route 02:39 to about 03:31, last ECO pass 03:50 to 04:23)
    beside run 028, and was writing the partition's views.
 
-   ``make check-scan-shift`` shifted every chain of run 028's netlists
-   without a mismatch (8 in the partition, 9 at the top), and
-   ``make check-four-state-reset`` left no control output unknown.
-
 Not run
-   Run 028's top got no hand-off, and no ``signoff run --release``. Its partition's
-   sign-off run is run 027's. Run 029 did not reach the top.
+   Run 028's top got no hand-off and no ``signoff run --release``. Its
+   partition's sign-off run is run 027's. Run 029 did not reach the top's
+   sign-off.
