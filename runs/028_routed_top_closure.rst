@@ -4,8 +4,8 @@ Runs 028 and 029: the post-route closure on a routed top, and the release build
 Run 028 carried a top through the whole post-route closure (one clock pass,
 one repair round, one finishing round) for the first time, and through the
 top's sign-off run and the own checks. Run 029 is ``make signoff`` from an
-empty build folder at commit f510fd3, which was still in its partition
-when this record was written.
+empty build folder at commit f510fd3. It passed the partition's sign-off
+and was stopped in the top's detailed route.
 
 .. image:: images/028_histogram_unit_routed.png
    :width: 480
@@ -284,9 +284,19 @@ Run 029
    folder at commit f510fd3, started at 01:54 in its own worktree. A first
    start at f94541e (run 028's commit) was stopped 41 minutes in, in the
    partition's detailed route, once the views writer's fault was found on
-   run 025's layout. By 04:36 run 029 had finished the partition's layout
-   (detailed route 02:39 to about 03:31, last ECO pass 03:50 to 04:23)
-   beside run 028, and was writing the partition's views.
+   run 025's layout. Beside run 028 it built the partition to GDS by 04:36
+   (detailed route 02:39 to about 03:31, last ECO pass 03:50 to 04:23) and
+   its views by 04:43, 2 h 49 min after the start. The partition's sign-off
+   run passed with run 025's figures, so the rebuild from an empty folder
+   again equals run 009's partition::
+
+      SIGNOFF PASS channel_histogram: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+      figures: ... cell_area_um2=3582.1 wire_length_um=1.066e+05 power_mw=16.98 period_ns=0.88889 setup_slack_ns=0.021716 hold_slack_ns=0.003716 ...
+
+   The top, on f510fd3's model, was placed at 04:53, through the clock tree
+   at 05:03 and global route (4 extra iterations) at 05:08, and through its
+   hold passes at 05:21. It was in its detailed route at 05:35 when the run
+   was stopped to land this state, so run 029 gives no verdict for the top.
 
 Not run
    Run 028's top got no hand-off and no ``signoff run --release``. Its

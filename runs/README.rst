@@ -328,10 +328,10 @@ cells plus macros.
    * - 029 one build from an empty build folder
      - f510fd3
      - both
-     - see the run record
-     -
-     -
-     -
-     -
-     -
-     - partition as run 027
+     - partition GDS and sign-off run (SIGNOFF PASS); top stopped in detailed route
+     - partition +21.7 at sign-off
+     - 0
+     - partition +3.7 (shift, FF)
+     - 0 (top: 4 extra iterations)
+     - partition drc passes
+     - partition equal to run 009

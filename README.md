@@ -26,7 +26,7 @@ those of run 025.
 | Release | Commit | Clean run | Partition | Top |
 |---|---|---|---|---|
 | 1.0 (tag `v1.0`) | 525f29e | none: run 025 resumed the top from earlier commits' results; a clean `make signoff` at 525f29e failed in the top's first ECO round | SIGNOFF PASS (run 025) | SIGNOFF PASS on run 025's resumed layout, not signed off |
-| 1.1 | not made | none yet: run 029 from an empty `build/` at f510fd3 did not reach the top's sign-off; run 028 (the top of f94541e on run 027's partition) is the newest top | run 027: rebuilt equal to run 009, SIGNOFF PASS (27 checks) | run 028: fails setup by 2.2 ps on the model at the event inputs (flat +13.7 ps) |
+| 1.1 | not made | none yet: run 029 from an empty `build/` at f510fd3 was stopped in the top's detailed route; run 028 (the top of f94541e on run 027's partition) is the newest top | run 029: rebuilt equal to run 009, SIGNOFF PASS (27 checks) | run 028: fails setup by 2.2 ps on the model at the event inputs (flat +13.7 ps) |
 
 ## Targets and results
 
@@ -133,15 +133,15 @@ with 0 router violations. At this point:
   pins. Every crossing passes with margin (38.7 ps worst against 80 ps),
   and clk_core's domain skew is 95.1 ps, under 5 ps from its limit.
 - Release 1.1 is not made. Run 029, one `make signoff` from an empty
-  `build/` at f510fd3, had built the partition and its views and was in
-  the top's placement when this state was committed, and did not run to
-  its end.
+  `build/` at f510fd3, rebuilt the partition equal to run 009 and passed
+  its sign-off (27 checks), and was stopped in the top's detailed route to
+  land this state.
 - The build does not fit in four hours. Run 028's top took 3 h 51 min with
   7 threads beside another run, of which 186 minutes went to the detailed
   route and the three rounds that each end in one, since each ECO route
   searches the whole die in its first iterations however few nets
-  changed. The partition took about 2 h 40 min to its layout in run 029,
-  beside run 028.
+  changed. The partition took 2 h 49 min to its views in run 029, beside
+  run 028.
 - Run 028's top also fails sign-off's `record` check, with a wire length
   7% under run 025's recorded figure. Its chains shift clean and no
   control output is unknown after reset. It got no hand-off.
