@@ -359,9 +359,10 @@ the flow, the constraints or the documents.
        and the model limits every data input to 60 ps.
        ``make check-flat-timing`` fails where the model reads more than
        3 ps better than flat.
-     - correlation on run 025's layout (runs/026_one_run_build.rst), which
-       still fails for the shot, configuration and control inputs driven
-       beyond 60 ps and for the shift mode
+     - correlation on run 028's layout, where the top holds every input
+       to 60 ps: every class passes with f510fd3's model and within 3.9 ps
+       with bd68a55's (Integration notes, Partition model against flat
+       timing)
    * - RR6
      - The top's functional model had no arcs for ``ecmd_valid`` and
        ``ecmd_level``, so the chip could not time them from the hand-off.
