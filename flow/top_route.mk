@@ -29,43 +29,40 @@ route-histogram_unit: place-histogram_unit
 # that database and keeps every other wire, because a reroute of every net
 # from new guides moves the clock arrivals that the passes balanced.
 #
-# The clock pass balances the trees on the routed parasitics and routes
-# those changes alone, so that the repair round reads routed clocks: the
-# divided roots and late branches (clock_balance.tcl), late tails and port
-# registers off their clock's mean (clock_tails.tcl), and leaf drivers that
-# leave a slow edge (clock_leaf_slew.tcl).
-#
-# The repair round repairs slew, capacitance and setup at SS, hold in both
-# modes at SS and then at FF, and routes the changes of all four passes
-# once. Its slow pass lists the nets within ECO_GUARD_PS of a setup miss,
-# which the fast passes leave alone, since they cannot see SS. The
-# finishing round runs the same passes on the repaired layout and routes
-# again only where it changed something.
+# The repair round's slow pass first balances the trees on the routed
+# parasitics: the divided roots and late branches (clock_balance.tcl), late
+# tails and port registers off their clock's mean (clock_tails.tcl), and
+# leaf drivers that leave a slow edge (clock_leaf_slew.tcl). It then
+# repairs slew, capacitance and setup at SS, and the next passes repair hold
+# in both modes at SS and then at FF. The last pass routes the changes of
+# all four once. The slow pass lists the nets within ECO_GUARD_PS of a setup
+# miss, which the fast passes leave alone, since they cannot see SS. The
+# finishing round runs the repair passes on the repaired layout, with the
+# clock changes routed, and routes again only where it changed something.
 TOP_FUNC_SDC = $(CURDIR)/constraints/histogram_unit.func.sdc
 TOP_SHIFT_SDC = $(CURDIR)/constraints/histogram_unit.shift.sdc
 TOP_CLOCK_PASS ?= $(CURDIR)/flow/histogram_unit/clock_balance.tcl:$(CURDIR)/flow/histogram_unit/clock_tails.tcl:$(CURDIR)/flow/histogram_unit/clock_leaf_slew.tcl
 TOP_LONG_WIRE_SLEW ?= $(CURDIR)/flow/histogram_unit/long_wire_slew.tcl
 top_eco = $(top_views) ECO_HOLD_MARGIN=$(1) CHANNEL_CLOCK_LATENCY=$$(cat $(abspath $(TOP_VIEWS))/channel_histogram.latency)
 
-# repair round: level's results, from, to, route base, stem of its pass names
+# repair round: level's results, from, to, route base, stem of its pass
+# names, further variables of its slow pass
 top_repair_round = \
 	$(call eco_pass,histogram_unit,$(1),$(4)_slow,$(4)_slow,slow,$(TOP_FUNC_SDC),$(call top_eco,10) ECO_ROUTE=0 \
-		ECO_REPAIR_DESIGN=1 ECO_SLEW_TCL=$(TOP_LONG_WIRE_SLEW)) && \
+		ECO_REPAIR_DESIGN=1 ECO_SLEW_TCL=$(TOP_LONG_WIRE_SLEW) $(5)) && \
 	$(call eco_pass,histogram_unit,$(4)_slow,$(4)_shift_slow,$(4)_shift_slow,slow,$(TOP_SHIFT_SDC),$(call top_eco,10) ECO_ROUTE=0) && \
 	$(call eco_pass,histogram_unit,$(4)_shift_slow,$(4)_fast,$(4)_fast,fast,$(TOP_FUNC_SDC),$(call top_eco,5) ECO_ROUTE=0) && \
 	$(call eco_pass,histogram_unit,$(4)_fast,$(2),$(4)_shift_fast,fast,$(TOP_SHIFT_SDC),$(call top_eco,5) ECO_ROUTE_BASE=$(3))
 
 final-histogram_unit: route-histogram_unit
-	if [ ! $(TOP_RESULTS)/5_4_eco_clock.odb -nt $(TOP_RESULTS)/5_route.odb ]; then \
+	if [ ! $(TOP_RESULTS)/5_3_abstract.odb -nt $(TOP_RESULTS)/5_route.odb ]; then \
 		$(call orfs,histogram_unit,run RUN_SCRIPT=$(CURDIR)/flow/lib/refresh_abstracts.tcl \
 			ABSTRACT_FROM=5_route ABSTRACT_TO=5_3_abstract RUN_LOG_NAME_STEM=5_3_abstract $(top_views)) && \
-		$(call eco_pass,histogram_unit,5_3_abstract,5_4_eco_clock,5_4_eco_clock,slow,$(TOP_FUNC_SDC),$(call top_eco,10) \
-			ECO_CLOCK_ONLY=1 ECO_CLOCK_TCL=$(TOP_CLOCK_PASS) ECO_ROUTE_BASE=5_3_abstract) && \
-		test $(TOP_RESULTS)/5_4_eco_clock.odb -nt $(TOP_RESULTS)/5_route.odb || exit 1; \
+		test $(TOP_RESULTS)/5_3_abstract.odb -nt $(TOP_RESULTS)/5_route.odb || exit 1; \
 	fi
-	if [ ! $(TOP_RESULTS)/5_5_eco.odb -nt $(TOP_RESULTS)/5_4_eco_clock.odb ]; then \
-		$(call top_repair_round,5_4_eco_clock,5_5_eco,5_4_eco_clock,5_5_eco) && \
-		test $(TOP_RESULTS)/5_5_eco.odb -nt $(TOP_RESULTS)/5_4_eco_clock.odb || exit 1; \
+	if [ ! $(TOP_RESULTS)/5_5_eco.odb -nt $(TOP_RESULTS)/5_3_abstract.odb ]; then \
+		$(call top_repair_round,5_3_abstract,5_5_eco,5_3_abstract,5_5_eco,ECO_CLOCK_TCL=$(TOP_CLOCK_PASS)) && \
+		test $(TOP_RESULTS)/5_5_eco.odb -nt $(TOP_RESULTS)/5_3_abstract.odb || exit 1; \
 	fi
 	if [ ! $(TOP_RESULTS)/6_1_fill.odb -nt $(TOP_RESULTS)/5_5_eco.odb ]; then \
 		$(call top_repair_round,5_5_eco,6_1_fill,5_5_eco,5_6_eco) && \

@@ -50,7 +50,12 @@ puts [format "clock_balance: target %.1f ps" $target]
 
 # root shift of a divided clock
 # Its own delay buffers sit between the bypass mux and the tree, so that
-# further ones go where that chain ends.
+# further ones go where that chain ends. The clk_h domain also holds the
+# partitions' clk_h registers, which arrive close to their boundary
+# registers, so the top's latest clk_h leaf is kept within
+# balance_domain_ps of the partitions' leaves. The rest of the domain limit
+# is left for routing and for the partitions' own spread.
+set balance_domain_ps 90.0
 foreach {clock mux} {clk_h u_clock_reset.u_clk_h_mux.u_mux clk_q u_clock_reset.u_clk_q_mux.u_mux} {
   set times {}
   dict for {name entry} $leaves {
@@ -59,6 +64,14 @@ foreach {clock mux} {clk_h u_clock_reset.u_clk_h_mux.u_mux clk_q u_clock_reset.u
     }
   }
   set count [expr {int(floor(($target - [balance_mean $times]) / $balance_step_ps + 0.5))}]
+  if {$clock eq "clk_h"} {
+    set latest [tcl::mathfunc::max {*}$times]
+    set room [expr {int(floor(([balance_mean $partition_times] + $balance_domain_ps - $latest) / $balance_step_ps))}]
+    if {$room < $count} {
+      puts [format "clock_balance: clk_h root shift held to %d buffers, its latest top leaf at %.1f ps" [expr {max($room, 0)}] $latest]
+      set count $room
+    }
+  }
   if {$count <= 0} continue
   set net [[[sta::sta_to_db_inst [get_cells $mux]] findITerm Y] getNet]
   while {[llength [$net getITerms]] == 2} {

@@ -36,7 +36,8 @@ foreach pin [concat [get_pins -quiet -hierarchical */CLK] [get_pins -quiet -hier
 # A driver whose loads all stand far off goes to their middle. One with a
 # far group beside near loads gets a buffer at that group instead, because
 # the middle can fall on a macro, where legalizing puts the driver back.
-# One near its loads is sized up.
+# That buffer is fed from the driver's own input, beside it, so that the far
+# group keeps the leaf's depth. One near its loads is sized up.
 set leaf_split_um 15.0
 dict for {name inst} $drivers {
   set box [$inst getBBox]
@@ -87,8 +88,14 @@ dict for {name inst} $drivers {
   insert_buffer -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L \
     -location [list [expr {double($x_new) / $dbu}] [expr {double($y_new) / $dbu}]] \
     -buffer_name clock_leaf_split -net_name clock_leaf_split_net
-  if {[[lindex $far 0 0] getNet] eq [[$inst findITerm Y] getNet]} {
+  set split_net [[lindex $far 0 0] getNet]
+  if {$split_net eq [[$inst findITerm Y] getNet]} {
     error "clock_leaf_slew: no buffer went into the leaf of $name"
+  }
+  if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+    set split_input [[[$split_net getFirstOutput] getInst] findITerm A]
+    $split_input disconnect
+    $split_input connect [[$inst findITerm A] getNet]
   }
   puts [format "clock_leaf_slew: %s split, %d of its loads %.1f um off behind a buffer of their own" $name [llength $far] $distance]
 }

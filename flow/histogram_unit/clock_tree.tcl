@@ -112,8 +112,14 @@ foreach net [$block getNets] {
 puts "clock_tree: $split wide leaves split"
 estimate_parasitics -placement
 
-# result buffers on the nearest clk_h register leaf
+# result buffers beside the nearest clk_h register leaf
+# Each macro gets a buffer of its own at its clock pin, fed from the net
+# ahead of that leaf's driver. On the leaf itself the macro sat about 45 um
+# from the leaf's registers, and the split that the clock slew needs there
+# later put it one buffer behind them, about 60 ps after the top's other
+# clk_h registers.
 set partitions {}
+set macro_buffers 0
 foreach held $::held_macro_pins {
   lassign $held inst_name pin_name net_name
   set inst [$block findInst $inst_name]
@@ -142,8 +148,18 @@ foreach held $::held_macro_pins {
   if {$best eq ""} {
     error "clock_tree: no register leaf on $net_name for $inst_name"
   }
-  [$inst findITerm $pin_name] connect $best
-  puts [format "clock_tree: %s/%s on %s, %.1f um away" $inst_name $pin_name [$best getName] $best_span]
+  set pin [$inst findITerm $pin_name]
+  set feed $best
+  set driver [$best getFirstOutput]
+  if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    set feed [[[$driver getInst] findITerm A] getNet]
+  }
+  set box [$pin getBBox]
+  set x [expr {max([$core xMin], [$box xMin] - [ord::microns_to_dbu 2.0])}]
+  insert_clock_buffer $feed [list $pin] clk_macro_buffer_$macro_buffers $x [$box yMin]
+  incr macro_buffers
+  puts [format "clock_tree: %s/%s behind its own buffer on %s, the net ahead of %s, %.1f um away" \
+    $inst_name $pin_name [$feed getName] [$best getName] $best_span]
 }
 
 # dividers on a buffer of their own at the port, ahead of the leaf tree

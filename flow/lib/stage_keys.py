@@ -109,7 +109,8 @@ PARTITION = {
 }
 
 # From 5_3_abstract on, the passes and rounds are those of final-histogram_unit
-# in flow/top_route.mk: the clock pass, a repair round and a finishing round.
+# in flow/top_route.mk: a repair round, whose slow pass balances the trees
+# first, and a finishing round.
 TOP_FUNC = "constraints/histogram_unit.func.sdc"
 TOP_SHIFT = "constraints/histogram_unit.shift.sdc"
 TOP_ROUTE = "flow/top_route.mk"
@@ -169,12 +170,10 @@ TOP = {
         "files": ["5_3_abstract.*", "5_3_abstract_*"],
         "redo_from": "5_3_abstract",
     },
-    "5_4_eco_clock": eco_pass("5_4_eco_clock", "5_3_abstract.odb", [TOP_FUNC, "flow/histogram_unit/clock_balance.tcl",
-                              "flow/histogram_unit/clock_tails.tcl", "flow/histogram_unit/clock_leaf_slew.tcl",
-                              "flow/histogram_unit/clock_arrivals.tcl"], "5_3_abstract",
-                              ["5_4_eco.guard", "5_4_eco.gating", "5_4_eco.inputs"]),
-    "5_5_eco_slow": eco_pass("5_5_eco_slow", "5_4_eco_clock.odb", [TOP_FUNC, "flow/histogram_unit/long_wire_slew.tcl"],
-                             "5_5_eco_slow"),
+    "5_5_eco_slow": eco_pass("5_5_eco_slow", "5_3_abstract.odb", [TOP_FUNC, "flow/histogram_unit/long_wire_slew.tcl",
+                             "flow/histogram_unit/clock_balance.tcl", "flow/histogram_unit/clock_tails.tcl",
+                             "flow/histogram_unit/clock_leaf_slew.tcl", "flow/histogram_unit/clock_arrivals.tcl"],
+                             "5_5_eco_slow", ["5_4_eco.guard", "5_4_eco.gating", "5_4_eco.inputs"]),
     "5_5_eco_shift_slow": eco_pass("5_5_eco_shift_slow", "5_5_eco_slow.odb", [TOP_SHIFT], "5_5_eco_slow"),
     "5_5_eco_fast": eco_pass("5_5_eco_fast", "5_5_eco_shift_slow.odb", [TOP_FUNC], "5_5_eco_slow"),
     "5_5_eco": eco_pass("5_5_eco", "5_5_eco_fast.odb", [TOP_SHIFT], "5_5_eco_slow"),
