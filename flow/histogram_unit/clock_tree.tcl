@@ -114,7 +114,7 @@ estimate_parasitics -placement
 
 # result buffers beside the nearest clk_h register leaf
 # Each macro gets a buffer of its own at its clock pin, fed from the net
-# ahead of that leaf's driver. On the leaf itself the macro sat about 45 um
+# ahead of that leaf's driver. It is a BUFx12, since the pin alone is 25 fF. On the leaf itself the macro sat about 45 um
 # from the leaf's registers, and the split that the clock slew needs there
 # later put it one buffer behind them, about 60 ps after the top's other
 # clk_h registers.
@@ -156,7 +156,7 @@ foreach held $::held_macro_pins {
   }
   set box [$pin getBBox]
   set x [expr {max([$core xMin], [$box xMin] - [ord::microns_to_dbu 2.0])}]
-  insert_clock_buffer $feed [list $pin] clk_macro_buffer_$macro_buffers $x [$box yMin]
+  insert_clock_buffer $feed [list $pin] clk_macro_buffer_$macro_buffers $x [$box yMin] BUFx12_ASAP7_75t_L
   incr macro_buffers
   puts [format "clock_tree: %s/%s behind its own buffer on %s, the net ahead of %s, %.1f um away" \
     $inst_name $pin_name [$feed getName] [$best getName] $best_span]
