@@ -126,21 +126,24 @@ check-floorplan:
 
 # both levels to GDS, the signoff command on each, then the own checks and
 # reports; every step runs, and any failure fails the target
-# The partition's sign-off run goes beside the top's build, which reads
-# only the partition's views, on 4 jobs beside the flow's 8 threads. The
-# top's sign-off run waits for it, since its levels check and its power
-# read the partition's run, and so do the own checks, which read both runs'
-# netlists and parasitics.
+# The partition is built on NUM_CORES threads. Its sign-off run then goes
+# beside the top's build, which reads only the partition's views, on 4 jobs
+# beside the top's TOP_CORES threads, which fill the 15 cores. The thread
+# counts are fixed, since a run repeats exactly only at the same count. The
+# top's sign-off run waits for the partition's, since its levels check and
+# its power read the partition's run, and so do the own checks, which read
+# both runs' netlists and parasitics. It has the machine to itself, on
+# TOP_SIGNOFF_JOBS.
 .PHONY: signoff signoff-run-channel_histogram signoff-run-histogram_unit
 signoff: views-final-channel_histogram
 	mkdir -p $(BUILD)/signoff
 	$(MAKE) --no-print-directory signoff-run-channel_histogram > $(BUILD)/signoff/channel_histogram.log 2>&1 & partition=$$!; \
 	failed=""; built=1; \
-	$(MAKE) --no-print-directory final-histogram_unit || { failed=" final-histogram_unit"; built=0; }; \
+	$(MAKE) --no-print-directory final-histogram_unit NUM_CORES=$(TOP_CORES) || { failed=" final-histogram_unit"; built=0; }; \
 	wait $$partition || failed="$$failed signoff-run-channel_histogram"; \
 	tail -n 40 $(BUILD)/signoff/channel_histogram.log; \
 	if [ $$built = 1 ]; then \
-		$(MAKE) --no-print-directory signoff-run-histogram_unit SIGNOFF_JOBS=8 || failed="$$failed signoff-run-histogram_unit"; \
+		$(MAKE) --no-print-directory signoff-run-histogram_unit SIGNOFF_JOBS=$(TOP_SIGNOFF_JOBS) || failed="$$failed signoff-run-histogram_unit"; \
 	fi; \
 	if [ $$built = 1 ]; then \
 		for step in $(CHECKS); do \
@@ -152,6 +155,8 @@ signoff: views-final-channel_histogram
 # explicit rules: make skips pattern rules for phony targets
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_JOBS ?= 4
+TOP_CORES ?= 11
+TOP_SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
 signoff-run-channel_histogram:
 	signoff run signoff/channel_histogram.toml --out $(BUILD)/signoff/channel_histogram -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

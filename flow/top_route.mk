@@ -51,8 +51,8 @@ top_repair_round = \
 	$(call eco_pass,histogram_unit,$(1),$(4)_slow,$(4)_slow,slow,$(TOP_FUNC_SDC),$(call top_eco,10) ECO_ROUTE=0 \
 		ECO_REPAIR_DESIGN=1 ECO_SLEW_TCL=$(TOP_LONG_WIRE_SLEW) $(5)) && \
 	$(call eco_pass,histogram_unit,$(4)_slow,$(4)_shift_slow,$(4)_shift_slow,slow,$(TOP_SHIFT_SDC),$(call top_eco,10) ECO_ROUTE=0) && \
-	$(call eco_pass,histogram_unit,$(4)_shift_slow,$(4)_fast,$(4)_fast,fast,$(TOP_FUNC_SDC),$(call top_eco,5) ECO_ROUTE=0) && \
-	$(call eco_pass,histogram_unit,$(4)_fast,$(2),$(4)_shift_fast,fast,$(TOP_SHIFT_SDC),$(call top_eco,5) ECO_ROUTE_BASE=$(3))
+	$(call eco_pass,histogram_unit,$(4)_shift_slow,$(4)_fast,$(4)_fast,fast,$(TOP_FUNC_SDC),$(call top_eco,8) ECO_ROUTE=0) && \
+	$(call eco_pass,histogram_unit,$(4)_fast,$(2),$(4)_shift_fast,fast,$(TOP_SHIFT_SDC),$(call top_eco,8) ECO_ROUTE_BASE=$(3))
 
 final-histogram_unit: route-histogram_unit
 	if [ ! $(TOP_RESULTS)/5_3_abstract.odb -nt $(TOP_RESULTS)/5_route.odb ]; then \

@@ -5,7 +5,7 @@
 # follow on the data paths.
 
 set balance_step_ps 26.0
-set balance_late_ps 25.0
+set balance_late_ps 20.0
 set balance_early_ps 45.0
 set balance_bypass_ps 10.0
 
