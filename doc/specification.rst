@@ -330,8 +330,13 @@ Tree structure at the top
    beside the ``clk_core`` port. The macro clock pins are taken off before
    the tree builder runs, because it would put the partitions and the
    result buffers on one macro tree far ahead of the registers that they
-   talk to. Each result buffer then hangs on the nearest clk_h register
-   leaf. The partitions get a trunk of their own: a BUFx12 root under the
+   talk to. Each result buffer then gets a BUFx12 of its own at its clock
+   pin, fed from the net ahead of the nearest clk_h register leaf's driver,
+   so that it arrives with the clk_h registers. Hung on the leaf itself, it
+   stood about 45 um from the leaf's registers, and the slew repair after
+   routing put it one buffer behind them, about 60 ps after the latest
+   clk_h register (run 028). The pin alone is 25 fF, which a BUFx4 drives
+   in 92 ps. The partitions get a trunk of their own: a BUFx12 root under the
    port drives one BUFx12 over each pair of partitions, which drives the
    pair's two clock pins, so the four pins see equal wire from the port.
    The root stays at the port because a root at the partitions' row adds
@@ -599,24 +604,33 @@ Clock skew and insertion delay
 Balance on the routed top
    The tree stage balances on placement estimates, and routing moves the
    gated branches by tens of picoseconds, not evenly. After the detailed
-   route a clock pass therefore balances the trees on the routed
-   parasitics at SS and routes those changes alone. A repair round then
-   repairs slew, capacitance and setup at SS and hold in both modes at SS
-   and FF on the routed clocks, and routes the changes of all its passes
-   once. A finishing round runs the same passes and routes again only where
-   it changed something. Every pass routes only the nets that differ from
-   its round's routed input and keeps every other wire, because a route of
-   every net from new guides moves the clock arrivals that the clock pass
-   balanced (by 26 to 54 ps in run 010).
+   route a repair round therefore first balances the trees on the routed
+   parasitics at SS, in its slow pass, and then repairs slew, capacitance
+   and setup at SS and hold in both modes at SS and FF. Its last pass
+   routes the changes of all its passes once. A finishing round runs the
+   same repair passes on the routed result, with the clock changes now
+   routed, and routes again only where it changed something. Every pass
+   routes only the nets that differ from its round's routed input and
+   keeps every other wire, because a route of every net from new guides
+   moves the clock arrivals that the balance set (by 26 to 54 ps in run
+   010). Each detailed route of the top takes 35 to 45 minutes however few
+   nets changed, so the balance no longer routes on its own as it did up
+   to run 028.
 
-   The clock pass first balances the leaves. Its target is the median
+   The balance first works on the leaves. Its target is the median
    arrival of the top's clk_core leaves, where most crossing registers are.
    It adds buffers at the root of clk_h or clk_q where that clock's mean
    leaf arrival is a buffer's delay or more early, moves a load of a
    balancing buffer of the tree ahead of it where every leaf below that
    load is at least 10 ps late, upsizes a BUFx4 leaf driver whose leaves
-   reach 25 ps late, and delays a clock gate whose leaves are all at least
-   45 ps early. Each step moves whole branches.
+   reach 20 ps late, and delays a clock gate whose leaves are all at least
+   45 ps early. Each step moves whole branches. The clk_h domain also holds
+   the partitions' clk_h registers, which arrive within a few picoseconds
+   of their boundary registers (515.1 ps against 509.0 ps in run 028), so
+   the clk_h root shift stops where the top's latest clk_h leaf would come
+   more than 90 ps after the partitions' boundary arrival. The other 10 ps
+   of the domain's 100 ps are left for routing. In run 028 the root shift
+   was not so bounded, and the domain spanned 131.0 ps.
 
    It then shortens the late branches, since the balance leaves their
    tails. A tree buffer whose loads see more than 45 ps of wire gets a copy
@@ -644,12 +658,13 @@ Balance on the routed top
    reaches or that reach an output port, leaving out the clocks, resets,
    ``scan_en`` and ``test_mode``.
 
-   Last, the clock pass mends leaf nets whose registers see more than 60 ps
+   Last, the balance mends leaf nets whose registers see more than 60 ps
    of slew at SS. Sign-off's clock-slew bar of 60 ps applies at TT, but on
    such nets a long leaf wire sets the edge, and TT reads nearly what SS
    reads. A driver whose loads all lie more than 15 um off moves to their
    middle, a group of loads more than 15 um off beside near ones gets a
-   BUFx4 of its own, and a driver near all its loads becomes a BUFx12.
+   BUFx4 of its own, fed from the driver's input so that the group keeps
+   the leaf's depth, and a driver near all its loads becomes a BUFx12.
    In the repair round's slow pass, after the slew repair, a data net whose
    far loads still see more than 288 ps (90% of the library's 320 ps) gets
    a BUFx4 at its driver for the loads more than 15 um off.
