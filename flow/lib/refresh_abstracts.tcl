@@ -67,8 +67,11 @@ foreach lib [$db getLibs] {
   }
 }
 
+# The copy takes the date of the routed database, and the round after
+# it is started only once this result is newer.
 if {!$stale} {
   file copy -force $results/$from.odb $results/$to.odb
+  file mtime $results/$to.odb [clock seconds]
 } else {
   # block settings, supply rules and net flags that DEF does not carry
   set block [ord::get_db_block]
