@@ -460,9 +460,46 @@ if {$route_base && $unchanged} {
   global_route -congestion_iterations 30
 }
 
+# The detailed router can stop on a pin of a kept net that has no access
+# point (DRT-1231), although nothing near it changed. The error names the
+# pin only in the log, so the pin's net is read from there, its wire
+# removed, and the route run again from its guides.
+proc route_in_detail {block to} {
+  set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  set cleared {}
+  while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/${to}_drc.rpt -verbose 1} message]} {
+    if {![string match *DRT-1231* $message] || [llength $cleared] >= 4} {
+      error $message
+    }
+    flush stdout
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {![llength $pins]} {
+      error "eco: DRT-1231 without its pin in $log"
+    }
+    set pin [lindex $pins end]
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance for pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {[lsearch -exact $cleared [$net getName]] >= 0} {
+      error "eco: DRT-1231 again at $pin after its wire was removed"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend cleared [$net getName]
+    puts "eco: wire of [$net getName] removed for its pin $pin, detailed route again"
+  }
+}
+
 # the routing layers are the database's, set at the floorplan
 if {!$unchanged} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/${to}_drc.rpt -verbose 1
+  route_in_detail $block $to
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
