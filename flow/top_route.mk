@@ -54,6 +54,15 @@ top_repair_round = \
 	$(call eco_pass,histogram_unit,$(4)_shift_slow,$(4)_fast,$(4)_fast,fast,$(TOP_FUNC_SDC),$(call top_eco,8) ECO_ROUTE=0) && \
 	$(call eco_pass,histogram_unit,$(4)_fast,$(2),$(4)_shift_fast,fast,$(TOP_SHIFT_SDC),$(call top_eco,8) ECO_ROUTE_BASE=$(3))
 
+# A round whose last pass stops at a pin without an access point lists that
+# pin's net (flow/lib/eco.tcl) and runs again, at most three times.
+top_round_retried = for attempt in 1 2 3 4; do \
+		listed=$$(cat $(TOP_RESULTS)/$(2).access 2>/dev/null | grep -c '^net '); \
+		{ $(call top_repair_round,$(1),$(2),$(3),$(4),$(5)); } && break; \
+		[ $$attempt -lt 4 ] && [ $$(cat $(TOP_RESULTS)/$(2).access 2>/dev/null | grep -c '^net ') -gt $$listed ] || exit 1; \
+		echo "final-histogram_unit: round to $(2) run again with the nets of $(2).access"; \
+	done
+
 final-histogram_unit: route-histogram_unit
 	if [ ! $(TOP_RESULTS)/5_3_abstract.odb -nt $(TOP_RESULTS)/5_route.odb ]; then \
 		$(call orfs,histogram_unit,run RUN_SCRIPT=$(CURDIR)/flow/lib/refresh_abstracts.tcl \
@@ -61,11 +70,11 @@ final-histogram_unit: route-histogram_unit
 		test $(TOP_RESULTS)/5_3_abstract.odb -nt $(TOP_RESULTS)/5_route.odb || exit 1; \
 	fi
 	if [ ! $(TOP_RESULTS)/5_5_eco.odb -nt $(TOP_RESULTS)/5_3_abstract.odb ]; then \
-		$(call top_repair_round,5_3_abstract,5_5_eco,5_3_abstract,5_5_eco,ECO_CLOCK_TCL=$(TOP_CLOCK_PASS)) && \
+		{ $(call top_round_retried,5_3_abstract,5_5_eco,5_3_abstract,5_5_eco,ECO_CLOCK_TCL=$(TOP_CLOCK_PASS)); } && \
 		test $(TOP_RESULTS)/5_5_eco.odb -nt $(TOP_RESULTS)/5_3_abstract.odb || exit 1; \
 	fi
 	if [ ! $(TOP_RESULTS)/6_1_fill.odb -nt $(TOP_RESULTS)/5_5_eco.odb ]; then \
-		$(call top_repair_round,5_5_eco,6_1_fill,5_5_eco,5_6_eco) && \
+		{ $(call top_round_retried,5_5_eco,6_1_fill,5_5_eco,5_6_eco); } && \
 		test $(TOP_RESULTS)/6_1_fill.odb -nt $(TOP_RESULTS)/5_5_eco.odb || exit 1; \
 	fi
 	$(call top_orfs,finish)

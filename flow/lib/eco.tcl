@@ -357,7 +357,29 @@ proc nets_changed_since {block file} {
 set route_base [expr {[info exists ::env(ECO_ROUTE_BASE)] && $::env(ECO_ROUTE_BASE) ne ""}]
 set unchanged 0
 if {$route_base} {
-  set changed [nets_changed_since $block $::env(RESULTS_DIR)/$::env(ECO_ROUTE_BASE).odb]
+  set base_odb $::env(RESULTS_DIR)/$::env(ECO_ROUTE_BASE).odb
+  set changed [nets_changed_since $block $base_odb]
+
+  # nets listed by an earlier run of the round on the same base
+  set access_list $::env(RESULTS_DIR)/$to.access
+  set base_digest [lindex [exec sha256sum $base_odb] 0]
+  set access_nets {}
+  if {[file exists $access_list]} {
+    set handle [open $access_list]
+    set lines [split [string trim [read $handle]] \n]
+    close $handle
+    if {[lindex $lines 0] eq "base $base_digest"} {
+      foreach line [lrange $lines 1 end] {
+        set net [$block findNet [lindex $line 1]]
+        if {[lindex $line 0] ne "net" || $net eq "NULL"} {
+          error "eco: $access_list: no net for '$line'"
+        }
+        lappend access_nets [$net getName]
+        dict set changed [$net getName] $net
+      }
+      puts "eco: [llength $access_nets] nets from $access_list routed again from new guides"
+    }
+  }
   set unchanged [expr {[dict size $changed] == 0}]
 }
 if {$route_base && $unchanged} {
@@ -461,45 +483,42 @@ if {$route_base && $unchanged} {
 }
 
 # The detailed router can stop on a pin of a kept net that has no access
-# point (DRT-1231), although nothing near it changed. The error names the
-# pin only in the log, so the pin's net is read from there, its wire
-# removed, and the route run again from its guides.
-proc route_in_detail {block to} {
-  set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-  set cleared {}
-  while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/${to}_drc.rpt -verbose 1} message]} {
-    if {![string match *DRT-1231* $message] || [llength $cleared] >= 4} {
-      error $message
-    }
-    flush stdout
-    set handle [open $log]
-    set text [read $handle]
-    close $handle
-    set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
-    if {![llength $pins]} {
-      error "eco: DRT-1231 without its pin in $log"
-    }
-    set pin [lindex $pins end]
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco: no instance for pin $pin"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    if {[lsearch -exact $cleared [$net getName]] >= 0} {
-      error "eco: DRT-1231 again at $pin after its wire was removed"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend cleared [$net getName]
-    puts "eco: wire of [$net getName] removed for its pin $pin, detailed route again"
+# point (DRT-1231), although nothing near it changed. A second route in the
+# same session reuses the router's state from the stopped one and stays at
+# the violations it had. The pin's net, which only the log names, is
+# therefore listed in TO.access with the base's digest, and the pass stops.
+# The next run of the round routes the listed nets again from new guides.
+# The routing layers are the database's, set at the floorplan.
+if {!$unchanged && [catch {detailed_route -output_drc $::env(REPORTS_DIR)/${to}_drc.rpt -verbose 1} message]} {
+  if {![string match *DRT-1231* $message] || !$route_base} {
+    error $message
   }
-}
-
-# the routing layers are the database's, set at the floorplan
-if {!$unchanged} {
-  route_in_detail $block $to
+  flush stdout
+  set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  set handle [open $log]
+  set text [read $handle]
+  close $handle
+  set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {![llength $pins]} {
+    error "eco: DRT-1231 without its pin in $log"
+  }
+  set pin [lindex $pins end]
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco: no instance for pin $pin"
+  }
+  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+  if {[lsearch -exact $access_nets [$net getName]] >= 0} {
+    error "eco: DRT-1231 again at $pin, whose net was routed again from new guides"
+  }
+  set handle [open $access_list w]
+  puts $handle "base $base_digest"
+  foreach name [concat $access_nets [list [$net getName]]] {
+    puts $handle "net $name"
+  }
+  close $handle
+  error "eco: DRT-1231 at $pin, net [$net getName] listed in $access_list for the next run of the round"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
