@@ -415,8 +415,27 @@ the flow, the constraints or the documents.
        131.0 ps against 100 ps (515.1 ps in a partition to 646.1 ps at a
        result buffer).
      - serious
-     - none yet; the balance must bound the whole domain
-     - ``make report-crossing-skew`` on run 028 (``signoff/pending``)
+     - The balance moved into the repair round's slow pass, on routed
+       parasitics, and the clk_h root is delayed only while the top's
+       latest clk_h leaf stays within 90 ps of the mean of the partitions'
+       leaves, read from their views. Each result buffer has its own BUFx12
+       fed ahead of the nearest clk_h leaf's driver, and a split leaf is
+       fed beside its driver, so it keeps the leaf's depth.
+     - repair round on run 028's layout and run 030's repaired top (run
+       record 030): the top's clk_h leaves span 64.5 ps and the result
+       buffers are no longer the latest; no flat skew check on a signed-off
+       top yet (``signoff/pending``)
+   * - RR12
+     - Run 030's repair round stopped in its last detailed route at an
+       unchanged register's scan enable pin without an access point
+       (DRT-1231). A second route in the same session keeps the stopped
+       router's design and ended with 259 violations.
+     - serious
+     - The pass lists the pin's net with the routed base's digest and
+       stops, and the top's round runs again, routing the listed nets from
+       new guides.
+     - run 030: the listing on the resumed build, the second run of the
+       pass on a scratch copy with 0 violations (run record 030)
 
 Mutants without a failing bench run
 -----------------------------------

@@ -26,7 +26,7 @@ those of run 025.
 | Release | Commit | Clean run | Partition | Top |
 |---|---|---|---|---|
 | 1.0 (tag `v1.0`) | 525f29e | none: run 025 resumed the top from earlier commits' results; a clean `make signoff` at 525f29e failed in the top's first ECO round | SIGNOFF PASS (run 025) | SIGNOFF PASS on run 025's resumed layout, not signed off |
-| 1.1 | not made | none yet: run 029 from an empty `build/` at f510fd3 was stopped in the top's detailed route; run 028 (the top of f94541e on run 027's partition) is the newest top | run 029: rebuilt equal to run 009, SIGNOFF PASS (27 checks) | run 028: fails setup by 2.2 ps on the model at the event inputs (flat +13.7 ps) |
+| 1.1 | not made | none yet: run 030 from an empty `build/` at 659c988 stopped in the top's repair round at a pin without an access point (DRT-1231); run 028 (the top of f94541e on run 027's partition) is the newest top through a sign-off run | run 030: rebuilt equal to run 009, SIGNOFF PASS (27 checks), and with `--release` (29 checks) | run 028: fails setup by 2.2 ps on the model at the event inputs (flat +13.7 ps) |
 
 ## Targets and results
 
@@ -111,6 +111,10 @@ files (`make -o`), so that the newer file dates of a fresh checkout do not
 rebuild them. The installed tools, the PDK and the Makefile are not keyed,
 and a change to them needs the level built from a clean `build/`. Results
 made before the keys existed have none, so the first `make` deletes them.
+A top round whose last detailed route stops at a pin without an access point
+(DRT-1231) lists the pin's net in `5_5_eco.access` or `6_1_fill.access`
+with the digest of the round's routed base and runs again. That list
+belongs to no stage and applies only to the base whose digest it holds.
 
 ## Open items
 
@@ -127,21 +131,34 @@ with 0 router violations. At this point:
   On run 028's layout its model reads every boundary class within 3.9 ps of
   flat timing and the event inputs at +14.2 ps, but no top has been built
   and signed off on it.
-- The clk_h domain's skew is 131.0 ps against 100 ps in run 028. The clock
-  pass balances the top's clk_h registers to the clk_core target without
-  counting the partitions' clk_h registers or the result buffers' clock
-  pins. Every crossing passes with margin (38.7 ps worst against 80 ps),
-  and clk_core's domain skew is 95.1 ps, under 5 ps from its limit.
-- Release 1.1 is not made. Run 029, one `make signoff` from an empty
-  `build/` at f510fd3, rebuilt the partition equal to run 009 and passed
-  its sign-off (27 checks), and was stopped in the top's detailed route to
-  land this state.
-- The build does not fit in four hours. Run 028's top took 3 h 51 min with
-  7 threads beside another run, of which 186 minutes went to the detailed
-  route and the three rounds that each end in one, since each ECO route
-  searches the whole die in its first iterations however few nets
-  changed. The partition took 2 h 49 min to its views in run 029, beside
-  run 028.
+- The clk_h domain's skew is 131.0 ps against 100 ps in run 028. The
+  clock pass balanced the top's clk_h registers to the clk_core target
+  without counting the partitions' clk_h registers or the result buffers'
+  clock pins. The balance now runs in the repair round's slow pass and
+  holds the top's latest clk_h leaf within 90 ps of the partitions' leaves,
+  and the result buffers have their own clock buffers. After run 030's
+  repair round the top's clk_h leaves span 64.5 ps (510.8 to 575.3 ps at
+  SS), but no top built so has had the flat skew check or a sign-off run
+  (`runs/030_clean_build_access.rst`). Every crossing of run 028 passes
+  with margin (38.7 ps worst against 80 ps), and clk_core's domain skew is
+  95.1 ps, under 5 ps from its limit.
+- Release 1.1 is not made. Run 030, one `make signoff` from an empty
+  `build/` at 659c988, rebuilt the partition equal to run 009 and passed
+  its sign-off (27 checks, and 29 with `--release` and the lock). The top
+  stopped twice: at a date test ahead of the repair round (fixed in
+  b453bcf), and in the repair round's last detailed route at an unchanged
+  register's pin without an access point (DRT-1231). A second route in
+  the same session kept the stopped router's 259 violations, so the pass
+  now lists that pin's net and the round runs again (3b819f7). On a
+  scratch copy the round then routed with 0 violations. The resumed build
+  at 3b819f7 reproduced the stop and the listing, and had not reached the
+  finishing round when this state landed.
+- The build does not fit in four hours. In run 030 the partition took
+  2 h 30 min to its views at 8 threads, 99 minutes of it in its two
+  detailed routes, since its ECO still clears every wire and routes the
+  block again. The top took 1 h 12 min from synthesis to its routed layout
+  at 11 threads, before its two rounds, its final stage and its sign-off
+  run.
 - Run 028's top also fails sign-off's `record` check, with a wire length
   7% under run 025's recorded figure. Its chains shift clean and no
   control output is unknown after reset. It got no hand-off.
