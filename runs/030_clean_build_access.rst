@@ -11,6 +11,12 @@ twice, first at a test of file dates ahead of the repair round and then in
 the repair round's detailed route at a pin without an access point, and
 was resumed each time from the stage keys.
 
+.. image:: images/030_histogram_unit_repaired.png
+   :width: 480
+
+The picture is the top after the repair round on the scratch copy
+(``5_5_eco.odb``), with fill, before the finishing round.
+
 Partition
    The partition again equals run 009's (``6_final.v`` and ``6_final.spef``
    identical to run 029's), and its sign-off run passed with the recorded
