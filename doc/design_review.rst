@@ -434,8 +434,9 @@ the flow, the constraints or the documents.
      - The pass lists the pin's net with the routed base's digest and
        stops, and the top's round runs again, routing the listed nets from
        new guides.
-     - run 030: the listing on the resumed build, the second run of the
-       pass on a scratch copy with 0 violations (run record 030)
+     - run 030: the listing and the second run of the repair round, 0
+       violations (run record 030); the finishing round stopped at the
+       same pin, so the list must pass from one round to the next
 
 Mutants without a failing bench run
 -----------------------------------

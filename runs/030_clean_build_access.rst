@@ -137,7 +137,41 @@ Resume at 3b819f7
 
    The build was stopped at 18:35 in the round's second run, and resumed
    with ``make final-histogram_unit NUM_CORES=11`` at 18:38 from the same
-   keys. That resume had not finished when this record was written.
+   keys. The round ran once, read the list and routed clean, with the
+   scratch copy's figures (the flow's readings, setup at SS and hold at
+   FF):
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Pass
+        - Setup (ps)
+        - Hold (ps)
+        - End
+      * - detailed route
+        - -2.1
+        - +9.8 (SS)
+        - 18:11
+      * - repair round, balanced (slow pass)
+        - +1.8
+        - -18.8 (SS)
+        - 18:40
+      * - repair round, routed (821 nets, 24.1 minutes, 0 violations)
+        - +8.8
+        - +6.2
+        - 19:09
+      * - finishing round's passes (2 hold buffers at FF in the shift mode)
+        - +8.8
+        - +6.2
+        - 19:32
+
+   The finishing round's last pass stopped at the same pin, although its
+   net had been routed from new guides in the repair round, listed it in
+   ``6_1_fill.access`` at 19:40 and ran the round again. Each such stop
+   costs a run of the round, about 30 minutes at 11 threads, so the list
+   should pass from one round to the next. The second run of the
+   finishing round was still routing when this record was written, and
+   the top's final stage and sign-off run were not reached.
 
 Clock arrivals after the repair round
    Arrivals at the top's leaves at SS, read in a session of their own with
@@ -202,8 +236,13 @@ Build time
    synthesis to its routed layout at 11 threads. The top's two rounds,
    final stage and sign-off run come on top. The partition's ECO clears
    every wire, since it was written before the list of pins without access
-   points existed, and keeping its wires as the top does would save most
-   of its second route.
+   points existed. Its last pass with the routed layout as base (69 nets
+   routed again, every other wire kept) was tried on a scratch copy of run
+   030's partition at 4 threads: 33.1 minutes of detailed route to 0
+   violations and +5.0 ps of hold at FF in the shift mode, against 49
+   minutes at 8 threads and +4.9 ps for the full route. That change gives
+   a new partition layout, which needs its own sign-off run, and is not in
+   the flow yet.
 
 Not run
    No top of run 030 reached the finishing round, the final stage or a
