@@ -11,11 +11,10 @@ twice, first at a test of file dates ahead of the repair round and then in
 the repair round's detailed route at a pin without an access point, and
 was resumed each time from the stage keys.
 
-.. image:: images/030_histogram_unit_repaired.png
+.. image:: images/030_histogram_unit_routed.png
    :width: 480
 
-The picture is the top after the repair round on the scratch copy
-(``5_5_eco.odb``), with fill, before the finishing round.
+The picture is the top's final layout of the resumed build at 3b819f7.
 
 Partition
    The partition again equals run 009's (``6_final.v`` and ``6_final.spef``
@@ -170,8 +169,10 @@ Resume at 3b819f7
    ``6_1_fill.access`` at 19:40 and ran the round again. Each such stop
    costs a run of the round, about 30 minutes at 11 threads, so the list
    should pass from one round to the next. The second run of the
-   finishing round was still routing when this record was written, and
-   the top's final stage and sign-off run were not reached.
+   finishing round routed clean (hold +6.1 ps at FF in the shift mode,
+   flow reading), and the final stage wrote the top's GDS at 19:58. The
+   top's sign-off run was not started, since it would not have ended
+   before this state landed.
 
 Clock arrivals after the repair round
    Arrivals at the top's leaves at SS, read in a session of their own with
@@ -194,6 +195,10 @@ Clock arrivals after the repair round
         - 38.0 to 588.2 ps
         - 510.8 to 575.3 ps (a power selection register)
         - 567.6 to 575.6 ps
+      * - run 030, final layout (``6_final.spef``)
+        - 38.0 to 588.2 ps
+        - 510.6 to 575.3 ps
+        - 567.4 to 575.4 ps
 
    The result buffers are no longer the latest clk_h pins, and the top's
    own clk_h leaves span 64.5 ps. The domain's skew with the partitions'
@@ -245,8 +250,8 @@ Build time
    the flow yet.
 
 Not run
-   No top of run 030 reached the finishing round, the final stage or a
-   sign-off run, so run 030 gives no verdict for the top, and the figures
+   The top of run 030 reached its final layout but no sign-off run, so
+   run 030 gives no verdict for the top, and the figures
    of ``signoff/pending`` stay those of run 028. ``make report-crossing-skew``,
    ``make check-flat-timing`` and the other own checks were not run on
    run 030.

@@ -338,7 +338,7 @@ cells plus macros.
    * - 030 one build from an empty build folder, the balance in the repair round
      - 659c988, resumed at b453bcf and 3b819f7
      - both
-     - partition GDS and sign-off run (SIGNOFF PASS); top repair round routed clean after a second run (DRT-1231), finishing round run again for the same pin, no final stage
+     - partition GDS and sign-off run (SIGNOFF PASS); top GDS after a second run of each round (DRT-1231), no top sign-off run
      - partition +21.7 at sign-off; top -2.1 routed, +8.8 after the repair round (flow)
      -
      - top +6.2 (shift, FF, flow) after the repair round

@@ -152,10 +152,10 @@ with 0 router violations. At this point:
   now lists that pin's net and the round runs again (3b819f7). On a
   scratch copy the round then routed with 0 violations. The resumed build
   at 3b819f7 reproduced the stop and the listing, routed its repair round
-  clean, and stopped at the same pin in the finishing round, which it was
-  running again when this state landed. Each stop costs a run of the
-  round (about 30 minutes), so the list should pass from one round to the
-  next.
+  clean, stopped at the same pin in the finishing round, ran it again
+  clean and wrote the top's GDS at 19:58, with no sign-off run yet. Each
+  stop costs a run of the round (about 30 minutes), so the list should
+  pass from one round to the next.
 - The build does not fit in four hours. In run 030 the partition took
   2 h 30 min to its views at 8 threads, 99 minutes of it in its two
   detailed routes, since its ECO still clears every wire and routes the
