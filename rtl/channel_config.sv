@@ -25,6 +25,8 @@ module channel_config
   logic [DEAD_BITS-1:0] pending_dead_bins;
   logic [FRAME_LEN_BITS-1:0] pending_frame_len;
   logic [3:0] pending_pixels;
+  logic [WINDOW_BITS-1:0] active_window;
+  logic [NUM_PIXELS-1:0] active_pixel_mask;
   logic clk_pending;
   logic clk_active;
 
@@ -60,19 +62,24 @@ module channel_config
 
   always_ff @(posedge clk_active) begin
     if (rst_core) begin
-      window <= WINDOW_BITS'(WINDOW_DEFAULT);
-      pixel_mask <= '1;
+      active_window <= WINDOW_BITS'(WINDOW_DEFAULT);
+      active_pixel_mask <= '1;
       dead_bins <= DEAD_BITS'(DEAD_BINS_DEFAULT);
       frame_len <= FRAME_LEN_BITS'(FRAME_LEN_DEFAULT);
       pixels <= 4'(NUM_PIXELS);
     end else begin
-      window <= pending_window;
-      pixel_mask <= pending_pixel_mask;
+      active_window <= pending_window;
+      active_pixel_mask <= pending_pixel_mask;
       dead_bins <= pending_dead_bins;
       frame_len <= pending_frame_len;
       pixels <= pending_pixels;
     end
   end
+
+  // the first shot of a frame loads the active set at its own edge, so the
+  // shot and its events take the pending values directly
+  assign window = load_active ? pending_window : active_window;
+  assign pixel_mask = load_active ? pending_pixel_mask : active_pixel_mask;
 
   // enabled pixels
   // counted from the pending set and held with the active one, so the count

@@ -163,8 +163,8 @@ module event_input
     end
   end
 
-  // the active set follows the pending set between frames and freezes at the first shot
-  assign load_active = frame_idle & ~accept & ~subframe_close & ~readout_busy;
+  // the active set follows the pending set between frames and freezes after the first shot
+  assign load_active = frame_idle & ~subframe_close & ~readout_busy;
 
   // shots fired per level in the frame
   always_comb begin
