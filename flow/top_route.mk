@@ -63,6 +63,15 @@ top_round_retried = for attempt in 1 2 3 4; do \
 		echo "final-histogram_unit: round to $(2) run again with the nets of $(2).access"; \
 	done
 
+# The nets that the repair round listed stop the finishing round at the
+# same pins, so they are routed from new guides there too: the finishing
+# round's list starts from them, under the digest of its own base.
+top_access_carried = if [ -s $(TOP_RESULTS)/$(1).access ]; then \
+		digest=$$(sha256sum $(TOP_RESULTS)/$(1).odb | cut -d' ' -f1); \
+		grep -qx "base $$digest" $(TOP_RESULTS)/$(2).access 2>/dev/null || \
+		{ echo "base $$digest"; grep '^net ' $(TOP_RESULTS)/$(1).access; } > $(TOP_RESULTS)/$(2).access; \
+	fi
+
 final-histogram_unit: route-histogram_unit
 	if [ ! $(TOP_RESULTS)/5_3_abstract.odb -nt $(TOP_RESULTS)/5_route.odb ]; then \
 		$(call orfs,histogram_unit,run RUN_SCRIPT=$(CURDIR)/flow/lib/refresh_abstracts.tcl \
@@ -74,6 +83,7 @@ final-histogram_unit: route-histogram_unit
 		test $(TOP_RESULTS)/5_5_eco.odb -nt $(TOP_RESULTS)/5_3_abstract.odb || exit 1; \
 	fi
 	if [ ! $(TOP_RESULTS)/6_1_fill.odb -nt $(TOP_RESULTS)/5_5_eco.odb ]; then \
+		$(call top_access_carried,5_5_eco,6_1_fill) && \
 		{ $(call top_round_retried,5_5_eco,6_1_fill,5_5_eco,5_6_eco); } && \
 		test $(TOP_RESULTS)/6_1_fill.odb -nt $(TOP_RESULTS)/5_5_eco.odb || exit 1; \
 	fi

@@ -115,6 +115,7 @@ A top round whose last detailed route stops at a pin without an access point
 (DRT-1231) lists the pin's net in `5_5_eco.access` or `6_1_fill.access`
 with the digest of the round's routed base and runs again. That list
 belongs to no stage and applies only to the base whose digest it holds.
+The finishing round's list starts from the repair round's nets.
 
 ## Open items
 
