@@ -69,10 +69,12 @@ if {[sta::worst_slack_cmd min] < 0} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$to.rpt
   estimate_parasitics -global_routing
   report_slack repaired
-  set_setup_guard $guarded 0
 } else {
   puts "grt_hold: hold met at $::env(CORNERS), no change"
 }
+
+# the guard is written with the database, so it is lifted on both branches
+set_setup_guard $guarded 0
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/$to.odb
