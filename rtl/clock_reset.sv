@@ -23,6 +23,7 @@ module clock_reset
   output logic rst_core,
   output logic rst_h,
   output logic rst_q,
+  output logic rst_command,
   output logic rst_fab,
   output logic rst_fab_async,
 
@@ -91,11 +92,14 @@ module clock_reset
     end
   end
 
-  // The divider request is taken straight from the count, one cycle ahead of
-  // the core request's register, since the dividers take their reset through
-  // one more register (divider_hold here, a leaf-tree register in each
-  // partition) and still start at edge 12 of the release sequence.
-  assign divider_request = sequence_restart | (sequence_count < SEQUENCE_BITS'(DIVIDER_RESET_CYCLES));
+  // The dividers are reset only in the release sequence. They keep running
+  // while the reset is asserted, so that rst_h and rst_q reach their registers
+  // before a short reset's release stops the divided clocks. The request is
+  // taken straight from the count, one cycle ahead of the core request's
+  // register, since the dividers take their reset through one more register
+  // (divider_hold here, a leaf-tree register in each partition) and still
+  // start at edge 12 of the release sequence.
+  assign divider_request = ~core_reset_sync & (sequence_restart | (sequence_count < SEQUENCE_BITS'(DIVIDER_RESET_CYCLES)));
 
   always_ff @(posedge clk_core) begin
     core_request <= core_reset_sync | sequence_restart | (sequence_count != SEQUENCE_BITS'(SEQUENCE_END));
@@ -115,17 +119,23 @@ module clock_reset
   // the copy moves only on edges where clk_h falls, away from every clk_h and clk_q rising edge
   always_ff @(posedge clk_core) begin
     if (divider_state) begin
-      divided_reset <= core_request;
+      divided_reset <= core_reset_sync | core_request;
     end
   end
 
+  // test_mode is taken directly because clk_h and clk_q become the test clock as soon as it rises
   always_ff @(posedge clk_h) begin
-    rst_h <= divided_reset;
+    rst_h <= divided_reset | test_mode;
   end
 
   always_ff @(posedge clk_q) begin
-    rst_q <= divided_reset;
+    rst_q <= divided_reset | test_mode;
   end
+
+  // The energy command registers also take the clk_core copy, so that they
+  // are reset on the first clk_q edge after it and a command never outlasts
+  // one clk_q cycle into a core reset.
+  assign rst_command = divided_reset | rst_q;
 
   // dividers
   // Each partition retimes its rst_div on its leaf tree before its divider,

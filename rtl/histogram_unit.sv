@@ -58,6 +58,7 @@ module histogram_unit
   logic rst_core;
   logic rst_h;
   logic rst_q;
+  logic rst_command;
   logic rst_fab;
   logic rst_fab_async;
   logic [NUM_CHANNELS-1:0] channel_rst_div;
@@ -155,6 +156,7 @@ module histogram_unit
     .rst_core         (rst_core),
     .rst_h            (rst_h),
     .rst_q            (rst_q),
+    .rst_command      (rst_command),
     .rst_fab          (rst_fab),
     .rst_fab_async    (rst_fab_async),
     .st_phase_error   (st_phase_error)
@@ -164,7 +166,7 @@ module histogram_unit
     .clk_core          (clk_core),
     .clk_q             (clk_q),
     .rst_core          (rst_core),
-    .rst_q             (rst_q),
+    .rst_command       (rst_command),
     .q_phase_ahead     (q_phase_ahead),
     .shot_start        (shot_start),
     .shot_level        (shot_level),
@@ -400,6 +402,7 @@ module histogram_unit
     .rst_fab      (rst_fab),
     .rst_fab_async(rst_fab_async),
     .rst_core_n   (rst_core_n),
+    .test_mode    (test_mode),
     .clk_q        (clk_q),
     .rst_q        (rst_q),
     .s_axis_tvalid(s_axis_tvalid),

@@ -52,11 +52,20 @@ module result_formatter
   logic [1:0] buffer_dump;
   logic write_select;
   logic drain_select;
+  logic buffer_free;
+  logic take_dump;
+  logic take_plain;
   logic allocate;
   logic drop_full;
 
-  // packet being written
-  logic packet_active;
+  // packet of the readout in progress
+  logic stream_dump;
+  logic stream_taken;
+  logic stream_buffer;
+  logic [1:0] stream_channel;
+  logic dump_write;
+
+  // packet being recorded
   logic packet_buffer;
   logic packet_dump;
   logic [1:0] packet_channel;
@@ -66,9 +75,11 @@ module result_formatter
   logic [RATE_BITS-1:0] dump_rate;
   logic [3*RATE_BITS-1:0] dump_collect;
   logic recording;
+  logic record_step;
   logic [1:0] record_channel;
   logic [2:0] record_word;
   logic header_due;
+  logic header_step;
   logic [63:0] channel_word;
   logic [7:0] record_base;
 
@@ -105,25 +116,48 @@ module result_formatter
     end
   end
 
-  // buffer allocation at the first bin, oldest drains first
-  assign allocate = readout_start && !buffer_held[write_select] && !packet_active;
-  assign drop_full = readout_start && !allocate;
+  // buffer allocation, oldest drains first
+  // a dump packet takes its buffer at the first bin and a plain one at
+  // record_valid, which always comes before the next readout's first bin,
+  // so buffers are taken in packet order
+  assign buffer_free = !buffer_held[write_select];
+  assign take_dump = readout_start && cfg_dump_enable;
+  assign take_plain = record_valid && !stream_dump;
+  assign allocate = (take_dump || take_plain) && buffer_free;
+  assign drop_full = (take_dump || take_plain) && !buffer_free;
 
   always_ff @(posedge clk_h) begin
     if (rst_h) begin
-      packet_active <= 1'b0;
+      write_select <= 1'b0;
+    end else if (allocate) begin
+      write_select <= !write_select;
+    end
+  end
+
+  // options of the readout, sampled at the first bin
+  always_ff @(posedge clk_h) begin
+    if (rst_h) begin
+      stream_dump <= 1'b0;
+      stream_taken <= 1'b0;
+      stream_buffer <= 1'b0;
+      stream_channel <= '0;
+    end else if (readout_start) begin
+      stream_dump <= cfg_dump_enable;
+      stream_taken <= take_dump && buffer_free;
+      stream_buffer <= write_select;
+      stream_channel <= cfg_dump_enable ? cfg_dump_channel : 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk_h) begin
+    if (rst_h) begin
       packet_buffer <= 1'b0;
       packet_dump <= 1'b0;
       packet_channel <= '0;
-      write_select <= 1'b0;
-    end else if (allocate) begin
-      packet_active <= 1'b1;
-      packet_buffer <= write_select;
-      packet_dump <= cfg_dump_enable;
-      packet_channel <= cfg_dump_enable ? cfg_dump_channel : 2'd0;
-      write_select <= !write_select;
-    end else if (header_due) begin
-      packet_active <= 1'b0;
+    end else if (record_valid) begin
+      packet_buffer <= stream_dump ? stream_buffer : write_select;
+      packet_dump <= stream_dump;
+      packet_channel <= stream_channel;
     end
   end
 
@@ -135,7 +169,7 @@ module result_formatter
     end else begin
       if (allocate) begin
         buffer_held[write_select] <= 1'b1;
-        buffer_dump[write_select] <= cfg_dump_enable;
+        buffer_dump[write_select] <= take_dump;
       end
       if (memory_write_header) begin
         buffer_ready[memory_write_buffer] <= 1'b1;
@@ -148,7 +182,8 @@ module result_formatter
   end
 
   // dump words as the stream passes
-  assign dump_channel = readout_start ? cfg_dump_channel : packet_channel;
+  assign dump_channel = readout_start ? cfg_dump_channel : stream_channel;
+  assign dump_write = stream_taken && hs_valid && in_readout && bin_count[1:0] == 2'd3;
   assign dump_rate = hs_rate_all[dump_channel*RATE_BITS +: RATE_BITS];
 
   always_ff @(posedge clk_h) begin
@@ -158,6 +193,11 @@ module result_formatter
   end
 
   // channel words after the record
+  // recording and the header wait in a dump word's cycle, since the next
+  // readout's dump words can start before this packet is written
+  assign record_step = recording && !dump_write;
+  assign header_step = header_due && !dump_write;
+
   always_ff @(posedge clk_h) begin
     if (rst_h) begin
       recording <= 1'b0;
@@ -168,15 +208,17 @@ module result_formatter
       packet_sequence <= '0;
       st_subframes <= '0;
     end else begin
-      header_due <= 1'b0;
+      if (header_step) begin
+        header_due <= 1'b0;
+      end
       if (record_valid) begin
         st_subframes <= st_subframes + 16'd1;
         packet_sequence <= st_subframes;
         packet_frame_last <= rec_frame_last;
-        recording <= packet_active;
+        recording <= stream_dump ? stream_taken : buffer_free;
         record_channel <= '0;
         record_word <= '0;
-      end else if (recording) begin
+      end else if (record_step) begin
         if (record_word == 3'(CHANNEL_WORDS - 1)) begin
           record_word <= '0;
           record_channel <= record_channel + 2'd1;
@@ -218,16 +260,17 @@ module result_formatter
       memory_write_header <= 1'b0;
       memory_write_buffer <= 1'b0;
     end else begin
-      memory_write <= (packet_active && packet_dump && hs_valid && in_readout && bin_count[1:0] == 2'd3) ||
-                      recording ||
-                      header_due;
-      memory_write_header <= header_due;
-      memory_write_buffer <= packet_buffer;
+      memory_write <= dump_write || recording || header_due;
+      memory_write_header <= header_step;
+      memory_write_buffer <= dump_write ? stream_buffer : packet_buffer;
     end
   end
 
   always_ff @(posedge clk_h) begin
-    if (recording) begin
+    if (dump_write) begin
+      memory_write_address <= 8'd1 + 8'(bin_count[BIN_BITS-1:2]);
+      memory_write_data <= {dump_rate, dump_collect};
+    end else if (recording) begin
       memory_write_address <= record_base + 8'(record_channel) * 8'(CHANNEL_WORDS) + 8'(record_word);
       memory_write_data <= channel_word;
     end else if (header_due) begin
@@ -242,9 +285,6 @@ module result_formatter
         packet_sequence,
         16'd0
       };
-    end else begin
-      memory_write_address <= 8'd1 + 8'(bin_count[BIN_BITS-1:2]);
-      memory_write_data <= {dump_rate, dump_collect};
     end
   end
 

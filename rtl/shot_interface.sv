@@ -4,7 +4,7 @@ module shot_interface
   input  logic clk_core,
   input  logic clk_q,
   input  logic rst_core,
-  input  logic rst_q,
+  input  logic rst_command,
   input  logic q_phase_ahead,
 
   // shot port
@@ -40,7 +40,7 @@ module shot_interface
 
   // energy command registers
   always_ff @(posedge clk_q) begin
-    if (rst_q) begin
+    if (rst_command) begin
       ecmd_valid <= 1'b0;
       ecmd_level <= '0;
     end else begin

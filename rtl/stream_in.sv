@@ -5,6 +5,7 @@ module stream_in
   input  logic rst_fab,
   input  logic rst_fab_async,
   input  logic rst_core_n,
+  input  logic test_mode,
   input  logic clk_q,
   input  logic rst_q,
 
@@ -29,11 +30,14 @@ module stream_in
     PARSE_DISCARD
   } parse_state_t;
 
+  localparam int HOLD_BITS = 3;
+
+  logic core_reset_n;
   logic core_reset;
   logic core_reset_seen;
-  logic core_side_reset;
-  logic core_side_seen;
-  logic core_settling;
+  logic [HOLD_BITS-1:0] core_hold_count;
+  logic core_hold;
+  logic request_reset;
   logic ready;
   logic accept;
   logic beat_valid;
@@ -56,14 +60,16 @@ module stream_in
   logic write_flush;
   logic [1:0] write_space;
 
-  // core reset seen on clk_fab, so tready falls as soon as rst_core_n does
+  // core reset on clk_fab
+  assign core_reset_n = rst_core_n & ~test_mode;
+
   reset_synchronizer u_core_reset (
     .clk        (clk_fab),
-    .rst_async_n(rst_core_n),
+    .rst_async_n(core_reset_n),
     .rst_sync   (core_reset)
   );
 
-  // sampled again, since the synchronised reset asserts asynchronously
+  // sampled again, so that tready and the port register move only on clk_fab edges
   synchronizer #(
     .WIDTH      (1),
     .RESET_VALUE(1'b1)
@@ -74,32 +80,24 @@ module stream_in
     .sync_out(core_reset_seen)
   );
 
-  // reset of the crossing's far side
-  synchronizer #(
-    .WIDTH      (1),
-    .RESET_VALUE(1'b1)
-  ) u_core_side_sample (
-    .clk     (clk_fab),
-    .rst     (1'b0),
-    .async_in(rst_q),
-    .sync_out(core_side_reset)
-  );
-
-  // a short core reset is over at the pin long before rst_q rises, so tready
-  // stays low until rst_q has been seen high and then low. The clear of the
-  // crossing holds it low from there until the far side runs.
+  // The write side of the crossing stays in reset for 8 clk_fab cycles after
+  // the core reset, which is over at the pin before rst_q rises, so its clear
+  // handshake ends only after the clk_q side has been reset. The count waits
+  // for nothing else, since clk_fab may stop at any time.
   always_ff @(posedge clk_fab) begin
     if (core_reset_seen) begin
-      core_settling <= 1'b1;
-      core_side_seen <= 1'b0;
-    end else if (core_side_reset) begin
-      core_side_seen <= 1'b1;
-    end else if (core_side_seen) begin
-      core_settling <= 1'b0;
+      core_hold <= 1'b1;
+      core_hold_count <= '0;
+    end else if (core_hold_count != '1) begin
+      core_hold_count <= core_hold_count + 1'b1;
+    end else begin
+      core_hold <= 1'b0;
     end
   end
 
-  assign s_axis_tready = ready && !rst_fab && !rst_fab_async && !core_reset && !core_reset_seen && !core_settling;
+  assign request_reset = rst_fab || core_hold;
+
+  assign s_axis_tready = ready && !rst_fab && !rst_fab_async && !core_reset_seen && !core_hold;
   assign accept = s_axis_tvalid && s_axis_tready;
 
   // port register
@@ -226,7 +224,7 @@ module stream_in
     .ADDR_BITS(1)
   ) u_request_fifo (
     .write_clk  (clk_fab),
-    .write_rst  (rst_fab),
+    .write_rst  (request_reset),
     .write_valid(entry_valid),
     .write_ready(write_ready),
     .write_data ({entry_kind, entry_data}),

@@ -66,7 +66,7 @@ from = [
   "u_stream_out.u_response_fifo.write_gray[0]", "u_stream_out.u_response_fifo.write_pointer[1]",
   "u_stream_out.u_response_fifo.read_gray[0]", "u_stream_out.u_response_fifo.read_pointer[1]",
 ]
-gated_by = ["u_clock_reset.rst_h", "u_clock_reset.rst_q", "u_clock_reset.rst_fab"]
+gated_by = ["u_clock_reset.rst_h", "u_clock_reset.rst_q", "u_clock_reset.rst_fab", "u_stream_in.core_hold"]
 reason = "Gray-coded pointers of the asynchronous FIFOs into two-flop synchronisers, cleared by the sequenced reset of their own side; the high bit of a two-bit Gray count equals the binary pointer's, and synthesis keeps that register once"
 
 [[crossing]]
@@ -79,13 +79,8 @@ from = [
   "u_stream_out.u_response_fifo.write_clear", "u_stream_out.u_response_fifo.write_release",
   "u_stream_out.u_response_fifo.read_clear",
 ]
-gated_by = ["u_clock_reset.rst_h", "u_clock_reset.rst_q", "u_clock_reset.rst_fab"]
+gated_by = ["u_clock_reset.rst_h", "u_clock_reset.rst_q", "u_clock_reset.rst_fab", "u_stream_in.core_hold"]
 reason = "FIFO clear handshake: each side holds its clear level until it has seen the other side's pointer at zero, so every change is seen through a two-flop synchroniser, cleared by the sequenced reset of its own side"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_clock_reset.rst_q"]
-reason = "the core side's reset level, which the inbound port samples on clk_fab and holds s_axis_tready low behind"
 
 [[crossing]]
 scheme = "qualified"
@@ -103,4 +98,4 @@ reason = "asynchronous reset pins, asserted at once and released through reset s
 scheme = "reset"
 from = ["rst_core_n", "rst_fab_n"]
 modes = ["shift"]
-reason = "test_mode holds the core reset synchroniser, so in the shift mode the pins reach only the clk_fab side's reset synchronisers"
+reason = "test_mode holds both core reset synchronisers, the core clocks' and the inbound port's on clk_fab, so in the shift mode only rst_fab_n reaches a reset synchroniser"
