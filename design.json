@@ -57,8 +57,8 @@
       "+test=returns",
       "+test=shots",
       "+test=config_atomic +seed=3",
-      "+test=streams",
-      "+test=test_mode",
+      "+test=streams,packet_timing",
+      "+test=reset_edges,test_mode",
       "+test=saturation"
     ]
   },

@@ -37,9 +37,20 @@ module histogram_unit_tb;
   localparam int READY_AFTER_RESET = 200;
   localparam int APPLY_CYCLES = 128;
   localparam int FAB_GRACE = 8;
-  // DUMP and LOW_RATE are sampled 28 to 30 cycles after the close, free within 8 (Interface, Configuration timing)
+  // shots from this many cycles after a close are taken once the readout has left (Interface, Readout)
+  localparam int ACCEPT_AFTER_CLOSE = 1049;
+  // s_axis_tready falls within this many clk_fab edges of a core reset or of test_mode (Interface, Resets)
+  localparam int READY_FALL_EDGES = 3;
+  // ecmd_valid is low from the seventh clk_core edge after rst_core_n falls, and from the second
+  // edge after test_mode rises (Interface, Core reset alone)
+  localparam int ECMD_QUIET_CYCLES = 7;
+  localparam int ECMD_QUIET_TEST_EDGES = 2;
+  localparam real TEST_PERIOD_NS = 10.0;
+  // DUMP and LOW_RATE are sampled 28 to 30 cycles after the close, free for writes that end less than
+  // 20 cycles before (Interface, Configuration timing), and taken as free up to 8 cycles after
   localparam int SAMPLE_FIRST = 28;
   localparam int SAMPLE_LAST = 30;
+  localparam int SAMPLE_FREE_BEFORE = 20;
   localparam int SAMPLE_FREE = 8;
 
   // ports
@@ -111,14 +122,23 @@ module histogram_unit_tb;
   int readout_free;
 
   // clocks
+  // a test may switch both to the test clock, and may stop clk_fab low
+  real core_half_ns;
+  real fab_half_ns = FAB_PERIOD_NS / 2.0;
+  bit fab_stopped = 0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.8889;
-    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+    core_half_ns = core_period_ns / 2.0;
+    forever #(core_half_ns) clk_core = ~clk_core;
   end
 
   initial begin
     #0.3;
-    forever #(FAB_PERIOD_NS / 2.0) clk_fab = ~clk_fab;
+    forever begin
+      #(fab_half_ns);
+      if (clk_fab || !fab_stopped) clk_fab = ~clk_fab;
+    end
   end
 
   // random numbers, independent of the simulator's own
@@ -148,10 +168,11 @@ module histogram_unit_tb;
   // errors
   int errors = 0;
   int notes = 0;
+  int errors_shown = 100;
 
   function automatic void fail(input string text);
     errors++;
-    if (errors <= 100) $display("ERROR t=%0t core_cycle=%0d: %s", $time, cycle, text);
+    if (errors <= errors_shown) $display("ERROR t=%0t core_cycle=%0d: %s", $time, cycle, text);
   endfunction
 
   function automatic void bench_fault(input string text);
@@ -196,6 +217,7 @@ module histogram_unit_tb;
   bit core_in_reset = 1;
   longint reset_assert_cycle = 0;
   longint pin_release_cycle = -1000000;
+  longint core_hold_cycle = 0;
   longint release_cycle = -1000000;
   int epoch = 0;
 
@@ -391,11 +413,17 @@ module histogram_unit_tb;
     frame_open = 1;
   endfunction
 
+  // shots from the first cycle that can take one after a readout, not from 976 ns
+  bit early_shots = 0;
+  // the first of two shots on consecutive cycles, of which the unit takes the first it can: the window
+  // is planned in the cycles that both possible windows share
+  bit shot_pair_first = 0;
+
   function automatic bit shot_acceptable(input longint when);
     if (core_in_reset || test_mode) return 0;
     if (when - release_cycle < READY_AFTER_RESET) return 0;
     if (win_active && when <= win_end) return 0;
-    if (when - close_cycle < readout_free) return 0;
+    if (when - close_cycle < (early_shots ? ACCEPT_AFTER_CLOSE : readout_free)) return 0;
     return 1;
   endfunction
 
@@ -427,7 +455,7 @@ module histogram_unit_tb;
       refuse_shot();
       return;
     end
-    if (after_close < readout_free) begin
+    if (after_close < readout_free && !(early_shots && after_close >= ACCEPT_AFTER_CLOSE) && !shot_pair_first) begin
       bench_fault("shot while the readout may still run");
       return;
     end
@@ -435,8 +463,8 @@ module histogram_unit_tb;
     accepted_shots++;
     shots_in_sub++;
     win_active = 1;
-    win_start = cycle + 1;
-    win_end = cycle + act_window;
+    win_start = cycle + 1 + int'(shot_pair_first);
+    win_end = cycle + act_window + int'(shot_pair_first);
     for (int ch = 0; ch < CHANNELS; ch++) begin
       int level;
       level = int'(levels[3*ch +: 3]);
@@ -516,7 +544,7 @@ module histogram_unit_tb;
       real after;
       if (sampled_writes[i].epoch != record.epoch) continue;
       after = (sampled_writes[i].end_ns - record.close_ns) / core_period_ns;
-      if (after < real'(SAMPLE_FIRST - SAMPLE_FREE)) begin
+      if (after < real'(SAMPLE_FIRST - SAMPLE_FREE_BEFORE)) begin
         dump = sampled_writes[i].dump;
         low_rate = sampled_writes[i].low_rate;
       end else if (after <= real'(SAMPLE_LAST + SAMPLE_FREE)) begin
@@ -533,7 +561,7 @@ module histogram_unit_tb;
     real after;
     if (last_record == null) return -1;
     after = (end_ns - last_record.close_ns) / core_period_ns;
-    if (after < real'(SAMPLE_FIRST - SAMPLE_FREE)) return -1;
+    if (after < real'(SAMPLE_FIRST - SAMPLE_FREE_BEFORE)) return -1;
     if (after <= real'(SAMPLE_LAST + SAMPLE_FREE)) return 0;
     return 1;
   endfunction
@@ -618,6 +646,7 @@ module histogram_unit_tb;
   always @(posedge clk_core) begin
     cycle++;
     if (!rst_core_n) pin_release_cycle = cycle;
+    if (!rst_core_n || test_mode) core_hold_cycle = cycle;
     if (!rst_core_n || test_mode) begin
       if (!core_in_reset) model_reset();
       core_in_reset = 1;
@@ -639,6 +668,73 @@ module histogram_unit_tb;
     if (!core_in_reset && (cycle - release_cycle - CLK_Q_START) % 4 == 0) begin
       q_period_ns = $realtime - q_rise_ns;
       q_rise_ns = $realtime;
+    end
+  end
+
+  // energy command against resets (Interface, Release sequence)
+  // ecmd_valid is low from ECMD_QUIET_CYCLES after rst_core_n falls or test_mode rises until the release sequence
+  // is over, and a pulse in functional mode lasts one clk_q cycle
+  localparam int ECMD_QUIET_AFTER_RELEASE = 200;
+  real ecmd_quiet_from_ns = -1.0;
+  string ecmd_quiet_cause = "";
+  real ecmd_cause_ns = 0.0;
+  int test_rise_edges = -1;
+  real ecmd_rise_ns = -1.0;
+  bit ecmd_pulse_test = 0;
+  longint ecmd_rise_cycle = -1;
+  string reset_context = "";
+
+  function automatic void ecmd_quiet_start(input real from_ns, input string cause, input real cause_ns);
+    if (release_cycle < 0) return;
+    if (ecmd_quiet_from_ns < 0.0 || from_ns < ecmd_quiet_from_ns) begin
+      ecmd_quiet_from_ns = from_ns;
+      ecmd_quiet_cause = cause;
+      ecmd_cause_ns = cause_ns;
+    end
+  endfunction
+
+  function automatic void ecmd_quiet_check();
+    if (ecmd_quiet_from_ns < 0.0 || $realtime < ecmd_quiet_from_ns || ecmd_valid !== 1'b1) return;
+    fail($sformatf("ecmd_valid high %0.2f ns after %s, past the edge from which it is low through the release sequence%s",
+                   $realtime - ecmd_cause_ns, ecmd_quiet_cause, reset_context));
+    ecmd_quiet_from_ns = -1.0;
+  endfunction
+
+  always @(negedge rst_core_n) ecmd_quiet_start($realtime + real'(ECMD_QUIET_CYCLES) * core_period_ns, "rst_core_n fell", $realtime);
+
+  real test_rise_ns = 0.0;
+
+  always @(posedge test_mode) begin
+    test_rise_edges = 0;
+    test_rise_ns = $realtime;
+    if (ecmd_rise_ns >= 0.0) ecmd_pulse_test = 1;
+  end
+
+  always @(posedge clk_core) begin
+    ecmd_quiet_check();
+    if (test_rise_edges >= 0) begin
+      test_rise_edges++;
+      if (test_rise_edges == ECMD_QUIET_TEST_EDGES) begin
+        ecmd_quiet_start($realtime + 0.001, "test_mode rose", test_rise_ns);
+        test_rise_edges = -1;
+      end
+    end
+    if (rst_core_n && !test_mode && !core_in_reset && cycle - release_cycle > ECMD_QUIET_AFTER_RELEASE) ecmd_quiet_from_ns = -1.0;
+  end
+
+  always @(ecmd_valid) begin
+    ecmd_quiet_check();
+    if (ecmd_valid === 1'b1) begin
+      ecmd_rise_cycle = cycle;
+      if (release_cycle >= 0) begin
+        ecmd_rise_ns = $realtime;
+        ecmd_pulse_test = test_mode;
+      end
+    end else if (ecmd_rise_ns >= 0.0) begin
+      if (!ecmd_pulse_test && !test_mode && $realtime - ecmd_rise_ns > 4.0 * core_period_ns + 0.01)
+        fail($sformatf("ecmd_valid high for %0.2f clk_core cycles, longer than one clk_q cycle%s",
+                       ($realtime - ecmd_rise_ns) / core_period_ns, reset_context));
+      ecmd_rise_ns = -1.0;
     end
   end
 
@@ -708,6 +804,33 @@ module histogram_unit_tb;
 
   longint fab_cycle = 0;
   int ready_in_reset = 0;
+  // clk_fab edges since rst_core_n fell or test_mode rose, and when that was; power-up counts as a fall
+  int cut_edges = 0;
+  real cut_ns = 0.0;
+
+  always @(negedge rst_core_n or posedge test_mode) begin
+    cut_edges = 0;
+    cut_ns = $realtime;
+  end
+
+  // s_axis_tready moves only on a clk_fab edge, where the sender samples it too (Interface, Both streams follow
+  // AXI4-Stream); a stream reset alone takes it down at once
+  real fab_edge_ns = -1.0;
+  real fab_fall_ns = -1.0;
+  int ready_off_edge = 0;
+
+  always @(posedge clk_fab) fab_edge_ns = $realtime;
+  always @(negedge rst_fab_n) fab_fall_ns = $realtime;
+
+  always @(s_axis_tready) begin
+    if ($realtime > 0.0 && $realtime != fab_edge_ns && rst_fab_n && $realtime != fab_fall_ns) begin
+      ready_off_edge++;
+      if (ready_off_edge <= 100)
+        fail($sformatf("s_axis_tready went to %b %0.3f ns after the last clk_fab edge, not on an edge (rst_core_n %b, test_mode %b)%s",
+                       s_axis_tready, $realtime - fab_edge_ns, rst_core_n, test_mode, reset_context));
+    end
+  end
+
   int valid_in_reset = 0;
   int inbound_handshakes = 0;
   int epoch_history[64];
@@ -728,10 +851,12 @@ module histogram_unit_tb;
   int tready_mode = 0;
   int tready_percent = 75;
 
+  // a read that a core reset or test_mode may cut, or whose response it may lose, is optional
   typedef struct {
     int tag;
     int count;
     int address[16];
+    bit optional;
   } read_request_t;
 
   read_request_t pending_reads[$];
@@ -769,12 +894,18 @@ module histogram_unit_tb;
     end
     epoch_history[fab_cycle % 64] = epoch;
 
-    // the core side runs only after edge 52 of the release sequence
-    if (rst_core_n && s_axis_tready === 1'b1 && cycle - pin_release_cycle <= CLK_Q_RUNNING)
-      fail($sformatf("s_axis_tready high %0d clk_core edges after rst_core_n rose, before the core side runs", cycle - pin_release_cycle));
-    if ((!rst_core_n || !rst_fab_n) && s_axis_tready === 1'b1) ready_in_reset++;
-    else if (rst_core_n && rst_fab_n && ready_in_reset > 0) begin
-      fail($sformatf("s_axis_tready high at %0d clk_fab edges while a reset was active", ready_in_reset));
+    // a core reset or test_mode takes s_axis_tready down within READY_FALL_EDGES clk_fab edges, a stream reset at
+    // once, and the core side runs only after edge 52 of the release sequence
+    cut_edges++;
+    if (s_axis_tready === 1'b1 && cut_edges > READY_FALL_EDGES) begin
+      if (!rst_fab_n || !rst_core_n || test_mode) ready_in_reset++;
+      else if (cycle - core_hold_cycle <= CLK_Q_RUNNING)
+        fail($sformatf("s_axis_tready high %0d clk_core edges after %s, before the core side runs", cycle - core_hold_cycle,
+                       cycle - pin_release_cycle <= CLK_Q_RUNNING ? "rst_core_n rose" : "test_mode fell"));
+    end
+    if (rst_core_n && rst_fab_n && !test_mode && ready_in_reset > 0) begin
+      fail($sformatf("s_axis_tready high at %0d clk_fab edges while a reset or test_mode was active, later than %0d edges after a core reset or test_mode began",
+                     ready_in_reset, READY_FALL_EDGES));
       ready_in_reset = 0;
     end
     if (rst_fab_n && valid_in_reset > 0) begin
@@ -930,6 +1061,7 @@ module histogram_unit_tb;
       return;
     end
     request = pending_reads.pop_front();
+    while (tag != request.tag && request.optional && pending_reads.size() > 0) request = pending_reads.pop_front();
     if (tag != request.tag) begin
       fail($sformatf("response tag %0d, expected %0d", tag, request.tag));
       while (pending_reads.size() > 0 && request.tag != tag) request = pending_reads.pop_front();
@@ -1396,9 +1528,9 @@ module histogram_unit_tb;
   always @(posedge rst_fab_n) fab_rise_ns = $realtime;
 
   // s_axis_tready rise after a core reset alone
-  // The inbound crossing's clear handshake holds s_axis_tready low for about 65 ns (Interface, Resets). From edge 1
+  // The inbound crossing's clear handshake holds s_axis_tready low for at least 63 ns (Interface, Resets). From edge 1
   // of the release only the clk_fab phase moves the rise, by under one clk_fab period, so an earlier rise skipped a step.
-  localparam real READY_CORE_EARLIEST_NS = 63.5;
+  localparam real READY_CORE_EARLIEST_NS = 63.0;
   real core_fall_ns = -1000.0;
   real edge_one_ns = -1000.0;
   bit core_ready_pending = 0;
@@ -1415,7 +1547,7 @@ module histogram_unit_tb;
   always @(posedge clk_fab) begin
     if (!rst_fab_n || !rst_core_n || test_mode) begin
       core_ready_pending = 0;
-    end else if (core_ready_pending && s_axis_tready === 1'b1) begin
+    end else if (core_ready_pending && cut_edges > READY_FALL_EDGES && s_axis_tready === 1'b1) begin
       core_ready_pending = 0;
       $display("NOTE s_axis_tready rose %0.2f ns after rst_core_n rose, %0.2f ns after edge 1 of the release",
                $realtime - core_rise_ns, $realtime - edge_one_ns);
@@ -1440,11 +1572,17 @@ module histogram_unit_tb;
                      taken_ns - core_rise_ns, taken_ns - fab_rise_ns, READY_AFTER_CORE_NS, READY_AFTER_FAB_NS));
   endfunction
 
+  // set when a word of the last packet was taken after a core reset or test_mode began, before s_axis_tready fell
+  bit last_send_cut = 0;
+  bit reads_optional = 0;
+  real send_first_ns = 0.0;
+
   task automatic axis_send(input logic [63:0] words[$], input int last_at, input bit gaps,
                            output bit aborted, output int first_epoch, output int last_epoch);
     int waited;
     real offered_ns;
     aborted = 0;
+    last_send_cut = 0;
     first_epoch = epoch;
     last_epoch = epoch;
     for (int i = 0; i < words.size(); i++) begin
@@ -1477,11 +1615,15 @@ module histogram_unit_tb;
       if (aborted) break;
       send_end_ns = $realtime;
       send_end_cycle = cycle;
+      if ($realtime > cut_ns && $realtime <= cut_ns + real'(READY_FALL_EDGES + 1) * 2.0 * fab_half_ns) last_send_cut = 1;
       if (i == words.size() - 1) packets_taken++;
       if (i == 0) ready_after_reset(offered_ns, $realtime);
       if (cycle - release_cycle < 300 && !core_in_reset)
         $display("NOTE inbound word %0d taken %0d clk_core cycles after rst_core_n rose", i, cycle - release_cycle);
-      if (i == 0) first_epoch = epoch;
+      if (i == 0) begin
+        first_epoch = epoch;
+        send_first_ns = $realtime;
+      end
       last_epoch = epoch;
     end
     @(negedge clk_fab);
@@ -1524,9 +1666,13 @@ module histogram_unit_tb;
       if (!rst_core_n) bad_pool++;
       return;
     end
+    if (last_send_cut) begin
+      bad_pool++;
+      return;
+    end
     if (first_epoch != last_epoch) begin
-      // the internal reset follows within 4 cycles, and test mode leaves s_axis_tready up, so a last
-      // word taken just after the start may still count as taken before it
+      // the internal reset follows within 4 cycles, so a last word taken just after the start may still
+      // count as taken before it
       if (send_end_cycle - reset_assert_cycle <= 8) bad_pool++;
       else expected_bad++;
       return;
@@ -1567,6 +1713,7 @@ module histogram_unit_tb;
     int last_epoch;
     tag = next_tag++;
     request.tag = tag;
+    request.optional = reads_optional;
     request.count = addresses.size();
     foreach (addresses[i]) request.address[i] = addresses[i];
     words.push_back(header_word(TYPE_READ, addresses.size(), tag));
@@ -1579,6 +1726,13 @@ module histogram_unit_tb;
     pending_reads.push_back(request);
     axis_send(words, words.size() - 1, 1, aborted, first_epoch, last_epoch);
     if (aborted) void'(pending_reads.pop_back());
+    else if (last_send_cut || first_epoch != last_epoch)
+      foreach (pending_reads[i]) if (pending_reads[i].tag == tag) pending_reads[i].optional = 1;
+  endtask
+
+  // reads whose response a reset may lose leave the queue once their time is over
+  task automatic forget_optional_reads();
+    for (int i = pending_reads.size() - 1; i >= 0; i--) if (pending_reads[i].optional) pending_reads.delete(i);
   endtask
 
   task automatic wait_response(input int tag, output int values[$], input int limit = 40000);
@@ -1737,6 +1891,7 @@ module histogram_unit_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("errors_shown=%d", errors_shown)) errors_shown = 100;
     rng_state = 64'h9e3779b97f4a7c15 ^ (longint'(seed) * 64'h2545f4914f6cdd1d);
     void'(rnd());
     #0;
@@ -1744,7 +1899,7 @@ module histogram_unit_tb;
     core_reset_min_ns = core_period_ns;
     fab_reset_min_ns = FAB_PERIOD_NS;
     $display("test %s seed %0d, clk_core period %0.4f ns, %0d levels", test_name, seed, core_period_ns, LEVELS);
-    run_test(test_name);
+    run_tests(test_name);
     $display("checked %0d result packets (%0d with a dump), %0d responses, %0d shots accepted, %0d refused",
              packets_checked, dumps_checked, response_packets, accepted_shots, refused_shots);
     if (errors == 0) $display("BENCH PASS");

@@ -380,7 +380,7 @@
 
   // kind: 0 stream reset, 1 core reset, 2 test mode
   task automatic inbound_sweep(input int kind);
-    // test mode says nothing of s_axis_tready, so a packet starts before it
+    // under test mode a packet has begun before it rises
     for (int position = (kind == 2) ? 1 : 0; position <= 4; position++) begin
       int start;
       start = inbound_handshakes;
@@ -716,7 +716,7 @@
     refused_before = refused_shots;
     fork
       begin
-        wait_cycle(win_end - 14);
+        wait_cycle(win_end - 18);
         write_registers({REG_DUMP, REG_LOW_RATE}, {1 | (3 << 1), 0}, 0);
       end
       begin
@@ -1155,6 +1155,615 @@
       bench_fault("saturation scenario did not reach 65535");
   endtask
 
+  // result buffers and the set of a frame that starts right after a readout
+
+  longint step_keys[$];
+  string step_names[$];
+
+  function automatic void note_step(input string name);
+    step_keys.push_back(record_key(epoch, next_index - 1));
+    step_names.push_back(name);
+  endfunction
+
+  // every noted sub-frame has its result packet; a missing one is reported with its step and then set aside
+  task automatic check_steps(input string what);
+    int values[$];
+    foreach (step_keys[i]) begin
+      subframe_record record;
+      if (!records.exists(step_keys[i])) continue;
+      record = records[step_keys[i]];
+      if (!record.checked && !record.lost) begin
+        fail($sformatf("%s: result packet of sub-frame %0d dropped or missing (%s)", what, record.index, step_names[i]));
+        record.lost = 1;
+      end
+    end
+    step_keys.delete();
+    step_names.delete();
+    read_registers({REG_DROPPED_PACKETS}, values);
+    if (values.size() == 1 && values[0] != expected_dropped) begin
+      fail($sformatf("%s: DROPPED_PACKETS reads %0d, expected %0d", what, values[0], expected_dropped));
+      expected_dropped = values[0];
+    end
+  endtask
+
+  task automatic shot_at(input longint when, input logic [11:0] levels);
+    wait_cycle(when - 1);
+    if (cycle + 2 != when) bench_fault($sformatf("shot planned for cycle %0d is late", when));
+    shot(levels);
+  endtask
+
+  // shots on the cycles close + 1048 and 1049, so that the first cycle the unit accepts takes one and the
+  // other is refused as a shot in the window
+  task automatic first_shot_pair(input logic [11:0] levels);
+    int accepted_before;
+    accepted_before = accepted_shots;
+    wait_cycle(close_cycle + ACCEPT_AFTER_CLOSE - 1);
+    if (cycle + 1 != close_cycle + ACCEPT_AFTER_CLOSE - 1) bench_fault("shot pair after the readout is late");
+    shot_start = 1;
+    shot_level = levels;
+    shot_pair_first = 1;
+    @(negedge clk_core);
+    shot_pair_first = 0;
+    @(negedge clk_core);
+    shot_start = 0;
+    shot_level = 12'(rnd());
+    if (accepted_shots != accepted_before + 1) bench_fault("shot pair after the readout not classified as one accepted shot");
+  endtask
+
+  // three sub-frames with m_axis_tready low, which goes high a given time after the third close: the first
+  // packet leaves long before the third one is written (Specification, Result packets)
+  task automatic stalled_third_packet(input int release_after);
+    tready_mode = 2;
+    for (int sub = 0; sub < 3; sub++) begin
+      simple_subframe(all_levels(0));
+      note_step($sformatf("m_axis_tready low from before the first shot until %0d cycles after the third close, sub-frame %0d of 3",
+                          release_after, sub + 1));
+    end
+    wait_cycle(close_cycle + release_after);
+    tready_mode = 0;
+    drain(4000);
+  endtask
+
+  // WINDOW 1: a sub-frame, then the next one's first shot a given number of cycles after its close and the
+  // others every second cycle, so that the second packet's first bin comes while the first is written
+  task automatic close_after_short_gap(input int gap, input int parity);
+    longint first;
+    longint next;
+    longint spacer_close;
+    int accepted_before;
+    first = close_cycle + readout_free;
+    if (first < cycle + 2) first = cycle + 2;
+    while ((first + 15 - release_cycle) % 2 != parity) first++;
+    for (int s = 0; s < 8; s++) shot_at(first + 2 * s, all_levels(0));
+    wait_window_closed();
+    spacer_close = close_cycle;
+    accepted_before = accepted_shots;
+    if (gap < ACCEPT_AFTER_CLOSE) begin
+      first_shot_pair(all_levels(0));
+      next = spacer_close + gap + 3;
+    end else begin
+      shot_at(spacer_close + gap, all_levels(0));
+      next = spacer_close + gap + 2;
+    end
+    for (int s = 1; s < 8; s++) begin
+      shot_at(next, all_levels(0));
+      next += 2;
+    end
+    if (accepted_shots != accepted_before + 8) bench_fault("sub-frame after a short gap not classified as eight accepted shots");
+    wait_window_closed();
+    note_step($sformatf("WINDOW 1, first shot %s cycles after the previous close on clk_h phase %0d, close %0d cycles after it",
+                        gap < ACCEPT_AFTER_CLOSE ? $sformatf("%0d or %0d", gap, gap + 1) : $sformatf("%0d", gap), parity,
+                        close_cycle - spacer_close));
+  endtask
+
+  // WINDOW, FRAME_LEN and PIXEL_MASK0 written during a frame, and the next frame's first shot in the first
+  // cycle that accepts one after the frame's last readout (Interface, Configuration timing)
+  task automatic frame_after_readout();
+    int windows[2] = '{24, 40};
+    int lengths[2] = '{1, 2};
+    int masks[2] = '{'h3c, 'hc3};
+    int ends[4] = '{-1, 100, 450, 880};
+    int spacing;
+    longint frame_first;
+    string labels[$];
+    longint keys[$];
+    spacing = windows[1] + 2;
+    write_registers({REG_WINDOW, REG_FRAME_LEN, REG_PIXEL_MASK0, REG_DEAD_BINS, REG_DUMP}, {windows[0], lengths[0], masks[0], 4, 0}, 0);
+    core_cycles(APPLY_CYCLES + 1);
+    random_plans(16);
+    for (int frame = 0; frame <= 8; frame++) begin
+      int set;
+      int position;
+      int parity;
+      string written;
+      set = frame % 2;
+      position = frame % 4;
+      parity = (frame / 4) % 2;
+      written = "";
+      for (int sub = 0; sub < lengths[set]; sub++) begin
+        longint next;
+        for (int s = 0; s < 8; s++) begin
+          fill_plans(s);
+          if (frame > 0 && sub == 0 && s == 0) begin
+            first_shot_pair(all_levels(0));
+            frame_first = win_start - 2;
+            next = frame_first + spacing;
+            if (next < close_cycle + readout_free) next = close_cycle + readout_free;
+          end else begin
+            if (s == 0) begin
+              wait_shot_ready();
+              next = cycle + 2;
+            end
+            if (s == 7 && sub == lengths[set] - 1)
+              while ((next + act_window - release_cycle) % 2 != parity) next++;
+            shot_at(next, all_levels(s % 2));
+            if (sub == 0 && s == 0) frame_first = next;
+            next = win_start - 1 + spacing;
+          end
+
+          // a write that ends in the windows of the frame's first sub-frame
+          if (frame < 8 && position == 0 && sub == 0 && s == 2) begin
+            side_busy = 1;
+            fork
+              begin
+                write_registers({REG_FRAME_LEN, REG_WINDOW, REG_PIXEL_MASK0}, {lengths[1 - set], windows[1 - set], masks[1 - set]}, 0);
+                side_busy = 0;
+              end
+            join_none
+          end
+        end
+        wait_window_closed();
+        while (side_busy) @(negedge clk_core);
+        if (frame < 8 && position == 0 && sub == 0)
+          written = $sformatf("in the windows of the frame before, %0d cycles after its first shot", send_end_cycle - frame_first);
+      end
+      labels.push_back(written);
+
+      // a write that ends during the frame's last readout
+      if (frame < 8 && position > 0) begin
+        wait_cycle(close_cycle + ends[position] - 16);
+        write_registers({REG_FRAME_LEN, REG_WINDOW, REG_PIXEL_MASK0}, {lengths[1 - set], windows[1 - set], masks[1 - set]}, 0);
+        labels[frame] = $sformatf("in the last readout of the frame before, %0d cycles after its close on clk_h phase %0d",
+                                  send_end_cycle - close_cycle, parity);
+      end
+      keys.push_back(record_key(epoch, next_index - 1));
+    end
+    drain(4000);
+    for (int frame = 1; frame <= 8; frame++) begin
+      int set;
+      set = frame % 2;
+      for (int sub = 0; sub < lengths[set]; sub++) begin
+        longint key;
+        key = keys[frame] - (lengths[set] - 1 - sub);
+        if (!records.exists(key) || !records[key].checked)
+          fail($sformatf("frame %0d sub-frame %0d: no result packet", frame, sub));
+        else if (records[key].choice != 0)
+          fail($sformatf("frame %0d sub-frame %0d with its first shot in the first cycle that accepts one after the readout: counts do not fit WINDOW %0d and PIXEL_MASK0 %h written %s",
+                         frame, sub, windows[set], masks[set], labels[frame - 1]));
+        else
+          $display("NOTE frame %0d sub-frame %0d ran on WINDOW %0d, FRAME_LEN %0d, PIXEL_MASK0 %h written %s", frame, sub,
+                   windows[set], lengths[set], masks[set], labels[frame - 1]);
+      end
+    end
+  endtask
+
+  task automatic test_packet_timing();
+    tready_mode = 0;
+    power_up();
+    configure(8, 1, 4, 0);
+    random_plans(6);
+
+    $display("third result packet after a stall of the outbound stream");
+    for (int release_after = 0; release_after <= 600; release_after += 300) begin
+      stalled_third_packet(release_after);
+      check_steps("third packet after a stall");
+    end
+
+    $display("second result packet while the first is written");
+    configure(1, 1, 4, 0);
+    no_plans();
+    early_shots = 1;
+    for (int parity = 0; parity < 2; parity++)
+      for (int gap = ACCEPT_AFTER_CLOSE - 1; gap <= ACCEPT_AFTER_CLOSE + 9; gap++) close_after_short_gap(gap, parity);
+    early_shots = 0;
+    drain(4000);
+    check_steps("second packet close behind the first");
+
+    $display("frame starting in the first cycle after a readout");
+    frame_after_readout();
+    check_all_registers("after the frames that start right after a readout");
+  endtask
+
+  // resets against a stopped clk_fab, against the clk_fab edge, test_mode, and the energy command
+
+  // the first clk_fab edges after a core reset may still take words for the cut packet, so the rise counts after them
+  task automatic ready_rise(input real from_ns, input real limit_ns, output real after_ns);
+    after_ns = -1.0;
+    while (s_axis_tready !== 1'b1 || cut_edges <= READY_FALL_EDGES) begin
+      if ($realtime - from_ns > limit_ns) return;
+      @(posedge clk_fab);
+      #0.01;
+    end
+    after_ns = (fab_edge_ns > from_ns) ? fab_edge_ns - from_ns : 0.0;
+  endtask
+
+  task automatic inbound_alive(input string what);
+    int values[$];
+    int tag;
+    send_read({REG_ID, REG_WINDOW}, tag);
+    wait_response(tag, values, 4000);
+    if (values.size() == 2 && (values[0] != ID_VALUE || values[1] != reg_value[REG_WINDOW]))
+      fail($sformatf("%s: ID and WINDOW read %h and %0d", what, values[0], values[1]));
+  endtask
+
+  // a core reset with clk_fab running brings the inbound side back, so that later steps stand alone
+  task automatic inbound_recover();
+    core_reset_pulse(core_reset_min_ns);
+    core_cycles(READY_AFTER_RESET + 20);
+    if (s_axis_tready !== 1'b1) fail("s_axis_tready still low after a core reset with clk_fab running");
+  endtask
+
+  task automatic check_ready(input real after, input real limit, input string what, input string from);
+    if (after < 0.0) begin
+      fail($sformatf("%s: s_axis_tready still low 1000 ns after %s, limit %0.0f ns", what, from, limit));
+      inbound_recover();
+    end else begin
+      $display("NOTE %s: s_axis_tready rose %0.2f ns after %s", what, after, from);
+      if (after > limit) fail($sformatf("%s: s_axis_tready rose %0.2f ns after %s, limit %0.0f ns", what, after, from, limit));
+      inbound_alive(what);
+    end
+  endtask
+
+  task automatic stream_reset_ready(input int periods, input string what);
+    real after;
+    @(posedge clk_fab);
+    #0.3;
+    rst_fab_n = 0;
+    repeat (periods) @(posedge clk_fab);
+    #0.3;
+    rst_fab_n = 1;
+    ready_rise($realtime, 1000.0, after);
+    check_ready(after, READY_AFTER_FAB_NS, $sformatf("%s, then a stream reset of %0d clk_fab periods", what, periods), "rst_fab_n rose");
+  endtask
+
+  // from power-up with clk_fab stopped and rst_fab_n high
+  task automatic stopped_fab_power_up();
+    fab_stopped = 1;
+    rst_fab_n = 1;
+    rst_core_n = 0;
+    core_cycles(20);
+    rst_core_n = 1;
+    core_cycles(3000);
+    fab_stopped = 0;
+    fab_cycles(2);
+    stream_reset_ready(4, "power-up with clk_fab stopped through a core reset of 20 cycles");
+  endtask
+
+  // stream_periods 0: no stream reset once clk_fab runs again
+  task automatic core_reset_fab_stopped(input int periods, input int stream_periods);
+    real restart_ns;
+    real after;
+    string what;
+    what = $sformatf("clk_fab stopped over a core reset of %0d clk_core periods", periods);
+    @(negedge clk_fab);
+    fab_stopped = 1;
+    #20.0;
+    core_reset_pulse(real'(periods) * core_period_ns);
+    #300.0;
+    fab_stopped = 0;
+    @(posedge clk_fab);
+    restart_ns = $realtime;
+    if (stream_periods > 0) begin
+      stream_reset_ready(stream_periods, what);
+    end else begin
+      ready_rise(restart_ns, 1000.0, after);
+      check_ready(after, READY_AFTER_CORE_NS, what, "clk_fab ran again");
+    end
+  endtask
+
+  task automatic fab_stops_before_core_release(input real ahead_ns, input int stream_periods);
+    real restart_ns;
+    real after;
+    string what;
+    what = $sformatf("clk_fab stopped %0.0f ns before the release of a 40 ns core reset, for 2 us", ahead_ns);
+    rst_core_n = 0;
+    #(40.0 - ahead_ns);
+    fab_stopped = 1;
+    #(ahead_ns);
+    rst_core_n = 1;
+    #(2000.0 - ahead_ns);
+    fab_stopped = 0;
+    @(posedge clk_fab);
+    restart_ns = $realtime;
+    if (stream_periods > 0) begin
+      stream_reset_ready(stream_periods, what);
+    end else begin
+      ready_rise(restart_ns, 1000.0, after);
+      check_ready(after, READY_AFTER_CORE_NS, what, "clk_fab ran again");
+    end
+  endtask
+
+  // a sender whose register takes s_axis_tready SENDER_SETUP_NS ahead of the clk_fab edge, as a real one does
+  localparam real SENDER_SETUP_NS = 0.2;
+  int sender_word = -1;
+
+  task automatic setup_send(input logic [63:0] words[$], output bit stuck);
+    stuck = 0;
+    for (int i = 0; i < words.size() && !stuck; i++) begin
+      int waited;
+      waited = 0;
+      @(negedge clk_fab);
+      s_axis_tvalid = 1;
+      s_axis_tdata = words[i];
+      s_axis_tlast = (i == words.size() - 1);
+      sender_word = i;
+      while (1) begin
+        bit sampled;
+        #(fab_half_ns - SENDER_SETUP_NS);
+        sampled = (s_axis_tready === 1'b1);
+        @(posedge clk_fab);
+        if (sampled) break;
+        waited++;
+        if (waited > 4000) begin
+          stuck = 1;
+          break;
+        end
+        @(negedge clk_fab);
+      end
+    end
+    @(negedge clk_fab);
+    s_axis_tvalid = 0;
+    s_axis_tlast = 0;
+    sender_word = -1;
+  endtask
+
+  // rst_core_n falls ahead_ns before the clk_fab edge that takes a word of a write packet (after it if negative);
+  // the read that follows the reset is answered
+  task automatic core_reset_at_fab_edge(input int word, input real ahead_ns);
+    logic [63:0] cut[$];
+    int values[$];
+    int tag;
+    bit stuck;
+    read_request_t request;
+    string what;
+    what = $sformatf("rst_core_n fell %0.2f ns %s the clk_fab edge of word %0d of a write packet", ahead_ns < 0.0 ? -ahead_ns : ahead_ns,
+                     ahead_ns < 0.0 ? "after" : "before", word);
+    reset_context = {" (", what, ")"};
+
+    // the write holds reset values, so applied or not it leaves the registers alike
+    cut = {header_word(TYPE_WRITE, 3, next_tag++), write_word(REG_LOW_RATE, 'h100), write_word(REG_WINDOW, 1152),
+           write_word(REG_DEAD_BINS, 4)};
+    fork
+      setup_send(cut, stuck);
+      begin
+        wait (sender_word == word);
+        while (s_axis_tready !== 1'b1 && sender_word == word) @(negedge clk_fab);
+        if (sender_word == word) begin
+          #(fab_half_ns - ahead_ns);
+          core_reset_pulse(core_reset_min_ns);
+        end else begin
+          bench_fault("word taken before a clk_fab edge with s_axis_tready high could be picked");
+        end
+      end
+    join
+    if (stuck) fail($sformatf("%s: the rest of the packet was not taken after the reset", what));
+    core_cycles(READY_AFTER_RESET + 20);
+
+    tag = next_tag++;
+    request.tag = tag;
+    request.count = 2;
+    request.address[0] = REG_ID;
+    request.address[1] = REG_BAD_PACKETS;
+    request.optional = 0;
+    pending_reads.push_back(request);
+    setup_send({header_word(TYPE_READ, 2, tag), write_word(REG_ID, 0), write_word(REG_BAD_PACKETS, 0)}, stuck);
+    wait_response(tag, values, 3000);
+    if (values.size() != 2) begin
+      fail($sformatf("%s: the read packet after the reset was lost", what));
+    end else begin
+      if (values[0] != ID_VALUE) fail($sformatf("%s: ID reads %h after the reset", what, values[0]));
+      if (values[1] > 1) fail($sformatf("%s: BAD_PACKETS reads %0d after one cut packet", what, values[1]));
+      expected_bad = values[1];
+      bad_pool = 0;
+    end
+    reset_context = "";
+  endtask
+
+  // both clocks become the test clock with test_mode, which rises just after a rising or a falling clk_core
+  // edge, so that the first test clock edge comes about 5 ns or 0.4 ns later
+  task automatic enter_test_mode(input bit on_fall);
+    if (on_fall) @(negedge clk_core);
+    else @(posedge clk_core);
+    #0.01;
+    test_mode = 1;
+    core_half_ns = TEST_PERIOD_NS / 2.0;
+    fab_half_ns = TEST_PERIOD_NS / 2.0;
+  endtask
+
+  task automatic leave_test_mode();
+    core_half_ns = core_period_ns / 2.0;
+    fab_half_ns = FAB_PERIOD_NS / 2.0;
+    core_cycles(4);
+    test_mode = 0;
+  endtask
+
+  bit traffic_on = 0;
+  bit traffic_busy = 0;
+  int traffic_tags[$];
+  real traffic_first_ns[$];
+  real traffic_last_ns[$];
+
+  task automatic inbound_traffic();
+    traffic_busy = 1;
+    while (traffic_on) begin
+      int tag;
+      send_read({REG_ID}, tag);
+      traffic_tags.push_back(tag);
+      traffic_first_ns.push_back(send_first_ns);
+      traffic_last_ns.push_back(send_end_ns);
+      if (traffic_on) write_registers({REG_LOW_RATE}, {'h100}, 0);
+    end
+    traffic_busy = 0;
+  endtask
+
+  // reads and writes back to back while test_mode rises with the test clock: s_axis_tready falls (checked at
+  // every clk_fab edge), and every read taken after test mode is answered
+  task automatic test_mode_over_traffic(input int step);
+    real rise_ns;
+    real fall_ns;
+    int late_lost;
+    int cut_reads;
+    reset_context = $sformatf(" (test_mode rising over inbound traffic, step %0d)", step);
+    traffic_tags.delete();
+    traffic_first_ns.delete();
+    traffic_last_ns.delete();
+    reads_optional = 1;
+    traffic_on = 1;
+    fork
+      inbound_traffic();
+    join_none
+    fab_cycles(30 + step);
+    #(0.2 * real'(step));
+    enter_test_mode(step % 2);
+    rise_ns = $realtime;
+    core_cycles(12);
+    leave_test_mode();
+    fall_ns = $realtime;
+    core_cycles(READY_AFTER_RESET + 20);
+    traffic_on = 0;
+    while (traffic_busy) @(negedge clk_fab);
+    fab_cycles(400);
+    reads_optional = 0;
+    late_lost = 0;
+    cut_reads = 0;
+    foreach (traffic_tags[i]) begin
+      if (traffic_last_ns[i] > rise_ns && traffic_first_ns[i] < fall_ns) cut_reads++;
+      if (traffic_first_ns[i] > fall_ns && !response_data.exists(traffic_tags[i])) late_lost++;
+    end
+    $display("NOTE test_mode over inbound traffic, step %0d: %0d read packets with words taken after test_mode rose and before it fell", step, cut_reads);
+    forget_optional_reads();
+    if (late_lost > 0) fail($sformatf("test_mode over inbound traffic, step %0d: %0d read packets taken after test mode got no response", step, late_lost));
+    bad_pool = 1000;
+    check_all_registers($sformatf("after test_mode over inbound traffic, step %0d", step));
+    inbound_alive($sformatf("after test_mode over inbound traffic, step %0d", step));
+    reset_context = "";
+  endtask
+
+  // WINDOW 3 and no events: eight shots at level 0, the close on the first cycle of a clk_q period
+  int launch_after_close = -1;
+
+  task automatic command_subframe();
+    for (int s = 0; s < 8; s++) begin
+      longint next;
+      wait_shot_ready();
+      next = cycle + 2;
+      if (s == 7) while ((next + act_window - release_cycle - CLK_Q_START) % 4 != 0) next++;
+      shot_at(next, all_levels(0));
+    end
+    wait_window_closed();
+  endtask
+
+  task automatic measure_launch();
+    longint key;
+    command_subframe();
+    key = record_key(epoch, next_index - 1);
+    for (int waited = 0; !records[key].ecmd_seen && waited < 3000; waited++) @(negedge clk_core);
+    if (!records[key].ecmd_seen) begin
+      bench_fault("no energy command to time");
+      return;
+    end
+    if (launch_after_close < 0) launch_after_close = int'(ecmd_rise_cycle - records[key].close_cycle);
+    else if (ecmd_rise_cycle - records[key].close_cycle != launch_after_close)
+      bench_fault($sformatf("energy command launched %0d cycles after the close, before %0d", ecmd_rise_cycle - records[key].close_cycle,
+                            launch_after_close));
+    $display("NOTE energy command launched on clk_core edge %0d after the close", ecmd_rise_cycle - records[key].close_cycle);
+  endtask
+
+  // kind 0: rst_core_n low for length cycles, falling a fraction of a cycle ahead of the launch edge plus offset;
+  // kind 1 and 2: test_mode rises just after that edge, or half a cycle after it
+  task automatic reset_near_launch(input int kind, input int offset, input real fraction, input real length);
+    longint launch;
+    longint target;
+    if (reg_value[REG_WINDOW] != 3) configure(3, 1, 4, 0);
+    command_subframe();
+    launch = close_cycle + launch_after_close;
+    target = launch + offset;
+    if (kind == 0) begin
+      reset_context = $sformatf(" (rst_core_n low for %0.0f cycles, falling %0.2f cycles ahead of edge %0d from the energy command's launch)",
+                                length, fraction, offset);
+      wait_cycle(target - 1);
+      #((1.5 - fraction) * core_period_ns);
+      rst_core_n = 0;
+      #(length * core_period_ns);
+      rst_core_n = 1;
+    end else begin
+      reset_context = $sformatf(" (test_mode rising %s edge %0d from the energy command's launch)",
+                                kind == 1 ? "just after" : "half a cycle after", offset);
+      wait_cycle(target);
+      enter_test_mode(kind == 2);
+      core_cycles(12);
+      leave_test_mode();
+    end
+    core_cycles(READY_AFTER_RESET + 40);
+    if (offset > 0 && ecmd_rise_cycle != launch)
+      bench_fault($sformatf("energy command not launched on the planned edge%s", reset_context));
+    reset_context = "";
+  endtask
+
+  task automatic test_reset_edges();
+    tready_mode = 0;
+    $display("clk_fab stopped through a core reset");
+    stopped_fab_power_up();
+    for (int periods = 1; periods <= 10; periods++)
+      core_reset_fab_stopped(periods, (periods % 2 == 0) ? 0 : (periods % 4 == 1) ? 4 : 60);
+    for (int ahead = 5; ahead <= 25; ahead += 5) fab_stops_before_core_release(real'(ahead), (ahead == 15) ? 60 : 4);
+    fab_stops_before_core_release(5.0, 0);
+    fab_stops_before_core_release(25.0, 0);
+    check_all_registers("after the core resets with clk_fab stopped");
+
+    $display("core reset against the clk_fab edge of an inbound word");
+    for (int word = 0; word <= 3; word += 3) begin
+      real aheads[5] = '{0.05, 0.15, 0.35, 0.55, -0.3};
+      foreach (aheads[i]) core_reset_at_fab_edge(word, aheads[i]);
+    end
+    check_all_registers("after the core resets against the clk_fab edge");
+
+    $display("test_mode over inbound traffic");
+    for (int step = 0; step < 6; step++) test_mode_over_traffic(step);
+    check_all_registers("after test_mode over inbound traffic");
+
+    $display("core reset and test_mode around the energy command's launch");
+    configure(3, 1, 4, 0);
+    no_plans();
+    measure_launch();
+    measure_launch();
+    for (int ahead = 1; ahead <= 4; ahead++) begin
+      reset_near_launch(0, -ahead, 0.25, 1.0);
+      reset_near_launch(0, -ahead, 0.75, 1.0);
+    end
+    for (int offset = -3; offset <= 2; offset++) reset_near_launch(0, offset, 0.5, 100.0);
+    for (int offset = -10; offset <= 1; offset++) begin
+      reset_near_launch(1, offset, 0.0, 0.0);
+      reset_near_launch(2, offset, 0.0, 0.0);
+    end
+    configure(3, 1, 4, 0);
+    command_subframe();
+    drain();
+    check_all_registers("after the resets around the energy command");
+  endtask
+
+  // a run may name several tests, separated by commas, which follow one another
+  task automatic run_tests(input string names);
+    int start;
+    start = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        run_test(names.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -1168,6 +1777,8 @@
       "streams": test_streams();
       "test_mode": test_test_mode();
       "saturation": test_saturation();
+      "packet_timing": test_packet_timing();
+      "reset_edges": test_reset_edges();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
