@@ -51,8 +51,14 @@ CHECKS = check-four-state-reset check-scan-shift check-flat-timing report-crossi
 
 .PHONY: $(CHECKS) check-crossing-skew
 
+# four-state reset: the final netlists that make signoff builds, the
+# partition's standing for each block in the top's
+FOUR_STATE_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+FOUR_STATE_PARTITION_NETLIST ?= $(PARTITION_RESULTS)/6_final.v
+
 check-four-state-reset:
-	python3 scripts/four_state_reset.py --design design.json --work $(BUILD)/scripts/four_state
+	python3 scripts/four_state_reset.py --top-netlist $(FOUR_STATE_TOP_NETLIST) \
+		--partition-netlist $(FOUR_STATE_PARTITION_NETLIST) --work $(BUILD)/scripts/four_state
 
 check-scan-shift:
 	python3 scripts/scan_shift.py --top $(PARTITION_NAME) --chains 8 \

@@ -1,15 +1,21 @@
+`timescale 1ps/1ps
+
 module four_state_tb;
 
-  // one time unit is 1 ps; the design files carry no timescale either
   localparam integer CORE_LOW = 444;
   localparam integer CORE_HIGH = 445;
   localparam integer FAB_HALF = 625;
+  localparam integer RESET_START = 100;
   localparam integer CHECK_FROM = 200;
-  localparam integer CHECK_CYCLES = 12000;
   localparam integer SHOT_START = 250;
   localparam integer SHOT_SPACING = 1200;
   localparam integer SHOTS = 8;
   localparam integer REPORT_LIMIT = 20;
+  localparam integer OUTPUTS = 6;
+
+  // rst_fab_n rises FAB_RELEASE ps after rst_core_n
+  parameter integer FAB_RELEASE = 40000;
+  parameter integer CHECK_CYCLES = 12000;
 
   reg clk_core = 1'b0;
   reg clk_fab = 1'b0;
@@ -88,17 +94,36 @@ module four_state_tb;
   integer fab_edges = 0;
   integer command_count = 0;
   integer outbound_words = 0;
+  integer inbound_words = 0;
   integer seed = 1;
+  integer index;
   reg checking = 1'b0;
-  reg command_seen = 1'b0;
+  reg [8*16-1:0] output_name [0:OUTPUTS-1];
+  integer output_unknowns [0:OUTPUTS-1];
+  time output_first [0:OUTPUTS-1];
 
-  // resets: the specified minimum of one period of each clock, plus one period
   initial begin
-    #100;
+    output_name[0] = "s_axis_tready";
+    output_name[1] = "m_axis_tvalid";
+    output_name[2] = "m_axis_tlast";
+    output_name[3] = "ecmd_valid";
+    output_name[4] = "ecmd_level";
+    output_name[5] = "ecmd_phase";
+    for (index = 0; index < OUTPUTS; index = index + 1) begin
+      output_unknowns[index] = 0;
+      output_first[index] = 0;
+    end
+  end
+
+  // resets: rst_core_n low for two clk_core periods, then rst_fab_n after it
+  initial begin
+    #RESET_START;
     rst_core_n = 1'b0;
     rst_fab_n = 1'b0;
     #(2 * (CORE_LOW + CORE_HIGH)) rst_core_n = 1'b1;
-    #(4 * FAB_HALF - 2 * (CORE_LOW + CORE_HIGH)) rst_fab_n = 1'b1;
+    $display("FOUR_STATE core_release %0t", $time);
+    #FAB_RELEASE rst_fab_n = 1'b1;
+    $display("FOUR_STATE fab_release %0t", $time);
   end
 
   always @(posedge clk_core) begin
@@ -140,35 +165,40 @@ module four_state_tb;
   end
 
   // checks, sampled at each rising edge before the edge's own updates
-  task report_unknown(input [8*16-1:0] name, input [11:0] value);
+  task check_output(input integer number, input unknown, input [11:0] value);
     begin
-      unknown_count = unknown_count + 1;
-      if (unknown_count <= REPORT_LIMIT) begin
-        $display("FOUR_STATE unknown %0t %0s %b", $time, name, value);
+      if (unknown) begin
+        if (output_unknowns[number] == 0) begin
+          output_first[number] = $time;
+        end
+        output_unknowns[number] = output_unknowns[number] + 1;
+        unknown_count = unknown_count + 1;
+        if (unknown_count <= REPORT_LIMIT) begin
+          $display("FOUR_STATE unknown %0t %0s %b", $time, output_name[number], value);
+        end
       end
     end
   endtask
 
   task check_outputs;
     begin
-      if ($isunknown(ecmd_valid)) report_unknown("ecmd_valid", ecmd_valid);
-      if ($isunknown(ecmd_phase)) report_unknown("ecmd_phase", ecmd_phase);
-      if ($isunknown(m_axis_tvalid)) report_unknown("m_axis_tvalid", m_axis_tvalid);
-      if ($isunknown(m_axis_tlast)) report_unknown("m_axis_tlast", m_axis_tlast);
-      if ($isunknown(s_axis_tready)) report_unknown("s_axis_tready", s_axis_tready);
-      if (command_seen && $isunknown(ecmd_level)) report_unknown("ecmd_level", ecmd_level);
+      check_output(0, $isunknown(s_axis_tready), s_axis_tready);
+      check_output(1, $isunknown(m_axis_tvalid), m_axis_tvalid);
+      check_output(2, $isunknown(m_axis_tlast), m_axis_tlast);
+      check_output(3, $isunknown(ecmd_valid), ecmd_valid);
+      check_output(4, $isunknown(ecmd_level), ecmd_level);
+      check_output(5, $isunknown(ecmd_phase), ecmd_phase);
     end
   endtask
 
   always @(posedge clk_core) begin
-    if (core_cycle == CHECK_FROM) begin
+    if (!checking && core_cycle >= CHECK_FROM && rst_fab_n === 1'b1) begin
       checking = 1'b1;
       $display("FOUR_STATE window_start %0t", $time);
     end
     if (checking) begin
       core_edges = core_edges + 1;
       if (ecmd_valid === 1'b1) begin
-        command_seen = 1'b1;
         command_count = command_count + 1;
       end
       check_outputs;
@@ -178,7 +208,11 @@ module four_state_tb;
       $display("FOUR_STATE core_edges %0d", core_edges);
       $display("FOUR_STATE fab_edges %0d", fab_edges);
       $display("FOUR_STATE ecmd_valid_cycles %0d", command_count);
+      $display("FOUR_STATE inbound_words %0d", inbound_words);
       $display("FOUR_STATE outbound_words %0d", outbound_words);
+      for (index = 0; index < OUTPUTS; index = index + 1) begin
+        $display("FOUR_STATE output %0s %0d %0t", output_name[index], output_unknowns[index], output_first[index]);
+      end
       $display("FOUR_STATE unknown_count %0d", unknown_count);
       $finish;
     end
@@ -187,7 +221,10 @@ module four_state_tb;
   always @(posedge clk_fab) begin
     if (checking) begin
       fab_edges = fab_edges + 1;
-      if (m_axis_tvalid === 1'b1) begin
+      if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
+        inbound_words = inbound_words + 1;
+      end
+      if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
         outbound_words = outbound_words + 1;
       end
       check_outputs;
