@@ -519,3 +519,98 @@ which still lists the four.
        ``rst_core`` at the partition pin would show it, which is outside the
        sequencer's release rule (Specification, Release sequence)
      - none, equivalent
+
+Port defects after release 1.0
+------------------------------
+
+Top-level simulations with legal input at the ports found the defects
+below in the laid-out design. Their fixes change the RTL of both levels,
+which were then laid out again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PD1
+     - With ``m_axis_tready`` low through three sub-frames, the third
+       packet was dropped although the first had left 930 cycles before
+       its power selection ended, because every packet took its buffer
+       when its first bin reached the top. With WINDOW = 1 and the next
+       sub-frame closing 1,063 to 1,073 cycles later, a packet was dropped
+       while the previous one was still being written and the other buffer
+       was free.
+     - serious
+     - A packet without a dump takes its buffer when power selection has
+       finished, and one with a dump at its first bin. Only two full
+       buffers refuse a packet.
+     - bench ``packet_timing``
+   * - PD2
+     - A frame whose first shot came in the first cycle that accepts shots
+       after the previous frame's last readout ran on the old WINDOW,
+       FRAME_LEN and masks, because the active set could not load in the
+       cycle of an accepted shot.
+     - serious
+     - The first shot of a frame loads the active set at its own edge and
+       takes the pending window and pixel mask directly.
+     - bench ``packet_timing``
+   * - PD3
+     - After a core reset during which clk_fab did not run,
+       ``s_axis_tready`` stayed low for good, because the inbound port
+       waited for a clk_fab sample of ``rst_q`` that never came.
+     - serious
+     - The inbound port holds its side of the crossing in reset for 8
+       clk_fab cycles after it sees the core reset, and waits for nothing
+       else.
+     - bench ``reset_edges``
+   * - PD4
+     - A core reset stopped the dividers at its assertion, so the energy
+       command registers on clk_q kept their values: ``ecmd_valid`` stayed
+       high for up to 14 cycles into the release, and a command from before
+       the reset was taken after it.
+     - serious
+     - The dividers run while the reset is asserted and are reset only in
+       the release sequence. The command registers also take the
+       clk_core copy of the reset. A command launched up to the third
+       edge after the fall still lasts its one clk_q cycle, since the
+       registered port cannot see the reset earlier, so ``ecmd_valid`` is
+       low from the seventh edge, not the fourth.
+     - bench ``reset_edges`` and the testbench's energy command monitor
+   * - PD5
+     - ``s_axis_tready`` stayed high for up to 9 test clock cycles after
+       ``test_mode`` rose, and a read taken then was never answered.
+     - serious
+     - The inbound port's core reset takes ``test_mode``.
+     - bench ``reset_edges`` (test mode over traffic)
+   * - PD6
+     - ``s_axis_tready`` fell combinationally with the asynchronously
+       asserted core reset, so the sender and the port register could see
+       a word on different sides of one clk_fab edge, and the packet after
+       the reset was lost.
+     - serious
+     - ``s_axis_tready`` and the port register follow a copy of the core
+       reset synchronized to clk_fab, and tready falls by the third clk_fab
+       edge after ``rst_core_n`` falls or ``test_mode`` rises.
+     - bench ``reset_edges`` and the testbench's tready monitor
+   * - PD7
+     - The four-state reset check simulated the RTL, not a netlist, with
+       ``rst_fab_n`` released 722 ps after ``rst_core_n``. A netlist with
+       that order keeps the inbound FIFO's clear unknown.
+     - minor
+     - The check simulates the final netlists of both levels with
+       ``rst_fab_n`` 40 ns after ``rst_core_n``, the order that
+       Specification, Resets requires of a four-state netlist simulation,
+       naming both crossings that need it.
+     - ``make check-four-state-reset``
+   * - PD8
+     - A global-route hold pass that found hold met wrote its setup guard's
+       dont-touch flags into the database, and the partition's first ECO
+       pass stopped on ODB-0372 when setup repair swapped a pin on a
+       guarded net.
+     - serious
+     - The guard is lifted on both branches of the pass.
+     - run 031

@@ -180,7 +180,10 @@ ports, and each may be asserted and released alone. The unit synchronizes
 both on the clocks that they reset, and every flop past the synchronizers
 resets synchronously. ``clk_core`` must therefore run while ``rst_core_n``
 is low and through the sequence after its release, and ``clk_fab`` likewise
-for ``rst_fab_n``. The stream port refuses transfers while either reset is
+for ``rst_fab_n``. Either clock may stop outside its own reset and release
+sequence. A packet whose last word was taken just before ``clk_fab`` stops
+is applied once ``clk_fab`` runs again, and figures in ns count from when
+both clocks run. The stream port refuses transfers while either reset is
 active. The minimum lengths are those of Specification, Resets.
 
 .. list-table::
@@ -191,16 +194,16 @@ active. The minimum lengths are those of Specification, Resets.
      - Counted in
      - Set by
    * - ``rst_core_n`` low
-     - one period (888.9 ps)
+     - across one rising edge
      - clk_core
      - the reset synchronizer. The divider reset, the 8 clk_q edges and the
        FIFO clear follow by themselves.
    * - ``rst_fab_n`` low
-     - one period (1.25 ns)
+     - across one rising edge
      - clk_fab
      - the reset synchronizer. The FIFO clear waits for both sides by
        itself.
-   * - ``rst_div`` high at assertion, inside the unit
+   * - ``rst_div`` high after the release, inside the unit
      - 5 cycles
      - clk_core
      - the reset sequencer
@@ -221,7 +224,7 @@ with edge 1 the first ``clk_core`` edge after ``rst_core_n`` rises.
      - within 4 clk_core cycles
    * - reset of the five dividers held
      - 5 cycles from edge 6
-   * - all five dividers start, clk_h and clk_q first rise
+   * - all five dividers start, clk_h and clk_q first rise after the hold
      - edge 12
    * - clk_core logic of the partitions and the top leaves reset
      - after edge 51
@@ -240,11 +243,14 @@ acts on the core side as a core reset. Leaving the shift mode therefore
 runs the release sequence, and the five dividers restart together and in
 phase.
 
-In a four-state simulation of the netlist, the inbound FIFO's clear
-handshake can stay unknown when ``rst_fab_n`` is released before clk_q
-runs (Specification, Resets). A chip-level netlist simulation should release
-``rst_fab_n`` at least 40 ns after ``rst_core_n``, as the unit's netlist
-simulation does.
+In a four-state simulation of the netlist, the clear handshakes of the
+inbound FIFO and of the outbound response FIFO can stay unknown when the
+clk_fab side leaves its reset before the clk_q side has been reset
+(Specification, Resets). A chip-level four-state netlist simulation must
+therefore release ``rst_fab_n`` at least 40 ns after ``rst_core_n``. The
+unit's own check (``make check-four-state-reset``) simulates the final
+netlists of both levels in Icarus with exactly this order. Silicon and
+two-state simulation accept the two releases in either order.
 
 Constraints
 -----------

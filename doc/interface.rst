@@ -92,7 +92,8 @@ Top-level ports
      - out
      - 12
      - clk_q
-     - next level of channel N in bits ``3N+2:3N``, held until the next command
+     - next level of channel N in bits ``3N+2:3N``, held until the next command,
+       0 from a core reset until the first command
    * - ``ecmd_phase``
      - out
      - 1
@@ -112,6 +113,8 @@ Top-level ports
 Both streams follow AXI4-Stream: a word moves in a cycle where ``tvalid`` and
 ``tready`` are both high, ``m_axis_tvalid`` never falls before its handshake,
 and ``m_axis_tdata`` and ``m_axis_tlast`` hold while ``m_axis_tvalid`` waits.
+The word rate of either stream, and the size of the inbound buffer, are
+free.
 
 Events and shots
 ----------------
@@ -120,6 +123,8 @@ A shot is a cycle ``t`` with ``shot_start`` high at the ports. It is
 accepted when no acquisition window is open, no readout is running, the
 clearing sweep is over and the core logic is out of reset. An accepted shot
 opens a window: events offered on cycles ``t+1`` to ``t+WINDOW`` are in it.
+The close of a window is its last cycle, ``t+WINDOW``, and figures after a
+close count clk_core cycles from it.
 The level fired for channel N is ``shot_level[3N+2:3N]``. A level of
 ``NUM_LEVELS`` or more is invalid for that channel.
 
@@ -131,8 +136,9 @@ dropped events.
 Events outside every window are dropped and counted. Events during the
 clearing sweep are dropped and counted. Events while ``rst_core_n`` is low,
 and until the partitions leave reset, are dropped without being counted.
-From 200 clk_core cycles after ``rst_core_n`` rises, the reset sequence and
-the sweep are over, so events count and shots are accepted.
+From edge 52 to edge 175 of the release sequence (Resets), shots are
+refused and events are dropped and counted, as in the sweep. From edge 200
+shots are accepted and events count, and in between the order is free.
 
 A sub-frame is 8 shots. Every shot that opens a window counts toward the 8,
 including a shot whose level is invalid for some channel, so that all four
@@ -251,7 +257,8 @@ level L (the level of its last energy command, 0 after reset):
 
 The four levels then leave on ``ecmd_level`` with a one-clk_q-cycle pulse on
 ``ecmd_valid``. From the close of a sub-frame's last window to
-``ecmd_valid`` takes at most 540 clk_h cycles.
+``ecmd_valid`` takes at most 540 clk_h cycles (1,059 to 1,062 clk_core
+cycles, by the phases of clk_h and clk_q).
 
 Registers
 ---------
@@ -356,16 +363,19 @@ Configuration timing
    registers together into a pending set. The channels take the pending set
    as their active set at the first accepted shot of a frame, so that the
    acquisition and readout of a frame use one configuration and never half
-   of a packet. A write packet that ends during a frame takes effect at the
-   next frame. For a packet that ends within about 100 ns before a frame's
-   first shot the order is free: the frame uses either the old or the new
-   set, each whole, and all four channels make the same choice. The
+   of a packet. A write packet ends at the handshake of its ``tlast`` word
+   at s_axis, and the times in this paragraph assume that every earlier
+   response has left by then. A write packet that ends during a frame takes
+   effect at the next frame. For a packet that ends within 100 ns before a
+   frame's first shot the order is free: the frame uses either the old or
+   the new set, each whole, and all four channels make the same choice. The
    channels always change sets at the same shot, so that they stay in step
    (a channel on another ``FRAME_LEN`` or ``WINDOW`` would close its
    sub-frames apart from the others). ``LOW_RATE`` and ``DUMP`` are sampled when the first bin
    of a readout reaches the top, 28 to 30 clk_core cycles after the eighth
    window closes, and apply to that readout's decision and packet. For a
-   write packet that ends within 8 cycles of that point the order is free.
+   write packet that ends less than 20 clk_core cycles before that point the
+   order is free.
 
 Inbound packets
 ---------------
@@ -395,14 +405,18 @@ word.
      - [47:32]
      - address
 
-A packet is malformed when its type is neither 1 nor 2, L is 0 or over 16,
-or ``tlast`` does not arrive exactly on word L after the header. A header
+Bits that the table does not list are ignored. A packet is malformed when
+its type is neither 1 nor 2, L is 0 or over 16, or ``tlast`` does not
+arrive exactly on word L after the header. A header
 word that carries ``tlast`` is malformed too. A malformed packet is
 discarded up to its ``tlast``, nothing of it is applied, and
 ``BAD_PACKETS`` counts it once, at its ``tlast``. A read packet is answered
-by one response packet, whose values are all taken at one moment after its
-last word. While a response is waiting or being sent, later inbound packets
-wait, and ``s_axis_tready`` falls once the inbound buffer is full.
+by one response packet, whose values are all taken at one moment.
+
+Inbound packets are processed in order, and a read's values are taken after
+its last word and before any later packet is applied. A later packet may be
+applied, or answered, while an earlier response still waits at the outbound
+port. ``s_axis_tready`` can fall between any two words.
 
 Outbound packets
 ----------------
@@ -478,36 +492,58 @@ level at that bin, [30] merged saturation flag, [31] valid. An empty return
 is all zeros.
 
 Result packets are written into one of two result buffers while the other
-drains. A packet that finds both buffers full is dropped and counted in
-``DROPPED_PACKETS``, and its sequence number is skipped.
+drains. A packet takes its buffer when it is first written. With a dump
+that is when the first bin of the readout reaches the top (Configuration
+timing), since the dump words are written as the bins pass. Without a dump
+it is when power selection has finished, 1,030 clk_core cycles after that
+first bin. A packet that finds both buffers full at that point is dropped
+and counted in ``DROPPED_PACKETS``, and its sequence number is skipped.
 
 Sharing the outbound stream
    Response and result packets are never interleaved. At each packet
    boundary a waiting response packet goes first, then the oldest waiting
-   result packet.
+   result packet. A response is waiting from 10 ns after its read has been
+   processed, and at the latest 150 ns after the read's last word when no
+   earlier response waits. Reads still in the inbound buffer are not
+   waiting. With ``m_axis_tready`` held high, a result packet that is not
+   dropped has left within 4 us of its energy command, and a response
+   within 6 us of its read's last word.
 
 Resets
 ------
 
 ``rst_core_n`` and ``rst_fab_n`` are asynchronous at the ports and released
-inside on their own clocks. Each must be low for at least one period of its
-clock (888.9 ps for ``rst_core_n``, 1.25 ns for ``rst_fab_n``), since the
-sequences that follow a reset run by themselves after its release. While
-either is low, ``s_axis_tready`` is low, and it stays low until the logic on
-both sides of the inbound crossing is running again: at most 40 ns after
-``rst_fab_n`` rises after a stream reset, and at most 80 ns after
-``rst_core_n`` rises after a core reset (measured 32 to 36 ns and 65 ns in the
-testbench's reset runs). After a core reset alone it does not rise before
-63.5 ns from the first clk_core edge of the release, because the inbound
-crossing's clear handshake runs through the clk_q side's reset and both
-pointer synchronizers first; only the clk_fab phase moves the rise after
-that, by less than one clk_fab period (64.5 to 65.7 ns in the reset runs).
-``test_mode`` high acts on the core side as a core reset.
+inside on their own clocks. Each must be low across at least one rising
+edge of its clock, since the sequences that follow a reset run by
+themselves after its release. While
+``rst_fab_n`` is low, ``s_axis_tready`` is low. After the fall of
+``rst_core_n`` or the rise of ``test_mode`` it falls at a rising edge of
+clk_fab, no later than the third one, and words taken up to that edge belong
+to the packet that the reset cuts. It stays low until the logic on both sides
+of the inbound crossing is running again: at most 40 ns after ``rst_fab_n``
+rises after a stream reset, and at most 80 ns after ``rst_core_n`` rises
+after a core reset (30 to 35 ns and 63 to 66 ns in simulations of this
+RTL). Where the two resets overlap, or one is asserted before the bound of
+the other has passed, the later of the two bounds applies. After a core
+reset alone it does not rise before 63 ns from the first clk_core edge of
+the release, because the inbound crossing's clear handshake runs through the
+clk_q side's reset and both pointer synchronizers first. Only the clk_fab
+phase moves the rise after that, by less than one clk_fab period (63.25 to
+64.5 ns in a simulation of this RTL, with core resets of 1 to 199 periods at
+random clk_fab phases).
+``test_mode`` high acts on the core side as a core reset, asserted within 4
+clk_core cycles of its rise. Leaving the shift mode runs the release
+sequence, with edge 1 the first clk_core edge after ``test_mode`` falls.
 
 Core reset alone
    Every clk_core, clk_h and clk_q register returns to its reset value,
    including the configuration registers, the status counters and the
-   current levels. ``ecmd_valid`` is low. Events and shots are ignored.
+   current levels. A command started on ``ecmd_valid`` up to the third
+   clk_core edge after the fall of ``rst_core_n`` still lasts its one clk_q
+   cycle. From the seventh edge ``ecmd_valid`` is low and ``ecmd_level`` is
+   0 until the first command after the release, and after a rise of
+   ``test_mode`` the same holds from the second edge. Events and shots are
+   ignored.
    Result packets that have not started to leave, and a response that has
    not started, are lost. An open outbound packet is completed by the
    stream side: words already handed to the stream side are sent as they
@@ -515,28 +551,33 @@ Core reset alone
    words are zero up to the length in the header, and bit 63 of the last
    word is set. An inbound packet cut by the reset is discarded up to its
    ``tlast`` and counted in ``BAD_PACKETS`` once the reset is over. A packet
-   whose last word was taken but which was not yet applied is lost without
-   being counted. After the reset the dividers restart in phase and the
-   histograms are swept clear.
+   whose last word was taken but which was not yet applied, or counted if
+   malformed, is lost without being counted. After the reset the dividers
+   restart in phase and the histograms are swept clear.
 
 Stream reset alone
    The clk_fab logic returns to reset and ``m_axis_tvalid`` is low. A result
-   packet that has started to leave is abandoned, its buffer is freed and
-   the packet is counted in ``DROPPED_PACKETS``. A result packet that has not
-   started is sent after the reset, beginning with its header. A response
-   waiting or in progress is lost without being counted. An inbound packet
-   cut by the reset is lost without being counted, and the sender must
-   start again with a header. Acquisition, readout and power selection go
-   on.
+   packet whose header has been offered at m_axis is abandoned, its buffer
+   is freed and the packet is counted in ``DROPPED_PACKETS``, unless a core
+   reset left it open, when it is not counted. A result packet not yet
+   offered is either sent after the reset, beginning with its header, or
+   abandoned and counted. A response waiting or in progress is lost without
+   being counted. An inbound packet cut by the reset is lost without being
+   counted, and the sender must start again with a header. A packet whose
+   last word was taken but which was not yet applied or counted may be lost
+   without being counted. Acquisition, readout and power selection go on.
 
 Release sequence
    On the fall of ``rst_core_n`` the internal core reset is asserted within
    4 clk_core cycles. After its rise, counting the first clk_core edge after
    it as edge 1: the reset of the five dividers is held for 5 cycles from
    edge 6, and all dividers start together at edge 12, where clk_h and
-   clk_q first rise; the partitions' and the top's clk_core logic leaves
-   reset after edge 51, and the clk_h and clk_q logic after edge 52; each
-   partition then sweeps its histograms for 128 cycles.
+   clk_q first rise after the hold; the partitions' and the top's clk_core
+   logic leaves reset after edge 51, and the clk_h and clk_q logic after
+   edge 52; each partition then sweeps its histograms for 128 cycles.
+   ``ecmd_phase`` is free from the fall of ``rst_core_n`` (or the rise of
+   ``test_mode``) to edge 11, and high in the cycle that ends on edge 12
+   and in every fourth cycle after.
 
 Partition boundary
 ------------------

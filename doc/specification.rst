@@ -125,7 +125,10 @@ Result packets
    result buffers on clk_h, while ``stream_out`` drains the other through the
    outbound clock-crossing FIFO to the stream on clk_fab. A buffer holds one
    packet of at most 149 words, so one packet can wait for a stalled network
-   for a whole sub-frame. A packet that finds both buffers full is dropped and
+   for a whole sub-frame. A packet without a dump takes its buffer when power
+   selection has finished, and a packet with a dump when the first bin of its
+   readout reaches the top, because its dump words are written as the bins
+   stream. A packet that finds both buffers full at that point is dropped and
    counted. The response arbiter in ``stream_out`` places a waiting response
    packet ahead of the next result packet, only at packet boundaries.
 
@@ -400,11 +403,14 @@ running while its domain is in reset, so gated flops see their synchronous
 reset.
 
 Release sequence
-   When the synchronized ``rst_core_n`` is asserted, the sequencer in
-   ``clock_reset`` resets the dividers for a few clk_core cycles and holds
-   every other core reset. It then releases ``rst_div`` on one clk_core edge
-   through register chains of equal length to the four partitions and to the
-   top's divider, so all five dividers start in the same cycle. The dividers
+   While the synchronized ``rst_core_n`` is asserted, the sequencer in
+   ``clock_reset`` holds every core reset and leaves the dividers running, so
+   that ``rst_h`` and ``rst_q`` reach their registers and no clk_h or clk_q
+   register keeps a running value into the release. After the release it
+   resets the dividers for 5 clk_core cycles and releases ``rst_div`` on one
+   clk_core edge through register chains of equal length to the four
+   partitions and to the top's divider, so all five dividers start in the
+   same cycle. The dividers
    run while the other resets are still held, so every synchronous reset on
    clk_h and clk_q sees at least 8 clk_q edges. The sequencer releases
    ``rst_core`` at least 32 clk_core cycles after ``rst_div``, and only after
@@ -423,27 +429,65 @@ Release sequence
    * - ``rst_fab_n`` low
      - |rst_fab_min|
      - the reset synchronizer; the FIFO clear waits for both sides by itself
-   * - ``rst_div`` high at assertion
+   * - ``rst_div`` high after the release
      - |rst_div_pulse|
      - reset sequencer
    * - ``rst_div`` release to ``rst_core`` release
      - 32 clk_core cycles (40 as built)
      - 8 clk_q edges on every clk_q reset
 
-Inbound clear in a four-state netlist simulation
-   After power-up the clk_fab side of the inbound FIFO can leave its reset
-   before clk_q runs, so its clear handshake may first sample the clk_q
-   side's ``read_clear`` and read pointer before they hold their reset
-   values. The handshake does not depend on those samples. Once the reader is
-   seen in its clear with its pointer at zero, the writer's two state flops
-   (``write_clear`` and ``write_release``) reach the release state from any of
-   their four values within two clk_fab cycles, and the reader leaves its
-   clear as after any reset. A four-state simulation of the netlist follows
-   each flop alone and cannot see that every combination converges, so it
-   keeps both flops unknown and ``s_axis_tready`` with them. Forcing the pair
-   to each of its four values gave the same result as the RTL run. The
-   netlist's four-state simulation therefore releases ``rst_fab_n`` at least
-   40 ns after ``rst_core_n``, once the clk_q side has been reset.
+Clear handshakes in a four-state netlist simulation
+   clk_q starts only with the dividers, at edge 12 of the release sequence,
+   and the clk_q sides of the two FIFOs between clk_q and clk_fab take their
+   reset values on the clk_q edges after ``rst_q`` rises. After power-up the
+   clk_fab side can leave its reset before that. Its synchronizers then
+   sample clk_q flops that ``rst_q`` has not yet set.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - FIFO
+        - clk_fab side
+        - Synchronizers
+        - clk_q flops sampled
+      * - inbound (``u_stream_in.u_request_fifo``)
+        - writer
+        - ``u_read_clear_sync``, ``u_read_pointer_sync``
+        - ``read_clear``, ``read_gray``
+      * - outbound response (``u_stream_out.u_response_fifo``)
+        - reader
+        - ``u_write_state_sync``, ``u_write_pointer_sync``
+        - ``write_clear``, ``write_release``, ``write_gray``
+
+   In silicon each sampled flop holds 0 or 1, and both handshakes end in a
+   normal clear once ``rst_q`` has reset the clk_q side, before
+   ``s_axis_tready`` rises. A four-state simulation samples unknown values
+   instead. A handshake flop that takes one keeps it, because its own side
+   is out of reset by then, so the inbound FIFO's ``write_clear`` and ``write_release`` stay
+   unknown, and with them ``s_axis_tready`` and every request and response.
+   Whether the response FIFO's reader keeps its unknown samples depends on
+   how the netlist's gates resolve them. The order of the two releases
+   therefore matters only to a four-state simulation. A four-state
+   simulation of the unit's netlist, or of a chip netlist that contains it,
+   must release ``rst_fab_n`` at least 40 ns after ``rst_core_n``, so that
+   the clk_fab side leaves its reset after the clk_q side has been reset.
+
+   ``make check-four-state-reset`` runs this simulation in Icarus on the
+   final netlists that ``make signoff`` builds (``6_final.v`` of each level),
+   with the partition's netlist for each block in the top's, the kit's cell
+   models and the macro models. The clock trees carry no delay there, so
+   every register and macro output switches 20 ps after its clock edge, and
+   the divider registers that drive clk_h and clk_q after 10 ps, as in the
+   layout, where the divided clocks reach their registers before data
+   launched on clk_core. ``rst_core_n`` is low for two clk_core
+   periods after power-up and ``rst_fab_n`` is released 40 ns after it.
+   Eight shots with events and one register read then run, and
+   ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``, ``ecmd_valid``,
+   ``ecmd_level`` and ``ecmd_phase`` are sampled at every clk_core and
+   clk_fab edge for 12,000 clk_core cycles from cycle 200 after
+   ``rst_core_n`` rises. The check fails on any unknown sample, when no
+   energy command, inbound word or outbound word is seen, and when it cannot
+   run.
 
 Pipeline and budgets
 --------------------
@@ -1037,6 +1081,6 @@ it. Changes since the freeze:
        ``kept``. The boundary registers load where clk_h falls, so the path
        has exactly one core period, and a multicycle would be false there.
 
-.. |rst_core_min| replace:: one clk_core period (888.9 ps)
-.. |rst_fab_min| replace:: one clk_fab period (1.25 ns)
+.. |rst_core_min| replace:: low across one rising edge of clk_core
+.. |rst_fab_min| replace:: low across one rising edge of clk_fab
 .. |rst_div_pulse| replace:: 5 clk_core cycles

@@ -80,7 +80,7 @@ Own checks on the signed-off netlists
    balanced on placement parasitics; routed, the peak trackers' gated
    branches (their gates stand at the die's middle, up to 55 um from their
    registers) and the split configuration leaves came out up to about 90 ps
-   later. Scan shift passes on all 17 chains, the four-state reset check
+   later. Scan shift passes on all 17 chains, the four-state reset check on the RTL
    passes, the Vt mix is 15.8%, 8.7% and 14.7% SLVT, and the finished
    partition reads 56.74% with 7.98 um channels.
 

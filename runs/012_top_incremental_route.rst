@@ -117,7 +117,8 @@ Own checks on run 015's sign-off netlists and parasitics
    a scan lockup latch at the top (573.6738 ps), read again with four
    decimals in a session of its own. Insertion delay, Vt mix (SLVT 15.82%
    partition, 8.79% top, 14.71% flat), floorplan figures (56.74%, 7.98 um
-   channels), scan shift (17 chains), four-state reset and clock slew pass.
+   channels), scan shift (17 chains), four-state reset (on the RTL) and clock
+   slew pass.
 
 .. list-table::
    :header-rows: 1

@@ -176,7 +176,7 @@ Run 022, the clean build's third round
      is recorded again once the top passes.
 
    The own checks that ``make signoff`` ran after the sign-off runs:
-   four-state reset, scan shift through all 17 chains, insertion delay,
+   four-state reset (on the RTL), scan shift through all 17 chains, insertion delay,
    floorplan figures (56.74%, channels 7.98 um), Vt mix (14.73% SLVT flat),
    clock slew and the loop latency (531 clk_h) pass. Flat timing fails
    setup at SS, and the crossing report fails on the crossing above::

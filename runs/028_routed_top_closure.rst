@@ -248,7 +248,10 @@ Clocks
 Scan and reset
    ``make check-scan-shift`` shifted every chain of run 028's netlists
    without a mismatch (8 in the partition, 9 at the top), and
-   ``make check-four-state-reset`` left no control output unknown.
+   ``make check-four-state-reset`` left no control output unknown. That
+   check compiled the RTL, not run 028's netlists, and released
+   ``rst_fab_n`` 722 ps after ``rst_core_n``, so it says nothing of a
+   netlist.
 
 Cause of the setup miss
    Flat timing passes the same path at +13.7 ps. The model reads it 15.3 ps

@@ -53,7 +53,7 @@ cf337dd.
 | routing layers | partition M1 to M5, top to M7 | both routed within their layers, 0 router violations, sign-off routing passes | 025 |
 | static IR drop | 1% partition, 2% top | partition 0.251%; top 1.205% VDD, 1.185% VSS (8.4 mV) | 025 |
 | power at the sustained workload | | partition 16.98 mW; unit 77.69 mW at TT (sign-off `power`) | 025 |
-| scan and four-state | every chain, no unknown output | 8 partition and 9 top chains shift clean; no control output unknown after reset | 025 |
+| scan and four-state | every chain, no unknown output | 8 partition and 9 top chains shift clean (025). The four-state check of runs 025 and 028 simulated the RTL, not a netlist, with `rst_fab_n` 722 ps after `rst_core_n`, so it stands for no netlist; it now simulates the final netlists of both levels with `rst_fab_n` 40 ns after `rst_core_n` (Specification, Resets) and has not yet run on a signed-off layout | 025 |
 | instances | about 104,000 | 118,090 cells over both levels, 27,514 placed cells a partition (sign-off figures) | 025 |
 | RTL coverage, mutants | 90% lines and branches; 85%, 70% control | partition 100% lines and branches, mutants 93.3% (control 90%); top 99.8% lines, 99.3% branches, mutants 90% (control 95%) | 025 |
 
