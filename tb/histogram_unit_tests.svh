@@ -1226,7 +1226,9 @@
 
   // WINDOW 1: a sub-frame, then the next one's first shot a given number of cycles after its close and the
   // others every second cycle, so that the second packet's first bin comes while the first is written
-  task automatic close_after_short_gap(input int gap, input int parity);
+  // with dump_second the second packet dumps channel 2, so its dump words are written while the first
+  // packet, without a dump, is still being written
+  task automatic close_after_short_gap(input int gap, input int parity, input bit dump_second);
     longint first;
     longint next;
     longint spacer_close;
@@ -1237,6 +1239,10 @@
     for (int s = 0; s < 8; s++) shot_at(first + 2 * s, all_levels(0));
     wait_window_closed();
     spacer_close = close_cycle;
+    if (dump_second) begin
+      wait_cycle(spacer_close + SAMPLE_LAST + SAMPLE_FREE + 2);
+      write_registers({REG_DUMP}, {1 | (2 << 1)}, 0);
+    end
     accepted_before = accepted_shots;
     if (gap < ACCEPT_AFTER_CLOSE) begin
       first_shot_pair(all_levels(0));
@@ -1251,9 +1257,13 @@
     end
     if (accepted_shots != accepted_before + 8) bench_fault("sub-frame after a short gap not classified as eight accepted shots");
     wait_window_closed();
-    note_step($sformatf("WINDOW 1, first shot %s cycles after the previous close on clk_h phase %0d, close %0d cycles after it",
+    note_step($sformatf("WINDOW 1, first shot %s cycles after the previous close on clk_h phase %0d, close %0d cycles after it%s",
                         gap < ACCEPT_AFTER_CLOSE ? $sformatf("%0d or %0d", gap, gap + 1) : $sformatf("%0d", gap), parity,
-                        close_cycle - spacer_close));
+                        close_cycle - spacer_close, dump_second ? ", the second packet with a dump" : ""));
+    if (dump_second) begin
+      wait_cycle(close_cycle + SAMPLE_LAST + SAMPLE_FREE + 2);
+      write_registers({REG_DUMP}, {0}, 0);
+    end
   endtask
 
   // WINDOW, FRAME_LEN and PIXEL_MASK0 written during a frame, and the next frame's first shot in the first
@@ -1364,7 +1374,7 @@
     no_plans();
     early_shots = 1;
     for (int parity = 0; parity < 2; parity++)
-      for (int gap = ACCEPT_AFTER_CLOSE - 1; gap <= ACCEPT_AFTER_CLOSE + 9; gap++) close_after_short_gap(gap, parity);
+      for (int gap = ACCEPT_AFTER_CLOSE - 1; gap <= ACCEPT_AFTER_CLOSE + 9; gap++) close_after_short_gap(gap, parity, gap % 2);
     early_shots = 0;
     drain(4000);
     check_steps("second packet close behind the first");
