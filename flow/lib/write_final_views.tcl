@@ -22,7 +22,13 @@ foreach library [concat \
 read_db $::env(DESIGN_ODB)
 
 # parasitics ahead of the constraints, whose port budgets read the tree
-read_spef $::env(DESIGN_SPEF)
+# The shift session times the cells alone: with the routed parasitics its
+# first search at SS had not ended after an hour on run 031's partition,
+# and without them it ends in seconds. Its arcs miss the wire delays, which
+# the functional arcs that the model also weighs carry.
+if {$::env(VIEW_STEP) ne "shift"} {
+  read_spef $::env(DESIGN_SPEF)
+}
 set ::clock_tree_built 1
 set ::env(SCAN_EN) model
 set design [[ord::get_db_block] getName]
