@@ -96,6 +96,6 @@ reason = "asynchronous reset pins, asserted at once and released through reset s
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_n", "rst_fab_n"]
+from = ["rst_fab_n"]
 modes = ["shift"]
 reason = "test_mode holds both core reset synchronisers, the core clocks' and the inbound port's on clk_fab, so in the shift mode only rst_fab_n reaches a reset synchroniser"
