@@ -345,3 +345,13 @@ cells plus macros.
      - 0
      - top detailed route and repair round 0 violations
      - partition equal to run 009
+   * - 031 both levels on the mended port logic, from an empty build folder
+     - 82bc227, resumed at 9ed6b50 and a68c1c6
+     - both
+     - partition and top GDS and sign-off runs (SIGNOFF FAIL: partition 27 passed, top 24 passed)
+     - partition -0.25, top -14.4 at sign-off (event inputs)
+     - top -37.1
+     - partition -0.31 (func, FF), top -0.35 (FF)
+     - 0
+     - both levels 0 router violations, sign-off drc passes
+     - partition 8,159.7 die; top 49,917 die

@@ -9,51 +9,55 @@ one top level with four hardened copies of the partition `channel_histogram`
 in each partition and two result buffers (`fakeram_256x64`) at the top. The
 chip carries 32 copies of the unit.
 
-![top level routed, run 025](doc/images/histogram_unit_routed.png)
+![top level routed, run 031](doc/images/histogram_unit_routed.png)
 
 The design is not signed off. By the specification's rule it is signed
 off when one `make signoff` from a clean checkout gives SIGNOFF PASS at
-every level and the own checks pass, and release 1.0 was not built so.
-Its layouts pass sign-off at both levels (run 025), but the top's ECO
-rounds were resumed from results made at earlier commits, with later
-rounds' results deleted and source dates set back, and one `make signoff`
-from an empty `build/` at commit 525f29e stopped in the top's first ECO
-round with global-routing congestion (GRT-0116). The figures below are
-those of run 025.
+every level and the own checks pass. The RTL now mends six defects at the
+ports (Design review, Port defects after release 1.0), so the layouts of
+release 1.0 (run 025) and of runs 028 and 030 no longer match it. Run 031
+laid out both levels on the mended RTL from an empty `build/`. Its
+partition passes 27 sign-off checks and misses setup by 0.25 ps and hold
+by 0.31 ps at two event inputs, and its top misses setup by 14.4 ps at the
+same event input class, among the misses that `signoff/pending` lists
+(`runs/031_port_mends_layout.rst`). The targets table below still gives
+run 025's figures where run 031 has none, and names the run of each.
 
 ## Releases
 
 | Release | Commit | Clean run | Partition | Top |
 |---|---|---|---|---|
 | 1.0 (tag `v1.0`) | 525f29e | none: run 025 resumed the top from earlier commits' results; a clean `make signoff` at 525f29e failed in the top's first ECO round | SIGNOFF PASS (run 025) | SIGNOFF PASS on run 025's resumed layout, not signed off |
-| 1.1 | not made | none yet: run 030 from an empty `build/` at 659c988 stopped in the top's repair round at a pin without an access point (DRT-1231); run 028 (the top of f94541e on run 027's partition) is the newest top through a sign-off run | run 030: rebuilt equal to run 009, SIGNOFF PASS (27 checks), and with `--release` (29 checks) | run 028: fails setup by 2.2 ps on the model at the event inputs (flat +13.7 ps) |
+| 1.1 | not made | none yet: run 031 laid out both levels on the mended RTL from an empty `build/`, with its partition resumed twice (82bc227 to a68c1c6); run 030 at 659c988 is the last build of the earlier RTL | run 031: SIGNOFF FAIL, 27 passed; setup -0.25 ps and hold -0.31 ps at the event inputs | run 031: SIGNOFF FAIL, 24 passed; setup -14.4 ps at the event inputs on the model, hold -0.35 ps, one port slew, clock slew at TT, and the partition's verdict |
 
 ## Targets and results
 
-Run 025: the whole sign-off runs of `make signoff` at commit d61eb37 on the
-layouts built with commit cf337dd, the own checks on their sign-off
-netlists and parasitics, and the hand-off views of `make handoff` at
-cf337dd.
+Rows marked 031 are run 031's sign-off runs and own checks on the layouts
+of the mended RTL (`runs/031_port_mends_layout.rst`). Rows marked 025 are
+release 1.0's figures, on layouts of the earlier RTL: the whole sign-off
+runs of `make signoff` at commit d61eb37 on the layouts built with commit
+cf337dd, the own checks on their sign-off netlists and parasitics, and the
+hand-off views of `make handoff` at cf337dd.
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS (27 checks); top SIGNOFF PASS (28 checks) | 025 |
-| clock at SS with 5% OCV, 3% setup uncertainty | 888.9 ps | partition +21.7 ps; top +32.4 ps; flat across both levels +2.4 ps | 025 |
-| hold at SS and FF, 8 ps uncertainty | 0 ps | partition +3.7 ps worst (FF, shift); top +3.5 ps (FF, func), +5.1 ps (FF, shift); flat +5.4 ps (FF, func), +5.1 ps (FF, shift) | 025 |
-| power-selection loop | 540 clk_h | 531 clk_h in every bench run (`make report-loop-latency`) | 025 |
-| events counted at one per channel per cycle | 100% | 100% | 025, bench run `workload` |
-| skew at crossings | 80 ps | 78.4 ps worst (clk_q to clk_core at SS), 75.2 ps clk_core to clk_h (`make report-crossing-skew`) | 025 |
-| skew per domain | 100 ps | clk_core 83.8 ps, clk_h 99.0 ps, clk_q 5.4 ps at SS | 025 |
+| sign-off verdict | SIGNOFF PASS | partition SIGNOFF FAIL (27 passed); top SIGNOFF FAIL (24 passed, and crossings 9 of 9 after 3f84922) | 031 |
+| clock at SS with 5% OCV, 3% setup uncertainty | 888.9 ps | partition -0.25 ps; top -14.4 ps on the model; flat across both levels -13.6 ps, all at the event inputs | 031 |
+| hold at SS and FF, 8 ps uncertainty | 0 ps | partition -0.31 ps (FF, func, event input); top -0.35 ps (FF, both modes, one scan path); flat -0.3 ps | 031 |
+| power-selection loop | 540 clk_h | 531 clk_h in every bench run (`make report-loop-latency`) | 031 |
+| events counted at one per channel per cycle | 100% | 100% | 031, bench run `workload` |
+| skew at crossings | 80 ps | 61.9 ps worst (clk_core to clk_h at SS, `make report-crossing-skew`) | 031 |
+| skew per domain | 100 ps | clk_core 109.0 ps, clk_h 57.0 ps, clk_q 6.7 ps at SS | 031 |
 | port skew at the port registers | 5% of the period | clk_core 30.6 ps against 44.4 ps | 025 |
 | insertion delay | 595 ps clk_core, 714 ps divided | flat at SS: 587.9 ps clk_core, 629.5 ps clk_h, 583.1 ps clk_q; partition boundary latency 362.5 ps at SS, 217.5 ps at FF | 025 |
 | partition utilization | 56% | 56.74% finished (`make check-floorplan-figures`), 55.2% placed | 025 |
-| die area goals | 8,170 um2, 50,000 um2 | 8,159.7 um2 (49.14 x 166.05 um), 49,917 um2 (224.64 x 222.21 um) | 025 |
+| die area goals | 8,170 um2, 50,000 um2 | 8,159.7 um2 (49.14 x 166.05 um), 49,917 um2 (224.64 x 222.21 um) | 031 |
 | channels between partitions | 8 um | 7.98 um widest | 025 |
 | SLVT share | 32% | partition 15.8%, top 8.9%, flat 14.7% (`make check-vt-mix`) | 025 |
-| routing layers | partition M1 to M5, top to M7 | both routed within their layers, 0 router violations, sign-off routing passes | 025 |
+| routing layers | partition M1 to M5, top to M7 | both routed within their layers, 0 router violations, sign-off routing passes | 031 |
 | static IR drop | 1% partition, 2% top | partition 0.251%; top 1.205% VDD, 1.185% VSS (8.4 mV) | 025 |
-| power at the sustained workload | | partition 16.98 mW; unit 77.69 mW at TT (sign-off `power`) | 025 |
-| scan and four-state | every chain, no unknown output | 8 partition and 9 top chains shift clean (025). The four-state check of runs 025 and 028 simulated the RTL, not a netlist, with `rst_fab_n` 722 ps after `rst_core_n`, so it stands for no netlist; it now simulates the final netlists of both levels with `rst_fab_n` 40 ns after `rst_core_n` (Specification, Resets) and has not yet run on a signed-off layout | 025 |
+| power at the sustained workload | | partition 16.98 mW; unit 77.69 mW at TT (sign-off `power`) | 031 |
+| scan and four-state | every chain, no unknown output | 8 partition and 9 top chains shift clean; the four-state simulation of both levels' final netlists, with `rst_fab_n` 40 ns after `rst_core_n` (Specification, Resets), leaves no control output unknown | 031 |
 | instances | about 104,000 | 118,090 cells over both levels, 27,514 placed cells a partition (sign-off figures) | 025 |
 | RTL coverage, mutants | 90% lines and branches; 85%, 70% control | partition 100% lines and branches, mutants 93.3% (control 90%); top 99.8% lines, 99.3% branches, mutants 90% (control 95%) | 025 |
 
@@ -119,30 +123,31 @@ The finishing round's list starts from the repair round's nets.
 
 ## Open items
 
-The design is not signed off, and `signoff/pending` lists the two misses of
-run 028, the newest top (`runs/028_routed_top_closure.rst`). Run 028 built
-the top of commit f94541e on run 027's partition and took it through one
-clock pass, one repair round and one finishing round on the routed top,
-with 0 router violations. At this point:
+The design is not signed off, and `signoff/pending` lists the misses of
+run 031, the newest layout of both levels
+(`runs/031_port_mends_layout.rst`). Run 031 built the RTL that mends the
+port defects, the partition in about an hour to its GDS at 8 threads and
+the top in 64 minutes from synthesis to its GDS at 11 threads, with no
+stop in either round. At this point:
 
-- Setup at SS fails the top's sign-off by 2.2 ps at `ev3_valid`, which
-  flat timing passes at +13.7 ps. The model's single-valued arcs were
-  written at the 60 ps slew limit, where the top drives the event inputs
-  at 13 ps. Commit bd68a55 writes the arcs as tables over the input slew.
-  On run 028's layout its model reads every boundary class within 3.9 ps of
-  flat timing and the event inputs at +14.2 ps, but no top has been built
-  and signed off on it.
-- The clk_h domain's skew is 131.0 ps against 100 ps in run 028. The
-  clock pass balanced the top's clk_h registers to the clk_core target
-  without counting the partitions' clk_h registers or the result buffers'
-  clock pins. The balance now runs in the repair round's slow pass and
-  holds the top's latest clk_h leaf within 90 ps of the partitions' leaves,
-  and the result buffers have their own clock buffers. After run 030's
-  repair round the top's clk_h leaves span 64.5 ps (510.8 to 575.3 ps at
-  SS), but no top built so has had the flat skew check or a sign-off run
-  (`runs/030_clean_build_access.rst`). Every crossing of run 028 passes
-  with margin (38.7 ps worst against 80 ps), and clk_core's domain skew is
-  95.1 ps, under 5 ps from its limit.
+- The event inputs of the partition miss both ways by a fraction of a
+  picosecond at the partition's sign-off (setup -0.25 ps at SS, hold
+  -0.31 ps at FF), and the top sees the same window through the model
+  (-14.4 ps, and flat -13.6 ps). The event port register takes its clock
+  47 ps before the mean arrival that the input budget counts from, and the
+  port's hold cell drives the long wire to the input buffer. The port
+  registers' clock arrivals are the next fix, then a new top.
+- The views' shift session now times without the routed parasitics,
+  because with them its first search at SS did not end. The model then
+  reads the shift mode's control setup 30.3 ps more optimistic than flat
+  timing, against the 3 ps bound.
+- clk_core's domain skew is 109.0 ps against 100 ps in run 031; clk_h's is
+  57.0 ps, and every crossing passes (61.9 ps worst). The top also misses
+  hold by 0.35 ps on one scan path, one port slew (70 ps at
+  `u_channel3/shot_level[1]`) and the clock slew at TT on 12 pins.
+
+Items from run 030, on the earlier RTL:
+
 - Release 1.1 is not made. Run 030, one `make signoff` from an empty
   `build/` at 659c988, rebuilt the partition equal to run 009 and passed
   its sign-off (27 checks, and 29 with `--release` and the lock). The top
@@ -154,18 +159,15 @@ with 0 router violations. At this point:
   scratch copy the round then routed with 0 violations. The resumed build
   at 3b819f7 reproduced the stop and the listing, routed its repair round
   clean, stopped at the same pin in the finishing round, ran it again
-  clean and wrote the top's GDS at 19:58, with no sign-off run yet. Each
-  stop costs a run of the round (about 30 minutes), so the list should
-  pass from one round to the next.
+  clean and wrote the top's GDS at 19:58, with no sign-off run. The
+  finishing round now starts from the repair round's list (85a11b6), and
+  run 031 met no such stop.
 - The build does not fit in four hours. In run 030 the partition took
   2 h 30 min to its views at 8 threads, 99 minutes of it in its two
   detailed routes, since its ECO still clears every wire and routes the
   block again. The top took 1 h 12 min from synthesis to its routed layout
   at 11 threads, before its two rounds, its final stage and its sign-off
   run.
-- Run 028's top also fails sign-off's `record` check, with a wire length
-  7% under run 025's recorded figure. Its chains shift clean and no
-  control output is unknown after reset. It got no hand-off.
 - Four mutant survivors are killed only by the unit benches of
   `tests/unit`, which the sign-off mutants check does not run, and two are
   equivalent (Design review, Mutants without a failing bench run).
