@@ -12,12 +12,14 @@ partitions stand in a row 4 um above the south edge, 7.98 um apart, under a
 packets are defined in Interface, and the clocks, resets and floorplan in
 Specification.
 
-The unit is not signed off. Both levels give SIGNOFF PASS on the layouts of
-run 025, but that top was resumed from results of earlier commits, and one
-``make signoff`` from an empty build folder at the commit of release 1.0
-stopped in the top's first ECO round. The top's figures below are those of
-run 025. The partition is run 009's second ECO, which a clean build rebuilt
-byte for byte.
+The unit is not signed off. The RTL now mends six defects at the ports
+(Design review, Port defects after release 1.0), and run 031 laid out both
+levels on it: the partition fails sign-off by 0.25 ps of setup and 0.31 ps
+of hold at its event inputs, and the top by 14.4 ps of setup at the same
+inputs and a few smaller misses (``runs/031_port_mends_layout.rst``). No
+hand-off views were written from run 031. The views and most figures below
+are those of run 025, on layouts of the earlier RTL, and do not describe
+the present RTL's layouts.
 
 Hand-over
 ---------
@@ -842,9 +844,13 @@ commits kept, so it does not meet the rule of Specification, Sign-off.
 ``signoff run --release`` passes at both levels on run 025's layouts and
 record (release 1.0, tag ``v1.0``).
 
-Run 028 took a top of the present flow through layout, its sign-off run and
-the own checks, on run 027's partition (``runs/028_routed_top_closure.rst``).
-``signoff/pending`` lists its two misses: setup at SS on the event inputs
+Run 031 (``runs/031_port_mends_layout.rst``) supersedes the runs of the
+earlier RTL, and ``signoff/pending`` lists its misses. Among them, the model
+reads the shift mode's control inputs 30.3 ps more optimistic than flat
+timing, because the views' shift session now times without the routed
+parasitics. Run 028 took a top of the earlier RTL through layout, its
+sign-off run and the own checks, on run 027's partition
+(``runs/028_routed_top_closure.rst``), with two misses: setup at SS on the event inputs
 (-2.2 ps on the model, +13.7 ps flat), which the slew tables of bd68a55 turn
 into +14.2 ps on the same layout, and the clk_h domain's skew (131.0 ps
 against 100 ps), which the clock pass's balance does not yet bound.
