@@ -160,6 +160,18 @@ Own checks
       * - domain skew at SS
         - clk_core 109.0 ps, clk_h 57.0 ps, clk_q 6.7 ps
         - 100 ps
+      * - insertion delay at SS
+        - clk_core 591.0 ps, clk_h 582.0 ps, clk_q 552.7 ps
+        - 595 ps, 714 ps
+      * - partition utilization, finished
+        - 57.28% (29,393 instances), channels 7.98 um widest
+        - 56%, 8 um
+      * - SLVT share
+        - partition 18.81%, top 11.42%, flat 17.70%
+        - 32%
+      * - power-selection loop
+        - 531 clk_h
+        - 540 clk_h
 
    The clk_h domain, 131.0 ps in run 028, now reads 57.0 ps: the balance
    in the repair round works. clk_core reads 109.0 ps, from a level
