@@ -49,11 +49,11 @@ hand-off views of `make handoff` at cf337dd.
 | skew at crossings | 80 ps | 61.9 ps worst (clk_core to clk_h at SS, `make report-crossing-skew`) | 031 |
 | skew per domain | 100 ps | clk_core 109.0 ps, clk_h 57.0 ps, clk_q 6.7 ps at SS | 031 |
 | port skew at the port registers | 5% of the period | clk_core 30.6 ps against 44.4 ps | 025 |
-| insertion delay | 595 ps clk_core, 714 ps divided | flat at SS: 587.9 ps clk_core, 629.5 ps clk_h, 583.1 ps clk_q; partition boundary latency 362.5 ps at SS, 217.5 ps at FF | 025 |
-| partition utilization | 56% | 56.74% finished (`make check-floorplan-figures`), 55.2% placed | 025 |
+| insertion delay | 595 ps clk_core, 714 ps divided | flat at SS: 591.0 ps clk_core, 582.0 ps clk_h, 552.7 ps clk_q; partition boundary latency 364.4 ps at SS | 031 |
+| partition utilization | 56% | 57.28% finished (`make check-floorplan-figures`) | 031 |
 | die area goals | 8,170 um2, 50,000 um2 | 8,159.7 um2 (49.14 x 166.05 um), 49,917 um2 (224.64 x 222.21 um) | 031 |
-| channels between partitions | 8 um | 7.98 um widest | 025 |
-| SLVT share | 32% | partition 15.8%, top 8.9%, flat 14.7% (`make check-vt-mix`) | 025 |
+| channels between partitions | 8 um | 7.98 um widest | 031 |
+| SLVT share | 32% | partition 18.81%, top 11.42%, flat 17.70% (`make check-vt-mix`) | 031 |
 | routing layers | partition M1 to M5, top to M7 | both routed within their layers, 0 router violations, sign-off routing passes | 031 |
 | static IR drop | 1% partition, 2% top | partition 0.251%; top 1.205% VDD, 1.185% VSS (8.4 mV) | 025 |
 | power at the sustained workload | | partition 16.98 mW; unit 77.69 mW at TT (sign-off `power`) | 031 |
