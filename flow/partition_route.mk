@@ -14,21 +14,46 @@ route-channel_histogram: place-channel_histogram
 	$(call grt_hold,channel_histogram)
 	$(call orfs,channel_histogram,route)
 
-# The ECO on the routed database writes the finishing stage's input, one
-# corner and mode a pass: setup and slow hold first, then fast hold, then
-# fast hold in the shift mode, whose port budgets count from the bypassed
-# tree. The last pass routes the changes of all three. Every pass reads its
-# mode's constraints from constraints/, so that the port budgets follow the
-# routed tree as at sign-off: the copy that the tree stage wrote put them
-# 97 ps early, and run 009's first ECO saw +21.3 ps where sign-off read
-# -116.5 ps from rst_core.
+# Post-route closure, one corner and mode a pass (flow/lib/eco.tcl): setup
+# and slow hold first, then fast hold, then fast hold in the shift mode,
+# whose port budgets count from the bypassed tree. The last pass of a round
+# routes the changes of all three. Every pass reads its mode's constraints
+# from constraints/, so that the port budgets follow the routed tree as at
+# sign-off: the copy that the tree stage wrote put them 97 ps early, and run
+# 009's first ECO saw +21.3 ps where sign-off read -116.5 ps from rst_core.
+#
+# The repair round routes every net again from new guides. The finishing
+# round runs the same passes on its result, since that reroute moved slack
+# by up to 6 ps, and a fast pass's delay cell cost setup at SS that no later
+# pass saw (run 031: -0.25 ps setup and -0.31 ps hold at the event inputs).
+# It routes only the nets that differ from its base.
 CHANNEL_FUNC_SDC = $(CURDIR)/constraints/channel_histogram.func.sdc
+CHANNEL_SHIFT_SDC = $(CURDIR)/constraints/channel_histogram.shift.sdc
+
+# repair round: from, to, route base (empty: every net), stem of its passes
+channel_repair_round = \
+	$(call eco_pass,channel_histogram,$(1),$(4)_slow,$(4)_slow,slow,$(CHANNEL_FUNC_SDC),ECO_ROUTE=0) && \
+	$(call eco_pass,channel_histogram,$(4)_slow,$(4)_fast,$(4)_fast,fast,$(CHANNEL_FUNC_SDC),ECO_ROUTE=0) && \
+	$(call eco_pass,channel_histogram,$(4)_fast,$(2),$(4)_shift_fast,fast,$(CHANNEL_SHIFT_SDC),ECO_ROUTE_BASE=$(3))
+
+# A round whose last pass stops at a pin without an access point lists that
+# pin's net (flow/lib/eco.tcl) and runs again, at most three times: level's
+# results, the round's result, the round.
+eco_round_retried = for attempt in 1 2 3 4; do \
+		listed=$$(cat $(1)/$(2).access 2>/dev/null | grep -c '^net '); \
+		{ $(3); } && break; \
+		[ $$attempt -lt 4 ] && [ $$(cat $(1)/$(2).access 2>/dev/null | grep -c '^net ') -gt $$listed ] || exit 1; \
+		echo "eco round to $(2) run again with the nets of $(2).access"; \
+	done
+
 final-channel_histogram: route-channel_histogram
-	if [ ! $(CHANNEL_RESULTS)/6_1_fill.odb -nt $(CHANNEL_RESULTS)/5_route.odb ]; then \
-		$(call eco_pass,channel_histogram,5_route,5_4_eco_slow,5_4_eco_slow,slow,$(CHANNEL_FUNC_SDC),ECO_ROUTE=0) && \
-		$(call eco_pass,channel_histogram,5_4_eco_slow,5_5_eco_fast,5_5_eco_fast,fast,$(CHANNEL_FUNC_SDC),ECO_ROUTE=0) && \
-		$(call eco_pass,channel_histogram,5_5_eco_fast,6_1_fill,5_6_eco_shift_fast,fast,$(CURDIR)/constraints/channel_histogram.shift.sdc) && \
-		test $(CHANNEL_RESULTS)/6_1_fill.odb -nt $(CHANNEL_RESULTS)/5_route.odb || exit 1; \
+	if [ ! $(CHANNEL_RESULTS)/5_5_eco.odb -nt $(CHANNEL_RESULTS)/5_route.odb ]; then \
+		$(call channel_repair_round,5_route,5_5_eco,,5_4_eco) && \
+		test $(CHANNEL_RESULTS)/5_5_eco.odb -nt $(CHANNEL_RESULTS)/5_route.odb || exit 1; \
+	fi
+	if [ ! $(CHANNEL_RESULTS)/6_1_fill.odb -nt $(CHANNEL_RESULTS)/5_5_eco.odb ]; then \
+		{ $(call eco_round_retried,$(CHANNEL_RESULTS),6_1_fill,$(call channel_repair_round,5_5_eco,6_1_fill,5_5_eco,5_6_eco)); } && \
+		test $(CHANNEL_RESULTS)/6_1_fill.odb -nt $(CHANNEL_RESULTS)/5_5_eco.odb || exit 1; \
 	fi
 	$(call orfs,channel_histogram,finish)
 	$(call layout_image,$(CHANNEL_RESULTS)/6_final.odb,$(BUILD)/channel_histogram/routed.png)
@@ -43,7 +68,9 @@ $(CHANNEL_VIEWS)/channel_histogram.gds: $(CHANNEL_RESULTS)/6_final.odb constrain
 		constraints/channel_histogram.shift.sdc flow/lib/write_final_views.tcl flow/lib/partition_clock_slew.tcl flow/histogram_unit/partition_latency.tcl
 	mkdir -p $(CHANNEL_VIEWS)
 	sed '/^set_driving_cell/d' constraints/channel_histogram.func.sdc > $(CHANNEL_VIEWS)/channel_histogram.views.sdc
-	sed '/^set_driving_cell/d' constraints/channel_histogram.shift.sdc > $(CHANNEL_VIEWS)/channel_histogram.views_shift.sdc
+	sed -e '/^set_driving_cell/d' -e 's/\[at_mean_arrival \([a-z_]*\)\]/[views_shift_reference \1]/' \
+		constraints/channel_histogram.shift.sdc > $(CHANNEL_VIEWS)/channel_histogram.views_shift.sdc
+	grep -q views_shift_reference $(CHANNEL_VIEWS)/channel_histogram.views_shift.sdc
 	for corner in slow fast typical; do for step in constraints shift model; do \
 		DESIGN_ODB=$(CHANNEL_RESULTS)/6_final.odb \
 		DESIGN_SPEF=$(CHANNEL_RESULTS)/6_final.spef \

@@ -39,10 +39,14 @@ route-histogram_unit: place-histogram_unit
 # miss, which the fast passes leave alone, since they cannot see SS. The
 # finishing round runs the repair passes on the repaired layout, with the
 # clock changes routed, and routes again only where it changed something.
+# Its slow pass repairs leaf edges again: in run 031 the repair round's
+# reroute took a leaf net from 6.2 to 27.7 fF, and 12 clock pins read 95.8 ps
+# at TT.
 TOP_FUNC_SDC = $(CURDIR)/constraints/histogram_unit.func.sdc
 TOP_SHIFT_SDC = $(CURDIR)/constraints/histogram_unit.shift.sdc
 TOP_CLOCK_PASS ?= $(CURDIR)/flow/histogram_unit/clock_balance.tcl:$(CURDIR)/flow/histogram_unit/clock_tails.tcl:$(CURDIR)/flow/histogram_unit/clock_leaf_slew.tcl
 TOP_LONG_WIRE_SLEW ?= $(CURDIR)/flow/histogram_unit/long_wire_slew.tcl
+TOP_LEAF_SLEW ?= $(CURDIR)/flow/histogram_unit/clock_leaf_slew.tcl
 top_eco = $(top_views) ECO_HOLD_MARGIN=$(1) CHANNEL_CLOCK_LATENCY=$$(cat $(abspath $(TOP_VIEWS))/channel_histogram.latency)
 
 # repair round: level's results, from, to, route base, stem of its pass
@@ -54,14 +58,8 @@ top_repair_round = \
 	$(call eco_pass,histogram_unit,$(4)_shift_slow,$(4)_fast,$(4)_fast,fast,$(TOP_FUNC_SDC),$(call top_eco,8) ECO_ROUTE=0) && \
 	$(call eco_pass,histogram_unit,$(4)_fast,$(2),$(4)_shift_fast,fast,$(TOP_SHIFT_SDC),$(call top_eco,8) ECO_ROUTE_BASE=$(3))
 
-# A round whose last pass stops at a pin without an access point lists that
-# pin's net (flow/lib/eco.tcl) and runs again, at most three times.
-top_round_retried = for attempt in 1 2 3 4; do \
-		listed=$$(cat $(TOP_RESULTS)/$(2).access 2>/dev/null | grep -c '^net '); \
-		{ $(call top_repair_round,$(1),$(2),$(3),$(4),$(5)); } && break; \
-		[ $$attempt -lt 4 ] && [ $$(cat $(TOP_RESULTS)/$(2).access 2>/dev/null | grep -c '^net ') -gt $$listed ] || exit 1; \
-		echo "final-histogram_unit: round to $(2) run again with the nets of $(2).access"; \
-	done
+# a round retried on the nets of its access list (flow/partition_route.mk)
+top_round_retried = $(call eco_round_retried,$(TOP_RESULTS),$(2),$(call top_repair_round,$(1),$(2),$(3),$(4),$(5)))
 
 # The nets that the repair round listed stop the finishing round at the
 # same pins, so they are routed from new guides there too: the finishing
@@ -84,7 +82,7 @@ final-histogram_unit: route-histogram_unit
 	fi
 	if [ ! $(TOP_RESULTS)/6_1_fill.odb -nt $(TOP_RESULTS)/5_5_eco.odb ]; then \
 		$(call top_access_carried,5_5_eco,6_1_fill) && \
-		{ $(call top_round_retried,5_5_eco,6_1_fill,5_5_eco,5_6_eco); } && \
+		{ $(call top_round_retried,5_5_eco,6_1_fill,5_5_eco,5_6_eco,ECO_CLOCK_TCL=$(TOP_LEAF_SLEW)); } && \
 		test $(TOP_RESULTS)/6_1_fill.odb -nt $(TOP_RESULTS)/5_5_eco.odb || exit 1; \
 	fi
 	$(call top_orfs,finish)

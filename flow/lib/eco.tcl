@@ -147,16 +147,16 @@ if {$clock_only} {
   set design_repair 0
 }
 
-# hold cells on clock-gate enable paths that missed setup at SS, which the
-# slow pass lists and the fast functional pass takes out where hold allows
-set gating_file $::env(RESULTS_DIR)/[file rootname $::env(ECO_GUARD)].gating
+# hold cells on paths that missed setup at SS, which the slow pass lists and
+# the fast functional pass takes out or shrinks where hold allows
+set listed_file $::env(RESULTS_DIR)/[file rootname $::env(ECO_GUARD)].hold_cells
 if {$::env(CORNERS) eq "slow" && $functional} {
-  file delete $gating_file
+  file delete $listed_file
 }
-set gating_cells {}
-if {$::env(CORNERS) eq "fast" && $functional && [file exists $gating_file]} {
-  set channel [open $gating_file]
-  set gating_cells [string trim [read $channel]]
+set listed_cells {}
+if {$::env(CORNERS) eq "fast" && $functional && [file exists $listed_file]} {
+  set channel [open $listed_file]
+  set listed_cells [string trim [read $channel]]
   close $channel
 }
 
@@ -179,7 +179,7 @@ if {$::env(CORNERS) eq "slow" && $functional} {
 set route [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE)}]
 set deferred [file exists $::env(RESULTS_DIR)/$from.unrouted]
 file delete $::env(RESULTS_DIR)/$to.unrouted
-if {!$setup_miss && !$hold_miss && !$design_repair && ![llength $gating_cells] && !$clock_only} {
+if {!$setup_miss && !$hold_miss && !$design_repair && ![llength $listed_cells] && !$clock_only} {
   puts "eco: timing met on the routed layout at $::env(CORNERS), no change"
   if {!$deferred} {
     orfs_write_db $::env(RESULTS_DIR)/$to.odb
@@ -234,7 +234,15 @@ set swap_cell BUFx2_ASAP7_75t_R
 # the memories' 50 ps input hold needs the delay cells that the platform's
 # list of cells bars with every *xp* name
 unset_dont_use [get_lib_cells */HB*]
-remove_hold_cells $gating_cells $hold_margin "a clock-gate enable path"
+remove_hold_cells $listed_cells $hold_margin "a path that misses setup at SS"
+
+# A fast pass cannot see SS, where a delay cell is about twice as slow. In
+# run 031 the partition's fast pass put HB4xp67 on a routed event input wire
+# for a 1.5 ps miss, and it cost 210 ps at SS, more than the guard's 120 ps.
+# The fast passes take the two smaller delay cells only.
+if {$::env(CORNERS) eq "fast"} {
+  set_dont_use [get_lib_cells {*/HB3xp67_* */HB4xp67_*}]
+}
 
 # cells and their places before the repair
 set before {}
@@ -268,17 +276,50 @@ if {!$clock_only} {
   set_setup_guard $guarded 0
 }
 
-# hold cells on the setup paths within a slack whose endpoint cell matches,
-# written to a file for the fast pass
-proc list_hold_cells {slack endpoint_pattern file} {
+# The hold repair can stop short of a scan input (RSZ-0064), as it left the
+# top's core_request at -0.4 ps in run 031. A scan input's own setup belongs
+# to the shift mode's 10 ns period, so a delay cell goes in front of that
+# pin alone, where the functional paths through the same net keep their
+# timing. Pins with less than 200 ps of setup slack at this corner are left.
+proc repair_scan_input_hold {margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    if {![string match */SI $name]} continue
+    set setup_slack [get_property $pin slack_max]
+    if {$setup_slack eq "" || $setup_slack < 200} {
+      puts [format "eco: %s hold slack %.1f ps left, setup slack %s ps" $name [get_property $path slack] $setup_slack]
+      continue
+    }
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    insert_buffer -load_pins $pin -buffer_cell HB1xp67_ASAP7_75t_R -location $location \
+      -buffer_name scan_hold -net_name scan_hold_net
+    incr count
+    puts [format "eco: %s hold slack %.1f ps, delay cell in front of it" $name [get_property $path slack]]
+  }
+  if {$count} {
+    sta::worst_slack_cmd min
+  }
+  puts "eco: $count scan inputs given a delay cell"
+}
+if {!$clock_only} {
+  repair_scan_input_hold 0
+}
+
+# hold cells on the setup paths within a slack, written to a file for the
+# fast pass
+proc list_hold_cells {slack file} {
   set names {}
   foreach path [find_timing_paths -path_delay max -slack_max $slack -group_path_count 10000 -endpoint_path_count 1] {
-    # an output port has no cell
-    if {[catch {get_cells -of_objects [get_property $path endpoint]} cell] || ![llength $cell]} continue
-    if {![string match $endpoint_pattern [get_property $cell ref_name]]} continue
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
-      set name [get_full_name [get_cells -of_objects $pin]]
+      # ports have no cell
+      if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} continue
+      set name [get_full_name $cell]
       if {[string match hold* $name] && [get_property $pin direction] eq "output"} {
         lappend names $name
       }
@@ -292,8 +333,8 @@ proc list_hold_cells {slack endpoint_pattern file} {
 }
 
 if {$::env(CORNERS) eq "slow" && $functional} {
-  set count [list_hold_cells 0 ICG* $gating_file]
-  puts "eco: $count hold cells on clock-gate enable paths that miss setup"
+  set count [list_hold_cells 0 $listed_file]
+  puts "eco: $count hold cells on paths that miss setup"
 }
 detailed_placement
 check_placement -verbose

@@ -22,13 +22,7 @@ foreach library [concat \
 read_db $::env(DESIGN_ODB)
 
 # parasitics ahead of the constraints, whose port budgets read the tree
-# The shift session times the cells alone: with the routed parasitics its
-# first search at SS had not ended after an hour on run 031's partition,
-# and without them it ends in seconds. Its arcs miss the wire delays, which
-# the functional arcs that the model also weighs carry.
-if {$::env(VIEW_STEP) ne "shift"} {
-  read_spef $::env(DESIGN_SPEF)
-}
+read_spef $::env(DESIGN_SPEF)
 set ::clock_tree_built 1
 set ::env(SCAN_EN) model
 set design [[ord::get_db_block] getName]
@@ -63,6 +57,66 @@ if {$::env(VIEW_STEP) eq "shift"} {
     close $channel
     exit
   }
+  # The register nearest the mean arrival can sit behind the bypass mux that
+  # test_mode selects. With it as the budgets' reference pin and the routed
+  # parasitics read, the first search from an input had not ended after an
+  # hour on run 031's partition, and with a register on clk_core's own
+  # branches it took a second. The copy of the shift constraints that make
+  # writes for this session names the reference below, which ranks the
+  # registers as the signoff command's at_mean_arrival does and leaves out
+  # those behind the mux.
+  proc views_shift_reference {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set behind [registers_behind [get_pins -of_objects [get_cells -hierarchical *u_mux -filter "ref_name =~ AO22*"] \
+      -filter "direction == output"]]
+    set ranked {}
+    dict for {pin corners} $pins {
+      set label [sta::get_full_name $pin]
+      if {[dict exists $behind [string map {\\ {}} $label]]} continue
+      set off 0
+      dict for {corner time} $corners {
+        set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+      }
+      lappend ranked [list $off $label $pin]
+    }
+    if {![llength $ranked]} {
+      error "views_shift_reference: every register of $name is behind the bypass mux"
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+    puts [format "write_final_views: shift budgets from %s, %.1f ps off the mean, %d registers behind the mux left out" \
+      $label [sta::time_sta_ui $off] [dict size $behind]]
+    return [list -clock $name -reference_pin $pin]
+  }
+
+  # register clock pins down the clock nets from the given pins, through
+  # the tree's buffers, inverters and gates
+  proc registers_behind {pins} {
+    set found {}
+    set nets {}
+    foreach pin $pins {
+      lappend nets [[sta::sta_to_db_pin $pin] getNet]
+    }
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|ICG|CKINV)} $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend nets [$output getNet]
+            }
+          }
+        } else {
+          dict set found [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName] 1
+        }
+      }
+    }
+    return $found
+  }
+
   read_sdc $::env(SDC_SHIFT)
   set_input_transition [dict get $::clock_pin_slew $corner] [get_ports clk_core]
   set_input_transition $input_slew_limit [all_inputs -no_clocks]
