@@ -26,7 +26,9 @@ route-channel_histogram: place-channel_histogram
 # round runs the same passes on its result, since that reroute moved slack
 # by up to 6 ps, and a fast pass's delay cell cost setup at SS that no later
 # pass saw (run 031: -0.25 ps setup and -0.31 ps hold at the event inputs).
-# It routes only the nets that differ from its base.
+# It routes only the nets that differ from its base. Its fast pass still
+# cannot see SS, so a ports pass then times the input ports' paths at both
+# corners.
 CHANNEL_FUNC_SDC = $(CURDIR)/constraints/channel_histogram.func.sdc
 CHANNEL_SHIFT_SDC = $(CURDIR)/constraints/channel_histogram.shift.sdc
 
@@ -35,6 +37,14 @@ channel_repair_round = \
 	$(call eco_pass,channel_histogram,$(1),$(4)_slow,$(4)_slow,slow,$(CHANNEL_FUNC_SDC),ECO_ROUTE=0) && \
 	$(call eco_pass,channel_histogram,$(4)_slow,$(4)_fast,$(4)_fast,fast,$(CHANNEL_FUNC_SDC),ECO_ROUTE=0) && \
 	$(call eco_pass,channel_histogram,$(4)_fast,$(2),$(4)_shift_fast,fast,$(CHANNEL_SHIFT_SDC),ECO_ROUTE_BASE=$(3))
+
+# The ports pass resizes the buffers and delay cells on input port paths
+# with setup at SS and hold at FF in one session (flow/lib/port_pass.tcl),
+# and a clock-only ECO pass, which repairs nothing, legalizes and routes only
+# what it changed: from, to.
+channel_ports_pass = $(call orfs,channel_histogram,run RUN_SCRIPT=$(CURDIR)/flow/lib/port_pass.tcl \
+		ECO_FROM=$(1) ECO_TO=5_8_eco_ports RUN_LOG_NAME_STEM=5_8_eco_ports CORNERS="slow fast" ECO_MODE_SDC=$(CHANNEL_FUNC_SDC)) && \
+	$(call eco_pass,channel_histogram,5_8_eco_ports,$(2),5_8_eco_route,fast,$(CHANNEL_SHIFT_SDC),ECO_CLOCK_ONLY=1 ECO_ROUTE_BASE=$(1))
 
 # A round whose last pass stops at a pin without an access point lists that
 # pin's net (flow/lib/eco.tcl) and runs again, at most three times: level's
@@ -51,9 +61,13 @@ final-channel_histogram: route-channel_histogram
 		$(call channel_repair_round,5_route,5_5_eco,,5_4_eco) && \
 		test $(CHANNEL_RESULTS)/5_5_eco.odb -nt $(CHANNEL_RESULTS)/5_route.odb || exit 1; \
 	fi
-	if [ ! $(CHANNEL_RESULTS)/6_1_fill.odb -nt $(CHANNEL_RESULTS)/5_5_eco.odb ]; then \
-		{ $(call eco_round_retried,$(CHANNEL_RESULTS),6_1_fill,$(call channel_repair_round,5_5_eco,6_1_fill,5_5_eco,5_6_eco)); } && \
-		test $(CHANNEL_RESULTS)/6_1_fill.odb -nt $(CHANNEL_RESULTS)/5_5_eco.odb || exit 1; \
+	if [ ! $(CHANNEL_RESULTS)/5_7_eco.odb -nt $(CHANNEL_RESULTS)/5_5_eco.odb ]; then \
+		{ $(call eco_round_retried,$(CHANNEL_RESULTS),5_7_eco,$(call channel_repair_round,5_5_eco,5_7_eco,5_5_eco,5_6_eco)); } && \
+		test $(CHANNEL_RESULTS)/5_7_eco.odb -nt $(CHANNEL_RESULTS)/5_5_eco.odb || exit 1; \
+	fi
+	if [ ! $(CHANNEL_RESULTS)/6_1_fill.odb -nt $(CHANNEL_RESULTS)/5_7_eco.odb ]; then \
+		{ $(call eco_round_retried,$(CHANNEL_RESULTS),6_1_fill,$(call channel_ports_pass,5_7_eco,6_1_fill)); } && \
+		test $(CHANNEL_RESULTS)/6_1_fill.odb -nt $(CHANNEL_RESULTS)/5_7_eco.odb || exit 1; \
 	fi
 	$(call orfs,channel_histogram,finish)
 	$(call layout_image,$(CHANNEL_RESULTS)/6_final.odb,$(BUILD)/channel_histogram/routed.png)

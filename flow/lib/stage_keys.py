@@ -101,7 +101,15 @@ PARTITION = {
     "5_5_eco": eco_pass("5_5_eco", "5_4_eco_fast.odb", [PARTITION_SHIFT], "5_4_eco_slow"),
     "5_6_eco_slow": eco_pass("5_6_eco_slow", "5_5_eco.odb", [PARTITION_FUNC], "5_6_eco_slow"),
     "5_6_eco_fast": eco_pass("5_6_eco_fast", "5_6_eco_slow.odb", [PARTITION_FUNC], "5_6_eco_slow"),
-    "6_1_fill": eco_pass("6_1_fill", "5_6_eco_fast.odb", [PARTITION_SHIFT], "5_6_eco_slow"),
+    "5_7_eco": eco_pass("5_7_eco", "5_6_eco_fast.odb", [PARTITION_SHIFT], "5_6_eco_slow"),
+    "5_8_eco_ports": {
+        "result": "5_8_eco_ports.odb",
+        "input": "5_7_eco.odb",
+        "reads": ["flow/lib/port_pass.tcl", "flow/lib/port_paths.tcl", "flow/lib/via_resistance.tcl", PARTITION_FUNC],
+        "files": ["5_8_eco_ports.odb", "5_8_eco_ports.sdc", "5_8_eco_ports_empty.sdc", "5_8_eco_ports.extract.tcl",
+                  "5_8_eco_ports.spef"],
+    },
+    "6_1_fill": eco_pass("6_1_fill", "5_8_eco_ports.odb", [PARTITION_SHIFT], "5_8_eco_ports"),
     "6_final": {
         "result": "6_final.odb",
         "input": "6_1_fill.odb",
