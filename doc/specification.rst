@@ -789,6 +789,17 @@ Port budgets of the partition
    extra 5% covering the top's buffer and 4 um of wire. In the shift mode the
    partition uses 40% of the 10 ns test clock, as the top does.
 
+   The event inputs take most of their delay in the routed wire from the
+   south edge to the port register, and their hold at FF and setup at SS
+   are repaired in different sessions, since a divided clock's latency
+   mixes the corners in one, so a delay cell that the fast session puts on
+   that wire can leave the slow corner short, at the partition and more so
+   at the top, whose own wire and buffers take more than the 5%. After the
+   finishing round, a ports pass therefore times every input
+   port's path to a register on clk_core at both corners in one session,
+   where no divided clock is involved, and resizes the buffers and delay
+   cells already on the path until setup keeps 25 ps and hold 5 ps.
+
 Partition boundary in the top's timing
    The top is built and signed off on the partition's Liberty model. Its
    setup and hold arcs are single values, and as written they carry none
@@ -799,7 +810,11 @@ Partition boundary in the top's timing
    clock, and raises the pin's setup and hold arcs to the worst check it
    finds. The slow view also takes the check in the shift mode where that
    is worse, since the model serves both modes and the bypass mux clocks
-   the clk_h registers there. On the partition of run 009 the setup arcs
+   the clk_h registers there. That session counts the port budgets from
+   the register nearest the mean arrival among those that the bypass mux
+   does not clock: with a register behind the mux as the reference pin, the
+   timer's search from an input did not end once the routed parasitics
+   were read. On the partition of run 009 the setup arcs
    rise at SS by 16.8 ps (``cfg_commit``) to 31.9 ps (``ev_valid``), and
    by 630.4 ps on ``scan_en``, whose worst check ends at a clk_h register
    behind 2.5 ns of enable buffering, and the hold arcs rise at FF by

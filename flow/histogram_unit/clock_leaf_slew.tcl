@@ -37,7 +37,9 @@ foreach pin [concat [get_pins -quiet -hierarchical */CLK] [get_pins -quiet -hier
 # far group beside near loads gets a buffer at that group instead, because
 # the middle can fall on a macro, where legalizing puts the driver back.
 # That buffer is fed from the driver's own input, beside it, so that the far
-# group keeps the leaf's depth. One near its loads is sized up.
+# group keeps the leaf's depth. That buffer is a BUFx12, the size of the
+# trees' leaf drivers, since a BUFx4 leaves a split group of some 30 fF
+# with an edge well over the limit. One near its loads is sized up.
 set leaf_split_um 15.0
 dict for {name inst} $drivers {
   set box [$inst getBBox]
@@ -85,7 +87,7 @@ dict for {name inst} $drivers {
     puts [format "clock_leaf_slew: %s moved %.1f um to the middle of its %d loads" $name $distance [llength $far]]
     continue
   }
-  insert_buffer -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L \
+  insert_buffer -load_pins $pins -buffer_cell BUFx12_ASAP7_75t_L \
     -location [list [expr {double($x_new) / $dbu}] [expr {double($y_new) / $dbu}]] \
     -buffer_name clock_leaf_split -net_name clock_leaf_split_net
   set split_net [[lindex $far 0 0] getNet]

@@ -238,8 +238,10 @@ while {$lifted < 40} {
 # their mean, and the lifts move some of them and not others. A port
 # register more than tail_port_ps over its clock's port mean moves to the
 # leaf net of a register of that clock below the same clock gate, within
-# tail_port_um, whose time with tail_wire_ps_per_um of new wire comes
-# nearest the mean.
+# tail_port_um, whose time with tail_wire_ps_per_um of new wire lies within
+# tail_port_ps of the mean on either side and comes nearest it. The bound
+# below the mean keeps a port register off the early leaves of the clock
+# dividers, which sit next to the shot interface near the clock's root.
 set tail_port_ps 15.0
 set tail_port_um 50.0
 set gathered 0
@@ -278,7 +280,7 @@ foreach clock {clk_core clk_h clk_q} {
       set span [expr {(abs($x - $x_other) + abs($y - $y_other)) / double($dbu)}]
       if {$span > $tail_port_um} continue
       set time [expr {[dict get $estimate $other] + $tail_wire_ps_per_um * $span}]
-      if {$time > $mean + $tail_port_ps || ($nearest ne "" && abs($time - $mean) >= abs($best - $mean))} continue
+      if {abs($time - $mean) > $tail_port_ps || ($nearest ne "" && abs($time - $mean) >= abs($best - $mean))} continue
       if {[tail_gate [[[tail_leaf_inst $other] findITerm CLK] getNet]] ne $gate} continue
       set nearest $other
       set best $time

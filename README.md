@@ -115,11 +115,13 @@ files (`make -o`), so that the newer file dates of a fresh checkout do not
 rebuild them. The installed tools, the PDK and the Makefile are not keyed,
 and a change to them needs the level built from a clean `build/`. Results
 made before the keys existed have none, so the first `make` deletes them.
-A top round whose last detailed route stops at a pin without an access point
-(DRT-1231) lists the pin's net in `5_5_eco.access` or `6_1_fill.access`
-with the digest of the round's routed base and runs again. That list
-belongs to no stage and applies only to the base whose digest it holds.
-The finishing round's list starts from the repair round's nets.
+An ECO round whose last detailed route stops at a pin without an access
+point (DRT-1231) lists the pin's net in a file named after the round's
+result (`5_7_eco.access` or `6_1_fill.access` at the partition,
+`5_5_eco.access` or `6_1_fill.access` at the top) with the digest of the
+round's routed base, and runs again. That list belongs to no stage and
+applies only to the base whose digest it holds. The top's finishing round's
+list starts from the repair round's nets.
 
 ## Open items
 
