@@ -33,13 +33,15 @@ foreach pin [concat [get_pins -quiet -hierarchical */CLK] [get_pins -quiet -hier
 }
 
 # leaf driver repair
-# A driver whose loads all stand far off goes to their middle. One with a
-# far group beside near loads gets a buffer at that group instead, because
-# the middle can fall on a macro, where legalizing puts the driver back.
-# That buffer is fed from the driver's own input, beside it, so that the far
-# group keeps the leaf's depth. That buffer is a BUFx12, the size of the
-# trees' leaf drivers, since a BUFx4 leaves a split group of some 30 fF
-# with an edge well over the limit. One near its loads is sized up.
+# The far loads are gathered in groups, each within leaf_split_um of the
+# load that opened it, since one buffer at the middle of loads spread on
+# both sides of the driver leaves the long wires in place. A driver with no
+# near load goes to the middle of its largest group. Every other group gets
+# a buffer of its own at its middle, rather than the driver moving there,
+# because the middle can fall on a macro, where legalizing puts the driver
+# back. That buffer is fed from the driver's own input, beside it, so that
+# the group keeps the leaf's depth. Each such buffer is a BUFx12, the size
+# of the trees' leaf drivers. A driver near all its loads is sized up.
 set leaf_split_um 15.0
 dict for {name inst} $drivers {
   set box [$inst getBBox]
@@ -69,36 +71,59 @@ dict for {name inst} $drivers {
     }
     continue
   }
-  set x_sum 0
-  set y_sum 0
-  set pins {}
+  # far loads in groups, each within leaf_split_um of the load that opened it
+  set groups {}
   foreach entry $far {
     lassign $entry iterm x y
-    incr x_sum $x
-    incr y_sum $y
-    lappend pins [dict get $clock_pins $iterm]
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index 0] seed_iterm x_seed y_seed
+      if {hypot($x - $x_seed, $y - $y_seed) / $dbu <= $leaf_split_um} {
+        lset groups $index end+1 $entry
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $entry]
+    }
   }
-  set x_new [expr {$x_sum / [llength $far]}]
-  set y_new [expr {$y_sum / [llength $far]}]
-  set distance [expr {hypot($x_new - $x_driver, $y_new - $y_driver) / $dbu}]
-  if {![llength $near]} {
-    $inst setLocation [expr {$x_new - [$box getDX] / 2}] [expr {$y_new - [$box getDY] / 2}]
-    $inst setPlacementStatus PLACED
-    puts [format "clock_leaf_slew: %s moved %.1f um to the middle of its %d loads" $name $distance [llength $far]]
-    continue
+  set groups [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups]
+  set group_index 0
+  foreach group $groups {
+    set x_sum 0
+    set y_sum 0
+    set pins {}
+    foreach entry $group {
+      lassign $entry iterm x y
+      incr x_sum $x
+      incr y_sum $y
+      lappend pins [dict get $clock_pins $iterm]
+    }
+    set x_new [expr {$x_sum / [llength $group]}]
+    set y_new [expr {$y_sum / [llength $group]}]
+    set distance [expr {hypot($x_new - $x_driver, $y_new - $y_driver) / $dbu}]
+    if {![llength $near] && $group_index == 0} {
+      $inst setLocation [expr {$x_new - [$box getDX] / 2}] [expr {$y_new - [$box getDY] / 2}]
+      $inst setPlacementStatus PLACED
+      puts [format "clock_leaf_slew: %s moved %.1f um to the middle of %d of its loads" $name $distance [llength $group]]
+      incr group_index
+      continue
+    }
+    incr group_index
+    insert_buffer -load_pins $pins -buffer_cell BUFx12_ASAP7_75t_L \
+      -location [list [expr {double($x_new) / $dbu}] [expr {double($y_new) / $dbu}]] \
+      -buffer_name clock_leaf_split -net_name clock_leaf_split_net
+    set split_net [[lindex $group 0 0] getNet]
+    if {$split_net eq [[$inst findITerm Y] getNet]} {
+      error "clock_leaf_slew: no buffer went into the leaf of $name"
+    }
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      set split_input [[[$split_net getFirstOutput] getInst] findITerm A]
+      $split_input disconnect
+      $split_input connect [[$inst findITerm A] getNet]
+    }
+    puts [format "clock_leaf_slew: %s split, %d of its loads %.1f um off behind a buffer of their own" $name [llength $group] $distance]
   }
-  insert_buffer -load_pins $pins -buffer_cell BUFx12_ASAP7_75t_L \
-    -location [list [expr {double($x_new) / $dbu}] [expr {double($y_new) / $dbu}]] \
-    -buffer_name clock_leaf_split -net_name clock_leaf_split_net
-  set split_net [[lindex $far 0 0] getNet]
-  if {$split_net eq [[$inst findITerm Y] getNet]} {
-    error "clock_leaf_slew: no buffer went into the leaf of $name"
-  }
-  if {[regexp {^BUF} [[$inst getMaster] getName]]} {
-    set split_input [[[$split_net getFirstOutput] getInst] findITerm A]
-    $split_input disconnect
-    $split_input connect [[$inst findITerm A] getNet]
-  }
-  puts [format "clock_leaf_slew: %s split, %d of its loads %.1f um off behind a buffer of their own" $name [llength $far] $distance]
 }
 puts "clock_leaf_slew: [dict size $drivers] leaf drivers repaired"
