@@ -125,5 +125,19 @@ dict for {name inst} $drivers {
     }
     puts [format "clock_leaf_slew: %s split, %d of its loads %.1f um off behind a buffer of their own" $name [llength $group] $distance]
   }
+  # The groups' buffers and their wires load the net ahead of the driver,
+  # and a slow edge there delays every leaf below it, so a buffer driving
+  # that net goes to BUFx16f.
+  if {$group_index > ([llength $near] ? 0 : 1) && [regexp {^BUF} [[$inst getMaster] getName]]} {
+    set parent [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$parent ne "NULL"} {
+      set parent_inst [$parent getInst]
+      set parent_master [[$parent_inst getMaster] getName]
+      if {[regexp {^BUFx([0-9]+)} $parent_master -> size] && $size < 16} {
+        $parent_inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+        puts "clock_leaf_slew: [$parent_inst getName] from $parent_master to BUFx16f, ahead of the split leaf of $name"
+      }
+    }
+  }
 }
 puts "clock_leaf_slew: [dict size $drivers] leaf drivers repaired"
