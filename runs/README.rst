@@ -2,10 +2,10 @@ Runs
 ====
 
 ``signoff.csv`` holds the figures that the sign-off ``record`` check compares
-with. They are written by ``make signoff SIGNOFF_FLAGS=--record`` in run
-025, whose whole sign-off runs give SIGNOFF PASS at both levels. The
-partition's figures are unchanged from run 009's second ECO, which the clean
-build rebuilt byte for byte.
+with. Its partition figures were written by run 032's partition sign-off run
+(SIGNOFF PASS) and its top figures by run 033's top sign-off run (SIGNOFF
+FAIL by 1.26 ps of hold and 1.0 ps of port skew), both with
+``SIGNOFF_FLAGS=--record``.
 
 One row for each run that decided something. WNS and TNS are setup slack at
 SS with OCV and uncertainty, ideal clocks before the tree; hold is the worst
@@ -355,3 +355,23 @@ cells plus macros.
      - 0
      - both levels 0 router violations, sign-off drc passes
      - partition 8,159.7 die; top 49,917 die
+   * - 032 partition finishing round and ports pass, from an empty build folder
+     - 300e60d, resumed at 3c58c42
+     - both
+     - partition GDS and sign-off run (SIGNOFF PASS after 285732d removed stale pending rows); top GDS and sign-off run (SIGNOFF FAIL, 24 passed)
+     - partition +7.4 at sign-off; top -147.7 (port registers moved onto the divider's leaf)
+     - top -228.6
+     - partition +5.5; top -45.7 (FF)
+     - 0
+     - both levels 0 router violations, sign-off drc passes
+     - partition 8,159.7 die; top 49,917 die
+   * - 033 the top's ECO rounds again on run 032's route, three attempts
+     - 6a26058, 3b4d4ca, 1018b42
+     - top
+     - top GDS and sign-off run (SIGNOFF FAIL, 26 passed)
+     - top +20.0 at sign-off
+     - 0
+     - top -1.26 (FF, one scan input)
+     - 0
+     - top 0 router violations, sign-off drc passes
+     - top 49,917 die
