@@ -9,57 +9,61 @@ one top level with four hardened copies of the partition `channel_histogram`
 in each partition and two result buffers (`fakeram_256x64`) at the top. The
 chip carries 32 copies of the unit.
 
-![top level routed, run 031](doc/images/histogram_unit_routed.png)
+![top level routed, run 033](doc/images/histogram_unit_routed.png)
 
 The design is not signed off. By the specification's rule it is signed
 off when one `make signoff` from a clean checkout gives SIGNOFF PASS at
-every level and the own checks pass. The RTL now mends six defects at the
+every level and the own checks pass. The RTL mends six defects at the
 ports (Design review, Port defects after release 1.0), so the layouts of
-release 1.0 (run 025) and of runs 028 and 030 no longer match it. Run 031
-laid out both levels on the mended RTL from an empty `build/`. Its
-partition passes 27 sign-off checks and misses setup by 0.25 ps and hold
-by 0.31 ps at two event inputs, and its top misses setup by 14.4 ps at the
-same event input class, among the misses that `signoff/pending` lists
-(`runs/031_port_mends_layout.rst`). The targets table below still gives
-run 025's figures where run 031 has none, and names the run of each.
+release 1.0 (run 025) and of runs 028 and 030 no longer match it. Run 032
+laid out the partition on it from an empty `build/`, and its sign-off run
+gives SIGNOFF PASS (`runs/032_partition_finishing_round.rst`). Run 033 built
+the top's ECO rounds again on run 032's routed top; its sign-off run passes
+26 checks and misses hold by 1.26 ps on one scan input and the port skew by
+1.0 ps at one shot-level register (`runs/033_top_leaf_groups.rst`). Neither
+level comes from one clean `make` at one commit: both runs were resumed, as
+their records set out. The targets table below gives run 025's figures
+where runs 032 and 033 have none, and names the run of each.
 
 ## Releases
 
 | Release | Commit | Clean run | Partition | Top |
 |---|---|---|---|---|
 | 1.0 (tag `v1.0`) | 525f29e | none: run 025 resumed the top from earlier commits' results; a clean `make signoff` at 525f29e failed in the top's first ECO round | SIGNOFF PASS (run 025) | SIGNOFF PASS on run 025's resumed layout, not signed off |
-| 1.1 | not made | none yet: run 031 laid out both levels on the mended RTL from an empty `build/`, with its partition resumed twice (82bc227 to a68c1c6); run 030 at 659c988 is the last build of the earlier RTL | run 031: SIGNOFF FAIL, 27 passed; setup -0.25 ps and hold -0.31 ps at the event inputs | run 031: SIGNOFF FAIL, 24 passed; setup -14.4 ps at the event inputs on the model, hold -0.35 ps, one port slew, clock slew at TT, and the partition's verdict |
+| 1.1 | not made | none yet: run 032 laid out the partition on the mended RTL from an empty `build/`, resumed after its finishing round (300e60d to 3c58c42), and run 033 built the top's ECO rounds again on run 032's route (1018b42) | run 032: SIGNOFF PASS, 27 passed (sign-off run at 285732d) | run 033: SIGNOFF FAIL, 26 passed; hold -1.26 ps at FF on one scan input, port skew 45.4 ps against 44.4 ps at SS |
 
 ## Targets and results
 
-Rows marked 031 are run 031's sign-off runs and own checks on the layouts
-of the mended RTL (`runs/031_port_mends_layout.rst`). Rows marked 025 are
-release 1.0's figures, on layouts of the earlier RTL: the whole sign-off
-runs of `make signoff` at commit d61eb37 on the layouts built with commit
-cf337dd, the own checks on their sign-off netlists and parasitics, and the
-hand-off views of `make handoff` at cf337dd.
+Rows marked 032 are run 032's partition sign-off run (SIGNOFF PASS) and
+rows marked 033 run 033's top sign-off run and own checks on both levels'
+final layouts, on the mended RTL (`runs/032_partition_finishing_round.rst`,
+`runs/033_top_leaf_groups.rst`). Rows marked 025 are release 1.0's figures,
+on layouts of the earlier RTL: the whole sign-off runs of `make signoff` at
+commit d61eb37 on the layouts built with commit cf337dd, the own checks on
+their sign-off netlists and parasitics, and the hand-off views of `make
+handoff` at cf337dd.
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | partition SIGNOFF FAIL (27 passed); top SIGNOFF FAIL (24 passed, and crossings 9 of 9 after 3f84922) | 031 |
-| clock at SS with 5% OCV, 3% setup uncertainty | 888.9 ps | partition -0.25 ps; top -14.4 ps on the model; flat across both levels -13.6 ps, all at the event inputs | 031 |
-| hold at SS and FF, 8 ps uncertainty | 0 ps | partition -0.31 ps (FF, func, event input); top -0.35 ps (FF, both modes, one scan path); flat -0.3 ps | 031 |
-| power-selection loop | 540 clk_h | 531 clk_h in every bench run (`make report-loop-latency`) | 031 |
-| events counted at one per channel per cycle | 100% | 100% | 031, bench run `workload` |
-| skew at crossings | 80 ps | 61.9 ps worst (clk_core to clk_h at SS, `make report-crossing-skew`) | 031 |
-| skew per domain | 100 ps | clk_core 109.0 ps, clk_h 57.0 ps, clk_q 6.7 ps at SS | 031 |
-| port skew at the port registers | 5% of the period | clk_core 30.6 ps against 44.4 ps | 025 |
-| insertion delay | 595 ps clk_core, 714 ps divided | flat at SS: 591.0 ps clk_core, 582.0 ps clk_h, 552.7 ps clk_q; partition boundary latency 364.4 ps at SS | 031 |
-| partition utilization | 56% | 57.28% finished (`make check-floorplan-figures`) | 031 |
-| die area goals | 8,170 um2, 50,000 um2 | 8,159.7 um2 (49.14 x 166.05 um), 49,917 um2 (224.64 x 222.21 um) | 031 |
-| channels between partitions | 8 um | 7.98 um widest | 031 |
-| SLVT share | 32% | partition 18.81%, top 11.42%, flat 17.70% (`make check-vt-mix`) | 031 |
-| routing layers | partition M1 to M5, top to M7 | both routed within their layers, 0 router violations, sign-off routing passes | 031 |
-| static IR drop | 1% partition, 2% top | partition 0.251%; top 1.205% VDD, 1.185% VSS (8.4 mV) | 025 |
-| power at the sustained workload | | partition 16.98 mW; unit 77.69 mW at TT (sign-off `power`) | 031 |
-| scan and four-state | every chain, no unknown output | 8 partition and 9 top chains shift clean; the four-state simulation of both levels' final netlists, with `rst_fab_n` 40 ns after `rst_core_n` (Specification, Resets), leaves no control output unknown | 031 |
+| sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS (27 passed, run 032's layout); top SIGNOFF FAIL (26 passed; slack and clocks fail) | 032, 033 |
+| clock at SS with 5% OCV, 3% setup uncertainty | 888.9 ps | partition +7.4 ps; top +20.0 ps on the model; flat across both levels +20.0 ps | 032, 033 |
+| hold at SS and FF, 8 ps uncertainty | 0 ps | partition +5.5 ps; top -1.26 ps (FF, both modes, one scan input); flat -1.3 ps | 032, 033 |
+| power-selection loop | 540 clk_h | 531 clk_h in every bench run (`make report-loop-latency`) | 033 |
+| events counted at one per channel per cycle | 100% | 100% | 033, bench run `workload` |
+| skew at crossings | 80 ps | 67.4 ps worst (clk_core to clk_h at SS, `make report-crossing-skew`) | 033 |
+| skew per domain | 100 ps | clk_core 114.8 ps, clk_h 74.3 ps, clk_q 7.1 ps at SS | 033 |
+| port skew at the port registers | 5% of the period | clk_core 45.4 ps against 44.4 ps at SS (one register; 37.8 ps at TT, 33.4 ps at FF); clk_q 3.0 ps, clk_fab 2.5 ps | 033 |
+| insertion delay | 595 ps clk_core, 714 ps divided | flat at SS: 595.8 ps clk_core, 578.5 ps clk_h, 561.7 ps clk_q | 033 |
+| partition utilization | 56% | 57.29% finished (`make check-floorplan-figures`) | 032 |
+| die area goals | 8,170 um2, 50,000 um2 | 8,159.7 um2 (49.14 x 166.05 um), 49,917 um2 (224.64 x 222.21 um) | 032, 033 |
+| channels between partitions | 8 um | 7.98 um widest | 033 |
+| SLVT share | 32% | partition 18.81%, top 11.32%, flat 17.69% (`make check-vt-mix`) | 032, 033 |
+| routing layers | partition M1 to M5, top to M7 | both routed within their layers, 0 router violations, sign-off routing passes | 032, 033 |
+| static IR drop | 1% partition, 2% top | partition 0.251% VDD, 0.230% VSS; top 1.205% VDD, 1.186% VSS (8.4 mV) | 032, 033 |
+| power at the sustained workload | | partition 16.98 mW; unit 77.71 mW at TT (sign-off `power`) | 032, 033 |
+| scan and four-state | every chain, no unknown output | 8 partition and 9 top chains shift clean; the four-state simulation of both levels' final netlists, with `rst_fab_n` 40 ns after `rst_core_n` (Specification, Resets), leaves no control output unknown | 033 |
 | instances | about 104,000 | 118,090 cells over both levels, 27,514 placed cells a partition (sign-off figures) | 025 |
-| RTL coverage, mutants | 90% lines and branches; 85%, 70% control | partition 100% lines and branches, mutants 93.3% (control 90%); top 99.8% lines, 99.3% branches, mutants 90% (control 95%) | 025 |
+| RTL coverage, mutants | 90% lines and branches; 85%, 70% control | partition 100% lines and branches, mutants 93.3% (control 90%); top 99.65% lines, 99.11% branches, mutants 90% (control 95%) | 032, 033 |
 
 ## Layout of the repository
 
@@ -126,27 +130,30 @@ list starts from the repair round's nets.
 ## Open items
 
 The design is not signed off, and `signoff/pending` lists the misses of
-run 031, the newest layout of both levels
-(`runs/031_port_mends_layout.rst`). Run 031 built the RTL that mends the
-port defects, the partition in about an hour to its GDS at 8 threads and
-the top in 64 minutes from synthesis to its GDS at 11 threads, with no
-stop in either round. At this point:
+runs 032 and 033, the newest layouts
+(`runs/032_partition_finishing_round.rst`, `runs/033_top_leaf_groups.rst`).
+The partition of run 032 gives SIGNOFF PASS. At this point:
 
-- The event inputs of the partition miss both ways by a fraction of a
-  picosecond at the partition's sign-off (setup -0.25 ps at SS, hold
-  -0.31 ps at FF), and the top sees the same window through the model
-  (-14.4 ps, and flat -13.6 ps). The event port register takes its clock
-  47 ps before the mean arrival that the input budget counts from, and the
-  port's hold cell drives the long wire to the input buffer. The port
-  registers' clock arrivals are the next fix, then a new top.
-- The views' shift session now times without the routed parasitics,
-  because with them its first search at SS did not end. The model then
-  reads the shift mode's control setup 30.3 ps more optimistic than flat
-  timing, against the 3 ps bound.
-- clk_core's domain skew is 109.0 ps against 100 ps in run 031; clk_h's is
-  57.0 ps, and every crossing passes (61.9 ps worst). The top also misses
-  hold by 0.35 ps on one scan path, one port slew (70 ps at
-  `u_channel3/shot_level[1]`) and the clock slew at TT on 12 pins.
+- The top misses hold by 1.26 ps at FF on one scan input
+  (`u_clock_reset.channel_phase[0]` SI) in both modes, and the port skew by
+  1.0 ps at `u_shot_interface.channel_shot_level[4]` (45.4 ps against
+  44.4 ps at SS). Both registers hang below `clkbuf_1_0_0_clk_core_regs`,
+  which the finishing round's split of a slow leaf loads with four group
+  buffers and their wires; the same leaf is the clk_core domain's latest
+  (114.8 ps domain skew against 100 ps, insertion delay 595.8 ps against
+  595 ps). The finishing round's last route is followed by no pass, and its
+  hold reading after that route was already -1.3 ps. A pass on the routed
+  database after that route is the next fix.
+- The model reads the shift mode's control setup 30.3 ps and scan-out
+  setup 3.5 ps more optimistic than flat timing, against the 3 ps bound.
+- Neither run is one clean `make` at one commit. Run 032's partition was
+  resumed by hand after its finishing round, once after a stage-key check
+  had deleted its clock-tree and global-route results, and one net was
+  added by hand to its route pass's access list; run 033 built only the
+  top's ECO rounds, on run 032's routed top.
+- The partition's ports pass and the ECO passes share a six-line block that
+  writes the extraction script (`flow/lib/port_pass.tcl` and
+  `flow/lib/eco.tcl`).
 
 Items from run 030, on the earlier RTL:
 
