@@ -70,6 +70,18 @@ top_access_carried = if [ -s $(TOP_RESULTS)/$(1).access ]; then \
 		{ echo "base $$digest"; grep '^net ' $(TOP_RESULTS)/$(1).access; } > $(TOP_RESULTS)/$(2).access; \
 	fi
 
+# The closing round lifts the late clk_core leaves (clock_lift.tcl) and
+# routes that change alone, so that the hold passes at FF after it repair
+# against routed clock wires. The finishing round's hold passes read its leaf
+# edge repair's clock changes unrouted, and its last route moves them.
+TOP_LIFT ?= $(CURDIR)/flow/histogram_unit/clock_lift.tcl
+top_closing_round = \
+	$(call eco_pass,histogram_unit,5_7_eco,5_8_eco_clock,5_8_eco_clock,slow,$(TOP_FUNC_SDC),$(call top_eco,10) \
+		ECO_CLOCK_ONLY=1 ECO_CLOCK_TCL=$(TOP_LIFT) ECO_ROUTE_BASE=5_7_eco) && \
+	$(call eco_pass,histogram_unit,5_8_eco_clock,5_8_eco_fast,5_8_eco_fast,fast,$(TOP_FUNC_SDC),$(call top_eco,8) ECO_ROUTE=0) && \
+	$(call eco_pass,histogram_unit,5_8_eco_fast,6_1_fill,5_8_eco_shift_fast,fast,$(TOP_SHIFT_SDC),$(call top_eco,8) \
+		ECO_ROUTE_BASE=5_8_eco_clock)
+
 final-histogram_unit: route-histogram_unit
 	if [ ! $(TOP_RESULTS)/5_3_abstract.odb -nt $(TOP_RESULTS)/5_route.odb ]; then \
 		$(call orfs,histogram_unit,run RUN_SCRIPT=$(CURDIR)/flow/lib/refresh_abstracts.tcl \
@@ -80,10 +92,15 @@ final-histogram_unit: route-histogram_unit
 		{ $(call top_round_retried,5_3_abstract,5_5_eco,5_3_abstract,5_5_eco,ECO_CLOCK_TCL=$(TOP_CLOCK_PASS)); } && \
 		test $(TOP_RESULTS)/5_5_eco.odb -nt $(TOP_RESULTS)/5_3_abstract.odb || exit 1; \
 	fi
-	if [ ! $(TOP_RESULTS)/6_1_fill.odb -nt $(TOP_RESULTS)/5_5_eco.odb ]; then \
-		$(call top_access_carried,5_5_eco,6_1_fill) && \
-		{ $(call top_round_retried,5_5_eco,6_1_fill,5_5_eco,5_6_eco,ECO_CLOCK_TCL=$(TOP_LEAF_SLEW)); } && \
-		test $(TOP_RESULTS)/6_1_fill.odb -nt $(TOP_RESULTS)/5_5_eco.odb || exit 1; \
+	if [ ! $(TOP_RESULTS)/5_7_eco.odb -nt $(TOP_RESULTS)/5_5_eco.odb ]; then \
+		$(call top_access_carried,5_5_eco,5_7_eco) && \
+		{ $(call top_round_retried,5_5_eco,5_7_eco,5_5_eco,5_6_eco,ECO_CLOCK_TCL=$(TOP_LEAF_SLEW)); } && \
+		test $(TOP_RESULTS)/5_7_eco.odb -nt $(TOP_RESULTS)/5_5_eco.odb || exit 1; \
+	fi
+	if [ ! $(TOP_RESULTS)/6_1_fill.odb -nt $(TOP_RESULTS)/5_7_eco.odb ]; then \
+		$(call top_access_carried,5_7_eco,6_1_fill) && \
+		{ $(call eco_round_retried,$(TOP_RESULTS),6_1_fill,$(top_closing_round)); } && \
+		test $(TOP_RESULTS)/6_1_fill.odb -nt $(TOP_RESULTS)/5_7_eco.odb || exit 1; \
 	fi
 	$(call top_orfs,finish)
 	$(call layout_image,$(TOP_RESULTS)/6_final.odb,$(BUILD)/histogram_unit/routed.png)

@@ -192,7 +192,11 @@ TOP = {
                              "flow/histogram_unit/clock_leaf_slew.tcl"], "5_6_eco_slow"),
     "5_6_eco_shift_slow": eco_pass("5_6_eco_shift_slow", "5_6_eco_slow.odb", [TOP_SHIFT], "5_6_eco_slow"),
     "5_6_eco_fast": eco_pass("5_6_eco_fast", "5_6_eco_shift_slow.odb", [TOP_FUNC], "5_6_eco_slow"),
-    "6_1_fill": eco_pass("6_1_fill", "5_6_eco_fast.odb", [TOP_SHIFT], "5_6_eco_slow"),
+    "5_7_eco": eco_pass("5_7_eco", "5_6_eco_fast.odb", [TOP_SHIFT], "5_6_eco_slow"),
+    "5_8_eco_clock": eco_pass("5_8_eco_clock", "5_7_eco.odb", [TOP_FUNC, "flow/histogram_unit/clock_lift.tcl",
+                              "flow/histogram_unit/clock_arrivals.tcl"], "5_8_eco_clock"),
+    "5_8_eco_fast": eco_pass("5_8_eco_fast", "5_8_eco_clock.odb", [TOP_FUNC], "5_8_eco_clock"),
+    "6_1_fill": eco_pass("6_1_fill", "5_8_eco_fast.odb", [TOP_SHIFT], "5_8_eco_clock"),
     "6_final": {
         "result": "6_final.odb",
         "input": "6_1_fill.odb",
