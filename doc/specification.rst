@@ -652,14 +652,19 @@ Balance on the routed top
    parasitics at SS, in its slow pass, and then repairs slew, capacitance
    and setup at SS and hold in both modes at SS and FF. Its last pass
    routes the changes of all its passes once. A finishing round runs the
-   same repair passes on the routed result, with the clock changes now
-   routed, and routes again only where it changed something. Every pass
+   same repair passes on the routed result, with the repair round's clock
+   changes now routed, and routes again only where it changed something. A
+   closing round on the finished layout then lifts the late clk_core
+   leaves, as set out below, and routes that change alone before it repairs
+   hold at FF in both modes, so that its hold passes read routed clock
+   wires. The finishing round's own clock changes are still unrouted when
+   its hold passes run. Every pass
    routes only the nets that differ from its round's routed input and
    keeps every other wire, because a route of every net from new guides
    moves the clock arrivals that the balance set (by 26 to 54 ps in run
-   010). Each detailed route of the top takes 35 to 45 minutes however few
-   nets changed, so the balance no longer routes on its own as it did up
-   to run 028.
+   010). Each detailed route of the top takes 8 to 9 minutes on 11 threads
+   however few nets changed (run 033), so the balance does not route on
+   its own as it did up to run 028.
 
    The balance first works on the leaves. Its target is the median
    arrival of the top's clk_core leaves, where most crossing registers are.
@@ -706,12 +711,27 @@ Balance on the routed top
    of slew at SS. Sign-off's clock-slew bar of 60 ps applies at TT, but on
    such nets a long leaf wire sets the edge, and TT reads nearly what SS
    reads. A driver whose loads all lie more than 15 um off moves to their
-   middle, a group of loads more than 15 um off beside near ones gets a
-   BUFx4 of its own, fed from the driver's input so that the group keeps
-   the leaf's depth, and a driver near all its loads becomes a BUFx12.
+   middle. The loads more than 15 um off are gathered in groups, each
+   within 15 um of the load that opened it. A driver with no near load
+   moves to the middle of its largest group, and every other group gets a
+   BUFx12 of its own at its middle, fed from the driver's input so that the
+   group keeps the leaf's depth. The buffer that drives the net ahead of a
+   split driver becomes a BUFx16f, since the groups' buffers and wires load
+   that net, and a driver near all its loads becomes a BUFx12.
    In the repair round's slow pass, after the slew repair, a data net whose
    far loads still see more than 288 ps (90% of the library's 320 ps) gets
    a BUFx4 at its driver for the loads more than 15 um off.
+
+   The closing round works on the finished layout. The partitions' memory
+   read clocks, the earliest clk_core pins of the domain, come at about
+   481 ps at SS, so a top clk_core leaf must come by 581 ps to keep the
+   domain within 100 ps. A leaf buffer whose latest load comes after 570 ps
+   is fed from the net ahead of its driver, where the gain, estimated as for
+   the lifts above, is at least 15 ps and every register below keeps 20 ps
+   of setup slack over the gain. A driver left without loads is removed
+   together with the tree builder's dummy loads on its net, a lifted buffer
+   that stands more than 15 um from all its loads moves to their middle, and
+   the buffer that now drives it becomes a BUFx16f.
 
    The slow pass lists the nets within 120 ps of a setup miss at SS, and
    the fast passes, which cannot see SS, leave them alone. The partition's

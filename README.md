@@ -122,10 +122,11 @@ made before the keys existed have none, so the first `make` deletes them.
 An ECO round whose last detailed route stops at a pin without an access
 point (DRT-1231) lists the pin's net in a file named after the round's
 result (`5_7_eco.access` or `6_1_fill.access` at the partition,
-`5_5_eco.access` or `6_1_fill.access` at the top) with the digest of the
-round's routed base, and runs again. That list belongs to no stage and
-applies only to the base whose digest it holds. The top's finishing round's
-list starts from the repair round's nets.
+`5_5_eco.access`, `5_7_eco.access` or `6_1_fill.access` at the top) with the
+digest of the round's routed base, and runs again. That list belongs to no
+stage and applies only to the base whose digest it holds. The top's
+finishing round's list starts from the repair round's nets, and its closing
+round's from the finishing round's.
 
 ## Open items
 
