@@ -12,14 +12,13 @@ partitions stand in a row 4 um above the south edge, 7.98 um apart, under a
 packets are defined in Interface, and the clocks, resets and floorplan in
 Specification.
 
-The unit is not signed off. The RTL mends six defects at the ports
-(Design review, Port defects after release 1.0). Run 032 laid out the
-partition on it, and its sign-off run gives SIGNOFF PASS
-(``runs/032_partition_finishing_round.rst``); run 033 built the top's ECO
-rounds on run 032's route, and the top fails sign-off by 1.26 ps of hold at
-one scan input and 1.0 ps of port skew at one shot-level register
-(``runs/033_top_leaf_groups.rst``). No hand-off views were written from
-runs 032 and 033. The views and most figures below are those of run 025,
+The unit is not signed off by the rule of Specification, Sign-off, since
+neither level comes from one clean build. The RTL mends six defects at the
+ports (Design review, Port defects after release 1.0). Run 032 laid out the
+partition on it (``runs/032_partition_finishing_round.rst``) and run 034
+the top (``runs/034_top_closing_round.rst``), and both give SIGNOFF PASS. No
+hand-off views were written from runs 032 and 034. The views and most
+figures below are those of run 025,
 on layouts of the earlier RTL, and do not describe the present RTL's
 layouts.
 
@@ -846,12 +845,13 @@ commits kept, so it does not meet the rule of Specification, Sign-off.
 ``signoff run --release`` passes at both levels on run 025's layouts and
 record (release 1.0, tag ``v1.0``).
 
-Runs 032 and 033 (``runs/032_partition_finishing_round.rst``,
-``runs/033_top_leaf_groups.rst``) supersede the runs of the earlier RTL, and
-``signoff/pending`` lists their misses. Among them, the model reads the
-shift mode's control inputs 30.3 ps and the scan outputs 3.5 ps more
-optimistic than flat timing, with the views' shift session on the routed
-parasitics; the cause is not yet read. Run 028 took a top of the earlier RTL through layout, its
+Runs 032 and 034 (``runs/032_partition_finishing_round.rst``,
+``runs/034_top_closing_round.rst``) supersede the runs of the earlier RTL, and
+``signoff/pending`` lists what they leave unmet. The model reads the shift
+mode's ``scan_en`` setup 29.0 ps and the scan outputs 3.5 ps more optimistic
+than flat timing, because the partition's view raises a pin's rise and fall
+arcs by one amount while the shift mode binds on the rising edge of
+``scan_en``. Run 028 took a top of the earlier RTL through layout, its
 sign-off run and the own checks, on run 027's partition
 (``runs/028_routed_top_closure.rst``), with two misses: setup at SS on the event inputs
 (-2.2 ps on the model, +13.7 ps flat), which the slew tables of bd68a55 turn

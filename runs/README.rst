@@ -3,9 +3,8 @@ Runs
 
 ``signoff.csv`` holds the figures that the sign-off ``record`` check compares
 with. Its partition figures were written by run 032's partition sign-off run
-(SIGNOFF PASS) and its top figures by run 033's top sign-off run (SIGNOFF
-FAIL by 1.26 ps of hold and 1.0 ps of port skew), both with
-``SIGNOFF_FLAGS=--record``.
+and its top figures by run 034's top sign-off run, both SIGNOFF PASS and
+both with ``SIGNOFF_FLAGS=--record``.
 
 One row for each run that decided something. WNS and TNS are setup slack at
 SS with OCV and uncertainty, ideal clocks before the tree; hold is the worst
@@ -372,6 +371,16 @@ cells plus macros.
      - top +20.0 at sign-off
      - 0
      - top -1.26 (FF, one scan input)
+     - 0
+     - top 0 router violations, sign-off drc passes
+     - top 49,917 die
+   * - 034 the top from its clock tree with the closing round
+     - f0140bd, sign-off at d5a2fb1
+     - top
+     - top GDS and sign-off run (SIGNOFF PASS, 28 passed)
+     - top +19.7 at sign-off
+     - 0
+     - top +1.3 (FF)
      - 0
      - top 0 router violations, sign-off drc passes
      - top 49,917 die

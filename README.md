@@ -11,33 +11,31 @@ chip carries 32 copies of the unit.
 
 ![top level routed, run 033](doc/images/histogram_unit_routed.png)
 
-The design is not signed off. By the specification's rule it is signed
-off when one `make signoff` from a clean checkout gives SIGNOFF PASS at
-every level and the own checks pass. The RTL mends six defects at the
-ports (Design review, Port defects after release 1.0), so the layouts of
-release 1.0 (run 025) and of runs 028 and 030 no longer match it. Run 032
-laid out the partition on it from an empty `build/`, and its sign-off run
-gives SIGNOFF PASS (`runs/032_partition_finishing_round.rst`). Run 033 built
-the top's ECO rounds again on run 032's routed top; its sign-off run passes
-26 checks and misses hold by 1.26 ps on one scan input and the port skew by
-1.0 ps at one shot-level register (`runs/033_top_leaf_groups.rst`). Neither
-level comes from one clean `make` at one commit: both runs were resumed, as
-their records set out. The targets table below gives run 025's figures
-where runs 032 and 033 have none, and names the run of each.
+Both levels give SIGNOFF PASS on the mended RTL (Design review, Port
+defects after release 1.0): the partition in run 032
+(`runs/032_partition_finishing_round.rst`) and the top in run 034
+(`runs/034_top_closing_round.rst`), whose closing round lifts the late
+clk_core leaves on the finished layout. The design is still not signed off
+by the specification's rule, which asks for one `make signoff` from a clean
+checkout and every own check passing. Run 034 built the top from its clock
+tree at f0140bd on run 032's partition, which was resumed by hand, and the
+own model-against-flat check misses in the shift mode (Open items). The
+targets table below gives run 025's figures where runs 032 and 034 have
+none, and names the run of each.
 
 ## Releases
 
 | Release | Commit | Clean run | Partition | Top |
 |---|---|---|---|---|
 | 1.0 (tag `v1.0`) | 525f29e | none: run 025 resumed the top from earlier commits' results; a clean `make signoff` at 525f29e failed in the top's first ECO round | SIGNOFF PASS (run 025) | SIGNOFF PASS on run 025's resumed layout, not signed off |
-| 1.1 | not made | none yet: run 032 laid out the partition on the mended RTL from an empty `build/`, resumed after its finishing round (300e60d to 3c58c42), and run 033 built the top's ECO rounds again on run 032's route (1018b42) | run 032: SIGNOFF PASS, 27 passed (sign-off run at 285732d) | run 033: SIGNOFF FAIL, 26 passed; hold -1.26 ps at FF on one scan input, port skew 45.4 ps against 44.4 ps at SS |
+| 1.1 | not made | none yet: run 032 laid out the partition on the mended RTL from an empty `build/`, resumed after its finishing round (300e60d to 3c58c42), and run 034 built the top from its clock tree on run 032's partition (f0140bd) | run 032: SIGNOFF PASS, 27 passed (sign-off run at 285732d) | run 034: SIGNOFF PASS, 28 passed (sign-off run at d5a2fb1) |
 
 ## Targets and results
 
 Rows marked 032 are run 032's partition sign-off run (SIGNOFF PASS) and
-rows marked 033 run 033's top sign-off run and own checks on both levels'
-final layouts, on the mended RTL (`runs/032_partition_finishing_round.rst`,
-`runs/033_top_leaf_groups.rst`). Rows marked 025 are release 1.0's figures,
+rows marked 034 run 034's top sign-off run (SIGNOFF PASS) and own checks on
+both levels' final layouts, on the mended RTL
+(`runs/032_partition_finishing_round.rst`, `runs/034_top_closing_round.rst`). Rows marked 025 are release 1.0's figures,
 on layouts of the earlier RTL: the whole sign-off runs of `make signoff` at
 commit d61eb37 on the layouts built with commit cf337dd, the own checks on
 their sign-off netlists and parasitics, and the hand-off views of `make
@@ -45,25 +43,25 @@ handoff` at cf337dd.
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS (27 passed, run 032's layout); top SIGNOFF FAIL (26 passed; slack and clocks fail) | 032, 033 |
-| clock at SS with 5% OCV, 3% setup uncertainty | 888.9 ps | partition +7.4 ps; top +20.0 ps on the model; flat across both levels +20.0 ps | 032, 033 |
-| hold at SS and FF, 8 ps uncertainty | 0 ps | partition +5.5 ps; top -1.26 ps (FF, both modes, one scan input); flat -1.3 ps | 032, 033 |
-| power-selection loop | 540 clk_h | 531 clk_h in every bench run (`make report-loop-latency`) | 033 |
-| events counted at one per channel per cycle | 100% | 100% | 033, bench run `workload` |
-| skew at crossings | 80 ps | 67.4 ps worst (clk_core to clk_h at SS, `make report-crossing-skew`) | 033 |
-| skew per domain | 100 ps | clk_core 114.8 ps, clk_h 74.3 ps, clk_q 7.1 ps at SS | 033 |
-| port skew at the port registers | 5% of the period | clk_core 45.4 ps against 44.4 ps at SS (one register; 37.8 ps at TT, 33.4 ps at FF); clk_q 3.0 ps, clk_fab 2.5 ps | 033 |
-| insertion delay | 595 ps clk_core, 714 ps divided | flat at SS: 595.8 ps clk_core, 578.5 ps clk_h, 561.7 ps clk_q | 033 |
+| sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS (27 passed); top SIGNOFF PASS (28 passed) | 032, 034 |
+| clock at SS with 5% OCV, 3% setup uncertainty | 888.9 ps | partition +7.4 ps; top +19.7 ps on the model; flat across both levels +19.7 ps | 032, 034 |
+| hold at SS and FF, 8 ps uncertainty | 0 ps | partition +5.5 ps; top +1.3 ps (FF); flat +1.3 ps | 032, 034 |
+| power-selection loop | 540 clk_h | 531 clk_h in every bench run (`make report-loop-latency`) | 034 |
+| events counted at one per channel per cycle | 100% | 100% | 034, bench run `workload` |
+| skew at crossings | 80 ps | 67.4 ps worst (clk_core to clk_h at SS, `make report-crossing-skew`) | 034 |
+| skew per domain | 100 ps | clk_core 88.0 ps, clk_h 73.8 ps, clk_q 7.1 ps at SS | 034 |
+| port skew at the port registers | 5% of the period | 23.9 ps worst over every clock, corner and mode (sign-off `clocks`) | 034 |
+| insertion delay | 595 ps clk_core, 714 ps divided | flat at SS: 569.2 ps clk_core, 578.2 ps clk_h, 561.8 ps clk_q | 034 |
 | partition utilization | 56% | 57.29% finished (`make check-floorplan-figures`) | 032 |
-| die area goals | 8,170 um2, 50,000 um2 | 8,159.7 um2 (49.14 x 166.05 um), 49,917 um2 (224.64 x 222.21 um) | 032, 033 |
-| channels between partitions | 8 um | 7.98 um widest | 033 |
-| SLVT share | 32% | partition 18.81%, top 11.32%, flat 17.69% (`make check-vt-mix`) | 032, 033 |
-| routing layers | partition M1 to M5, top to M7 | both routed within their layers, 0 router violations, sign-off routing passes | 032, 033 |
-| static IR drop | 1% partition, 2% top | partition 0.251% VDD, 0.230% VSS; top 1.205% VDD, 1.186% VSS (8.4 mV) | 032, 033 |
-| power at the sustained workload | | partition 16.98 mW; unit 77.71 mW at TT (sign-off `power`) | 032, 033 |
-| scan and four-state | every chain, no unknown output | 8 partition and 9 top chains shift clean; the four-state simulation of both levels' final netlists, with `rst_fab_n` 40 ns after `rst_core_n` (Specification, Resets), leaves no control output unknown | 033 |
+| die area goals | 8,170 um2, 50,000 um2 | 8,159.7 um2 (49.14 x 166.05 um), 49,917 um2 (224.64 x 222.21 um) | 032, 034 |
+| channels between partitions | 8 um | 7.98 um widest | 034 |
+| SLVT share | 32% | partition 18.81%, top 11.32%, flat 17.69% (`make check-vt-mix`) | 032, 034 |
+| routing layers | partition M1 to M5, top to M7 | both routed within their layers, 0 router violations, sign-off routing passes | 032, 034 |
+| static IR drop | 1% partition, 2% top | partition 0.251% VDD, 0.230% VSS; top 1.205% VDD, 1.186% VSS (8.4 mV) | 032, 034 |
+| power at the sustained workload | | partition 16.98 mW; unit 77.68 mW at TT (sign-off `power`) | 032, 034 |
+| scan and four-state | every chain, no unknown output | 8 partition and 9 top chains shift clean; the four-state simulation of both levels' final netlists, with `rst_fab_n` 40 ns after `rst_core_n` (Specification, Resets), leaves no control output unknown | 034 |
 | instances | about 104,000 | 118,090 cells over both levels, 27,514 placed cells a partition (sign-off figures) | 025 |
-| RTL coverage, mutants | 90% lines and branches; 85%, 70% control | partition 100% lines and branches, mutants 93.3% (control 90%); top 99.65% lines, 99.11% branches, mutants 90% (control 95%) | 032, 033 |
+| RTL coverage, mutants | 90% lines and branches; 85%, 70% control | partition 100% lines and branches, mutants 93.3% (control 90%); top 99.65% lines, 99.11% branches, mutants 90% (control 95%) | 032, 034 |
 
 ## Layout of the repository
 
@@ -130,28 +128,28 @@ round's from the finishing round's.
 
 ## Open items
 
-The design is not signed off, and `signoff/pending` lists the misses of
-runs 032 and 033, the newest layouts
-(`runs/032_partition_finishing_round.rst`, `runs/033_top_leaf_groups.rst`).
-The partition of run 032 gives SIGNOFF PASS. At this point:
+`signoff/pending` lists what stays unmet on the newest layouts (runs 032
+and 034). Both levels give SIGNOFF PASS. At this point:
 
-- The top misses hold by 1.26 ps at FF on one scan input
-  (`u_clock_reset.channel_phase[0]` SI) in both modes, and the port skew by
-  1.0 ps at `u_shot_interface.channel_shot_level[4]` (45.4 ps against
-  44.4 ps at SS). Both registers hang below `clkbuf_1_0_0_clk_core_regs`,
-  which the finishing round's split of a slow leaf loads with four group
-  buffers and their wires; the same leaf is the clk_core domain's latest
-  (114.8 ps domain skew against 100 ps, insertion delay 595.8 ps against
-  595 ps). The finishing round's last route is followed by no pass, and its
-  hold reading after that route was already -1.3 ps. A pass on the routed
-  database after that route is the next fix.
-- The model reads the shift mode's control setup 30.3 ps and scan-out
-  setup 3.5 ps more optimistic than flat timing, against the 3 ps bound.
-- Neither run is one clean `make` at one commit. Run 032's partition was
+- The model reads the shift mode's `scan_en` setup 29.0 ps and the
+  scan-out setup 3.5 ps more optimistic than flat timing, against the 3 ps
+  bound. The partition's Liberty view raises a pin's rise and fall arcs by
+  one amount, the largest over both edges, while in the shift mode the
+  rising edge of `scan_en` binds at an arc about 35 ps above the model's
+  rise arc. The path keeps 1,318.5 ps of flat slack. Raising each edge on
+  its own changes the views that the top was closed against, so it waits
+  for the next layout of the top.
+- Neither level is one clean `make` at one commit. Run 032's partition was
   resumed by hand after its finishing round, once after a stage-key check
   had deleted its clock-tree and global-route results, and one net was
-  added by hand to its route pass's access list; run 033 built only the
-  top's ECO rounds, on run 032's routed top.
+  added by hand to its route pass's access list; run 034 built the top
+  from its clock tree on that partition, and was started again by hand once
+  after its repair round stopped at a pin without an access point.
+- An ECO round is run again only when its access list holds more nets than
+  before, so a list left from another base with more nets stops the round
+  instead (run 034). The retry should compare the list's content.
+- No hand-off views were written from runs 032 and 034, and release 1.1 is
+  not made.
 - The partition's ports pass and the ECO passes share a six-line block that
   writes the extraction script (`flow/lib/port_pass.tcl` and
   `flow/lib/eco.tcl`).
