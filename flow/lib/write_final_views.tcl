@@ -27,11 +27,12 @@ set ::clock_tree_built 1
 set ::env(SCAN_EN) model
 set design [[ord::get_db_block] getName]
 set resolved $::env(VIEWS)/${design}_$corner.views.sdc
-# worst check from an input over every capture clock, as the arc that
-# would cover it: data, setup and capture latency, or the reverse for hold
-proc input_check {port check} {
+# worst check from one edge at an input over every capture clock, as the
+# arc that would cover it: data, setup and capture latency, or the reverse
+# for hold
+proc input_check {port check edge} {
   set worst ""
-  foreach path [find_timing_paths -from $port -path_delay [expr {$check eq "setup" ? "max" : "min"}] -group_path_count 1] {
+  foreach path [find_timing_paths -${edge}_from $port -path_delay [expr {$check eq "setup" ? "max" : "min"}] -group_path_count 1] {
     set points [get_property $path points]
     set data [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
     set clock [sta::time_sta_ui [$path target_clk_delay]]
@@ -122,9 +123,11 @@ if {$::env(VIEW_STEP) eq "shift"} {
   set_input_transition $input_slew_limit [all_inputs -no_clocks]
   foreach port [all_inputs -no_clocks] {
     foreach check {setup hold} {
-      set arc [input_check $port $check]
-      if {$arc ne ""} {
-        puts $channel [format "%s %s %.2f" [get_full_name $port] $check $arc]
+      foreach edge {rise fall} {
+        set arc [input_check $port $check $edge]
+        if {$arc ne ""} {
+          puts $channel [format "%s %s %s %.2f" [get_full_name $port] $check $edge $arc]
+        }
       }
     }
   }
@@ -155,20 +158,25 @@ write_timing_model -library_name ${design}_$corner $model
 # on-chip variation of the input arcs
 # The model's setup and hold arcs are nominal, while flat timing applies the
 # 5% variation inside the partition to the capture tree and to the path from
-# the pin to its register. Each pin's arcs are raised to the worst check from
-# that pin over every capture clock, timed with the partition's own derates
-# at the view's corner and input slew, here and in the shift session.
+# the pin to its register. Each pin's rise and fall arcs are raised, each on
+# its own, to the worst check from that edge at the pin over every capture
+# clock, timed with the partition's own derates at the view's corner and
+# input slew, here and in the shift session. A raise shared by both edges
+# left the rising edge of scan_en 29 ps short in the shift mode, where its
+# arc is the smaller of the two.
 set channel [open $model]
 set lines [split [read $channel] \n]
 close $channel
 set model_arcs {}
 set kind ""
 set pin ""
+set edge ""
 foreach line $lines {
   regexp {^\s*pin\("([^"]+)"\)} $line -> pin
   regexp {timing_type : (\w+);} $line -> kind
+  regexp {^\s*(rise|fall)_constraint\(} $line -> edge
   if {[regexp {values\("([-0-9.eE+]+)"\)} $line -> value] && [regexp {^(setup|hold)_} $kind -> check]} {
-    set key [list $pin $check]
+    set key [list $pin $check $edge]
     if {![dict exists $model_arcs $key] || $value > [dict get $model_arcs $key]} {
       dict set model_arcs $key $value
     }
@@ -177,20 +185,20 @@ foreach line $lines {
 set shift_checks {}
 set channel [open $::env(VIEWS)/${design}_$corner.shift_checks]
 foreach line [split [string trim [read $channel]] \n] {
-  if {[llength $line] != 3} {
+  if {[llength $line] != 4 || [lindex $line 2] ni {rise fall}} {
     error "unparsed line in ${design}_$corner.shift_checks: $line"
   }
-  lassign $line pin check arc
-  dict set shift_checks [list $pin $check] $arc
+  lassign $line pin check edge arc
+  dict set shift_checks [list $pin $check $edge] $arc
 }
 close $channel
 set variation {}
 set functional {}
 dict for {key value} $model_arcs {
-  lassign $key pin check
-  set derated [input_check [get_ports $pin] $check]
+  lassign $key pin check edge
+  set derated [input_check [get_ports $pin] $check $edge]
   if {$derated eq ""} {
-    error "model pin $pin has a $check arc and no timed path"
+    error "model pin $pin has a $check arc on its $edge edge and no timed path from it"
   }
   dict set functional $key $derated
   set shift ""
@@ -199,7 +207,7 @@ dict for {key value} $model_arcs {
     set derated [expr {max($derated, $shift)}]
   }
   dict set variation $key [expr {max(0.0, $derated - $value)}]
-  puts [format "write_final_views: %s %s %s arc %.1f ps, derated %.1f ps%s" $corner $pin $check $value $derated \
+  puts [format "write_final_views: %s %s %s %s arc %.1f ps, derated %.1f ps%s" $corner $pin $check $edge $value $derated \
     [expr {$shift eq "" ? ", not timed in shift" : [format ", %.1f ps in shift" $shift]}]]
 }
 set widest [lindex [lsort -real -decreasing [dict values $variation]] 0]
@@ -215,12 +223,12 @@ set slew_offsets {}
 foreach slew $slews {
   set_input_transition $slew [all_inputs -no_clocks]
   dict for {key value} $model_arcs {
-    lassign $key pin check
-    dict lappend slew_offsets $key [expr {[input_check [get_ports $pin] $check] - [dict get $functional $key]}]
+    lassign $key pin check edge
+    dict lappend slew_offsets $key [expr {[input_check [get_ports $pin] $check $edge] - [dict get $functional $key]}]
   }
 }
 dict for {key offsets} $slew_offsets {
-  puts [format "write_final_views: %s %s %s against slew %s: %s ps" $corner {*}$key [join $slews /] \
+  puts [format "write_final_views: %s %s %s %s against slew %s: %s ps" $corner {*}$key [join $slews /] \
     [join [lmap offset $offsets {format %+.1f $offset}] /]]
 }
 
@@ -230,6 +238,7 @@ set limited 0
 set adjusted 0
 set kind ""
 set pin ""
+set edge ""
 set output {}
 set slew_index [join [lmap slew $slews {format %.5f $slew}] ", "]
 foreach line $lines {
@@ -250,7 +259,7 @@ foreach line $lines {
   }
   regexp {^\s*pin\("([^"]+)"\)} $line -> pin
   if {[regexp {^(\s*)values\("([-0-9.eE+]+)"\);$} $line -> indent value] && [regexp {^(setup|hold)_} $kind -> check]} {
-    set key [list $pin $check]
+    set key [list $pin $check $edge]
     set base [expr {$value + [dict get $variation $key]}]
     set row [join [lmap offset [dict get $slew_offsets $key] {format %.5f [expr {$base + $offset}]}] ", "]
     lappend output "${indent}values(\"$row\");"
