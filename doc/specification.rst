@@ -828,9 +828,11 @@ Partition boundary in the top's timing
    register. The views writer therefore times each input again with the
    partition's own derates, at the view's corner and over every capture
    clock, and raises the pin's setup and hold arcs to the worst check it
-   finds. The slow view also takes the check in the shift mode where that
-   is worse, since the model serves both modes and the bypass mux clocks
-   the clk_h registers there. That session counts the port budgets from
+   finds. Each edge is timed and raised on its own, since the rise and fall
+   arcs differ and the binding edge can be the one with the smaller arc
+   (the rising edge of ``scan_en`` in the shift mode). The slow view also
+   takes the check in the shift mode where that is worse, since the model
+   serves both modes and the bypass mux clocks the clk_h registers there. That session counts the port budgets from
    the register nearest the mean arrival among those that the bypass mux
    does not clock: with a register behind the mux as the reference pin, the
    timer's search from an input did not end once the routed parasitics
