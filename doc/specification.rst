@@ -832,11 +832,12 @@ Partition boundary in the top's timing
    arcs differ and the binding edge can be the one with the smaller arc
    (the rising edge of ``scan_en`` in the shift mode). The slow view also
    takes the check in the shift mode where that is worse, since the model
-   serves both modes and the bypass mux clocks the clk_h registers there. That session counts the port budgets from
-   the register nearest the mean arrival among those that the bypass mux
-   does not clock: with a register behind the mux as the reference pin, the
-   timer's search from an input did not end once the routed parasitics
-   were read. On the partition of run 009 the setup arcs
+   serves both modes and the bypass mux clocks the clk_h registers there.
+   That session counts the port budgets from the register nearest the
+   mean arrival among those that the bypass mux does not clock: with a
+   register behind the mux as the reference pin, the timer's search from
+   an input did not end once the routed parasitics were read. On the
+   partition of run 009 the setup arcs
    rise at SS by 16.8 ps (``cfg_commit``) to 31.9 ps (``ev_valid``), and
    by 630.4 ps on ``scan_en``, whose worst check ends at a clk_h register
    behind 2.5 ns of enable buffering, and the hold arcs rise at FF by

@@ -161,9 +161,8 @@ write_timing_model -library_name ${design}_$corner $model
 # the pin to its register. Each pin's rise and fall arcs are raised, each on
 # its own, to the worst check from that edge at the pin over every capture
 # clock, timed with the partition's own derates at the view's corner and
-# input slew, here and in the shift session. A raise shared by both edges
-# left the rising edge of scan_en 29 ps short in the shift mode, where its
-# arc is the smaller of the two.
+# input slew, here and in the shift session. The binding edge can be the
+# one with the smaller arc.
 set channel [open $model]
 set lines [split [read $channel] \n]
 close $channel
