@@ -857,8 +857,18 @@ Partition boundary in the top's timing
 
    The model's clock-to-output arcs hold the late path alone, so the top's
    SDC derates its early arcs to 0.91, a figure taken from the flat and
-   model timing of the partition outputs in run 008. The clock pin's slew
-   in every view is the one that the top's trunk delivers (41.2 ps at SS,
+   model timing of the partition outputs in run 008. Each arc is a table
+   over the driver's whole load, and the port net's own capacitance stands
+   as the pin's capacitance. The written table holds the port net's wire
+   delay at no external load, while the resistance from the driver to the
+   pin also carries the load outside the partition. The views writer
+   therefore reads that resistance from the partition's parasitics and
+   raises each entry above the pin's own capacitance by the resistance
+   times the load beyond it. This matters where an output buffer stands
+   far from its pin (``scan_out[2]``, ``scan_out[0]`` and ``scan_out[1]``,
+   with 2.2, 1.7 and 0.7 kOhm behind them in run 036), and adds at most
+   0.5 ps per fF on every other output. The clock pin's slew in every view
+   is the one that the top's trunk delivers (41.2 ps at SS,
    27.2 ps at FF), and each corner is written from constraints of plain
    numbers in a session of its own. ``make check-flat-timing`` compares the
    model with flat timing for every boundary class and fails where the

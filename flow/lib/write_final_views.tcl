@@ -231,13 +231,84 @@ dict for {key offsets} $slew_offsets {
     [join [lmap offset $offsets {format %+.1f $offset}] /]]
 }
 
+# wire behind each output
+# The clock-to-output tables hold the port net's wire delay at no external
+# load and index the driver's whole load. The resistance from the driver to
+# the pin also carries the load outside the partition, which flat timing
+# counts. Each table entry above the pin's own capacitance is raised by
+# that resistance times the load beyond it.
+set output_ports {}
+foreach port [all_outputs] {
+  dict set output_ports [get_full_name $port] 1
+}
+set names {}
+set pin_resistance {}
+set channel [open $::env(DESIGN_SPEF)]
+set section ""
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\*(NAME_MAP|PORTS|D_NET|CONN|CAP|RES|END)\M} $line -> section]} {
+    if {$section eq "D_NET"} {
+      set port ""
+      set driver ""
+      set links {}
+    } elseif {$section eq "END" && $port ne "" && $driver ne ""} {
+      set reached [dict create $driver 0.0]
+      set front [list $driver]
+      while {[llength $front] && ![dict exists $reached $port]} {
+        set node [lindex $front 0]
+        set front [lrange $front 1 end]
+        if {![dict exists $links $node]} continue
+        foreach {next ohms} [dict get $links $node] {
+          if {![dict exists $reached $next]} {
+            dict set reached $next [expr {[dict get $reached $node] + $ohms}]
+            lappend front $next
+          }
+        }
+      }
+      if {![dict exists $reached $port]} {
+        error "no resistive path from the driver to output $port in $::env(DESIGN_SPEF)"
+      }
+      dict set pin_resistance $port [list [dict get $reached $port] $driver]
+    }
+    continue
+  }
+  switch $section {
+    NAME_MAP {
+      if {[llength $line] == 2} {
+        dict set names [lindex $line 0] [lindex $line 1]
+      }
+    }
+    CONN {
+      if {[lindex $line 0] eq "*P" && [lindex $line 2] eq "O" && [dict exists $output_ports [lindex $line 1]]} {
+        set port [lindex $line 1]
+      } elseif {[lindex $line 0] eq "*I" && [lindex $line 2] eq "O"} {
+        set driver [lindex $line 1]
+      }
+    }
+    RES {
+      if {$port ne "" && [llength $line] == 4} {
+        lassign $line index from to ohms
+        dict lappend links $from $to $ohms
+        dict lappend links $to $from $ohms
+      }
+    }
+  }
+}
+close $channel
+if {[dict size $pin_resistance] != [dict size $output_ports]} {
+  error "wire resistance found for [dict size $pin_resistance] of [dict size $output_ports] outputs in $::env(DESIGN_SPEF)"
+}
+
 # slew limit on every data input, not on its clock or supplies, and every
 # setup and hold arc as its table over the pin's slew
 set limited 0
 set adjusted 0
+set raised 0
 set kind ""
 set pin ""
 set edge ""
+set table ""
+set loads {}
 set output {}
 set slew_index [join [lmap slew $slews {format %.5f $slew}] ", "]
 foreach line $lines {
@@ -257,6 +328,24 @@ foreach line $lines {
     continue
   }
   regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+  regexp {^\s*capacitance : ([-0-9.eE+]+);} $line -> own_load
+  regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table
+  regexp {^\s*index_1\("([^"]+)"\);} $line -> loads
+  if {[regexp {^(\s*)values\("([^"]+,[^"]+)"\);$} $line -> indent row] && $kind eq "rising_edge"
+      && $table in {cell_rise cell_fall}} {
+    lassign [dict get $pin_resistance $pin] ohms driver
+    set row [lmap value [split $row ,] load [split $loads ,] {
+      format %.5f [expr {$value + 1e-3 * $ohms * max(0.0, $load - $own_load)}]
+    }]
+    lappend output "${indent}values(\"[join $row ,]\");"
+    if {$table eq "cell_rise"} {
+      regexp {^([^:]+)(.*)$} $driver -> id terminal
+      puts [format "write_final_views: %s %s behind %.1f ohm from %s%s, %.2f fF of its own" $corner $pin $ohms \
+        [dict get $names $id] $terminal $own_load]
+    }
+    incr raised
+    continue
+  }
   if {[regexp {^(\s*)values\("([-0-9.eE+]+)"\);$} $line -> indent value] && [regexp {^(setup|hold)_} $kind -> check]} {
     set key [list $pin $check $edge]
     set base [expr {$value + [dict get $variation $key]}]
@@ -273,10 +362,14 @@ if {$limited != [llength [all_inputs -no_clocks]]} {
 if {$adjusted == 0} {
   error "no setup or hold arc found in $model"
 }
+set expected [expr {2 * [llength [lsearch -all -regexp $lines {timing_type : rising_edge;}]]}]
+if {$raised != $expected} {
+  error "$raised clock-to-output tables raised in $model, expected $expected"
+}
 set channel [open $model w]
 puts -nonewline $channel [join $output \n]
 close $channel
-puts "write_final_views: $limited inputs limited to $input_slew_limit ps, $adjusted constraint values adjusted"
+puts "write_final_views: $limited inputs limited to $input_slew_limit ps, $adjusted constraint values adjusted, $raised output tables raised"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/$design.lef
 }
