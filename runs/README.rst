@@ -2,9 +2,8 @@ Runs
 ====
 
 ``signoff.csv`` holds the figures that the sign-off ``record`` check compares
-with. Its partition figures were written by run 032's partition sign-off run
-and its top figures by run 034's top sign-off run, both SIGNOFF PASS and
-both with ``SIGNOFF_FLAGS=--record``.
+with. Both levels' figures were written by run 036's sign-off runs, both
+SIGNOFF PASS and both with ``SIGNOFF_FLAGS=--record``.
 
 One row for each run that decided something. WNS and TNS are setup slack at
 SS with OCV and uncertainty, ideal clocks before the tree; hold is the worst
@@ -384,3 +383,13 @@ cells plus macros.
      - 0
      - top 0 router violations, sign-off drc passes
      - top 49,917 die
+   * - 036 both levels from an empty build folder, the views with per-edge input arcs and the output wire
+     - eeecf61 to the partition's views, 2f9c0ed for the views, the partition's sign-off and the top
+     - both
+     - GDS, views and sign-off runs of both levels (SIGNOFF PASS, 27 and 28 passed), every own check
+     - partition +7.4, top +27.2 at sign-off
+     - 0
+     - partition +5.5, top +7.3 (FF)
+     - 0
+     - 0 router violations, sign-off drc passes at both levels
+     - partition 8,159.7 die, top 49,917 die

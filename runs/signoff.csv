@@ -15,16 +15,16 @@ channel_histogram,timed_endpoints,13413
 channel_histogram,wire_length_um,107968
 histogram_unit,bench_event_rate_pct,100
 histogram_unit,bench_max_loop_clk_h,531
-histogram_unit,cell_area_um2,2927.63
+histogram_unit,cell_area_um2,2928.31
 histogram_unit,core_area_um2,48956.7
 histogram_unit,die_area_um2,49917.3
 histogram_unit,excepted_endpoints,6624
 histogram_unit,exceptions,17
-histogram_unit,hold_slack_ns,0.001292
+histogram_unit,hold_slack_ns,0.007313
 histogram_unit,max_delays_ns,12.1389
 histogram_unit,period_ns,0.888889
-histogram_unit,power_mw,77.6793
-histogram_unit,setup_slack_ns,0.019651
+histogram_unit,power_mw,77.6774
+histogram_unit,setup_slack_ns,0.027183
 histogram_unit,synth_cells,17133
 histogram_unit,timed_endpoints,19191
-histogram_unit,wire_length_um,161971
+histogram_unit,wire_length_um,162607
