@@ -778,7 +778,8 @@ The following figures rest on an estimate:
   f19a588 the model carries the partition's variation in its input arcs
   and a 60 ps slew limit on its data inputs, and from bd68a55 its arcs are
   tables over the input slew (Specification, Partition boundary in the
-  top's timing). No top has yet been signed off on either.
+  top's timing). The tops of runs 034 and 036 were signed off on such
+  models.
 - The top's drop analysis takes each partition as a black box, as under
   Supply.
 - One extraction serves every corner, as under Hand-over.
@@ -793,47 +794,51 @@ The top is signed off on the partition's Liberty model, and ``make
 check-flat-timing`` times every boundary class both on the model, as
 sign-off does, and flat across both levels. It fails where the model reads
 more than 3 ps better than flat. The table below is its comparison on the
-sign-off netlists and parasitics of run 028's top (built at f94541e) and
-run 027's partition, with the model that commit bd68a55 writes from that
-partition. A positive difference means that the model is optimistic.
+sign-off netlists and parasitics of run 036 (``make signoff`` with the
+partition's layout stages of eeecf61 kept at 2f9c0ed, and the views and the
+top of 2f9c0ed), with the model that the top was signed off on. A positive
+difference means that the model is optimistic.
 
    ========  =====  ======  =====  ================  ===============  ===============  ======
    Class     Mode   Corner  Check  Model slack (ps)  Flat slack (ps)  Difference (ps)  Result
    ========  =====  ======  =====  ================  ===============  ===============  ======
-   event     func   SS      setup  14.2              13.7             0.5              PASS
-   shot      func   SS      setup  298.5             297.5            1.0              PASS
-   config    func   SS      setup  114.3             114.5            -0.2             PASS
-   control   func   SS      setup  76.0              75.1             0.9              PASS
-   stream    func   SS      setup  422.7             422.9            -0.2             PASS
-   result    func   SS      setup  422.2             421.4            0.8              PASS
-   event     func   FF      hold   3.2               4.1              -0.9             PASS
-   shot      func   FF      hold   43.2              42.1             1.1              PASS
-   config    func   FF      hold   40.0              39.2             0.8              PASS
-   control   func   FF      hold   75.8              75.7             0.1              PASS
-   stream    func   FF      hold   27.8              29.4             -1.6             PASS
-   result    func   FF      hold   65.4              68.4             -3.0             PASS
-   event     shift  SS      setup  5287.9            5287.6           0.3              PASS
-   shot      shift  SS      setup  9136.3            9135.3           1.0              PASS
-   config    shift  SS      setup  8952.1            8952.3           -0.2             PASS
-   control   shift  SS      setup  1088.8            1092.7           -3.9             PASS
-   scan_in   shift  SS      setup  5250.1            5248.5           1.6              PASS
-   stream    shift  SS      setup  9260.5            9260.7           -0.2             PASS
-   result    shift  SS      setup  9260.0            9259.2           0.8              PASS
-   scan_out  shift  SS      setup  9100.5            9098.6           1.9              PASS
-   event     shift  FF      hold   11.0              9.9              1.1              PASS
-   shot      shift  FF      hold   43.2              42.1             1.1              PASS
-   config    shift  FF      hold   40.0              39.2             0.8              PASS
-   control   shift  FF      hold   75.8              75.7             0.1              PASS
-   scan_in   shift  FF      hold   26.1              25.1             1.0              PASS
-   stream    shift  FF      hold   27.8              29.4             -1.6             PASS
-   result    shift  FF      hold   65.4              68.4             -3.0             PASS
-   scan_out  shift  FF      hold   54.6              55.9             -1.3             PASS
+   event     func   SS      setup  26.7              29.8             -3.1             PASS
+   shot      func   SS      setup  323.6             323.1            0.5              PASS
+   config    func   SS      setup  201.7             199.6            2.1              PASS
+   control   func   SS      setup  72.7              72.1             0.6              PASS
+   stream    func   SS      setup  435.0             437.0            -2.0             PASS
+   result    func   SS      setup  459.4             460.4            -1.0             PASS
+   event     func   FF      hold   7.3               6.0              1.3              PASS
+   shot      func   FF      hold   55.1              53.3             1.8              PASS
+   config    func   FF      hold   47.2              45.4             1.8              PASS
+   control   func   FF      hold   78.9              78.9             0.0              PASS
+   stream    func   FF      hold   36.6              39.1             -2.5             PASS
+   result    func   FF      hold   53.3              55.9             -2.6             PASS
+   event     shift  SS      setup  5288.2            5290.2           -2.0             PASS
+   shot      shift  SS      setup  9161.4            9160.9           0.5              PASS
+   config    shift  SS      setup  9039.5            9037.4           2.1              PASS
+   control   shift  SS      setup  1269.6            1286.2           -16.6            PASS
+   scan_in   shift  SS      setup  5301.7            5300.6           1.1              PASS
+   stream    shift  SS      setup  9272.8            9274.9           -2.1             PASS
+   result    shift  SS      setup  9297.2            9298.2           -1.0             PASS
+   scan_out  shift  SS      setup  9154.7            9164.5           -9.8             PASS
+   event     shift  FF      hold   16.6              14.0             2.6              PASS
+   shot      shift  FF      hold   55.1              53.3             1.8              PASS
+   config    shift  FF      hold   47.2              45.4             1.8              PASS
+   control   shift  FF      hold   78.9              78.9             0.0              PASS
+   scan_in   shift  FF      hold   18.8              17.6             1.2              PASS
+   stream    shift  FF      hold   36.6              39.1             -2.5             PASS
+   result    shift  FF      hold   53.3              55.9             -2.6             PASS
+   scan_out  shift  FF      hold   41.9              42.5             -0.6             PASS
    ========  =====  ======  =====  ================  ===============  ===============  ======
 
-The same layout with the model of f94541e, on which run 028's top was
-built, read the event inputs 15.3 ps pessimistic at SS (model -1.6 ps, flat
-+13.7 ps), and the shift mode's control inputs 509.0 ps optimistic. No top
-has yet been built and signed off on bd68a55's model.
+On the same layouts, the model of the views writer before 9c8747c, which
+raised a pin's rise and fall arcs by one amount, read the shift mode's
+control class 21.1 ps optimistic at SS (the rising edge of ``scan_en``),
+and the model of eeecf61, without the output wire, read the scan outputs
+3.0 ps optimistic (``runs/036_model_output_wire.rst``). The scan outputs
+now read 9.8 ps pessimistic, because the model lumps the pin's own
+capacitance at the driver without the shielding of the wire's resistance.
 
 Open items
 ----------
@@ -845,18 +850,19 @@ commits kept, so it does not meet the rule of Specification, Sign-off.
 ``signoff run --release`` passes at both levels on run 025's layouts and
 record (release 1.0, tag ``v1.0``).
 
-Runs 032 and 034 (``runs/032_partition_finishing_round.rst``,
-``runs/034_top_closing_round.rst``) supersede the runs of the earlier RTL, and
-``signoff/pending`` lists what they leave unmet. The model reads the shift
-mode's ``scan_en`` setup 29.0 ps and the scan outputs 3.5 ps more optimistic
-than flat timing, because the partition's view raises a pin's rise and fall
-arcs by one amount while the shift mode binds on the rising edge of
-``scan_en``. Run 028 took a top of the earlier RTL through layout, its
-sign-off run and the own checks, on run 027's partition
-(``runs/028_routed_top_closure.rst``), with two misses: setup at SS on the event inputs
-(-2.2 ps on the model, +13.7 ps flat), which the slew tables of bd68a55 turn
-into +14.2 ps on the same layout, and the clk_h domain's skew (131.0 ps
-against 100 ps), which the clock pass's balance does not yet bound.
+Run 036 (``runs/036_model_output_wire.rst``) gives SIGNOFF PASS at both
+levels on the mended RTL, and every own check passes on its sign-off
+netlists and parasitics, with nothing left in ``signoff/pending``. It
+started from an empty build folder at eeecf61 and was resumed once at
+2f9c0ed, where the stage keys kept the partition's layout stages, so it is
+not one uninterrupted ``make signoff`` at one commit. No hand-off views have
+been written from it, and release 1.1 is not made. Run 028 took a top of
+the earlier RTL through layout, its sign-off run and the own checks, on run
+027's partition (``runs/028_routed_top_closure.rst``), with two misses:
+setup at SS on the event inputs (-2.2 ps on the model, +13.7 ps flat),
+which the slew tables of bd68a55 turn into +14.2 ps on the same layout, and
+the clk_h domain's skew (131.0 ps against 100 ps), which the clock pass's
+balance does not yet bound.
 
 The read-back of ``make handoff`` reports, as expected, no arc on the
 unread inputs (``ev0_ts[2:0]`` to ``ev3_ts[2:0]`` and

@@ -9,59 +9,58 @@ one top level with four hardened copies of the partition `channel_histogram`
 in each partition and two result buffers (`fakeram_256x64`) at the top. The
 chip carries 32 copies of the unit.
 
-![top level routed, run 033](doc/images/histogram_unit_routed.png)
+![top level routed, run 036](doc/images/histogram_unit_routed.png)
 
 Both levels give SIGNOFF PASS on the mended RTL (Design review, Port
-defects after release 1.0): the partition in run 032
-(`runs/032_partition_finishing_round.rst`) and the top in run 034
-(`runs/034_top_closing_round.rst`), whose closing round lifts the late
-clk_core leaves on the finished layout. The design is still not signed off
-by the specification's rule, which asks for one `make signoff` from a clean
-checkout and every own check passing. Run 034 built the top from its clock
-tree at f0140bd on run 032's partition, which was resumed by hand, and the
-own model-against-flat check misses in the shift mode (Open items). The
-targets table below gives run 025's figures where runs 032 and 034 have
-none, and names the run of each.
+defects after release 1.0), and every own check passes, in run 036
+(`runs/036_model_output_wire.rst`): one `make signoff` from an empty
+`build/` at eeecf61, resumed once at 2f9c0ed after the views writer was
+mended. The stage keys kept the partition's layout stages at 2f9c0ed, and
+the partition's views, its sign-off run and the whole top were made there.
+By the specification's rule, which asks for one uninterrupted `make
+signoff` at one commit, the design is therefore still not signed off, and
+release 1.1 is not made (Open items). The targets table below gives run
+025's figures where run 036 has none, and names the run of each.
 
 ## Releases
 
 | Release | Commit | Clean run | Partition | Top |
 |---|---|---|---|---|
 | 1.0 (tag `v1.0`) | 525f29e | none: run 025 resumed the top from earlier commits' results; a clean `make signoff` at 525f29e failed in the top's first ECO round | SIGNOFF PASS (run 025) | SIGNOFF PASS on run 025's resumed layout, not signed off |
-| 1.1 | not made | none yet: run 032 laid out the partition on the mended RTL from an empty `build/`, resumed after its finishing round (300e60d to 3c58c42), and run 034 built the top from its clock tree on run 032's partition (f0140bd) | run 032: SIGNOFF PASS, 27 passed (sign-off run at 285732d) | run 034: SIGNOFF PASS, 28 passed (sign-off run at d5a2fb1) |
+| 1.1 | not made | none yet: run 036 built both levels from an empty `build/` at eeecf61 and was resumed once at 2f9c0ed, with the partition's layout stages kept by their keys | run 036: SIGNOFF PASS, 27 passed | run 036: SIGNOFF PASS, 28 passed, on the views of 2f9c0ed |
 
 ## Targets and results
 
-Rows marked 032 are run 032's partition sign-off run (SIGNOFF PASS) and
-rows marked 034 run 034's top sign-off run (SIGNOFF PASS) and own checks on
-both levels' final layouts, on the mended RTL
-(`runs/032_partition_finishing_round.rst`, `runs/034_top_closing_round.rst`). Rows marked 025 are release 1.0's figures,
-on layouts of the earlier RTL: the whole sign-off runs of `make signoff` at
-commit d61eb37 on the layouts built with commit cf337dd, the own checks on
-their sign-off netlists and parasitics, and the hand-off views of `make
-handoff` at cf337dd.
+Rows marked 036 are run 036's sign-off runs of both levels (SIGNOFF PASS)
+and its own checks on both levels' final netlists and parasitics, on the
+mended RTL (`runs/036_model_output_wire.rst`). Rows marked 025 are release
+1.0's figures, on layouts of the earlier RTL: the whole sign-off runs of
+`make signoff` at commit d61eb37 on the layouts built with commit cf337dd,
+the own checks on their sign-off netlists and parasitics, and the hand-off
+views of `make handoff` at cf337dd.
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS (27 passed); top SIGNOFF PASS (28 passed) | 032, 034 |
-| clock at SS with 5% OCV, 3% setup uncertainty | 888.9 ps | partition +7.4 ps; top +19.7 ps on the model; flat across both levels +19.7 ps | 032, 034 |
-| hold at SS and FF, 8 ps uncertainty | 0 ps | partition +5.5 ps; top +1.3 ps (FF); flat +1.3 ps | 032, 034 |
-| power-selection loop | 540 clk_h | 531 clk_h in every bench run (`make report-loop-latency`) | 034 |
-| events counted at one per channel per cycle | 100% | 100% | 034, bench run `workload` |
-| skew at crossings | 80 ps | 67.4 ps worst (clk_core to clk_h at SS, `make report-crossing-skew`) | 034 |
-| skew per domain | 100 ps | clk_core 88.0 ps, clk_h 73.8 ps, clk_q 7.1 ps at SS | 034 |
-| port skew at the port registers | 5% of the period | 23.9 ps worst over every clock, corner and mode (sign-off `clocks`) | 034 |
-| insertion delay | 595 ps clk_core, 714 ps divided | flat at SS: 569.2 ps clk_core, 578.2 ps clk_h, 561.8 ps clk_q | 034 |
-| partition utilization | 56% | 57.29% finished (`make check-floorplan-figures`) | 032 |
-| die area goals | 8,170 um2, 50,000 um2 | 8,159.7 um2 (49.14 x 166.05 um), 49,917 um2 (224.64 x 222.21 um) | 032, 034 |
-| channels between partitions | 8 um | 7.98 um widest | 034 |
-| SLVT share | 32% | partition 18.81%, top 11.32%, flat 17.69% (`make check-vt-mix`) | 032, 034 |
-| routing layers | partition M1 to M5, top to M7 | both routed within their layers, 0 router violations, sign-off routing passes | 032, 034 |
-| static IR drop | 1% partition, 2% top | partition 0.251% VDD, 0.230% VSS; top 1.205% VDD, 1.186% VSS (8.4 mV) | 032, 034 |
-| power at the sustained workload | | partition 16.98 mW; unit 77.68 mW at TT (sign-off `power`) | 032, 034 |
-| scan and four-state | every chain, no unknown output | 8 partition and 9 top chains shift clean; the four-state simulation of both levels' final netlists, with `rst_fab_n` 40 ns after `rst_core_n` (Specification, Resets), leaves no control output unknown | 034 |
+| sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS (27 passed); top SIGNOFF PASS (28 passed) | 036 |
+| clock at SS with 5% OCV, 3% setup uncertainty | 888.9 ps | partition +7.4 ps; top +27.2 ps on the model; flat across both levels +6.5 ps (clk_core to clk_h inside a partition) | 036 |
+| hold at SS and FF, 8 ps uncertainty | 0 ps | partition +5.5 ps; top +7.3 ps (FF); flat +6.0 ps | 036 |
+| partition model against flat timing | 3 ps optimistic | every boundary class passes in both modes at SS and FF (`make check-flat-timing`) | 036 |
+| power-selection loop | 540 clk_h | 531 clk_h in every bench run (`make report-loop-latency`) | 036 |
+| events counted at one per channel per cycle | 100% | 100% | 036, bench run `workload` |
+| skew at crossings | 80 ps | 67.2 ps worst (clk_core to clk_h at SS, `make report-crossing-skew`) | 036 |
+| skew per domain | 100 ps | clk_core 96.1 ps, clk_h 73.6 ps, clk_q 7.2 ps at SS | 036 |
+| port skew at the port registers | 5% of the period | 31.0 ps worst over every clock, corner and mode (sign-off `clocks`) | 036 |
+| insertion delay | 595 ps clk_core, 714 ps divided | flat at SS: 570.4 ps clk_core, 579.2 ps clk_h, 562.3 ps clk_q | 036 |
+| partition utilization | 56% | 57.29% finished (`make check-floorplan-figures`) | 036 |
+| die area goals | 8,170 um2, 50,000 um2 | 8,159.7 um2 (49.14 x 166.05 um), 49,917 um2 (224.64 x 222.21 um) | 036 |
+| channels between partitions | 8 um | 7.98 um widest | 036 |
+| SLVT share | 32% | partition 18.81%, top 11.33%, flat 17.69% (`make check-vt-mix`) | 036 |
+| routing layers | partition M1 to M5, top to M7 | both routed within their layers, 0 router violations, sign-off routing passes | 036 |
+| static IR drop | 1% partition, 2% top | partition 0.251% VDD, 0.230% VSS; top 1.205% VDD, 1.186% VSS (8.4 mV) | 036 |
+| power at the sustained workload | | partition 16.98 mW; unit 77.68 mW at TT (sign-off `power`) | 036 |
+| scan and four-state | every chain, no unknown output | 8 partition and 9 top chains shift clean; the four-state simulation of both levels' final netlists, with `rst_fab_n` 40 ns after `rst_core_n` (Specification, Resets), leaves no control output unknown | 036 |
 | instances | about 104,000 | 118,090 cells over both levels, 27,514 placed cells a partition (sign-off figures) | 025 |
-| RTL coverage, mutants | 90% lines and branches; 85%, 70% control | partition 100% lines and branches, mutants 93.3% (control 90%); top 99.65% lines, 99.11% branches, mutants 90% (control 95%) | 032, 034 |
+| RTL coverage, mutants | 90% lines and branches; 85%, 70% control | partition 100% lines and branches, mutants 93.3% (control 90%); top 99.65% lines, 99.11% branches, mutants 90% (control 95%) | 036 |
 
 ## Layout of the repository
 
@@ -128,28 +127,22 @@ round's from the finishing round's.
 
 ## Open items
 
-`signoff/pending` lists what stays unmet on the newest layouts (runs 032
-and 034). Both levels give SIGNOFF PASS. At this point:
+`signoff/pending` is empty: nothing fails on run 036's layouts. At this
+point:
 
-- The model reads the shift mode's `scan_en` setup 29.0 ps and the
-  scan-out setup 3.5 ps more optimistic than flat timing, against the 3 ps
-  bound. The partition's Liberty view raises a pin's rise and fall arcs by
-  one amount, the largest over both edges, while in the shift mode the
-  rising edge of `scan_en` binds at an arc about 35 ps above the model's
-  rise arc. The path keeps 1,318.5 ps of flat slack. Raising each edge on
-  its own changes the views that the top was closed against, so it waits
-  for the next layout of the top.
-- Neither level is one clean `make` at one commit. Run 032's partition was
-  resumed by hand after its finishing round, once after a stage-key check
-  had deleted its clock-tree and global-route results, and one net was
-  added by hand to its route pass's access list; run 034 built the top
-  from its clock tree on that partition, and was started again by hand once
-  after its repair round stopped at a pin without an access point.
+- Run 036 is not one uninterrupted `make signoff` at one commit. It was
+  stopped by hand while the top was at its clock tree, once the cause of
+  the model's scan-out miss was found, and resumed at 2f9c0ed, where the
+  stage keys kept the partition's layout stages of eeecf61.
+- The model reads the scan outputs 9.8 ps pessimistic in the shift mode at
+  SS, since it lumps each pin's own capacitance at the driver without the
+  shielding of the wire's resistance. `scan_out[2]` and `scan_out[0]` have
+  their output buffers 2.2 and 1.7 kOhm from their pins.
 - An ECO round is run again only when its access list holds more nets than
   before, so a list left from another base with more nets stops the round
   instead (run 034). The retry should compare the list's content.
-- No hand-off views were written from runs 032 and 034, and release 1.1 is
-  not made.
+- No hand-off views were written from run 036, and release 1.1 is not
+  made.
 - The partition's ports pass and the ECO passes share a six-line block that
   writes the extraction script (`flow/lib/port_pass.tcl` and
   `flow/lib/eco.tcl`).
