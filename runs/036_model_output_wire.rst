@@ -35,8 +35,10 @@ Cause
    ``write_timing_model`` writes each clock-to-output arc as the arrival at
    the pin with no external load, plus the driver cell's change of delay
    over its own load axis. The resistance between the output buffer and
-   the pin therefore never sees the top's load. The port nets of run 036's
-   partition (as of run 032) read::
+   the pin therefore never sees the top's load. A timing of run 036's
+   partition (equal to run 032's) at SS with nominal delays and no
+   external load, made by hand for this diagnosis, read the wire from each
+   output's driver to its pin::
 
       port_wire: scan_out[2] driver output113/Y wire 14.18 ps
       port_wire: scan_out[0] driver output111/Y wire 6.63 ps
